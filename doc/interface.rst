@@ -1,0 +1,337 @@
+BLENHEIM-DPC interface
+======================
+
+The block has two clocks, a raw pixel stream in, an RGB stream out, a switch
+command, a register ring and scan ports. Widths are given for ``LANES`` lanes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - \-
+     - south
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - core reset, synchronous, active low
+   * - ``s_raw_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - raw beat valid
+   * - ``s_raw_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - raw beat accepted when both are high
+   * - ``s_raw_tdata``
+     - in
+     - 12 x LANES
+     - ``clk``
+     - west
+     - lane ``l`` in bits ``12l+11`` to ``12l``, stripe column ``LANES*beat + l``
+   * - ``s_raw_tuser``
+     - in
+     - 6
+     - ``clk``
+     - west
+     - markers, see below
+   * - ``s_raw_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last beat of an input row
+   * - ``m_rgb_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - RGB beat valid
+   * - ``m_rgb_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - RGB beat taken when both are high
+   * - ``m_rgb_tdata``
+     - out
+     - 36 x LANES
+     - ``clk``
+     - east
+     - lane ``l`` in bits ``36l+35`` to ``36l``: B, G, R from high to low, output column ``4 + LANES*beat + l``
+   * - ``m_rgb_tuser``
+     - out
+     - 6
+     - ``clk``
+     - east
+     - markers, see below
+   * - ``m_rgb_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last beat of an output row
+   * - ``switch_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - switch command valid
+   * - ``switch_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - switch command accepted when both are high
+   * - ``switch_context``
+     - in
+     - 2
+     - ``clk``
+     - south
+     - context to switch to
+   * - ``ring_clk``
+     - in
+     - 1
+     - \-
+     - south
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring reset, synchronous, active low
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - south
+     - node number of this instance
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte in
+   * - ``ring_in_ctrl``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - first byte of a packet
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte out, 16 cycles after it came in
+   * - ``ring_out_ctrl``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - first byte of a packet
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - \-
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - \-
+     - south
+     - chain outputs, tied low in the RTL
+
+Stream markers
+--------------
+
+Both streams use the same ``tuser`` layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - input stream
+     - output stream
+   * - 0
+     - start of frame
+     - first beat of stripe 0 of a frame
+     - first beat of that stripe's first output row
+   * - 1
+     - start of stripe
+     - first beat of a stripe (set with start of frame too)
+     - first beat of the stripe's first output row
+   * - 2
+     - start of band
+     - first beat of a band
+     - first output beat of the band
+   * - 4:3
+     - context
+     - context of the beat
+     - context of the beat
+   * - 5
+     - end of band
+     - last beat of a band
+     - last output beat of the band
+
+A start of frame, stripe or band is taken from the first beat of an input
+row; an end of band from the last. A band's first beat whose context differs
+from the current context sets ``marker_error`` in ``GLOBAL_STATUS`` and is
+processed in the current context.
+
+Stream rules
+------------
+
+- After a core reset, and after every accepted end-of-band beat,
+  ``s_raw_tready`` is low until a switch command has been accepted and
+  completed.
+- ``switch_ready`` is high only while the block waits for a switch: after a
+  core reset, and after the band has drained.
+- ``m_rgb_tready`` low never loses or alters a beat. It holds
+  ``s_raw_tready`` low once the output queue could not take every beat in
+  flight.
+- ``s_raw_tvalid`` low between beats or rows changes no result.
+- An output band ends with a beat that carries end of band; it is the last
+  beat of the band's last output row.
+
+Register map
+------------
+
+Addresses are 16 bits and every register is 32 bits wide. Context ``c`` (0 to
+3) has its registers at ``0x0010*c + offset``. Reserved bits read 0 and
+ignore writes. Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x10*c+0x0``
+     - ``DEFECT_THRESHOLD``
+     - RW
+     - 256
+     - bits 11:0, threshold ``T`` of the dynamic detection
+   * - ``0x10*c+0x1``
+     - ``LEARN_THRESHOLD``
+     - RW
+     - 4
+     - bits 2:0, confidence at which a learned entry flags its pixel
+   * - ``0x10*c+0x2``
+     - ``FRAME_WIDTH``
+     - RW
+     - 3840
+     - bits 11:0
+   * - ``0x10*c+0x3``
+     - ``FRAME_HEIGHT``
+     - RW
+     - 2160
+     - bits 11:0
+   * - ``0x10*c+0x4`` to ``0x10*c+0x6``
+     - ``ZONE_COLUMN_BOUND0..2``
+     - RW
+     - 960, 1920, 2880
+     - bits 11:0, frame column where zone columns 1, 2 and 3 start
+   * - ``0x10*c+0x7`` to ``0x10*c+0x9``
+     - ``ZONE_ROW_BOUND0..2``
+     - RW
+     - 540, 1080, 1620
+     - bits 11:0, frame row where zone rows 1, 2 and 3 start
+   * - ``0x10*c+0xA``
+     - ``STATUS``
+     - RW1C, RO
+     - 0
+     - bit 0 ``frame_done`` (write 1 to clear), bit 1 half of the last completed frame (read only)
+   * - ``0x0040``
+     - ``COMMAND``
+     - WO
+     - \-
+     - bit 0: write 1 to start the clear sweep of the tracker and statistics memories
+   * - ``0x0041``
+     - ``GLOBAL_STATUS``
+     - RO, RW1C
+     - 0
+     - bit 0 clear busy, bit 1 streaming, bits 3:2 current context, bit 4 ``marker_error`` (write 1 to clear)
+   * - ``0x1000`` to ``0x10FF``
+     - tracker
+     - RW
+     - undefined
+     - tracker word ``addr - 0x1000`` (entry format in the specification)
+   * - ``0x2000`` to ``0x21FF``
+     - statistics
+     - RO
+     - undefined
+     - statistics word ``(addr - 0x2000) >> 1``, bits 31:0 at even addresses and 63:32 at odd ones
+
+Shared resources and order
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - tracker memory
+     - prefetch scan, learning writes, clear sweep, ring read or write
+     - The scan and learning writes have fixed slots and always win. A ring
+       access takes the next free cycle, at most 100 cycles later. A ring write
+       to an entry of the streaming context lands between two scans, so the
+       rows that it affects first are free; writes to other contexts are safe.
+   * - statistics memory
+     - row-end update, frame-start clear, clear sweep, ring read
+     - Updates and clears win. A ring read of the half in use returns the
+       value before or after a row's update (order free); a read of the
+       completed half is stable for the whole next frame.
+   * - configuration registers
+     - ring write, pixel pipeline
+     - A write to the streaming context takes effect at an unspecified beat
+       (order free); write a context's registers while it is not streaming.
+   * - line buffers
+     - window read, input write, write-back, switch transfer
+     - Fixed schedule; the switch runs only while no band streams.
+   * - switch command
+     - switch during output back-pressure
+     - Accepted only after the band's last output beat has been taken; until
+       then ``switch_ready`` stays low.
+   * - core handshake
+     - ring read against a pending write
+     - One access at a time: the read gets status busy.
+   * - core reset during a ring access
+     - \-
+     - The access is answered not ready (0x04), or, if its request was up
+       when the reset ended, performed once after it; every access is
+       idempotent.
+   * - ring reset during a ring access
+     - \-
+     - The request falls; the core drops the access if it has not performed
+       it yet, else completes the handshake. No data of one access is returned
+       for another.

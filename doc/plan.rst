@@ -1,0 +1,426 @@
+BLENHEIM-DPC specification
+==========================
+
+BLENHEIM-DPC corrects defective pixels and demosaics raw Bayer stripes for four
+sensor contexts. It takes two pixels a cycle (one per lane) at 1.1 GHz, keeps
+four rows of each context in its line buffers and context memories, and
+switches between contexts at band boundaries. It is hardened as one flat block,
+``blenheim_dpc``, on ASAP7.
+
+The reference model (``model/``) implements every rule of this document and is
+bit-exact with the RTL. The ports and registers are listed in the interface
+description (doc/interface.rst). Figures marked as estimates rest on the
+abstract SRAM models, which have typical timing only.
+
+Parameters and number formats
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 2 (4 accepted)
+     - pixels a beat, one per lane
+   * - stripe width
+     - 512 input columns
+     - 504 output columns (4 to 507) plus two halo columns on each side
+   * - pixel
+     - 12 bits
+     - unsigned raw value
+   * - pixel flags
+     - 4 bits
+     - bit 0 static hit, bit 1 learned hit, bit 2 dynamic detection, bit 3 replaced
+
+A stored pixel is 16 bits: value in bits 11 to 0 and flags in bits 15 to 12.
+The colour filter is RGGB in frame coordinates: even rows hold R at even
+columns and Gr at odd ones, odd rows hold Gb at even columns and B at odd ones.
+
+Frame, stripe and band geometry
+-------------------------------
+
+A frame is ``FRAME_WIDTH`` by ``FRAME_HEIGHT`` pixels (3840 by 2160 by
+default, both per context). It arrives as vertical stripes. Stripe ``s``
+starts at frame column ``504*s - 4``, so its output columns 4 to 507 are frame
+columns ``504*s`` to ``504*s + 503``. The last stripe is padded on the right by
+the source. Columns outside ``0 .. FRAME_WIDTH-1`` are processed like any other
+column but are excluded from statistics and learning.
+
+A stripe of ``H`` output rows arrives as ``H + 4`` input rows. Input row ``r``
+of a stripe is frame row ``r - 2``. Each stripe is sent as a sequence of bands
+of consecutive input rows; the source chooses the band height (64 rows, and 52
+for the last band of a stripe, in the product) and marks it in ``s_raw_tuser``.
+The first band of a stripe must hold at least five rows.
+
+When input row ``r`` arrives, the window is centred on input row ``r - 2``.
+Rows ``r - 4`` and ``r - 3`` are already corrected, row ``r - 2`` is corrected
+as it passes, and rows ``r - 1`` and ``r`` are raw. Centre rows with
+``r - 2 >= 2`` are corrected and written back to their line buffer, and each
+of them gives one output row of 504 pixels. Centre rows 0 and 1 of a stripe
+(input rows 2 and 3) are neither corrected nor output. The first output row of
+a stripe therefore appears while input row 4 arrives.
+
+Defect correction
+-----------------
+
+Correction runs on the centre row at stripe columns 2 to 509. Columns 0, 1,
+510 and 511 keep their raw value and flags. In the formulas below ``P(dy,dx)``
+is the window pixel at row offset ``dy`` and column offset ``dx`` from the
+centre ``C = P(0,0)``. Rows ``dy = -2`` and ``-1`` hold corrected values, all
+other window values are raw (the centre row's own neighbours included), so no
+corrected value of the centre row feeds the correction of a later one.
+
+The eight same-colour neighbours are ``P(-2,-2)``, ``P(-2,0)``, ``P(-2,2)``,
+``P(0,-2)``, ``P(0,2)``, ``P(2,-2)``, ``P(2,0)`` and ``P(2,2)``. With
+``max`` and ``min`` over those eight and ``T`` the context's
+``DEFECT_THRESHOLD``, the dynamic detection is
+
+   ``dynamic = (C > max + T) or (C + T < min)``
+
+computed without overflow. The centre is replaced when its static hit flag,
+its learned hit flag or ``dynamic`` is set. The four gradients are
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - gradient
+     - pair used for the replacement
+   * - 0
+     - ``|P(0,-2) - P(0,2)|``
+     - ``P(0,-2)``, ``P(0,2)``
+   * - 1
+     - ``|P(-2,0) - P(2,0)|``
+     - ``P(-2,0)``, ``P(2,0)``
+   * - 2
+     - ``|P(-2,-2) - P(2,2)|``
+     - ``P(-2,-2)``, ``P(2,2)``
+   * - 3
+     - ``|P(-2,2) - P(2,-2)|``
+     - ``P(-2,2)``, ``P(2,-2)``
+
+The smallest gradient wins, and a tie goes to the lower order. The replacement
+is ``(a + b + 1) >> 1`` for the winning pair ``a``, ``b``. The corrected pixel
+keeps the static and learned hit flags it was stored with, gets bit 2 from
+``dynamic`` and bit 3 set when it was replaced. It is written back into its
+line buffer in place of the raw value.
+
+Demosaic
+--------
+
+Demosaic runs on output columns 4 to 507 of each output row. Its 5 x 5 window
+holds the two corrected rows above, the corrected centre row, and the two raw
+rows below. In the two rows below, a pixel whose static or learned hit flag is
+set is replaced, for demosaic only, by ``(P(dy,dx-2) + P(dy,dx+2) + 1) >> 1``
+of the raw values beside it in the same row. That keeps known defects in the
+rows below from spoiling the two output rows above them.
+
+Each colour is ``clamp((S + 4) >> 3)`` where ``S`` is the signed sum of
+coefficients (in eighths) times window pixels, ``>>`` is an arithmetic shift,
+and ``clamp`` limits the result to 0 to 4095. The colour already at the site is
+the centre value itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site and colour
+     - coefficients (eighths)
+   * - G at R or B
+     - centre 4; ``P(0,+-1)``, ``P(+-1,0)`` 2 each; ``P(0,+-2)``, ``P(+-2,0)`` -1 each
+   * - B at R, R at B
+     - centre 4; ``P(+-1,+-1)`` 2 each; ``P(0,+-2)``, ``P(+-2,0)`` -1 each
+   * - R at Gr, B at Gb (colour beside the centre in its row)
+     - centre 6; ``P(0,+-1)`` 4 each; ``P(0,+-2)`` -1 each; ``P(+-1,+-1)`` -1 each
+   * - B at Gr, R at Gb (colour above and below the centre)
+     - centre 6; ``P(+-1,0)`` 4 each; ``P(+-2,0)`` -1 each; ``P(+-1,+-1)`` -1 each
+
+An output beat carries ``LANES`` adjacent output columns, each as 36 bits:
+R in bits 11 to 0, G in bits 23 to 12 and B in bits 35 to 24.
+
+Defect tracker and lookup
+-------------------------
+
+The tracker memory (256 x 32) holds 64 entries per context at word
+``64*context + index``. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - frame column ``x``
+   * - 23:12
+     - frame row ``y``
+   * - 24
+     - static
+   * - 25
+     - valid
+   * - 28:26
+     - confidence
+   * - 31:29
+     - zero
+
+A valid entry hits a pixel when its ``x`` and ``y`` equal the pixel's frame
+coordinates. A static entry sets the static hit flag. A learned entry (static
+clear) sets the learned hit flag when its confidence is at least the context's
+``LEARN_THRESHOLD``. Flags are attached when a pixel is written into its line
+buffer and travel with it.
+
+Lookup table. For every input row the lookup holds the stripe columns of all
+the context's hitting entries on that row (up to 64), each with its kind. The
+table for row ``r + 1`` is built during row ``r`` by the prefetch scan, which
+reads all 64 entries of the context in index order. The table of an input row
+that carries start of stripe is empty (it is a halo row). The table of the
+first row after a switch into another context is built during the switch.
+
+Learning. A dynamic detection of a centre pixel in output columns 4 to 507,
+inside the frame (frame column below ``FRAME_WIDTH``, frame row below
+``FRAME_HEIGHT``) and without a static hit, is a learning candidate. The first
+eight candidates of each centre row, in column order, are queued with their
+frame coordinates; later ones are dropped. The queue is applied by the next
+prefetch scan of the same context (or by the learning scan of a switch, see
+below). During the scan each queued candidate is compared with every entry.
+After the scan, candidates are applied in queue order:
+
+1. A candidate that matches a valid learned entry raises its confidence by one,
+   saturating at 7.
+2. A candidate that matches a valid static entry changes nothing.
+3. Otherwise the candidate takes the lowest-indexed entry that was invalid in
+   the scan and not yet taken by an earlier candidate, written as valid,
+   learned, confidence 1. With no such entry it is dropped.
+
+All writes of one scan happen after its 64 reads, so the table built by that
+scan holds the entries as they were before its own updates. Learning is
+always on; a ``LEARN_THRESHOLD`` of 0 would flag every learned entry, and the
+register's reset value is 4.
+
+Memory schedule. The tracker port serves the prefetch scan (64 reads), the
+learning writes (at most 8), the clear sweep and ring accesses, in that order
+of priority. A prefetch scan starts a fixed delay after the first beat of its
+row, late enough for the previous centre row's queue to be complete. Ring
+accesses take the cycles left and wait at most 100 core cycles.
+
+Statistics
+----------
+
+Every output pixel inside the frame adds its R, G and B to the sums of its
+zone and counts in one luminance bin. Zones are a 4 x 4 grid: the zone column
+is the number of ``ZONE_COLUMN_BOUND0..2`` at or below the frame column, the
+zone row the number of ``ZONE_ROW_BOUND0..2`` at or below the frame row, and
+the zone is ``4*zone_row + zone_column``. The luminance is
+``(2*R + 5*G + B) >> 3`` and its bin is its top four bits (``>> 8``).
+
+A row's sums are accumulated in registers and added into the statistics
+memory (256 x 64) after the row's last output beat. Each context owns words
+``64*context`` to ``64*context + 63`` in two halves of 32 words; the half in
+use toggles at each start of frame of that context (the first frame after a
+core reset uses half 1). A word holds two 32-bit values, the even-numbered
+value in bits 31 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value number in the half
+     - contents
+   * - ``3*zone + colour`` (0 to 47)
+     - sum of R (colour 0), G (1) or B (2) over the zone
+   * - ``48 + bin`` (48 to 63)
+     - pixel count of luminance bin 0 to 15
+
+Each addition saturates at 0xFFFFFFFF, so a zone with too many bright pixels
+reads as full scale, never as dark. A zone of at most 1,048,832 pixels cannot
+saturate. At the start of frame of a context the new half is cleared (32
+writes) before its first row is added. A frame is complete when the row-end
+update of frame row ``FRAME_HEIGHT - 1`` is written for the stripe whose
+output columns reach frame column ``FRAME_WIDTH - 1``. The context's
+``STATUS`` then sets ``frame_done`` and records the half. That half stays
+unchanged for the whole of the next frame.
+
+Line buffers and context memories
+---------------------------------
+
+Each of the four line buffers (``fakeregfile_128x64``) holds one input row:
+word ``w`` holds columns ``4w`` to ``4w+3``, column ``4w+k`` in bits
+``16k+15`` to ``16k``. Rows rotate through the buffers; the rotation pointer
+names the buffer that holds the oldest row. A buffer is written either by the
+input row or by the write-back of the centre row, never both in one row.
+
+A context memory (``fakeram_256x128``, one per context) holds the four rows of
+a context between its bands. Context word ``w`` holds word ``w`` of physical
+buffers 0 (bits 63 to 0) and 1 (bits 127 to 64) for ``w`` below 128, and word
+``w - 128`` of buffers 2 and 3 above. Rows stay in their physical buffers, and
+the rotation pointer is saved with the rest of the context state.
+
+Context switch
+--------------
+
+Every band ends with a beat that carries end of band. After that beat is
+accepted, ``s_raw_tready`` stays low until a switch command has been accepted
+and completed. The switch command is accepted (``switch_ready`` high) once the
+band has drained: its last output beat has left the pipeline, its write-back
+and statistics update are done. After a core reset the block waits for a
+switch command in the same way, and that first switch moves no data.
+
+A switch to the current context moves no data and completes in at most four
+cycles. A switch to another context runs, from acceptance:
+
+1. up to four cycles to start;
+2. 256 transfer cycles: context word ``w`` is read from the line buffers and
+   written to the outgoing context's memory, and word ``w`` of the incoming
+   context's memory is read and written to the line buffers;
+3. two cycles for the last line-buffer write.
+
+During the transfer the tracker port runs a learning scan for the outgoing
+context (its 64 reads and up to 8 writes, applying the queue of its last
+centre row) and then a prefetch scan that builds the table of the incoming
+context's next input row. Both take about 72 cycles and fit within the 256.
+
+The per-context state (input row within the stripe, stripe index, rotation
+pointer, statistics half) is held in registers. The bound of 320 cycles from
+the accepted switch to the first valid output beat applies to a switch into a
+band that continues its stripe, with its input waiting: 4 + 256 + 2 cycles,
+then five input beats up to the beat that completes the first output beat's
+window (at two lanes), then at most 48 cycles of pipeline latency, in all at
+most 315. A switch into the first band of a stripe cannot give output before
+four input rows are in (262 + 4 x 256 + 48 = 1,334 cycles at two lanes, plus
+the stripe's first beats); that latency is measured and reported separately.
+
+Pipeline and flow control
+-------------------------
+
+Accepted beats enter a pipeline that advances every cycle and carries a valid
+bit per stage. Its output beats go into an output queue that is deep enough
+for every beat in flight, and ``s_raw_tready`` is low whenever the queue
+could not take them all. Back-pressure on ``m_rgb_tready`` therefore never
+stops the pipeline and never changes a result; it only holds the input. The
+latency from the acceptance of the raw beat that completes an output beat's
+window to that output beat's ``m_rgb_tvalid``, with the output ready, is at
+most 48 cycles.
+
+Rows follow each other without a bubble: a 512-column row takes exactly
+``512 / LANES`` cycles of accepted input, so a 64-row band takes 16,384 cycles
+at two lanes, and the switch adds at most 262. Four sensors at 60 frames/s
+need 16,850 cycles a band at 1.1 GHz.
+
+Register ring
+-------------
+
+Bytes move on ``ring_in_data`` and ``ring_out_data``; ``ring_*_ctrl`` marks
+the first byte of a packet. A packet has eight bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - header: node number in bits 7 to 4, command in bits 3 to 0 (1 read, 2 write)
+   * - 1, 2
+     - register address, high byte first
+   * - 3 to 6
+     - data, most significant byte first
+   * - 7
+     - status
+
+Every byte leaves the node exactly 16 ring cycles after it arrived. A packet
+whose node number differs from ``ring_node_id``, or with another command,
+passes unchanged. The host sends every request with status 0xA5. The node
+fills in the packet on its way out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status out
+     - meaning
+   * - 0x01
+     - done: a write was posted, or a read returns its data in bytes 3 to 6
+   * - 0x02
+     - busy: the write buffer is full, or a read found the core handshake in use
+   * - 0x03
+     - timeout: the read data was not back when byte 3 had to leave
+   * - 0x04
+     - not ready: the core is in reset
+   * - other
+     - a request whose status byte was not 0xA5 passes unchanged
+
+A read is sent to the core as soon as its address is in, and its data must be
+back before byte 3 leaves. A write is posted into a one-entry buffer only when
+its status byte (0xA5) has arrived, so a packet cut short upstream is never
+written; it is acknowledged at once, and performed when the core handshake is
+free. Reads have no side effects and writes are idempotent, so a request that
+is repeated after a reset changes nothing.
+
+The core handshake is four-phase: the ring side raises a request and holds
+command, address and data stable; the core side latches them when it sees the
+request rise, performs the access, raises acknowledge with the read data and
+holds both until it sees the request fall. An access whose request falls
+before it was performed is dropped. Both directions pass through ``sync_2ff``.
+
+Reset behaviour
+---------------
+
+Both resets are synchronous, active low, and retimed by one register at their
+port. The handshake outputs (``s_raw_tready``, ``switch_ready``,
+``m_rgb_tvalid``, ``ring_out_ctrl``) are gated by the retimed reset register
+and fall in the first cycle of a reset. Every clock gate's enable includes the
+retimed reset, so gated registers see the clock edges that reset them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core (``rst_n``) alone
+     - Clears the pipeline, output queue, context state and configuration
+       registers. Memory contents are kept. The ring keeps forwarding bytes and
+       answers accesses with status 0x04. The block then waits for a switch
+       command, and every context must restart with a start of stripe.
+   * - ring (``ring_rst_n``) alone
+     - Clears the delay line and ``ring_out_data`` to zero, holds
+       ``ring_out_ctrl`` low and drops arriving bytes. A posted write not yet
+       performed is lost, and a core access whose request falls before it is
+       performed is dropped. The core keeps streaming.
+
+Memory contents are undefined after power-up. The host writes the clear
+command before the first frame; it sweeps the tracker and statistics memories
+to zero in 256 cycles and must be given while no band is streaming.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 909 ps
+     - 5 ns
+     - pixel pipeline, memories, switch, tracker, statistics, configuration
+   * - ``ring_clk``
+     - 10 ns
+     - 5 ns
+     - ring node
+
+The clocks are asynchronous in ``func``. Setup uncertainty is 27 ps and hold
+8 ps on both, in both modes, with 5% derates on cells and nets and 10% on the
+memories, which have typical timing only. Ring ports are budgeted 4 ns, the raw
+stream 410 ps, the RGB stream 365 ps, the switch command and ``rst_n`` 455 ps,
+and every port 2 ns in ``shift``. The crossings are the two request and
+acknowledge synchronizers and the data they qualify; each is bounded by a
+maximum delay that ignores clock latency.
+
+Test
+----
+
+Full scan with 16 chains: chains 0 to 14 hold the core domain, balanced
+within 10%, and chain 15 the ring domain. Flip-flops are replaced by ``SDFH``
+cells after the floorplan and stitched by location after the first global
+placement; ``SDFH`` has only an inverted output, so the chains invert. No chain
+ends on a synchronizer's first stage. ``scan_en`` is held at 1 in ``shift`` and
+0 in ``func``. The RTL has the scan ports with ``scan_out`` tied low.
