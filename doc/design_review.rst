@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+ports and corners, the clock and power plans, and the design's own hazards. A
+second review of the plan added cases D1 to D6. Each finding below was fixed in
+the plan or kept with a reason, and each names the testbench run (``+test=``)
+or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A switch into the first band of a stripe cannot give output before four
+       input rows are in (about 1,338 cycles at two lanes against 320), so a
+       bound over all switches fails whatever the design.
+     - high
+     - The 320-cycle bound applies to switches into a band that continues its
+       stripe. The stripe-start latency is reported separately, and the
+       integration notes state this reading.
+     - ``workload`` (``swap_cycles``, goal ``bench_max_swap_cycles``),
+       ``stripes`` (``stripe_start_cycles``)
+   * - R2
+     - The first output beat waits for four earlier input beats and for the
+       skid buffers, so the old margin of 10 cycles was 6 or less.
+     - medium
+     - The budget is written port to port: 4 + 256 + 2 + 4 + 48 = 314, with
+       the 48 cycles counted from the completing raw beat's acceptance.
+     - bench latency assertion in every run; ``swap_cycles``
+   * - R3
+     - A per-row lookup table of 16 entries misses a row segment defect of 20
+       pixels, so the output differs from the model.
+     - medium
+     - The table holds every entry of the context on the row (up to 64), with
+       a 9-bit column comparator per lane and entry.
+     - ``defects`` (64 static entries on one row, a run of adjacent defects)
+   * - R4
+     - On a noisy row about 112 detections compete with the prefetch reads and
+       ring accesses, so the surviving updates depend on ring timing.
+     - high
+     - At most 8 detections a row, in column order, applied in fixed slots of
+       the next prefetch scan; the ring gets only the slots left.
+     - ``learning`` (noisy row with ring traffic, bit-exact)
+   * - R5
+     - With the word layout open, eight pixels of one row need two reads of one
+       line buffer a cycle, and the switch takes about 570 cycles.
+     - medium
+     - A context word is word ``w`` of two line buffers side by side, and the
+       rotation pointer is saved with the context state.
+     - ``workload`` (``swap_cycles``, bit-exact output after each restore)
+   * - R6
+     - Statistics cleared at the context's next frame start are lost for about
+       a third of the frames before the host can read them.
+     - medium
+     - Two halves a context, used by alternate frames, and a frame-complete
+       status bit. A frame stays readable for the whole next frame.
+     - ``statistics`` (read over the ring during the next frame)
+   * - R7
+     - A registered ready or valid stays high for one cycle after the retimed
+       reset, so a transfer completes as the logic behind it clears.
+     - high
+     - The handshake outputs are gated by the retimed reset register.
+     - ``core_reset``, ``ring_reset`` (reset in mid-traffic, access in the
+       first cycle after it)
+   * - R8
+     - Clock gates enabled only by load enables stay shut during reset, so
+       gated banks keep old values and ``m_rgb_tvalid`` is unknown.
+     - high
+     - Every clock gate's enable includes the retimed reset.
+     - four-state simulation after reset; ``core_reset`` reads the
+       configuration registers' reset values back
+   * - R9
+     - Memory contents are random at power-up, giving false tracker hits and
+       no free entry.
+     - medium
+     - Contents are undefined after power-up. The clear command sweeps the
+       tracker and statistics memories, and every run issues it first.
+     - gate-level runs from random and all-ones starts
+   * - R10
+     - A ring reset during a request that waits for a busy port lets the core
+       acknowledge the old request after a new one started.
+     - medium
+     - The core side latches the request when it rises, holds acknowledge
+       until the request falls, and drops an access whose request fell first.
+     - ``ring_reset`` (ring reset in mid-access)
+   * - R11
+     - Memory clock pins added to existing leaves push their slew to about
+       135 ps against 60 ps and unbalance the memory paths.
+     - medium
+     - Each memory clock pin gets its own leaf buffer on the register tree.
+     - clock slew and skew of the first full layout, hold on the swap and
+       window paths at the fast corner
+   * - R12
+     - ``scan_out`` is tied low in the RTL and driven by the chains in the
+       netlist.
+     - none
+     - No change. The scan outputs are compared only as inserted ports, and
+       the equivalence check holds ``scan_en`` at 0 and leaves them out.
+     - equivalence check of the stitched netlist in CI
+   * - R13
+     - In a hierarchy the IR-drop limits of the levels add.
+     - none
+     - No change. The block is one level, and the 2% is its own drop from its
+       M9 supply pins; the integration notes say so.
+     - sign-off ``ir`` check
+   * - D1
+     - Known defects in the two raw rows below the centre enter the demosaic
+       uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives
+       1774 at the site above it.
+     - medium
+     - For demosaic only, a pixel of the two rows below with its static or
+       learned hit flag set is replaced by the mean of its horizontal
+       same-colour neighbours. The model does the same.
+     - ``defects``; model test of a flat field with one static defect
+   * - D2
+     - Nothing marks the end of a band, so a switch either hangs after a
+       52-row band or is taken early during an input gap.
+     - high
+     - ``tuser`` bit 5 marks the last beat of a band. A switch is accepted only
+       after that beat has drained, and input is held until the switch.
+     - ``stripes`` (bands of 13 and 52 rows), ``backpressure`` (switch
+       command raised early, input gap inside a band)
+   * - D3
+     - Detections from a band's last row are applied by the next prefetch
+       scan, which belongs to the next context, so they are learned into
+       another sensor's table.
+     - high
+     - The switch runs a learning scan for the outgoing context and then a
+       prefetch scan for the incoming context's next row, both within the
+       256-cycle transfer.
+     - ``learning`` (detections in a band's last rows, then a switch)
+   * - D4
+     - Eight stripes give 4,032 columns for a frame of 3,840, and where the
+       last stripe sits was undefined, so statistics and defect positions
+       were ambiguous.
+     - medium
+     - Stripe ``s`` starts at frame column ``504s - 4``, the last stripe is
+       padded on the right, and columns outside the frame are left out of
+       statistics and learning.
+     - ``workload`` and ``statistics`` (a frame width that is no multiple of
+       504)
+   * - D5
+     - A 32-bit zone sum wraps in a bright scene with unequal zones and reads
+       as a dark zone.
+     - medium
+     - Sums saturate at 0xFFFFFFFF, and the interface states that a zone of at
+       most 1,048,832 pixels cannot saturate.
+     - ``statistics`` (a flat field of 4095 in one zone of over a million
+       pixels)
+   * - D6
+     - A ring reset of one instance cuts a passing write short, and the next
+       instance writes the missing bytes as zero.
+     - high
+     - Requests carry status 0xA5, a write is performed only after that byte
+       arrives, and the ring reset clears the delay line and
+       ``ring_out_data``.
+     - ``ring_reset`` and ``ring_errors`` (cut-short packet, bad status byte)

@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+BLENHEIM-DPC is delivered as one hard block with its GDS, LEF, Liberty for the
+slow and fast corners, netlist, SPEF and the SDC of each mode. Three instances
+serve the chip, each with its own ``ring_node_id`` strap.
+
+Placement and supply
+--------------------
+
+The raw stream pins are on the west edge (M4), the RGB pins on the east edge
+(M4), and the switch command, ring, clocks, resets and scan pins on the south
+edge (M5). The north edge has no pins. A 14 x 14 um keep-out at the north-east
+corner is free of cells, wires and straps on every layer for the chip's
+thermal sensor and process monitor.
+
+The supply pins are the block's M9 straps. The static IR drop limit of 2% is
+the block's own drop from those pins to its cells and memories. The drop in
+the chip's grid up to the M9 pins is outside it and must be budgeted at the
+chip level, since the two add.
+
+Clocks and timing
+-----------------
+
+``clk`` (1.1 GHz) and ``ring_clk`` (100 MHz) are asynchronous. The block's
+port budgets count from the mean arrival of ``clk`` at its registers (raw
+stream 410 ps, RGB stream 365 ps, switch command and ``rst_n`` 455 ps, ring
+ports 4 ns). The Liberty views carry the clock latency of the built tree, so
+the chip's tree balances to the block's clock pin.
+
+Stream and switch protocol
+--------------------------
+
+The source must mark every band with start of band on its first beat and end
+of band on its last. After each band the source must issue a switch command
+before the next band, also when the next band belongs to the same context.
+``s_raw_tready`` stays low from the accepted end-of-band beat until that
+switch has completed, so a source that sends the next band early is simply
+held.
+
+Stripe ``s`` of a frame starts at frame column ``504*s - 4``. The DMA must
+pad the last stripe on the right; padding columns do not enter statistics or
+learning.
+
+Switch latency
+--------------
+
+The switch bound of 320 core cycles applies to a switch into a band that
+continues its stripe, with its input waiting: from the accepted switch command
+to the first valid output beat. A switch into the first band of a stripe
+cannot give output before four input rows are in, so its latency is about
+1,340 cycles at two lanes. It happens once per stripe and context, and the
+throughput figure (cycles a band) includes it in the band-slot budget.
+
+Register ring
+-------------
+
+The host sends every request with status byte 0xA5. A write is performed only
+when that byte arrives, so a packet cut short by a ring reset upstream is
+never written. Every access is idempotent: a request repeated after a busy or
+timeout status, or after either reset, changes nothing more.
+
+Memory contents are undefined after power-up. Before the first frame the host
+must write the clear command (``COMMAND`` bit 0) and wait until
+``GLOBAL_STATUS`` bit 0 reads 0. After a core reset alone the memories keep
+their contents, the configuration registers return to their reset values and
+every context must restart with a start of stripe.
+
+Statistics of a context's completed frame stay in their half of the
+statistics memory for the whole of its next frame. ``STATUS`` bit 0 marks the
+completion and bit 1 names the half.
