@@ -1,0 +1,335 @@
+import numpy as np
+import pytest
+
+from dpc_model import (
+    COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
+    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, REPLACED, REQUEST_STATUS, START_BAND,
+    START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
+    DpcModel, context_register, demosaic_row, entry_fields, make_entry, statistics_address,
+    tracker_address,
+)
+
+
+def configured(settings=None, lanes=2):
+    model = DpcModel(lanes)
+    model.write_register(COMMAND, 1)
+    for context in range(4):
+        for offset, value in (settings or {}).items():
+            model.write_register(context_register(context, offset), value)
+    return model
+
+
+def decode(beats, lanes=2):
+    words = []
+    for _, _, data in beats:
+        for lane in range(lanes):
+            words.append(data >> (36 * lane) & (1 << 36) - 1)
+    words = np.array(words, dtype=np.int64)
+    return np.stack([words & 0xFFF, words >> 12 & 0xFFF, words >> 24 & 0xFFF], axis=1)
+
+
+def run_stripe(model, rows, context=0, start_frame=True, band_rows=None):
+    """Push a stripe as one band (or bands of band_rows); returns the RGB of every output row."""
+    band_rows = band_rows or len(rows)
+    outputs = []
+    for start in range(0, len(rows), band_rows):
+        model.switch(context)
+        band = rows[start:start + band_rows]
+        for index, row in enumerate(band):
+            first = start == 0 and index == 0
+            beats = model.push_row(row, context, start_frame=first and start_frame, start_stripe=first,
+                                   start_band=index == 0, end_band=index == len(band) - 1)
+            if beats:
+                outputs.append(decode(beats, model.lanes))
+    return outputs
+
+
+def bayer_flat(rows, red, green, blue):
+    image = np.empty((rows, STRIPE_COLUMNS), dtype=np.int64)
+    image[0::2, 0::2] = red
+    image[0::2, 1::2] = green
+    image[1::2, 0::2] = green
+    image[1::2, 1::2] = blue
+    return image
+
+
+def stored_row(model, frame_row):
+    """The line-buffer word of a frame row still held by the current context."""
+    state = model.contexts[model.current]
+    age = state.row - 1 - (frame_row + 2)
+    assert 0 <= age < 4
+    return model.line_buffers[(state.rotation - 1 - age) % 4]
+
+
+# demosaic
+
+def test_flat_field_gives_each_channel_its_level():
+    model = configured({DEFECT_THRESHOLD: 100})
+    outputs = run_stripe(model, bayer_flat(12, 1000, 1500, 700))
+    assert len(outputs) == 8
+    for rgb in outputs:
+        assert (rgb == [1000, 1500, 700]).all()
+
+
+def test_linear_ramp_is_interpolated_exactly():
+    columns = np.arange(STRIPE_COLUMNS)
+    rows = np.tile(200 + 5 * columns, (12, 1))
+    model = configured({DEFECT_THRESHOLD: 100})
+    outputs = run_stripe(model, rows)
+    expected = 200 + 5 * np.arange(4, 508)
+    for rgb in outputs:
+        for channel in range(3):
+            assert (rgb[:, channel] == expected).all()
+
+
+def test_rounding_is_half_up_and_clamped():
+    zero = np.zeros(STRIPE_COLUMNS, dtype=np.int64)
+    rows = [zero.copy() for _ in range(5)]
+    # G at the R site of output column 4: one green neighbour of 2 gives (4 + 4) >> 3 = 1
+    rows[2][5] = 2
+    # B at the R site of column 8: a far red neighbour of 4095 drives the sum negative
+    rows[2][10] = 4095
+    red, green, blue = demosaic_row(rows, 2)
+    assert green[0] == 1
+    assert blue[4] == 0
+    rows[2][5] = 1
+    red, green, blue = demosaic_row(rows, 2)
+    assert green[0] == 0
+    rows[2][5] = 4095
+    rows[2][4] = 4095
+    red, green, blue = demosaic_row(rows, 2)
+    assert red[0] == 4095
+
+
+# correction
+
+def test_hot_pixel_is_replaced_by_the_mean_of_the_flat_pair():
+    rows = np.full((12, STRIPE_COLUMNS), 1000, dtype=np.int64)
+    rows[6 + 2, 100 + 4] = 4000
+    model = configured({DEFECT_THRESHOLD: 256})
+    outputs = run_stripe(model, rows[:6 + 2 + 3])
+    word = stored_row(model, 6)[100 + 4]
+    assert word & 0xFFF == 1000
+    assert word >> 12 == DYNAMIC | REPLACED
+    assert (outputs[6] == 1000).all()
+
+
+def test_replacement_follows_the_lowest_gradient():
+    columns = np.arange(STRIPE_COLUMNS)
+    rows = np.tile(1000 + 10 * columns, (12, 1))
+    rows[6 + 2, 200 + 4] = 4000
+    model = configured({DEFECT_THRESHOLD: 200})
+    run_stripe(model, rows[:6 + 2 + 3])
+    assert stored_row(model, 6)[204] & 0xFFF == 1000 + 10 * 204
+
+
+def test_gradient_tie_goes_to_the_horizontal_pair():
+    rows = np.full((12, STRIPE_COLUMNS), 1000, dtype=np.int64)
+    centre_row, column = 6 + 2, 204
+    rows[centre_row, column - 2] = rows[centre_row, column + 2] = 1200
+    rows[centre_row - 2, column] = rows[centre_row + 2, column] = 800
+    rows[centre_row - 2, column - 2] = 600
+    rows[centre_row + 2, column + 2] = 800
+    rows[centre_row - 2, column + 2] = 900
+    rows[centre_row + 2, column - 2] = 1100
+    rows[centre_row, column] = 3000
+    model = configured({DEFECT_THRESHOLD: 100})
+    run_stripe(model, rows[:centre_row + 3])
+    assert stored_row(model, 6)[column] & 0xFFF == 1200
+
+
+def test_known_defect_below_is_substituted_for_demosaic():
+    rows = np.full((14, STRIPE_COLUMNS), 1000, dtype=np.int64)
+    # Gb at frame row 7, column 100, stuck at 4095
+    rows[7 + 2, 100 + 4] = 4095
+    plain = configured({DEFECT_THRESHOLD: 4095})
+    marked = configured({DEFECT_THRESHOLD: 4095})
+    marked.write_register(tracker_address(0, 0), make_entry(100, 7, static=True))
+    site_above = run_stripe(plain, rows)[6][100]
+    assert site_above[1] == 1774
+    site_above = run_stripe(marked, rows)[6][100]
+    assert (site_above == 1000).all()
+
+
+def test_threshold_and_flags_from_the_tracker():
+    rows = np.full((14, STRIPE_COLUMNS), 2000, dtype=np.int64)
+    rows[5 + 2, 50 + 4] = 2300
+    rows[5 + 2, 60 + 4] = 2301
+    model = configured({DEFECT_THRESHOLD: 300, LEARN_THRESHOLD: 3})
+    model.write_register(tracker_address(0, 7), make_entry(70, 5, static=False, confidence=3))
+    model.write_register(tracker_address(0, 9), make_entry(80, 5, static=False, confidence=2))
+    run_stripe(model, rows[:5 + 2 + 3])
+    stored = stored_row(model, 5)
+    assert stored[54] >> 12 == 0
+    assert stored[64] >> 12 == DYNAMIC | REPLACED
+    assert stored[74] >> 12 == LEARNED_HIT | REPLACED
+    assert stored[84] >> 12 == 0
+
+
+# tracker
+
+def test_lookup_maps_frame_columns_into_both_stripes_of_a_seam():
+    model = configured()
+    model.write_register(tracker_address(1, 3), make_entry(502, 9, static=True))
+    model.write_register(tracker_address(1, 4), make_entry(600, 9, static=False, confidence=4))
+    table = model.scan(1, 0, 9, [])
+    assert np.flatnonzero(table).tolist() == [506]
+    table = model.scan(1, 1, 9, [])
+    assert np.flatnonzero(table).tolist() == [2, 100]
+    assert table[2] == STATIC_HIT and table[100] == LEARNED_HIT
+    assert not model.scan(1, 1, 8, []).any()
+
+
+def test_learning_matches_raises_saturates_and_takes_the_lowest_free_entry():
+    model = configured()
+    model.write_register(tracker_address(2, 0), make_entry(10, 4, static=True))
+    model.write_register(tracker_address(2, 1), make_entry(11, 4, confidence=6))
+    model.write_register(tracker_address(2, 3), make_entry(12, 4, confidence=7))
+    model.scan(2, 0, 0, [(10, 4), (11, 4), (12, 4), (13, 4), (14, 4)])
+    entries = [entry_fields(model.read_register(tracker_address(2, index))) for index in range(6)]
+    assert entries[0]["static"] and entries[0]["confidence"] == 0
+    assert entries[1]["confidence"] == 7
+    assert entries[3]["confidence"] == 7
+    assert (entries[2]["x"], entries[2]["confidence"], entries[2]["static"]) == (13, 1, 0)
+    assert (entries[4]["x"], entries[4]["confidence"]) == (14, 1)
+    assert not entries[5]["valid"]
+
+
+def test_learning_drops_candidates_when_the_table_is_full():
+    model = configured()
+    for index in range(64):
+        model.write_register(tracker_address(0, index), make_entry(index, 0, static=True))
+    before = model.tracker.copy()
+    model.scan(0, 0, 0, [(200, 3)])
+    assert (model.tracker == before).all()
+
+
+def test_queue_keeps_the_first_eight_detections_of_a_row():
+    rows = np.full((12, STRIPE_COLUMNS), 1000, dtype=np.int64)
+    hot = list(range(10, 50, 4))
+    for column in hot:
+        rows[4 + 2, column + 4] = 3000
+    model = configured({DEFECT_THRESHOLD: 100})
+    run_stripe(model, rows)
+    learned = [entry_fields(model.read_register(tracker_address(0, index))) for index in range(10)]
+    assert [(entry["x"], entry["y"]) for entry in learned[:8]] == [(column, 4) for column in hot[:8]]
+    assert not learned[8]["valid"]
+
+
+def test_split_bands_match_one_band():
+    random = np.random.default_rng(5)
+    rows = random.integers(800, 1400, (40, STRIPE_COLUMNS))
+    rows[10, 30] = 4095
+    other = random.integers(0, 4095, (40, STRIPE_COLUMNS))
+    whole = configured({DEFECT_THRESHOLD: 150})
+    expected = run_stripe(whole, rows)
+
+    split = configured({DEFECT_THRESHOLD: 150})
+    outputs = []
+    for band, start in enumerate(range(0, 40, 8)):
+        split.switch(0)
+        for index in range(8):
+            beats = split.push_row(rows[start + index], 0, start_frame=start + index == 0,
+                                   start_stripe=start + index == 0, start_band=index == 0, end_band=index == 7)
+            if beats:
+                outputs.append(decode(beats))
+        split.switch(1 + band % 3)
+        for index in range(8):
+            split.push_row(other[start + index], 1 + band % 3, start_frame=start == 0 and index == 0,
+                           start_stripe=index == 0 and start < 24, start_band=index == 0, end_band=index == 7)
+    assert len(outputs) == len(expected)
+    for got, want in zip(outputs, expected):
+        assert (got == want).all()
+
+
+# statistics
+
+def test_statistics_zones_bins_and_frame_done():
+    model = configured({FRAME_WIDTH: 300, FRAME_HEIGHT: 3, DEFECT_THRESHOLD: 4095})
+    for index, bound in enumerate((100, 200, 4095)):
+        model.write_register(context_register(0, 4 + index), bound)
+    for index, bound in enumerate((1, 4095, 4095)):
+        model.write_register(context_register(0, 7 + index), bound)
+    run_stripe(model, np.full((7, STRIPE_COLUMNS), 2048, dtype=np.int64))
+    value = lambda number: model.read_register(statistics_address(0, 1, number))
+    # zone 0 holds 100 columns of frame row 0, zone 4 the same columns of rows 1 and 2
+    assert value(0) == 100 * 2048
+    assert value(3 * 4 + 1) == 200 * 2048
+    assert value(3 * 6 + 2) == 200 * 2048
+    assert value(3 * 3) == 0
+    assert value(48 + 8) == 900
+    assert model.read_register(context_register(0, STATUS)) == 0b11
+
+
+def test_statistics_saturate():
+    model = configured({FRAME_WIDTH: 504, FRAME_HEIGHT: 4095, DEFECT_THRESHOLD: 4095})
+    model.contexts[0].half = 1
+    model.statistics[64:128] = 0xFFFFF000
+    bright = np.full(OUTPUT_COLUMNS, 4095, dtype=np.int64)
+    model.add_statistics(0, 0, bright, bright, bright)
+    assert model.read_register(statistics_address(0, 1, 0)) == 0xFFFFFFFF
+    assert model.read_register(statistics_address(0, 1, 48 + 15)) == 0xFFFFF000 + 504
+
+
+def test_halves_alternate_and_status_clears():
+    model = configured({FRAME_WIDTH: 504, FRAME_HEIGHT: 2, DEFECT_THRESHOLD: 4095})
+    frame = np.full((6, STRIPE_COLUMNS), 400, dtype=np.int64)
+    run_stripe(model, frame)
+    assert model.read_register(context_register(0, STATUS)) == 0b11
+    run_stripe(model, frame + 100)
+    assert model.read_register(context_register(0, STATUS)) == 0b01
+    assert model.read_register(statistics_address(0, 1, 0)) == 2 * 504 * 400
+    assert model.read_register(statistics_address(0, 0, 0)) == 2 * 504 * 500
+    model.write_register(context_register(0, STATUS), 1)
+    assert model.read_register(context_register(0, STATUS)) == 0
+
+
+# stream markers
+
+def test_output_markers():
+    model = configured({DEFECT_THRESHOLD: 4095})
+    model.switch(2)
+    rows = bayer_flat(7, 100, 200, 300)
+    markers = []
+    for index, row in enumerate(rows):
+        beats = model.push_row(row, 2, start_frame=index == 0, start_stripe=index == 0, start_band=index == 0,
+                               end_band=index == len(rows) - 1)
+        markers += [(tuser, last) for tuser, last, _ in beats]
+    assert len(markers) == 3 * OUTPUT_COLUMNS // 2
+    assert markers[0] == (START_FRAME | START_STRIPE | START_BAND | 2 << 3, 0)
+    assert markers[251] == (2 << 3, 1)
+    assert markers[252] == (2 << 3, 0)
+    assert markers[-1] == (END_BAND | 2 << 3, 1)
+
+
+# register ring
+
+def test_ring_packets():
+    model = configured()
+    assert model.ring_packet(0x31, 0x0000, 0x1234, REQUEST_STATUS) == (0x1234, REQUEST_STATUS)
+    assert model.ring_packet(0x53, 0x0000, 0x1234, REQUEST_STATUS) == (0x1234, REQUEST_STATUS)
+    assert model.ring_packet(0x52, 0x0000, 77, 0x00) == (77, 0x00)
+    assert model.read_register(context_register(0, DEFECT_THRESHOLD)) == 256
+    assert model.ring_packet(0x52, 0x0000, 0xFFFF, REQUEST_STATUS) == (0xFFFF, STATUS_DONE)
+    assert model.ring_packet(0x51, 0x0000, 0, REQUEST_STATUS) == (0xFFF, STATUS_DONE)
+    assert model.ring_packet(0x51, 0x0000, 0, REQUEST_STATUS, core_in_reset=True) == (0, STATUS_NOT_READY)
+    assert model.read_register(0x000B) == 0
+    assert model.read_register(COMMAND) == 0
+    assert model.read_register(0x3000) == 0
+    assert model.read_register(GLOBAL_STATUS) == 0
+    model.write_register(tracker_address(3, 63), 0xFFFFFFFF)
+    assert model.read_register(tracker_address(3, 63)) == 0x1FFFFFFF
+    model.write_register(statistics_address(0, 0, 0), 5)
+    assert model.read_register(statistics_address(0, 0, 0)) == 0
+
+
+def test_core_reset_keeps_memories_and_restores_registers():
+    model = configured({DEFECT_THRESHOLD: 12, FRAME_WIDTH: 640})
+    model.write_register(tracker_address(0, 1), make_entry(5, 6, static=True))
+    model.core_reset()
+    assert model.read_register(context_register(3, DEFECT_THRESHOLD)) == 256
+    assert model.read_register(context_register(3, FRAME_WIDTH)) == 3840
+    assert model.read_register(context_register(3, 9)) == 1620
+    assert model.read_register(tracker_address(0, 1)) == make_entry(5, 6, static=True)
+    with pytest.raises(AssertionError):
+        model.push_row(np.zeros(STRIPE_COLUMNS, dtype=np.int64), 0, start_frame=True)
