@@ -70,7 +70,9 @@ Correction runs on the centre row at stripe columns 2 to 509. Columns 0, 1,
 is the window pixel at row offset ``dy`` and column offset ``dx`` from the
 centre ``C = P(0,0)``. Rows ``dy = -2`` and ``-1`` hold corrected values, all
 other window values are raw (the centre row's own neighbours included), so no
-corrected value of the centre row feeds the correction of a later one.
+corrected value of the centre row feeds the correction of a later one. For
+centre rows 2 and 3 of a stripe the rows above are halo rows 0 and 1, which are
+used as stored, uncorrected.
 
 The eight same-colour neighbours are ``P(-2,-2)``, ``P(-2,0)``, ``P(-2,2)``,
 ``P(0,-2)``, ``P(0,2)``, ``P(2,-2)``, ``P(2,0)`` and ``P(2,2)``. With
@@ -163,8 +165,13 @@ The tracker memory (256 x 32) holds 64 entries per context at word
    * - 31:29
      - zero
 
+Bits 31 to 29 are not stored and read 0.
+
 A valid entry hits a pixel when its ``x`` and ``y`` equal the pixel's frame
-coordinates. A static entry sets the static hit flag. A learned entry (static
+coordinates. They are compared as whole numbers, so pixels at negative frame
+coordinates (the halo before frame row and column 0) are never hit, and an
+entry lies in stripe ``s`` at stripe column ``x - 504*s + 4`` only where that
+is 0 to 511. A static entry sets the static hit flag. A learned entry (static
 clear) sets the learned hit flag when its confidence is at least the context's
 ``LEARN_THRESHOLD``. Flags are attached when a pixel is written into its line
 buffer and travel with it.
@@ -175,6 +182,10 @@ table for row ``r + 1`` is built during row ``r`` by the prefetch scan, which
 reads all 64 entries of the context in index order. The table of an input row
 that carries start of stripe is empty (it is a halo row). The table of the
 first row after a switch into another context is built during the switch.
+A prefetch scan runs during every input row, the last row of a band included.
+A switch to the current context runs no scan, so the first row after it uses
+the table built during the last row before it, and the queue of that row's
+centre row is applied by the next prefetch scan.
 
 Learning. A dynamic detection of a centre pixel in output columns 4 to 507,
 inside the frame (frame column below ``FRAME_WIDTH``, frame row below
@@ -191,6 +202,9 @@ After the scan, candidates are applied in queue order:
 3. Otherwise the candidate takes the lowest-indexed entry that was invalid in
    the scan and not yet taken by an earlier candidate, written as valid,
    learned, confidence 1. With no such entry it is dropped.
+
+A candidate that matches more than one valid entry, which only ring writes can
+cause, is decided by the lowest-indexed of them.
 
 All writes of one scan happen after its 64 reads, so the table built by that
 scan holds the entries as they were before its own updates. Learning is
@@ -350,8 +364,9 @@ A read is sent to the core as soon as its address is in, and its data must be
 back before byte 3 leaves. A write is posted into a one-entry buffer only when
 its status byte (0xA5) has arrived, so a packet cut short upstream is never
 written; it is acknowledged at once, and performed when the core handshake is
-free. Reads have no side effects and writes are idempotent, so a request that
-is repeated after a reset changes nothing.
+free. A write leaves the node with its data bytes unchanged, and the
+write-only ``COMMAND`` register reads 0. Reads have no side effects and writes
+are idempotent, so a request that is repeated after a reset changes nothing.
 
 The core handshake is four-phase: the ring side raises a request and holds
 command, address and data stable; the core side latches them when it sees the
