@@ -5,8 +5,8 @@ from dpc_model import (
     COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
     GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, REPLACED, REQUEST_STATUS, START_BAND,
     START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
-    DpcModel, context_register, demosaic_row, entry_fields, make_entry, statistics_address,
-    tracker_address,
+    DpcModel, context_register, correct_row, demosaic_row, entry_fields, make_entry, statistics_address,
+    substitute_known, tracker_address,
 )
 
 
@@ -99,6 +99,60 @@ def test_rounding_is_half_up_and_clamped():
     rows[2][4] = 4095
     red, green, blue = demosaic_row(rows, 2)
     assert red[0] == 4095
+
+
+def test_array_code_matches_a_pixel_by_pixel_reading():
+    random = np.random.default_rng(11)
+    values = random.integers(0, 4096, (5, STRIPE_COLUMNS))
+    flags = random.choice([0, 0, 0, STATIC_HIT, LEARNED_HIT], (5, STRIPE_COLUMNS))
+    threshold = 900
+    corrected, corrected_flags, _ = correct_row(values[0], values[2], flags[2], values[4], threshold)
+    lower = [substitute_known(values[3], flags[3]), substitute_known(values[4], flags[4])]
+    window = [values[0], values[1], corrected] + lower
+    for centre_row in (2, 3):
+        red, green, blue = demosaic_row(window, centre_row)
+        for column in range(4, 508):
+            def pixel(dy, dx):
+                return int(window[dy + 2][column + dx])
+            centre = pixel(0, 0)
+            cross = (4 * centre + 2 * sum(pixel(dy, dx) for dy, dx in ((0, -1), (0, 1), (-1, 0), (1, 0)))
+                     - sum(pixel(dy, dx) for dy, dx in ((0, -2), (0, 2), (-2, 0), (2, 0))))
+            diagonal = sum(pixel(dy, dx) for dy in (-1, 1) for dx in (-1, 1))
+            opposite = (4 * centre + 2 * diagonal
+                        - sum(pixel(dy, dx) for dy, dx in ((0, -2), (0, 2), (-2, 0), (2, 0))))
+            beside = 6 * centre + 4 * (pixel(0, -1) + pixel(0, 1)) - pixel(0, -2) - pixel(0, 2) - diagonal
+            above = 6 * centre + 4 * (pixel(-1, 0) + pixel(1, 0)) - pixel(-2, 0) - pixel(2, 0) - diagonal
+            finish = lambda total: min(max((total + 4) // 8, 0), 4095)
+            site = (centre_row % 2, column % 2)
+            expected = {
+                (0, 0): (centre, finish(cross), finish(opposite)),
+                (0, 1): (finish(beside), centre, finish(above)),
+                (1, 0): (finish(above), centre, finish(beside)),
+                (1, 1): (finish(opposite), finish(cross), centre),
+            }[site]
+            assert (red[column - 4], green[column - 4], blue[column - 4]) == expected
+
+    for column in range(STRIPE_COLUMNS):
+        raw = int(values[2][column])
+        if column < 2 or column > 509:
+            assert corrected[column] == raw and corrected_flags[column] == flags[2][column]
+            continue
+        def pixel(dy, dx):
+            return int(values[dy + 2][column + dx])
+        neighbours = [pixel(dy, dx) for dy in (-2, 0, 2) for dx in (-2, 0, 2) if (dy, dx) != (0, 0)]
+        dynamic = raw > max(neighbours) + threshold or raw + threshold < min(neighbours)
+        pairs = [(pixel(0, -2), pixel(0, 2)), (pixel(-2, 0), pixel(2, 0)),
+                 (pixel(-2, -2), pixel(2, 2)), (pixel(-2, 2), pixel(2, -2))]
+        gradients = [abs(first - second) for first, second in pairs]
+        first, second = pairs[gradients.index(min(gradients))]
+        replaced = dynamic or flags[2][column] != 0
+        assert corrected[column] == ((first + second + 1) >> 1 if replaced else raw)
+        assert corrected_flags[column] == flags[2][column] | DYNAMIC * dynamic | REPLACED * replaced
+        for row in (0, 1):
+            below = int(values[3 + row][column])
+            if flags[3 + row][column]:
+                below = (int(values[3 + row][column - 2]) + int(values[3 + row][column + 2]) + 1) >> 1
+            assert lower[row][column] == below
 
 
 # correction
