@@ -1,0 +1,336 @@
+Verification
+============
+
+BLENHEIM-DPC is verified against a reference model written from the
+specification. The model produces every output beat, register value and
+memory word that a run can see, and its case generator writes them as files
+that the self-checking testbench reads. The RTL passes a run when its output
+stream and ring answers match those files exactly.
+
+Reference model
+---------------
+
+The model (``model/dpc_model.py``, class ``DpcModel``) works one input row at a
+time, in the order that the specification (sections Frame, stripe and band
+geometry to Statistics) gives for each row:
+
+1. the lookup flags of the row are attached from the table built for it (an
+   empty table at a start of stripe);
+2. the prefetch scan reads the context's 64 tracker entries, builds the table
+   of the next row and then applies the learning queue of the previous centre
+   row;
+3. the centre row is corrected and written back into its line buffer, and its
+   first eight learning candidates form the new queue;
+4. the demosaic window (two corrected rows above, the corrected centre row, two
+   raw rows below with known defects substituted) gives the output row;
+5. the row's zone sums and histogram are added into the statistics memory with
+   saturation, and a frame is marked complete at its last row;
+6. the output beats are formed with their markers.
+
+A switch to another context saves the line buffers into the outgoing context's
+memory in the specified word layout, restores the incoming context's rows and
+rotation, applies the outgoing queue in a learning scan and builds the
+incoming table in a prefetch scan. The registers, the tracker and the
+statistics memory are reached as the ring sees them (``read_register``,
+``write_register`` and ``ring_packet``). A core reset restores the
+configuration and context state and keeps the memories.
+
+The model has no clock. Busy and timeout statuses, the cycle in which a ring
+access lands between scans or row-end updates, and the latency figures are
+outside it. The cases compare only what the specification fixes regardless of
+that timing (see Case files).
+
+The model checks itself on small hand cases with ``python3 -m pytest model``,
+which needs numpy and pytest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected
+   * - flat Bayer field, one level per colour
+     - every output pixel carries the three levels
+   * - linear ramp
+     - demosaic reproduces the ramp exactly
+   * - single hot pixel in a flat field
+     - replaced by the neighbour mean, flags dynamic and replaced
+   * - hot pixel on a horizontal ramp
+     - the vertical pair wins; a tie of all gradients takes the horizontal pair
+   * - green pixel at 4095 below an R site in a field of 1000
+     - 1774 at the site above without a tracker entry, 1000 with one
+   * - threshold edge, learned entries at and below the threshold
+     - detection only beyond ``T``; only the entry at the threshold flags
+   * - entries near the stripe seam
+     - a frame column hits both stripes that hold it
+   * - learning queue
+     - first eight detections, confidence saturates at 7, lowest free entry,
+       static match unchanged, candidates dropped when the table is full
+   * - one stripe as one band, and as bands between other contexts
+     - identical output
+   * - zones, bins, halves, saturation and status
+     - sums per zone, saturation at 0xFFFFFFFF, alternate halves, write 1 to
+       clear
+   * - ring packets and unmapped addresses
+     - other nodes and bad status bytes pass unchanged, reserved bits read 0
+
+Case files
+----------
+
+``model/make_cases.py`` writes one folder a run into ``tests/cases`` (about
+5 seconds, 24 MB at two lanes). It takes ``--lanes`` (2 or 4, which must match
+the default ``LANES`` of the RTL), ``--output``, ``--seed`` and the names of the
+runs to write; ``--help`` lists them. The files are committed with the
+generator and are written again after every change of the model. Each file
+begins with a ``//`` line that names the generator. All other lines hold one
+hexadecimal word, and a word of all ones ends every list.
+
+beats.hex holds the input stream, one 96-bit word a beat. The testbench issues
+a switch to the context in ``tuser`` before every beat with start of band and
+waits for ``switch_ready``. The first eight beats of every band have no gap, so
+that each switch is measured with its input waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 95:80
+     - idle cycles (``s_raw_tvalid`` low) before the beat is offered
+   * - 79:72
+     - ``s_raw_tuser`` (bits 5 to 0)
+   * - 64
+     - ``s_raw_tlast``
+   * - 63:0
+     - ``s_raw_tdata``, lane ``l`` in bits ``12l+11`` to ``12l``
+
+expect.hex holds the output stream, one 160-bit word a beat, compared in order.
+An extra, missing or different beat fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 159:152
+     - ``m_rgb_tuser`` (bits 5 to 0)
+   * - 144
+     - ``m_rgb_tlast``
+   * - 143:0
+     - ``m_rgb_tdata``, lane ``l`` in bits ``36l+35`` to ``36l``
+
+ring.hex holds the register ring operations, one 128-bit word each, executed
+in order. The input stream starts once every operation with ``after_beat`` 0
+has completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:96
+     - ``after_beat``: the operation starts once at least this many input
+       beats have been accepted in the run, core resets included
+   * - 95:88
+     - kind (table below)
+   * - 87:80
+     - header byte sent (node 5, command 1 read or 2 write)
+   * - 79:64
+     - address
+   * - 63:32
+     - write data or expected read data; pulse length or wait for kinds 4, 5
+       and 7
+   * - 31:24
+     - status byte sent (0xA5 for a valid request)
+   * - 23:16
+     - expected status byte
+   * - 15:0
+     - check flags (table below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - operation
+   * - 1
+     - send a packet and check its return
+   * - 2
+     - poll ``GLOBAL_STATUS`` until bit 0 (clear busy) reads 0
+   * - 3
+     - wait until the input and output streams have both finished
+   * - 4
+     - ring reset pulse, length in ring cycles
+   * - 5
+     - core reset pulse, length in core cycles
+   * - 6
+     - wait until no core reset pulse is running
+   * - 7
+     - wait the given number of ring cycles
+
+Kinds 4 and 5 hold the ring driver until the pulse has ended, so the next
+operation is an access in the first ring cycle after the reset. With flag
+bit 4 the next operation starts while the pulse runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag bit
+     - meaning
+   * - 0
+     - compare the data bytes: for an access to this node only when the status
+       out is 0x01, for a packet that passes unchanged always
+   * - 1
+     - compare the status byte
+   * - 2
+     - retry while the status is 0x02 or 0x03, up to 64 tries
+   * - 3
+     - retry while the status is 0x04, up to 64 tries
+   * - 4
+     - start the next operation when this packet has been sent
+   * - 5
+     - start the next operation when byte 2 of this packet has been sent
+   * - 6
+     - the packet may be cut by the ring reset that follows, so its return is
+       neither awaited nor checked
+   * - 15:8
+     - bit ``8+k`` accepts status ``k`` as well as the expected one
+
+Header and address bytes must always come back unchanged.
+
+control.hex holds output back-pressure, one 64-bit word each: ``after_beat``
+in bits 63 to 32, the kind in bits 31 to 24 (1 holds ``m_rgb_tready`` low, 2
+drives it from a 50% random sequence) and the length in cycles in bits 23
+to 0. The resets of the cases are all in ring.hex.
+
+figures.txt lists what the run should report as ``key value`` lines: bands,
+continuing bands, stripe and frame starts, resets, input and output beats and
+ring operations.
+
+Core reset in mid-traffic. A core reset from ring.hex makes the input driver
+drop ``s_raw_tvalid``, abandon the beats not yet accepted and skip past the
+next resume marker, a beats.hex word with gap 0xFFFE. Bits 31 to 0 of that
+marker give the number of ring.hex operations that must have completed before
+the next beat is offered. The switch before that beat is issued as soon as the
+reset has ended. The output words before the resync marker (an expect.hex word
+with bit 159 set) form a prefix that the reset may cut short, and every beat
+after the reset is compared with the words after the marker. The model clears
+the configuration, context state and pipeline at the marker and keeps the
+memories, so the stream after it starts a stripe, and the configuration is
+written again before it. A core reset before the first beat has been offered
+moves neither the input driver nor the output checker.
+
+Timing of the cases. Ring accesses that overlap the stream are compared only
+where the model shows one value for as long as the access can happen. The
+generator checks every such read from the row before its ``after_beat`` to 700
+beats after the latest start that the earlier operations allow, and every
+tracker write during the stream must not touch a context that streams within
+about 2,800 beats of it. A case that breaks either rule is not written. Reads
+after a kind 3 wait see the final state.
+
+Runs
+----
+
+Every run first writes ``COMMAND`` bit 0, waits for the clear, and then writes
+the configuration it needs. All runs use ``ring_node_id`` 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - traffic
+     - checked
+   * - ``workload``
+     - four contexts in rotation, each a stripe start and two continuing
+       bands of 64 rows (12 bands, 8 continuing), input always valid, output
+       always ready; frames of 476 to 500 by 182 to 188 pixels, spots and
+       static entries
+     - output, learned entries, statistics and frame status of every context;
+       ``band_cycles`` and ``swap_cycles`` (R1, R5, D4)
+   * - ``idle``
+     - one context, 6,000 idle cycles, then a stripe of 8 rows
+     - output and status after a long idle window
+   * - ``quarter``
+     - one context, two bands of 16 rows with 3 idle cycles before each beat
+     - output and statistics at 25% input duty
+   * - ``defects``
+     - 64 static entries on one frame row, a run of five hot pixels and two
+       dead ones, entries on the stripe seam, learned entries at and below the
+       threshold, an invalid entry; two stripes of two contexts
+     - output bit-exact, tracker contents (R3, D1)
+   * - ``learning``
+     - two contexts of nine frames of 8 rows, threshold 0, noisy frame rows 2
+       and 7 repeated and row 5 moving, so that confidences rise to 7 and the
+       table fills; the last centre row of each band is noisy; tracker reads
+       and writes of the other contexts during every band
+     - output bit-exact, every entry of both contexts, including the queue of
+       the last row applied at each switch and left pending at the end (R4,
+       D3)
+   * - ``statistics``
+     - a frame of context 2 (600 by 20 pixels, two stripes, 16 zones), read
+       over the ring during its next frame; a frame of context 0
+     - the completed half and status during the next frame, the half in use
+       (status only), write 1 to clear (R6, D4)
+   * - ``stripes``
+     - a frame of 1,000 by 61 pixels in bands of 13 and 52 rows, between three
+       frames of 504 by 4 pixels of another context
+     - markers of frame, stripe and band starts, ``stripe_start_cycles``,
+       status and statistics of both geometries (D2)
+   * - ``backpressure``
+     - two contexts, four bands, bursts and random ready, random input gaps,
+       one gap of 400 cycles, ready held low across every band end
+     - output unchanged by back-pressure, switch held until the band drains
+       (D2)
+   * - ``core_reset``
+     - a core reset of 40 cycles in mid-band, then two stripes in two
+       contexts
+     - reset values read back, access in the first cycle after the reset, a
+       static entry kept across the reset (R7, R8)
+   * - ``ring_reset``
+     - three ring resets in mid-access (a statistics read, a posted write, a
+       tracker read) while one context streams
+     - the first access after each reset returns its own data, output
+       unchanged (R7, R10, D6)
+   * - ``ring_errors``
+     - packets for another node and with other commands, bad status bytes, a
+       read right after a write, accesses during a long core reset, a read
+       just before a short core reset, unmapped and reserved bits; one short
+       band
+     - as listed below (D6)
+
+Some ring outcomes depend on the phase of the two clocks. The cases give the
+outcome that the specification describes as expected and accept the others
+through flag bits 15 to 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - expected
+     - also accepted
+   * - read sent right behind a write to the same register
+     - 0x02 (handshake in use)
+     - 0x01 with the written data
+   * - read whose address is in when a core reset of 150 cycles starts
+     - 0x03 (reset ends about when byte 3 leaves)
+     - 0x01 with the data, 0x04
+   * - first access after a core reset ends
+     - 0x01 with the reset value
+     - 0x04, retried
+   * - access while a core reset of 3,000 cycles runs
+     - 0x04, a write not performed
+     - none
+   * - first access after a ring reset
+     - 0x01 with its own data
+     - 0x02 and 0x03, retried
+
+Not covered by the testbench:
+
+- Saturation of a zone sum. It needs more than 1,048,832 pixels of 4095 in one
+  zone, about 525,000 cycles at two lanes, which is beyond the time budget of
+  the runs. Only the model's own test covers it.
+- ``marker_error``, because the testbench always switches to the context
+  given in ``tuser``.
+- Ring writes to the streaming context, whose effect has no fixed beat.
+- ``GLOBAL_STATUS`` bits 1 to 3, which are compared only while idle.
+- Case files for four lanes, which the generator writes but which are not
+  committed.
