@@ -168,7 +168,10 @@ has completed.
 
 Kinds 4 and 5 hold the ring driver until the pulse has ended, so the next
 operation is an access in the first ring cycle after the reset. With flag
-bit 4 the next operation starts while the pulse runs.
+bit 4 the next operation starts while the pulse runs. With flag bit 5 on an
+access the driver still sends the rest of the packet, and only a reset pulse
+or a wait runs beside it. A ring reset drops the bytes that arrive during it,
+so bytes without ``ring_out_ctrl`` may follow it and are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +313,7 @@ through flag bits 15 to 8:
    * - read sent right behind a write to the same register
      - 0x02 (handshake in use)
      - 0x01 with the written data
-   * - read whose address is in when a core reset of 150 cycles starts
+   * - read whose address is in when a core reset of 140 cycles starts
      - 0x03 (reset ends about when byte 3 leaves)
      - 0x01 with the data, 0x04
    * - first access after a core reset ends

@@ -65,6 +65,7 @@ class Case:
         self.history = []
         self.reads = []
         self.tracker_writes = []
+        self.outputs_before_reset = None
         self.figures = {"bands": 0, "continuing_bands": 0, "stripe_starts": 0, "frame_starts": 0,
                         "core_resets": 0, "ring_resets": 0}
 
@@ -254,6 +255,8 @@ class Case:
         figures = dict(self.figures)
         figures["input_beats"] = self.beat_count
         figures["output_beats"] = self.output_count
+        if self.outputs_before_reset is not None:
+            figures["output_beats_after_reset"] = self.output_count - self.outputs_before_reset
         figures["ring_operations"] = len(self.operations)
         lines = [header] + [f"{key} {value}" for key, value in figures.items()]
         (folder / "figures.txt").write_text("\n".join(lines) + "\n")
@@ -573,6 +576,7 @@ def core_reset(case):
     resume_after = len(case.operations)
     case.beats.append(("resume", resume_after))
     case.expected.append("resync")
+    case.outputs_before_reset = case.output_count
     case.history.append((case.beat_count, None, case.snapshot()))
 
     case.band(1, frames[1], start_frame=True)
@@ -613,7 +617,7 @@ def ring_reset(case):
 
     third = 9000
     case.read(tracker_address(1, 5), third, NO_WAIT_ADDRESS | MAY_BE_LOST, check_stable=False)
-    case.operation(RING_RESET, third, data=1)
+    case.operation(RING_RESET, third, data=8)
     case.figures["ring_resets"] += 1
     case.read(tracker_address(1, 5), third)
     case.wait_streams(third)
@@ -663,7 +667,7 @@ def ring_errors(case):
     # a read launched just before a short core reset times out
     case.packet(0x51, context_register(2, DEFECT_THRESHOLD), 256, REQUEST_STATUS, 256, STATUS_TIMEOUT,
                 flags=COMPARE_DATA | COMPARE_STATUS | NO_WAIT_ADDRESS, alternatives=(STATUS_DONE, STATUS_NOT_READY))
-    case.operation(CORE_RESET, data=150)
+    case.operation(CORE_RESET, data=140)
     case.figures["core_resets"] += 1
     case.model.core_reset()
     case.read(context_register(2, DEFECT_THRESHOLD), flags=CHECKED | RETRY_NOT_READY)
