@@ -306,10 +306,10 @@ module defect_tracker #(
   wire [2:0]  learning_item = scan_step[2:0] - WRITE_FIRST[2:0];
 
   // learning write of the current slot
-  reg        learned_found [0:7];
-  reg [5:0]  learned_index [0:7];
-  reg [2:0]  learned_confidence [0:7];
-  reg        static_found [0:7];
+  reg        matched [0:7];
+  reg        matched_static [0:7];
+  reg [5:0]  matched_index [0:7];
+  reg [2:0]  matched_confidence [0:7];
   reg [63:0] free_entries;
 
   reg  [5:0] lowest_free;
@@ -328,12 +328,12 @@ module defect_tracker #(
   end
 
   wire       item_queued = scan_apply & ({1'b0, learning_item} < queue_count);
-  wire       item_raises = learned_found[learning_item];
-  wire       item_takes = !learned_found[learning_item] & !static_found[learning_item] & any_free;
+  wire       item_raises = matched[learning_item] & !matched_static[learning_item];
+  wire       item_takes = !matched[learning_item] & any_free;
   wire       learning_write = learning_slot & item_queued & (item_raises | item_takes);
-  wire [2:0] raised_confidence = (learned_confidence[learning_item] == 3'd7) ? 3'd7 : learned_confidence[learning_item] + 3'd1;
+  wire [2:0] raised_confidence = (matched_confidence[learning_item] == 3'd7) ? 3'd7 : matched_confidence[learning_item] + 3'd1;
   wire [2:0] learning_confidence = item_raises ? raised_confidence : 3'd1;
-  wire [5:0] learning_index = item_raises ? learned_index[learning_item] : lowest_free;
+  wire [5:0] learning_index = item_raises ? matched_index[learning_item] : lowest_free;
   wire [31:0] learning_entry = {3'b000, learning_confidence, 1'b1, 1'b0, queue_row, queue_column[learning_item]};
 
   // the ring and the clear sweep wait for the whole scan, so no entry changes between its reads and writes
@@ -370,7 +370,7 @@ module defect_tracker #(
     else if (clear_slot)
       memory_write_data <= 32'd0;
     else
-      memory_write_data <= tracker_write_data;
+      memory_write_data <= {3'b000, tracker_write_data[28:0]};
   end
 
   // clear sweep
@@ -470,7 +470,7 @@ module defect_tracker #(
     table_entry <= {hit_learned, hit_static, stripe_offset[8:0]};
   end
 
-  // matches of the queued candidates, lowest learned entry first
+  // matches of the queued candidates, decided by the lowest matching entry
   wire match_clock;
 
   clock_gate match_gate (
@@ -483,21 +483,16 @@ module defect_tracker #(
   always @(posedge match_clock) begin
     if (scan_start) begin
       free_entries <= 64'd0;
-      for (item = 0; item < 8; item = item + 1) begin
-        learned_found[item] <= 1'b0;
-        static_found[item] <= 1'b0;
-      end
+      for (item = 0; item < 8; item = item + 1)
+        matched[item] <= 1'b0;
     end else if (evaluating) begin
       free_entries[evaluated_index] <= !entry_valid;
       for (item = 0; item < 8; item = item + 1) begin
-        if (entry_valid & (entry_column == queue_column[item]) & (entry_row == queue_row)) begin
-          if (entry_static) begin
-            static_found[item] <= 1'b1;
-          end else if (!learned_found[item]) begin
-            learned_found[item] <= 1'b1;
-            learned_index[item] <= evaluated_index;
-            learned_confidence[item] <= entry_confidence;
-          end
+        if (entry_valid & (entry_column == queue_column[item]) & (entry_row == queue_row) & !matched[item]) begin
+          matched[item] <= 1'b1;
+          matched_static[item] <= entry_static;
+          matched_index[item] <= evaluated_index;
+          matched_confidence[item] <= entry_confidence;
         end
       end
     end else if (learning_write & !item_raises) begin
