@@ -80,7 +80,9 @@ Case files
 5 seconds, 24 MB at two lanes). It takes ``--lanes`` (2 or 4, which must match
 the default ``LANES`` of the RTL), ``--output``, ``--seed`` and the names of the
 runs to write; ``--help`` lists them. The files are committed with the
-generator and are written again after every change of the model. Each file
+generator and are written again after every change of the model, and the
+model's tests fail when a committed file differs from what the generator
+writes. Each file
 begins with a ``//`` line that names the generator. All other lines hold one
 hexadecimal word, and a word of all ones ends every list.
 

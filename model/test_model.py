@@ -387,3 +387,17 @@ def test_core_reset_keeps_memories_and_restores_registers():
     assert model.read_register(tracker_address(0, 1)) == make_entry(5, 6, static=True)
     with pytest.raises(AssertionError):
         model.push_row(np.zeros(STRIPE_COLUMNS, dtype=np.int64), 0, start_frame=True)
+
+
+# committed cases
+
+def test_committed_cases_match_the_generator(tmp_path):
+    import pathlib
+    import make_cases
+
+    committed = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for number, name in enumerate(make_cases.RUNS):
+        case = make_cases.build(name, 2, 2024 + number)
+        case.write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            assert path.read_text() == (committed / name / path.name).read_text(), f"{name}/{path.name} is stale"
