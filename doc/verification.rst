@@ -55,7 +55,10 @@ which needs numpy and pytest:
    * - single hot pixel in a flat field
      - replaced by the neighbour mean, flags dynamic and replaced
    * - hot pixel on a horizontal ramp
-     - the vertical pair wins; a tie of all gradients takes the horizontal pair
+     - the vertical pair wins; a tie of the horizontal and vertical gradients
+       takes the horizontal pair
+   * - random window
+     - correction and demosaic equal a pixel-by-pixel reading of the formulas
    * - green pixel at 4095 below an R site in a field of 1000
      - 1774 at the site above without a tracker entry, 1000 with one
    * - threshold edge, learned entries at and below the threshold
