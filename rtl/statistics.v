@@ -63,6 +63,17 @@ module statistics #(
   reg [4*LANES-1:0]    class_bin;
   reg [36*LANES-1:0]   class_rgb;
 
+  // addend stage
+  reg                  addend_valid;
+  reg                  addend_row_end;
+  reg [1:0]            addend_context;
+  reg [1:0]            addend_zone_row;
+  reg                  addend_completes;
+  reg [12*ADDEND_WIDTH-1:0] zone_addend;
+  reg [3:0]            zone_hit;
+  reg [16*3-1:0]       bin_addend;
+  reg [15:0]           bin_hit;
+
   // row banks
   reg                  bank_select;
   reg [1:0]            bank_ready;
@@ -94,7 +105,7 @@ module statistics #(
   reg                  read_returning;
   reg [63:0]           memory_data;
   reg [63:0]           operand;
-  reg [63:0]           result;
+  reg [65:0]           result;
 
   reg                  ring_busy;
   reg [2:0]            ring_token;
@@ -109,7 +120,7 @@ module statistics #(
   // unit clock gate
   wire sequencer_active = state != STATE_IDLE || (|bank_ready) || frame_clear_pending || sweep_active
                           || (|bank_clear) || port_enable || read_returning || ring_busy || (|done_set);
-  wire unit_enable = !reset_n || pixel_valid || input_valid || class_valid || frame_start || clear_start
+  wire unit_enable = !reset_n || pixel_valid || input_valid || class_valid || addend_valid || frame_start || clear_start
                      || ring_request || sequencer_active;
   wire unit_clk;
 
@@ -160,7 +171,8 @@ module statistics #(
   reg               lane_last_column;
   reg [1:0]         zone_row;
   reg signed [12:0] column;
-  reg [14:0]        luminance;
+  reg [3:0]         luminance_bin;
+  reg [10:0]        luminance_fraction_unused;
 
   always @(*) begin
     lane_last_column = 1'b0;
@@ -170,11 +182,11 @@ module statistics #(
       lane_zone_column[2*lane +: 2] = {1'b0, column[11:0] >= column_bounds[11:0]}
                                       + {1'b0, column[11:0] >= column_bounds[23:12]}
                                       + {1'b0, column[11:0] >= column_bounds[35:24]};
-      luminance = {2'd0, input_rgb[36*lane +: 12], 1'b0}
-                  + {1'b0, input_rgb[36*lane + 12 +: 12], 2'd0}
-                  + {3'd0, input_rgb[36*lane + 12 +: 12]}
-                  + {3'd0, input_rgb[36*lane + 24 +: 12]};
-      lane_bin[4*lane +: 4] = luminance[14:11];
+      {luminance_bin, luminance_fraction_unused} = {2'd0, input_rgb[36*lane +: 12], 1'b0}
+                                                    + {1'b0, input_rgb[36*lane + 12 +: 12], 2'd0}
+                                                    + {3'd0, input_rgb[36*lane + 12 +: 12]}
+                                                    + {3'd0, input_rgb[36*lane + 24 +: 12]};
+      lane_bin[4*lane +: 4] = luminance_bin;
       if (column == last_column)
         lane_last_column = 1'b1;
     end
@@ -211,43 +223,71 @@ module statistics #(
   end
 
   // per-zone and per-bin additions of one beat
-  reg [12*ADDEND_WIDTH-1:0] zone_addend;
-  reg [3:0]              zone_hit;
-  reg [16*3-1:0]         bin_addend;
-  reg [15:0]             bin_hit;
-  reg                    lane_in_zone;
-  reg                    lane_in_bin;
-  integer                zone;
-  integer                bin;
+  reg [12*ADDEND_WIDTH-1:0] zone_addend_next;
+  reg [3:0]                 zone_hit_next;
+  reg [16*3-1:0]            bin_addend_next;
+  reg [15:0]                bin_hit_next;
+  reg                       lane_in_zone;
+  reg                       lane_in_bin;
+  integer                   zone;
+  integer                   bin;
 
   always @(*) begin
     for (zone = 0; zone < 4; zone = zone + 1) begin
-      zone_hit[zone] = 1'b0;
+      zone_hit_next[zone] = 1'b0;
       for (colour = 0; colour < 3; colour = colour + 1)
-        zone_addend[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH] = {ADDEND_WIDTH{1'b0}};
+        zone_addend_next[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH] = {ADDEND_WIDTH{1'b0}};
       for (lane = 0; lane < LANES; lane = lane + 1) begin
         lane_in_zone = class_inside[lane] && class_zone_column[2*lane +: 2] == zone[1:0];
-        zone_hit[zone] = zone_hit[zone] || lane_in_zone;
+        zone_hit_next[zone] = zone_hit_next[zone] || lane_in_zone;
         for (colour = 0; colour < 3; colour = colour + 1)
           if (lane_in_zone)
-            zone_addend[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH] = zone_addend[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH]
-                                                                         + {2'b00, class_rgb[36*lane + 12*colour +: 12]};
+            zone_addend_next[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH] = zone_addend_next[ADDEND_WIDTH*(3*zone + colour) +: ADDEND_WIDTH]
+                                                                              + {2'b00, class_rgb[36*lane + 12*colour +: 12]};
       end
     end
     for (bin = 0; bin < 16; bin = bin + 1) begin
-      bin_hit[bin] = 1'b0;
-      bin_addend[3*bin +: 3] = 3'd0;
+      bin_hit_next[bin] = 1'b0;
+      bin_addend_next[3*bin +: 3] = 3'd0;
       for (lane = 0; lane < LANES; lane = lane + 1) begin
         lane_in_bin = class_inside[lane] && class_bin[4*lane +: 4] == bin[3:0];
-        bin_hit[bin] = bin_hit[bin] || lane_in_bin;
+        bin_hit_next[bin] = bin_hit_next[bin] || lane_in_bin;
         if (lane_in_bin)
-          bin_addend[3*bin +: 3] = bin_addend[3*bin +: 3] + 3'd1;
+          bin_addend_next[3*bin +: 3] = bin_addend_next[3*bin +: 3] + 3'd1;
       end
     end
   end
 
+  // addend stage
+  wire addend_clk;
+
+  clock_gate addend_gate (
+    .clk        (unit_clk),
+    .enable     (!reset_n || class_valid),
+    .test_enable(scan_en),
+    .gated_clk  (addend_clk)
+  );
+
+  always @(posedge unit_clk) begin
+    if (!reset_n)
+      addend_valid <= 1'b0;
+    else
+      addend_valid <= class_valid;
+  end
+
+  always @(posedge addend_clk) begin
+    addend_row_end <= class_row_end;
+    addend_context <= class_context;
+    addend_zone_row <= class_zone_row;
+    addend_completes <= class_completes;
+    zone_addend <= zone_addend_next;
+    zone_hit <= zone_hit_next;
+    bin_addend <= bin_addend_next;
+    bin_hit <= bin_hit_next;
+  end
+
   // row banks: bank b holds zone sums 12b..12b+11 and bin counts 16b..16b+15
-  wire row_end = class_valid && class_row_end;
+  wire row_end = addend_valid && addend_row_end;
   wire update_ready = |bank_ready;
   wire update_start = state == STATE_IDLE && !frame_clear_pending && update_ready;
   wire update_bank = !bank_ready[0];
@@ -264,7 +304,7 @@ module statistics #(
     end
   end
 
-  wire [1:0] bank_accumulate = {2{class_valid}} & (bank_select ? 2'b10 : 2'b01);
+  wire [1:0] bank_accumulate = {2{addend_valid}} & (bank_select ? 2'b10 : 2'b01);
   wire [1:0] bank_empty = {2{!reset_n}} | bank_clear;
 
   generate
@@ -285,9 +325,9 @@ module statistics #(
         if (bank_empty[bank]) begin
           row_completes <= 1'b0;
         end else begin
-          row_context <= class_context;
-          row_zone_row <= class_zone_row;
-          row_completes <= row_completes || class_completes;
+          row_context <= addend_context;
+          row_zone_row <= addend_zone_row;
+          row_completes <= row_completes || addend_completes;
         end
       end
 
@@ -491,10 +531,10 @@ module statistics #(
                       {(32-COUNT_WIDTH){1'b0}}, bin_counts[COUNT_WIDTH*(16*job_bank + 2*written_word - 12) +: COUNT_WIDTH]};
   end
 
-  // saturating additions of the returned word
+  // additions of the returned word, saturated on the way to the memory
   wire [32:0] low_sum = {1'b0, memory_data[31:0]} + {1'b0, operand[31:0]};
   wire [32:0] high_sum = {1'b0, memory_data[63:32]} + {1'b0, operand[63:32]};
-  wire [63:0] saturated_sum = {high_sum[32] ? 32'hFFFFFFFF : high_sum[31:0], low_sum[32] ? 32'hFFFFFFFF : low_sum[31:0]};
+  wire [63:0] write_data = {result[65] ? 32'hFFFFFFFF : result[64:33], result[32] ? 32'hFFFFFFFF : result[31:0]};
 
   wire operand_clk;
   wire memory_data_clk;
@@ -539,9 +579,9 @@ module statistics #(
 
   always @(posedge result_clk) begin
     if (update_write)
-      result <= saturated_sum;
+      result <= {high_sum, low_sum};
     else
-      result <= 64'd0;
+      result <= 66'd0;
   end
 
   always @(posedge unit_clk) begin
@@ -556,7 +596,7 @@ module statistics #(
     .enable      (port_enable),
     .write_enable(port_write),
     .address     (port_address),
-    .write_data  (result),
+    .write_data  (write_data),
     .read_data   (memory_read_data)
   );
 
@@ -586,7 +626,7 @@ module statistics #(
   end
 
   // both stay up until the last write has been performed
-  assign busy = input_valid || class_valid || update_ready || frame_clear_pending || state != STATE_IDLE
+  assign busy = input_valid || class_valid || addend_valid || update_ready || frame_clear_pending || state != STATE_IDLE
                 || (port_write && !port_sweep);
   assign clear_busy = sweep_active || port_sweep;
   assign ring_done = ring_done_pulse;
