@@ -35,16 +35,20 @@ module blenheim_dpc #(
 
   localparam TAG_WIDTH = 16;
   localparam HISTORY = 1 + (4 + LANES - 1) / LANES;
-  localparam QUEUE_DEPTH = 15;
+  localparam QUEUE_DEPTH = 16;
   localparam CREDITS = QUEUE_DEPTH + 1;
 
   assign scan_out = 16'd0;
 
-  // retimed core reset
+  // retimed core reset, with a second copy that only gates the handshake outputs so that the
+  // reset tree does not load their path to the ports
   reg reset_n;
+  reg port_reset_n;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     reset_n <= rst_n;
+    port_reset_n <= rst_n;
+  end
 
   // context and band control
   wire        stream_enable;
@@ -86,6 +90,7 @@ module blenheim_dpc #(
     .clk                   (clk),
     .reset_n               (reset_n),
     .scan_en               (scan_en),
+    .port_reset_n          (port_reset_n),
     .switch_valid          (switch_valid),
     .switch_ready          (switch_ready),
     .switch_context        (switch_context),
@@ -139,6 +144,7 @@ module blenheim_dpc #(
     .clk             (clk),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
+    .port_reset_n    (port_reset_n),
     .s_raw_tvalid    (s_raw_tvalid),
     .s_raw_tready    (s_raw_tready),
     .s_raw_tdata     (s_raw_tdata),
@@ -432,6 +438,7 @@ module blenheim_dpc #(
     .stripe            (stripe),
     .row_band_start    (row_band_start),
     .current_context   (current_context),
+    .port_reset_n      (port_reset_n),
     .m_rgb_tvalid      (m_rgb_tvalid),
     .m_rgb_tready      (m_rgb_tready),
     .m_rgb_tdata       (m_rgb_tdata),

@@ -2,6 +2,7 @@ module context_switch (
   input                clk,
   input                reset_n,
   input                scan_en,
+  input                port_reset_n,
 
   input                switch_valid,
   output               switch_ready,
@@ -59,7 +60,7 @@ module context_switch (
   reg  [1:0] outgoing_context;
   reg        save_pending;
 
-  assign switch_ready = ready & reset_n;
+  assign switch_ready = ready & port_reset_n;
   assign streaming = (state == STREAM) | (state == DRAIN);
 
   wire accept = switch_valid & switch_ready;

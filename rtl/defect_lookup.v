@@ -49,7 +49,8 @@ module defect_lookup #(
     end
   end
 
-  // two tables, each entry with its own gate; kind is {learned, static} above the stripe column
+  // two tables, each entry with its own gate; kind is {learned, static} above the stripe column.
+  // Entries have no reset because every scan writes all 64 of them before a row reads them.
   wire [10:0] entry_in_use [0:ENTRIES-1];
 
   genvar entry;
@@ -76,19 +77,11 @@ module defect_lookup #(
         .gated_clk  (odd_clock)
       );
 
-      always @(posedge even_clock) begin
-        if (!reset_n)
-          even_entry <= 11'd0;
-        else
-          even_entry <= table_entry;
-      end
+      always @(posedge even_clock)
+        even_entry <= table_entry;
 
-      always @(posedge odd_clock) begin
-        if (!reset_n)
-          odd_entry <= 11'd0;
-        else
-          odd_entry <= table_entry;
-      end
+      always @(posedge odd_clock)
+        odd_entry <= table_entry;
 
       assign entry_in_use[entry] = row_select ? odd_entry : even_entry;
     end

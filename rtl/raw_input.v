@@ -5,6 +5,7 @@ module raw_input #(
   input                        clk,
   input                        reset_n,
   input                        scan_en,
+  input                        port_reset_n,
 
   input                        s_raw_tvalid,
   output                       s_raw_tready,
@@ -52,7 +53,7 @@ module raw_input #(
   reg [8:0]  beat_column;
   reg [1:0]  row_rotation;
 
-  assign s_raw_tready = ready & reset_n;
+  assign s_raw_tready = ready & port_reset_n;
 
   wire accept = s_raw_tvalid & s_raw_tready;
   wire at_first = (column == 9'd0);

@@ -1,11 +1,12 @@
 module rgb_output #(
   parameter LANES = 2,
-  parameter DEPTH = 15,
+  parameter DEPTH = 16,
   parameter TAG_WIDTH = 16
 ) (
   input                          clk,
   input                          reset_n,
   input                          scan_en,
+  input                          port_reset_n,
 
   input                          rgb_valid,
   input      [TAG_WIDTH-1:0]     rgb_tag,
@@ -126,10 +127,17 @@ module rgb_output #(
   reg [POINTER-1:0] write_pointer;
   reg [POINTER-1:0] read_pointer;
 
+  // the ready input only selects among values prepared from registers
+  wire                stored_any = (stored != 0);
+  wire [POINTER:0]    stored_if_moved = stored + {{POINTER{1'b0}}, pixel_valid & stored_any} - {{POINTER{1'b0}}, stored_any};
+  wire [POINTER:0]    stored_if_held = stored + {{POINTER{1'b0}}, pixel_valid};
+  wire [POINTER-1:0]  write_next = (write_pointer == LAST_SLOT) ? {POINTER{1'b0}} : write_pointer + 1'b1;
+  wire [POINTER-1:0]  read_next = (read_pointer == LAST_SLOT) ? {POINTER{1'b0}} : read_pointer + 1'b1;
+
   wire pop = head_valid & m_rgb_tready;
   wire head_free = !head_valid | pop;
-  wire from_storage = head_free & (stored != 0);
-  wire from_entry = head_free & (stored == 0) & pixel_valid;
+  wire from_storage = head_free & stored_any;
+  wire from_entry = head_free & !stored_any & pixel_valid;
   wire to_storage = pixel_valid & !from_entry;
 
   always @(posedge unit_clock) begin
@@ -141,12 +149,12 @@ module rgb_output #(
       credit_return <= 1'b0;
     end else begin
       if (head_free)
-        head_valid <= from_storage | from_entry;
-      stored <= stored + to_storage - from_storage;
+        head_valid <= stored_any | pixel_valid;
+      stored <= head_free ? stored_if_moved : stored_if_held;
       if (to_storage)
-        write_pointer <= (write_pointer == LAST_SLOT) ? 0 : write_pointer + 1'b1;
+        write_pointer <= write_next;
       if (from_storage)
-        read_pointer <= (read_pointer == LAST_SLOT) ? 0 : read_pointer + 1'b1;
+        read_pointer <= read_next;
       credit_return <= pop;
     end
   end
@@ -184,7 +192,7 @@ module rgb_output #(
     end
   endgenerate
 
-  assign m_rgb_tvalid = head_valid & reset_n;
+  assign m_rgb_tvalid = head_valid & port_reset_n;
   assign m_rgb_tdata = head[36*LANES-1:0];
   assign m_rgb_tuser = head[36*LANES +: 6];
   assign m_rgb_tlast = head[WIDTH-1];
