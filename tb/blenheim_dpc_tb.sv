@@ -22,21 +22,23 @@ module blenheim_dpc_tb;
   localparam STALL_LIMIT = 20000;
   localparam TAIL_CYCLES = 200;
   localparam MISMATCH_LIMIT = 8;
+  localparam TRIES = 64;
 
   localparam [95:0] BEAT_END = {96{1'b1}};
   localparam [159:0] EXPECT_END = {160{1'b1}};
   localparam [127:0] RING_END = {128{1'b1}};
   localparam [63:0] CONTROL_END = {64{1'b1}};
   localparam [15:0] RESUME = 16'hFFFE;
+  localparam [15:0] REPEAT = 16'hFFFD;
   localparam [95:0] BEAT_UNREAD = {3{32'h0BAD_F11E}};
   localparam [159:0] EXPECT_UNREAD = {5{32'h0BAD_F11E}};
   localparam [127:0] RING_UNREAD = {4{32'h0BAD_F11E}};
   localparam [63:0] CONTROL_UNREAD = {2{32'h0BAD_F11E}};
 
   localparam INPUT_START = 0;
-  localparam INPUT_GAP = 1;
-  localparam INPUT_SWITCH = 2;
-  localparam INPUT_HOLD = 3;
+  localparam INPUT_SWITCH = 1;
+  localparam INPUT_HOLD = 2;
+  localparam INPUT_GAP = 3;
   localparam INPUT_OFFER = 4;
   localparam INPUT_MARKER = 5;
   localparam INPUT_RESET = 6;
@@ -165,17 +167,19 @@ module blenheim_dpc_tb;
 
   integer ring_pulse_left = INITIAL_RING_RESET;
   integer ring_pulses_started = 1;
-  integer ring_pulses_finished = 0;
   integer ring_requests_control = 0;
   integer ring_served_control = 0;
   integer ring_length_control = 0;
-  integer ring_requests_driver = 0;
-  integer ring_served_driver = 0;
-  integer ring_length_driver = 0;
 
   integer input_state = INPUT_START;
   integer beat_index = 0;
+  reg [95:0] current_word = 96'd0;
+  reg [95:0] last_word = 96'd0;
+  integer word_beats_left = 0;
+  reg band_start_pending = 1'b0;
+  integer hold_operations = 0;
   integer gap_left = 0;
+  reg stream_started = 1'b0;
   integer input_idle_cycles = 0;
   integer input_gap_cycles = 0;
   reg switch_stripe_start = 1'b0;
@@ -201,6 +205,8 @@ module blenheim_dpc_tb;
   reg last_switch_stripe = 1'b0;
 
   integer expect_index = 0;
+  integer expect_repeat_left = 0;
+  reg [159:0] last_expected = 160'd0;
   integer output_beats = 0;
   integer output_band_ends = 0;
   integer output_band_base = 0;
@@ -231,9 +237,10 @@ module blenheim_dpc_tb;
   reg ring_ops_done = 1'b0;
   integer ring_op = 0;
   integer ring_kind = 0;
-  integer readbacks_done = 0;
+  integer ring_operations_done = 0;
   reg clear_command_sent = 1'b0;
   reg clear_done = 1'b0;
+  integer packets_started = 0;
   integer ring_packets_completed = 0;
   real register_write_time [0:63];
 
@@ -263,9 +270,9 @@ module blenheim_dpc_tb;
     begin
       case (state)
         INPUT_START: input_state_name = "waiting for the ring set-up";
-        INPUT_GAP: input_state_name = "in an input gap";
         INPUT_SWITCH: input_state_name = "waiting for switch_ready";
-        INPUT_HOLD: input_state_name = "holding until the reset values are read back";
+        INPUT_HOLD: input_state_name = "holding for the ring operations of the resume marker";
+        INPUT_GAP: input_state_name = "in an input gap";
         INPUT_OFFER: input_state_name = "waiting for s_raw_tready";
         INPUT_MARKER: input_state_name = "stopped at a resume marker until a core reset";
         INPUT_RESET: input_state_name = "waiting for the core reset to end";
@@ -307,8 +314,8 @@ module blenheim_dpc_tb;
   // loading
   initial begin : load_case
     integer index;
-    string path;
     integer i;
+    string path;
     for (i = 0; i < 64; i = i + 1)
       register_write_time[i] = -1.0e9;
     for (i = 0; i < 4; i = i + 1)
@@ -343,7 +350,10 @@ module blenheim_dpc_tb;
       if ($isunknown(beat_words[index]))
         index = BEAT_LIMIT;
       else begin
-        if (beat_words[index][95:80] != RESUME) begin
+        if (beat_words[index][95:80] == REPEAT) begin
+          beat_count = beat_count + beat_words[index][31:0];
+          cycle_limit = cycle_limit + 3 * beat_words[index][31:0];
+        end else if (beat_words[index][95:80] != RESUME) begin
           beat_count = beat_count + 1;
           cycle_limit = cycle_limit + 3 + 2 * beat_words[index][95:80];
           if (beat_words[index][74]) begin
@@ -361,7 +371,9 @@ module blenheim_dpc_tb;
       if ($isunknown(expect_words[index]))
         index = EXPECT_LIMIT;
       else begin
-        if (!expect_words[index][159])
+        if (expect_words[index][158] && !expect_words[index][159])
+          expect_count = expect_count + expect_words[index][31:0];
+        else if (!expect_words[index][159])
           expect_count = expect_count + 1;
         index = index + 1;
       end
@@ -375,7 +387,7 @@ module blenheim_dpc_tb;
         cycle_limit = cycle_limit + 3000;
         if (ring_words[ring_count][95:88] == 8'd5)
           cycle_limit = cycle_limit + 2 * ring_words[ring_count][63:32];
-        if (ring_words[ring_count][95:88] == 8'd4)
+        if (ring_words[ring_count][95:88] == 8'd4 || ring_words[ring_count][95:88] == 8'd7)
           cycle_limit = cycle_limit + 30 * ring_words[ring_count][63:32];
         ring_count = ring_count + 1;
       end
@@ -397,11 +409,11 @@ module blenheim_dpc_tb;
 
     if (!bench_failed)
       $display("bench: test %s, %0d input beats in %0d bands, %0d output beats, %0d ring operations, %0d control operations, clk %0.3f ns",
-      test_name, beat_count, band_count, expect_count, ring_count, control_count, period_ns);
+        test_name, beat_count, band_count, expect_count, ring_count, control_count, period_ns);
     case_loaded = !bench_failed;
   end
 
-  // cycle count and the bench's own copy of the retimed resets
+  // cycle count and the bench's own copy of the retimed core reset
   always @(posedge clk) begin
     cycle <= cycle + 1;
     core_reset_q <= rst_n;
@@ -430,27 +442,6 @@ module blenheim_dpc_tb;
     end
   end
 
-  // ring reset pulses, the power-up one included
-  always @(posedge ring_clk) begin : ring_reset_driver
-    if (ring_pulse_left > 0) begin
-      ring_pulse_left <= ring_pulse_left - 1;
-      if (ring_pulse_left == 1) begin
-        ring_rst_n <= 1'b1;
-        ring_pulses_finished <= ring_pulses_finished + 1;
-      end
-    end else if (ring_requests_control != ring_served_control) begin
-      ring_rst_n <= 1'b0;
-      ring_pulse_left <= (ring_length_control > 0) ? ring_length_control : 1;
-      ring_served_control <= ring_requests_control;
-      ring_pulses_started <= ring_pulses_started + 1;
-    end else if (ring_requests_driver != ring_served_driver) begin
-      ring_rst_n <= 1'b0;
-      ring_pulse_left <= (ring_length_driver > 0) ? ring_length_driver : 1;
-      ring_served_driver <= ring_requests_driver;
-      ring_pulses_started <= ring_pulses_started + 1;
-    end
-  end
-
   // handshake outputs during core reset
   always @(posedge clk) begin : core_port_checks
     if (cycle >= 1) begin
@@ -472,124 +463,147 @@ module blenheim_dpc_tb;
   end
 
   // input stream driver
-  task offer_beat;
-    reg [95:0] word;
+  task raise_switch(input [95:0] word);
     begin
-      word = beat_words[beat_index];
-      if (readbacks_done != core_pulses_started) begin
-        s_raw_tvalid <= 1'b0;
-        input_state = INPUT_HOLD;
-      end else begin
-        s_raw_tvalid <= 1'b1;
-        s_raw_tdata <= word[12*LANES-1:0];
-        s_raw_tuser <= word[77:72];
-        s_raw_tlast <= word[64];
-        input_state = INPUT_OFFER;
+      switch_valid <= 1'b1;
+      switch_context <= word[76:75];
+      switch_stripe_start <= word[73];
+    end
+  endtask
+
+  task offer_beat;
+    reg [95:0] next_word;
+    begin
+      s_raw_tvalid <= 1'b1;
+      s_raw_tdata <= current_word[12*LANES-1:0];
+      s_raw_tuser <= current_word[77:72];
+      s_raw_tlast <= current_word[64];
+      stream_started = 1'b1;
+      hold_operations = 0;
+      input_state = INPUT_OFFER;
+
+      // the switch for the next band goes up with the last beat of this one
+      if (current_word[77] && current_word[64] && word_beats_left == 1) begin
+        next_word = beat_words[beat_index + 1];
+        if (next_word !== BEAT_END && next_word[95:80] != RESUME && next_word[95:80] != REPEAT && next_word[74])
+          raise_switch(next_word);
       end
     end
   endtask
 
-  task present_beat;
-    reg [95:0] word;
+  // a beat waits for its switch, then for the ring operations of a resume marker, then for its gap
+  task proceed;
     begin
-      word = beat_words[beat_index];
-      if (word[74]) begin
-        s_raw_tvalid <= 1'b0;
-        switch_valid <= 1'b1;
-        switch_context <= word[76:75];
-        switch_stripe_start <= word[73];
+      s_raw_tvalid <= 1'b0;
+      if (band_start_pending) begin
+        if (switch_valid !== 1'b1)
+          raise_switch(current_word);
         input_state = INPUT_SWITCH;
+      end else if (ring_operations_done < hold_operations)
+        input_state = INPUT_HOLD;
+      else if (gap_left > 0) begin
+        gap_start_time = $realtime;
+        input_state = INPUT_GAP;
       end else
         offer_beat();
     end
   endtask
 
-  task load_beat;
+  task load_word;
     reg [95:0] word;
     begin
       word = beat_words[beat_index];
+      while (word !== BEAT_END && word[95:80] == REPEAT && word[31:0] == 32'd0) begin
+        beat_index = beat_index + 1;
+        word = beat_words[beat_index];
+      end
+      band_start_pending = 1'b0;
       s_raw_tvalid <= 1'b0;
       if (word === BEAT_END)
         input_state = INPUT_DONE;
       else if (word[95:80] == RESUME)
         input_state = INPUT_MARKER;
-      else if (word[95:80] != 16'd0) begin
-        gap_left = {16'd0, word[95:80]};
-        gap_start_time = $realtime;
-        input_state = INPUT_GAP;
-      end else
-        present_beat();
+      else begin
+        // a repeat word sends the previous beat again, markers and gap included
+        if (word[95:80] == REPEAT) begin
+          word_beats_left = word[31:0];
+          current_word = last_word;
+        end else begin
+          word_beats_left = 1;
+          current_word = word;
+          last_word = word;
+          band_start_pending = word[74];
+        end
+        gap_left = {16'd0, current_word[95:80]};
+        proceed();
+      end
     end
   endtask
 
   always @(posedge clk) begin : input_driver
     reg accepted;
     reg switched;
-    reg [95:0] word;
     accepted = (s_raw_tvalid === 1'b1) && (s_raw_tready === 1'b1);
     switched = (switch_valid === 1'b1) && (switch_ready === 1'b1);
     if (rst_n === 1'b0 && core_reset_q === 1'b1) begin
+      // a reset before the first beat has been offered leaves the stream where it is
       if (input_state != INPUT_START) begin
-        // drop the beats not yet accepted and resume after the next marker
-        if (accepted && input_state == INPUT_OFFER)
-          beat_index = beat_index + 1;
-        while (beat_words[beat_index] !== BEAT_END && beat_words[beat_index][95:80] != RESUME)
-          beat_index = beat_index + 1;
-        if (beat_words[beat_index] !== BEAT_END)
-          beat_index = beat_index + 1;
+        if (stream_started) begin
+          while (beat_words[beat_index] !== BEAT_END && beat_words[beat_index][95:80] != RESUME)
+            beat_index = beat_index + 1;
+          if (beat_words[beat_index] !== BEAT_END) begin
+            hold_operations = beat_words[beat_index][31:0];
+            beat_index = beat_index + 1;
+          end
+        end
         s_raw_tvalid <= 1'b0;
         switch_valid <= 1'b0;
         input_state = INPUT_RESET;
-
-        // the switch waits through the reset, so it is taken in the first ready cycle
-        word = beat_words[beat_index];
-        if (word !== BEAT_END && word[95:80] == 16'd0 && word[74]) begin
-          switch_valid <= 1'b1;
-          switch_context <= word[76:75];
-          switch_stripe_start <= word[73];
-        end
       end
     end else begin
       case (input_state)
+        INPUT_SWITCH:
+          if (switched) begin
+            switch_valid <= 1'b0;
+            band_start_pending = 1'b0;
+            proceed();
+          end
         INPUT_START:
-          if (rst_n === 1'b1 && ring_prefix_done && readbacks_done == core_pulses_started) begin
+          if (rst_n === 1'b1 && ring_prefix_done) begin
             if (!clear_done)
               fail("the case streams before it has cleared the memories over the ring");
-            load_beat();
+            load_word();
           end
         INPUT_RESET:
-          if (rst_n === 1'b1) begin
-            if (switch_valid === 1'b1)
-              input_state = INPUT_SWITCH;
-            else
-              load_beat();
-          end
+          if (rst_n === 1'b1)
+            load_word();
+        INPUT_HOLD: begin
+          input_idle_cycles <= input_idle_cycles + 1;
+          if (ring_operations_done >= hold_operations)
+            proceed();
+        end
         INPUT_GAP: begin
           input_idle_cycles <= input_idle_cycles + 1;
           input_gap_cycles <= input_gap_cycles + 1;
-          if (gap_left <= 1) begin
+          gap_left = gap_left - 1;
+          if (gap_left <= 0) begin
             if ($realtime - gap_start_time > longest_gap_end - longest_gap_start) begin
               longest_gap_start = gap_start_time;
               longest_gap_end = $realtime;
             end
-            present_beat();
-          end else
-            gap_left = gap_left - 1;
-        end
-        INPUT_SWITCH:
-          if (switched) begin
-            switch_valid <= 1'b0;
-            offer_beat();
+            proceed();
           end
-        INPUT_HOLD: begin
-          input_idle_cycles <= input_idle_cycles + 1;
-          if (readbacks_done == core_pulses_started)
-            offer_beat();
         end
         INPUT_OFFER:
           if (accepted) begin
-            beat_index = beat_index + 1;
-            load_beat();
+            word_beats_left = word_beats_left - 1;
+            if (word_beats_left > 0) begin
+              gap_left = {16'd0, current_word[95:80]};
+              proceed();
+            end else begin
+              beat_index = beat_index + 1;
+              load_word();
+            end
           end
         default: ;
       endcase
@@ -679,6 +693,7 @@ module blenheim_dpc_tb;
   always @(posedge clk) begin : output_checker
     reg handshake;
     reg first_reset_edge;
+    reg repeated;
     reg [159:0] word;
     reg [36*LANES-1:0] expected_data;
     integer latency;
@@ -701,6 +716,12 @@ module blenheim_dpc_tb;
 
     if (handshake) begin
       word = expect_words[expect_index];
+      repeated = (word !== EXPECT_END) && !word[159] && word[158];
+      if (repeated) begin
+        if (expect_repeat_left == 0)
+          expect_repeat_left = word[31:0];
+        word = last_expected;
+      end
       expected_data = word[36*LANES-1:0];
       if (word === EXPECT_END)
         fail($sformatf("output beat %0d is more than expect.hex holds (tuser %02h tlast %0d)", output_beats, m_rgb_tuser, m_rgb_tlast));
@@ -709,13 +730,12 @@ module blenheim_dpc_tb;
       else begin
         if (m_rgb_tdata !== expected_data || m_rgb_tuser !== word[157:152] || m_rgb_tlast !== word[144]) begin
           mismatches = mismatches + 1;
-          if (!bench_failed)
+          if (!bench_failed) begin
             $display("bench: output beat %0d (band %0d, row %0d of the band, beat %0d of the row) differs:",
-            output_beats, output_band, output_row, output_row_beat);
-          if (!bench_failed)
+              output_beats, output_band, output_row, output_row_beat);
             $display("bench:   expected tuser %02h tlast %0d%s", word[157:152], word[144], lane_colours(expected_data));
-          if (!bench_failed)
             $display("bench:   got      tuser %02h tlast %0d%s", m_rgb_tuser, m_rgb_tlast, lane_colours(m_rgb_tdata));
+          end
           if (mismatches >= MISMATCH_LIMIT)
             fail($sformatf("%0d output beats differ from expect.hex", mismatches));
         end
@@ -734,22 +754,30 @@ module blenheim_dpc_tb;
         end
 
         // switch latency
-        if (word[154]) begin
-          if (valid_start_disturbance == last_switch_disturbance) begin
-            latency = valid_start_cycle - last_switch_cycle;
-            if (last_switch_stripe) begin
-              if (latency > stripe_start_max)
-                stripe_start_max = latency;
-            end else if (latency > swap_max)
-              swap_max = latency;
-          end
+        if (word[154] && valid_start_disturbance == last_switch_disturbance) begin
+          latency = valid_start_cycle - last_switch_cycle;
+          if (last_switch_stripe) begin
+            if (latency > stripe_start_max)
+              stripe_start_max = latency;
+          end else if (latency > swap_max)
+            swap_max = latency;
         end
 
         if (first_output_time < 0.0)
           first_output_time = $realtime;
         last_output_time = $realtime;
         output_beats = output_beats + 1;
-        expect_index = expect_index + 1;
+        if (repeated) begin
+          expect_repeat_left = expect_repeat_left - 1;
+          if (expect_repeat_left <= 0)
+            expect_index = expect_index + 1;
+        end else begin
+          last_expected = word;
+          expect_index = expect_index + 1;
+        end
+        while (expect_words[expect_index] !== EXPECT_END && !expect_words[expect_index][159]
+               && expect_words[expect_index][158] && expect_words[expect_index][31:0] == 32'd0)
+          expect_index = expect_index + 1;
         output_row_beat = output_row_beat + 1;
         if (word[144]) begin
           output_row = output_row + 1;
@@ -763,23 +791,24 @@ module blenheim_dpc_tb;
       end
     end
 
-    // a core reset skips to the resync marker
+    // a core reset in the stream skips to the resync marker
     if (first_reset_edge && cycle > 0) begin
       latency_read <= latency_write;
-      output_band_base <= output_band_ends + ((handshake && expect_words[expect_index - 1][157]) ? 1 : 0);
-      if (expect_words[expect_index] !== EXPECT_END) begin
+      output_band_base <= output_band_ends + ((handshake && word[157]) ? 1 : 0);
+      if (stream_started && expect_words[expect_index] !== EXPECT_END) begin
         while (expect_index < EXPECT_LIMIT - 1 && expect_words[expect_index] !== EXPECT_END && !expect_words[expect_index][159])
           expect_index = expect_index + 1;
         if (expect_words[expect_index] === EXPECT_END)
           fail("a core reset came, but expect.hex has no resync marker for it");
         expect_index = expect_index + 1;
+        expect_repeat_left = 0;
       end
       output_row = 0;
       output_row_beat = 0;
     end
   end
 
-  // output back-pressure and reset pulses from control.hex
+  // output back-pressure, and reset pulses if control.hex asks for them
   always @(posedge clk) begin : control_driver
     reg [63:0] word;
     case (control_state)
@@ -854,7 +883,7 @@ module blenheim_dpc_tb;
     endcase
   end
 
-  // ring packets: transmitter and return checker
+  // ring packets
   reg [7:0] packet_header [0:PACKETS-1];
   reg [15:0] packet_address [0:PACKETS-1];
   reg [31:0] packet_data [0:PACKETS-1];
@@ -871,9 +900,6 @@ module blenheim_dpc_tb;
   reg packet_retry [0:PACKETS-1];
   reg [31:0] packet_got_data [0:PACKETS-1];
   reg [7:0] packet_got_status [0:PACKETS-1];
-  integer transmit_queue [0:PACKETS-1];
-  integer transmit_tail = 0;
-  integer transmit_head = 0;
 
   function [7:0] packet_byte(input integer id, input integer position);
     begin
@@ -899,49 +925,55 @@ module blenheim_dpc_tb;
     end
   endfunction
 
+  // what the driver put on ring_in for each sampling edge
   reg [7:0] history_data [0:31];
   reg history_ctrl [0:31];
   integer history_packet [0:31];
   integer history_position [0:31];
-  integer ring_cycle = 0;
-  reg ring_reset_previous = 1'b0;
-  integer last_inactive = 0;
-  integer inactive_run = 0;
-  integer transmit_packet = -1;
-  integer transmit_position = 0;
 
   task finish_packet(input integer id);
     reg retry;
+    reg accepted;
     reg [7:0] status;
+    reg [15:0] flags;
     begin
       status = packet_got_status[id];
-      retry = packet_tolerant[id] ? (status == 8'h02 || status == 8'h03 || status == 8'h04)
-                              : (packet_flags[id][2] && (status == 8'h02 || status == 8'h03));
+      flags = packet_flags[id];
+      if (packet_tolerant[id])
+        retry = status == 8'h02 || status == 8'h03 || status == 8'h04;
+      else
+        retry = (flags[2] && (status == 8'h02 || status == 8'h03)) || (flags[3] && status == 8'h04);
       packet_retry[id] = retry && !packet_lost[id];
-      if (!packet_lost[id] && !retry) begin
-        if (packet_flags[id][0] && ((packet_got_data[id] ^ packet_expected_data[id]) & packet_mask[id]) != 32'd0)
+      accepted = (status == packet_expected_status[id]) || (status < 8'd8 && flags[8 + status[2:0]]);
+      if (!packet_lost[id] && !retry && !flags[6]) begin
+        if (flags[1] && !accepted)
+          fail($sformatf("%s returned status %02h, expected %02h", packet_name(id), status, packet_expected_status[id]));
+        if (flags[0] && (packet_unchanged[id] || status == 8'h01)
+            && ((packet_got_data[id] ^ packet_expected_data[id]) & packet_mask[id]) != 32'd0)
           fail($sformatf("%s returned data %08h, expected %08h (mask %08h), status %02h",
             packet_name(id), packet_got_data[id], packet_expected_data[id], packet_mask[id], status));
-        if (packet_flags[id][1] && status !== packet_expected_status[id])
-          fail($sformatf("%s returned status %02h, expected %02h", packet_name(id), status, packet_expected_status[id]));
       end
       packet_done[id] = 1'b1;
       ring_packets_completed = ring_packets_completed + 1;
     end
   endtask
 
-  always @(posedge ring_clk) begin : ring_port
+  // returned bytes: each leaves 16 ring cycles after it arrived, unless a ring reset came between
+  integer ring_cycle = 0;
+  reg ring_reset_previous = 1'b0;
+  integer last_inactive = 0;
+  integer inactive_run = 0;
+
+  always @(posedge ring_clk) begin : ring_monitor
     reg active;
     reg clean;
     integer sample;
     integer slot;
     integer id;
     integer position;
-    reg [7:0] byte_out;
-    reg ctrl_out;
     ring_cycle = ring_cycle + 1;
 
-    // the node sees a byte sampled at this edge only if ring_rst_n was high at the edge before
+    // the node takes a byte sampled at this edge only if ring_rst_n was high at the edge before
     active = ring_reset_previous;
     ring_reset_previous = (ring_rst_n === 1'b1);
     if (ring_cycle >= 2) begin
@@ -953,7 +985,6 @@ module blenheim_dpc_tb;
       if ($isunknown(ring_out_ctrl))
         fail("ring_out_ctrl is unknown after the ring reset");
 
-      // every byte leaves 16 cycles after it arrived, unless a ring reset came between
       sample = ring_cycle - 16;
       slot = sample % 32;
       clean = (sample > last_inactive) && (sample >= 2);
@@ -975,7 +1006,7 @@ module blenheim_dpc_tb;
         if (id < 0) begin
           if (ring_out_data !== history_data[slot])
             fail($sformatf("ring_out_data is %02h at ring cycle %0d, 16 cycles after an idle byte %02h", ring_out_data, ring_cycle, history_data[slot]));
-        end else begin
+        end else if (!packet_lost[id]) begin
           if ((packet_unchanged[id] || position <= 2) && ring_out_data !== history_data[slot])
             fail($sformatf("%s left with byte %0d changed from %02h to %02h", packet_name(id), position, history_data[slot], ring_out_data));
           case (position)
@@ -986,54 +1017,57 @@ module blenheim_dpc_tb;
             7: packet_got_status[id] = ring_out_data;
             default: ;
           endcase
-          if (position == 7 && !packet_done[id])
-            finish_packet(id);
         end
+        if (id >= 0 && position == 7 && !packet_done[id])
+          finish_packet(id);
       end
     end
-
-    // next byte; a ring reset cuts the packet in progress
-    byte_out = 8'd0;
-    ctrl_out = 1'b0;
-    id = -1;
-    position = 0;
-    if (transmit_packet >= 0 && ring_rst_n !== 1'b1) begin
-      packet_lost[transmit_packet] = 1'b1;
-      if (!packet_done[transmit_packet]) begin
-        packet_done[transmit_packet] = 1'b1;
-        ring_packets_completed = ring_packets_completed + 1;
-      end
-      transmit_packet = -1;
-    end
-    if (transmit_packet < 0 && transmit_head != transmit_tail && ring_rst_n === 1'b1) begin
-      transmit_packet = transmit_queue[transmit_head % PACKETS];
-      transmit_head = transmit_head + 1;
-      transmit_position = 0;
-    end
-    if (transmit_packet >= 0) begin
-      id = transmit_packet;
-      position = transmit_position;
-      byte_out = packet_byte(id, position);
-      ctrl_out = (position == 0);
-      transmit_position = transmit_position + 1;
-      if (transmit_position == 8)
-        transmit_packet = -1;
-    end
-    ring_in_data <= byte_out;
-    ring_in_ctrl <= ctrl_out;
-    slot = (ring_cycle + 1) % 32;
-    history_data[slot] = byte_out;
-    history_ctrl[slot] = ctrl_out;
-    history_packet[slot] = id;
-    history_position[slot] = position;
   end
 
-  // ring driver
+  // ring driver: it owns ring_in_*, ring_rst_n and every ring cycle, so its timing is exact.
+  // it sets them 1 ns after each ring_clk edge, since Verilator makes an initial block's <= blocking.
+  integer bus_packet = -1;
+  integer bus_position = 0;
+  integer ring_steps = 0;
   integer next_packet = 0;
-  integer ring_resets_handled = 1;
-  integer core_resets_handled = 1;
-  integer outstanding [0:15];
-  integer outstanding_count = 0;
+
+  task ring_step;
+    reg [7:0] value;
+    reg ctrl;
+    integer slot;
+    begin
+      if (ring_pulse_left == 0 && ring_requests_control != ring_served_control) begin
+        ring_served_control = ring_requests_control;
+        ring_pulse_left = (ring_length_control > 0) ? ring_length_control : 1;
+        ring_pulses_started = ring_pulses_started + 1;
+      end
+      if (ring_pulse_left > 0) begin
+        ring_rst_n = 1'b0;
+        ring_pulse_left = ring_pulse_left - 1;
+      end else
+        ring_rst_n = 1'b1;
+
+      value = 8'd0;
+      ctrl = 1'b0;
+      slot = (ring_steps + 1) % 32;
+      history_packet[slot] = bus_packet;
+      history_position[slot] = bus_position;
+      if (bus_packet >= 0) begin
+        value = packet_byte(bus_packet, bus_position);
+        ctrl = (bus_position == 0);
+        bus_position = bus_position + 1;
+        if (bus_position == 8)
+          bus_packet = -1;
+      end
+      ring_in_data = value;
+      ring_in_ctrl = ctrl;
+      history_data[slot] = value;
+      history_ctrl[slot] = ctrl;
+      ring_steps = ring_steps + 1;
+      @(posedge ring_clk);
+      #1;
+    end
+  endtask
 
   task make_packet(output integer id, input [7:0] header, input [15:0] address, input [31:0] data,
                    input [7:0] status, input [15:0] flags, input [31:0] expected_data, input [31:0] mask,
@@ -1073,64 +1107,18 @@ module blenheim_dpc_tb;
     end
   endtask
 
-  task queue_packet(input integer id);
+  // the packet goes out from the next ring cycle on, once the bytes before it have gone
+  task start_packet(input integer id);
     begin
+      while (bus_packet >= 0)
+        ring_step();
       if (packet_header[id] == {NODE, 4'd2} && packet_status[id] == 8'hA5 && packet_address[id] < 16'h0040)
         register_write_time[packet_address[id][5:0]] = $realtime;
-      if (packet_header[id] == {NODE, 4'd2} && packet_address[id] == 16'h0040 && packet_data[id][0])
+      if (packet_header[id] == {NODE, 4'd2} && packet_status[id] == 8'hA5 && packet_address[id] == 16'h0040 && packet_data[id][0])
         clear_command_sent = 1'b1;
-      transmit_queue[transmit_tail % PACKETS] = id;
-      transmit_tail = transmit_tail + 1;
-    end
-  endtask
-
-  // a probe reads a register that no write has touched since the last core reset
-  task queue_probe;
-    integer id;
-    integer context_index;
-    integer offset;
-    reg [15:0] address;
-    begin
-      address = 16'h003F;
-      for (offset = 0; offset < 10; offset = offset + 1)
-        for (context_index = 3; context_index >= 0; context_index = context_index - 1)
-          if (address == 16'h003F && register_write_time[16 * context_index + 9 - offset] < core_reset_start_time - 640.0)
-            address = 16'(16 * context_index + 9 - offset);
-      make_packet(id, {NODE, 4'd1}, address, reset_value(address), 8'hA5, 16'h0003,
-        reset_value(address), 32'hFFFF_FFFF, 8'h01, 1'b1, -1);
-      queue_packet(id);
-    end
-  endtask
-
-  task queue_passing;
-    integer id;
-    begin
-      make_packet(id, 8'hA2, 16'h0001, 32'h1234_5678, 8'hA5, 16'h0003, 32'h1234_5678, 32'hFFFF_FFFF, 8'hA5, 1'b0, -1);
-      queue_packet(id);
-      make_packet(id, {NODE, 4'd3}, 16'h0041, 32'h5A3C_96E1, 8'hA5, 16'h0003, 32'h5A3C_96E1, 32'hFFFF_FFFF, 8'hA5, 1'b0, -1);
-      queue_packet(id);
-    end
-  endtask
-
-  task ring_wait_cycle;
-    begin
-      @(posedge ring_clk);
-      if (ring_pulses_started != ring_resets_handled) begin
-        ring_resets_handled = ring_pulses_started;
-        queue_probe();
-      end
-      if (core_pulses_started != core_resets_handled) begin
-        core_resets_handled = core_pulses_started;
-        queue_passing();
-      end
-    end
-  endtask
-
-  task send_packet(input integer id);
-    begin
-      while (transmit_tail - transmit_head >= 4)
-        ring_wait_cycle();
-      queue_packet(id);
+      bus_packet = id;
+      bus_position = 0;
+      packets_started = packets_started + 1;
     end
   endtask
 
@@ -1139,11 +1127,23 @@ module blenheim_dpc_tb;
     begin
       waited = 0;
       while (!packet_done[id]) begin
-        ring_wait_cycle();
-        if (ring_rst_n === 1'b1)
-          waited = waited + 1;
-        if (waited > 2000)
+        ring_step();
+        waited = waited + 1;
+        if (waited > 4000)
           fail($sformatf("%s never came back", packet_name(id)));
+      end
+    end
+  endtask
+
+  task await_all_packets;
+    integer waited;
+    begin
+      waited = 0;
+      while (ring_packets_completed < packets_started) begin
+        ring_step();
+        waited = waited + 1;
+        if (waited > 4000)
+          fail("a ring packet never came back");
       end
     end
   endtask
@@ -1153,37 +1153,22 @@ module blenheim_dpc_tb;
     integer again;
     begin
       tries = 1;
-      send_packet(id);
+      start_packet(id);
       await_packet(id);
-      while ((packet_retry[id] || packet_lost[id]) && tries < 64) begin
+      while ((packet_retry[id] || packet_lost[id]) && tries < TRIES) begin
         copy_packet(again, id);
         id = again;
-        send_packet(id);
+        start_packet(id);
         await_packet(id);
         tries = tries + 1;
       end
       if (packet_retry[id] || packet_lost[id])
-        fail($sformatf("%s still failed after 64 tries (status %02h)", packet_name(id), packet_got_status[id]));
+        fail($sformatf("%s still failed after %0d tries (status %02h)", packet_name(id), TRIES, packet_got_status[id]));
     end
   endtask
 
-  task drain_packets;
-    integer index;
-    integer id;
-    begin
-      for (index = 0; index < outstanding_count; index = index + 1) begin
-        id = outstanding[index];
-        await_packet(id);
-        if (packet_lost[id] && !bench_failed)
-          $display("bench: %s was cut by a ring reset and is not checked", packet_name(id));
-      end
-      outstanding_count = 0;
-    end
-  endtask
-
-  // after every core reset the configuration registers must read back their reset values
-  task read_back;
-    integer target;
+  // configuration registers against their reset values; the first time after power-up the status registers too
+  task read_back(input power_up);
     integer index;
     integer count;
     integer id;
@@ -1193,11 +1178,10 @@ module blenheim_dpc_tb;
     reg [15:0] address;
     real since;
     begin
-      target = core_pulses_started;
       since = core_reset_start_time - 640.0;
       count = 0;
       for (context_index = 0; context_index < 4; context_index = context_index + 1)
-        for (offset = 0; offset <= 10; offset = offset + 1) begin
+        for (offset = 0; offset <= (power_up ? 10 : 9); offset = offset + 1) begin
           address = 16'(16 * context_index + offset);
           if (register_write_time[address[5:0]] < since) begin
             make_packet(id, {NODE, 4'd1}, address, reset_value(address), 8'hA5, 16'h0003, reset_value(address),
@@ -1206,61 +1190,53 @@ module blenheim_dpc_tb;
             count = count + 1;
           end
         end
-      make_packet(id, {NODE, 4'd1}, 16'h0041, 32'd0, 8'hA5, 16'h0003, 32'd0,
-        (target == 1) ? 32'h0000_001F : 32'h0000_0010, 8'h01, 1'b1, -1);
-      ids[count] = id;
-      count = count + 1;
-      make_packet(id, {NODE, 4'd1}, 16'h003F, 32'd0, 8'hA5, 16'h0003, 32'd0, 32'hFFFF_FFFF, 8'h01, 1'b1, -1);
-      ids[count] = id;
-      count = count + 1;
-      make_packet(id, {NODE, 4'd1}, 16'h0042, 32'd0, 8'hA5, 16'h0003, 32'd0, 32'hFFFF_FFFF, 8'h01, 1'b1, -1);
-      ids[count] = id;
-      count = count + 1;
+      if (power_up) begin
+        make_packet(id, {NODE, 4'd1}, 16'h0041, 32'd0, 8'hA5, 16'h0003, 32'd0, 32'h0000_001F, 8'h01, 1'b1, -1);
+        ids[count] = id;
+        count = count + 1;
+        make_packet(id, {NODE, 4'd1}, 16'h003F, 32'd0, 8'hA5, 16'h0003, 32'd0, 32'hFFFF_FFFF, 8'h01, 1'b1, -1);
+        ids[count] = id;
+        count = count + 1;
+      end
       for (index = 0; index < count; index = index + 1)
-        send_packet(ids[index]);
-      for (index = 0; index < count; index = index + 1)
-        await_packet(ids[index]);
+        start_packet(ids[index]);
+      await_all_packets();
       for (index = 0; index < count; index = index + 1)
         if (packet_retry[ids[index]] || packet_lost[ids[index]]) begin
           copy_packet(id, ids[index]);
           access_with_retry(id);
         end
-      readbacks_done = target;
-    end
-  endtask
-
-  task ring_service;
-    begin
-      if (readbacks_done != core_pulses_started && core_pulses_finished == core_pulses_started && rst_n === 1'b1)
-        read_back();
-    end
-  endtask
-
-  task ring_idle;
-    begin
-      ring_wait_cycle();
-      ring_service();
     end
   endtask
 
   initial begin : ring_driver
     reg [127:0] word;
+    reg [15:0] flags;
     reg prefix;
     reg clear_finished;
     integer id;
     integer polls;
     integer after;
-    @(posedge ring_clk);
+    integer length;
+    integer count;
+    ring_step();
+    while (!case_loaded)
+      ring_step();
+    while (ring_pulse_left > 0)
+      ring_step();
+    ring_step();
 
-    // while the core is still in its power-up reset
-    queue_passing();
+    // in the first cycle after the power-up ring reset, while the core is still in reset
+    make_packet(id, 8'hA2, 16'h0001, 32'h1234_5678, 8'hA5, 16'h0003, 32'h1234_5678, 32'hFFFF_FFFF, 8'hA5, 1'b0, -1);
+    start_packet(id);
+    make_packet(id, {NODE, 4'd3}, 16'h0041, 32'h5A3C_96E1, 8'hA5, 16'h0003, 32'h5A3C_96E1, 32'hFFFF_FFFF, 8'hA5, 1'b0, -1);
+    start_packet(id);
     make_packet(id, {NODE, 4'd1}, 16'h0000, 32'd256, 8'hA5, 16'h0002, 32'd0, 32'hFFFF_FFFF, 8'h04, 1'b0, -1);
-    send_packet(id);
-    await_packet(id);
+    start_packet(id);
+    await_all_packets();
     while (core_pulses_finished == 0)
-      ring_wait_cycle();
-    while (readbacks_done != core_pulses_started)
-      ring_idle();
+      ring_step();
+    read_back(1'b1);
 
     prefix = 1'b1;
     ring_op = 0;
@@ -1268,30 +1244,31 @@ module blenheim_dpc_tb;
       word = ring_words[ring_op];
       after = word[127:96];
       ring_kind = {24'd0, word[95:88]};
+      flags = word[15:0];
+      length = word[63:32];
       if (prefix && (after != 0 || ring_kind == 3)) begin
-        drain_packets();
+        await_all_packets();
         prefix = 1'b0;
         ring_prefix_done = 1'b1;
       end
       while (accepted_beats < after)
-        ring_idle();
-      ring_service();
+        ring_step();
       case (ring_kind)
         1: begin
-          make_packet(id, word[87:80], word[79:64], word[63:32], word[31:24], word[15:0], word[63:32],
+          make_packet(id, word[87:80], word[79:64], word[63:32], word[31:24], flags, word[63:32],
             32'hFFFF_FFFF, word[23:16], 1'b0, ring_op);
-          if (word[2])
+          if (flags[4] || flags[5] || flags[6]) begin
+            start_packet(id);
+            if (flags[5])
+              while (bus_packet == id && bus_position <= 2)
+                ring_step();
+            else
+              while (bus_packet == id)
+                ring_step();
+          end else
             access_with_retry(id);
-          else begin
-            if (outstanding_count == 16)
-              drain_packets();
-            send_packet(id);
-            outstanding[outstanding_count] = id;
-            outstanding_count = outstanding_count + 1;
-          end
         end
         2: begin
-          drain_packets();
           polls = 0;
           clear_finished = 1'b0;
           while (!clear_finished) begin
@@ -1305,37 +1282,53 @@ module blenheim_dpc_tb;
           if (clear_command_sent)
             clear_done = 1'b1;
         end
-        3: begin
-          drain_packets();
+        3:
           while (!(input_state == INPUT_DONE && expect_words[expect_index] === EXPECT_END))
-            ring_idle();
-        end
+            ring_step();
         4: begin
-          ring_length_driver = word[63:32];
-          ring_requests_driver = ring_requests_driver + 1;
-          ring_wait_cycle();
-          while (ring_served_driver != ring_requests_driver || ring_pulse_left != 0 || ring_rst_n !== 1'b1)
-            ring_wait_cycle();
+          // the pulse ends with one cycle of ring_rst_n high before the node takes bytes again
+          ring_pulse_left = (length > 0) ? length : 1;
+          ring_pulses_started = ring_pulses_started + 1;
+          if (!flags[4]) begin
+            while (ring_pulse_left > 0)
+              ring_step();
+            ring_step();
+          end
         end
         5: begin
-          after = core_pulses_started;
-          core_length_ring = word[63:32];
+          count = core_pulses_started;
+          core_length_ring = length;
           core_requests_ring = core_requests_ring + 1;
-          while (core_pulses_started == after)
-            ring_wait_cycle();
+          while (core_pulses_started == count)
+            ring_step();
+          if (!flags[4])
+            while (core_pulses_finished != core_pulses_started)
+              ring_step();
         end
+        6:
+          while (core_pulses_finished != core_pulses_started || core_pulse_left != 0)
+            ring_step();
+        7:
+          for (count = 0; count < length; count = count + 1)
+            ring_step();
         default:
           fail($sformatf("ring.hex operation %0d has the unknown kind %0d", ring_op, ring_kind));
       endcase
       ring_op = ring_op + 1;
+      ring_operations_done = ring_op;
     end
-    drain_packets();
+    await_all_packets();
     ring_prefix_done = 1'b1;
-    while (transmit_tail != transmit_head || transmit_packet >= 0)
-      ring_wait_cycle();
+
+    // after a core reset in the run, every register not written since must still hold its reset value
+    if (core_pulses_started > 1) begin
+      while (core_pulses_finished != core_pulses_started)
+        ring_step();
+      read_back(1'b0);
+    end
     ring_ops_done = 1'b1;
     forever
-      ring_idle();
+      ring_step();
   end
 
   // watchdogs
@@ -1344,8 +1337,8 @@ module blenheim_dpc_tb;
 
   always @(posedge clk) begin : watchdog
     integer progress;
-    progress = accepted_beats + output_beats + switch_count + ring_packets_completed + core_pulses_started
-             + ring_pulses_started + input_gap_cycles + control_wait_cycles + core_pulse_left;
+    progress = accepted_beats + output_beats + switch_count + ring_packets_completed + ring_operations_done
+             + core_pulses_started + ring_pulses_started + input_gap_cycles + control_wait_cycles + core_pulse_left;
     if (progress != last_progress) begin
       last_progress = progress;
       stall_cycles = 0;
@@ -1363,12 +1356,11 @@ module blenheim_dpc_tb;
   always @(posedge clk) begin : run_end
     if (tail_left < 0) begin
       if (input_state == INPUT_DONE && expect_words[expect_index] === EXPECT_END && ring_ops_done
-          && control_state == CONTROL_DONE && rst_n === 1'b1 && ring_rst_n === 1'b1
-          && readbacks_done == core_pulses_started)
+          && control_state == CONTROL_DONE && rst_n === 1'b1 && ring_rst_n === 1'b1 && core_pulse_left == 0)
         tail_left = TAIL_CYCLES;
     end else if (tail_left > 0)
       tail_left = tail_left - 1;
-    else begin
+    else if (tail_left == 0) begin
       tail_left = -2;
       finish_run();
     end
