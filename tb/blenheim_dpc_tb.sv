@@ -237,6 +237,7 @@ module blenheim_dpc_tb;
   reg ring_ops_done = 1'b0;
   integer ring_op = 0;
   integer ring_kind = 0;
+  string ring_activity = "starting";
   integer ring_operations_done = 0;
   reg clear_command_sent = 1'b0;
   reg clear_done = 1'b0;
@@ -284,9 +285,9 @@ module blenheim_dpc_tb;
   function string describe_state;
     begin
       describe_state = $sformatf(
-        "bench: at %0.3f ns: %0d of %0d input beats accepted (%s), %0d of %0d output beats, ring operation %0d of %0d (kind %0d), control operation %0d of %0d",
+        "bench: at %0.3f ns: %0d of %0d input beats accepted (%s), %0d of %0d output beats, ring operation %0d of %0d (%s), control operation %0d of %0d",
         $realtime, accepted_beats, beat_count, input_state_name(input_state), output_beats, expect_count,
-        ring_op, ring_count, ring_kind, control_index, control_count);
+        ring_op, ring_count, ring_activity, control_index, control_count);
     end
   endfunction
 
@@ -1126,6 +1127,7 @@ module blenheim_dpc_tb;
     integer waited;
     begin
       waited = 0;
+      ring_activity = {"waiting for the return of ", packet_name(id)};
       while (!packet_done[id]) begin
         ring_step();
         waited = waited + 1;
@@ -1139,6 +1141,7 @@ module blenheim_dpc_tb;
     integer waited;
     begin
       waited = 0;
+      ring_activity = "waiting for every packet to return";
       while (ring_packets_completed < packets_started) begin
         ring_step();
         waited = waited + 1;
@@ -1251,8 +1254,10 @@ module blenheim_dpc_tb;
         prefix = 1'b0;
         ring_prefix_done = 1'b1;
       end
+      ring_activity = $sformatf("waiting for %0d accepted input beats", after);
       while (accepted_beats < after)
         ring_step();
+      ring_activity = $sformatf("kind %0d", ring_kind);
       case (ring_kind)
         1: begin
           make_packet(id, word[87:80], word[79:64], word[63:32], word[31:24], flags, word[63:32],
@@ -1282,9 +1287,11 @@ module blenheim_dpc_tb;
           if (clear_command_sent)
             clear_done = 1'b1;
         end
-        3:
+        3: begin
+          ring_activity = "waiting for both streams to finish";
           while (!(input_state == INPUT_DONE && expect_words[expect_index] === EXPECT_END))
             ring_step();
+        end
         4: begin
           // the pulse ends with one cycle of ring_rst_n high before the node takes bytes again
           ring_pulse_left = (length > 0) ? length : 1;
@@ -1305,9 +1312,11 @@ module blenheim_dpc_tb;
             while (core_pulses_finished != core_pulses_started)
               ring_step();
         end
-        6:
+        6: begin
+          ring_activity = "waiting for the core reset to end";
           while (core_pulses_finished != core_pulses_started || core_pulse_left != 0)
             ring_step();
+        end
         7:
           for (count = 0; count < length; count = count + 1)
             ring_step();
@@ -1327,6 +1336,7 @@ module blenheim_dpc_tb;
       read_back(1'b0);
     end
     ring_ops_done = 1'b1;
+    ring_activity = "done";
     forever
       ring_step();
   end
