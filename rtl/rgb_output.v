@@ -168,8 +168,14 @@ module rgb_output #(
     .gated_clk  (head_clock)
   );
 
-  always @(posedge head_clock)
-    head <= from_storage ? storage[read_pointer] : entry;
+  // the markers and tlast are reset so that no control output is unknown before the first beat
+  always @(posedge head_clock) begin
+    if (!reset_n)
+      head[WIDTH-1:36*LANES] <= 7'd0;
+    else
+      head[WIDTH-1:36*LANES] <= from_storage ? storage[read_pointer][WIDTH-1:36*LANES] : entry[WIDTH-1:36*LANES];
+    head[36*LANES-1:0] <= from_storage ? storage[read_pointer][36*LANES-1:0] : entry[36*LANES-1:0];
+  end
 
   genvar slot;
   generate
