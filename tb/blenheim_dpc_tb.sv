@@ -177,6 +177,7 @@ module blenheim_dpc_tb;
   reg [95:0] last_word = 96'd0;
   integer word_beats_left = 0;
   reg band_start_pending = 1'b0;
+  reg current_repeated = 1'b0;
   integer hold_operations = 0;
   integer gap_left = 0;
   reg stream_started = 1'b0;
@@ -474,6 +475,7 @@ module blenheim_dpc_tb;
 
   task offer_beat;
     reg [95:0] next_word;
+    integer index;
     begin
       s_raw_tvalid <= 1'b1;
       s_raw_tdata <= current_word[12*LANES-1:0];
@@ -483,10 +485,14 @@ module blenheim_dpc_tb;
       hold_operations = 0;
       input_state = INPUT_OFFER;
 
-      // the switch for the next band goes up with the last beat of this one
-      if (current_word[77] && current_word[64] && word_beats_left == 1) begin
-        next_word = beat_words[beat_index + 1];
-        if (next_word !== BEAT_END && next_word[95:80] != RESUME && next_word[95:80] != REPEAT && next_word[74])
+      // the switch for the next band goes up with the first beat of this one, so that it waits
+      // through the input gaps of the band and its drain
+      if (current_word[74] && !current_repeated) begin
+        index = beat_index;
+        while (beat_words[index] !== BEAT_END && !(beat_words[index][95:80] < REPEAT && beat_words[index][77] && beat_words[index][64]))
+          index = index + 1;
+        next_word = (beat_words[index] === BEAT_END) ? BEAT_END : beat_words[index + 1];
+        if (next_word !== BEAT_END && next_word[95:80] < REPEAT && next_word[74])
           raise_switch(next_word);
       end
     end
@@ -526,7 +532,8 @@ module blenheim_dpc_tb;
         input_state = INPUT_MARKER;
       else begin
         // a repeat word sends the previous beat again, markers and gap included
-        if (word[95:80] == REPEAT) begin
+        current_repeated = (word[95:80] == REPEAT);
+        if (current_repeated) begin
           word_beats_left = word[31:0];
           current_word = last_word;
         end else begin
