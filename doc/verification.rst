@@ -342,3 +342,185 @@ Not covered by the testbench:
 - ``GLOBAL_STATUS`` bits 1 to 3, which are compared only while idle.
 - Case files for four lanes, which the generator writes but which are not
   committed.
+
+Testbench
+---------
+
+The testbench (``tb/blenheim_dpc_tb.sv``, top ``blenheim_dpc_tb``) holds one
+instance of the block with its default parameters and runs the case files of
+the run named by ``+test=NAME``. ``clk`` runs at the period given by
+``+period_ns`` (0.909 ns in sign-off), and ``ring_clk`` at 10 ns from an offset
+of 3.217 ns, so the two clocks drift against each other. ``ring_node_id`` is 5
+and the scan inputs are held at 0. The file list ``tb/bench.f`` names the RTL,
+the memory models, a behavioural model of the clock gate cell for plain
+simulation (sign-off brings its own cell models) and the bench.
+``tb/run_bench.sh`` builds the bench with Verilator and runs every run that
+design.json lists, or the runs given on its command line. The simulator takes
+the same file list (see tools/).
+
+A run goes through these steps:
+
+1. Both resets are asserted from time zero, ``rst_n`` for 1,000 core cycles
+   and ``ring_rst_n`` for 3 ring cycles.
+2. In the first ring cycle after the ring reset, while the core is still in
+   reset, the bench sends a packet for node 10, a packet for node 5 with
+   command 3 and a read of node 5. The first two must pass unchanged and the
+   read must be answered 0x04.
+3. After the core reset, the registers of the four contexts, ``GLOBAL_STATUS``
+   and the unmapped address 0x003F are read and compared with their reset
+   values.
+4. ring.hex, control.hex and beats.hex then run as the case format describes.
+   The input stream starts when the leading operations with ``after_beat`` 0
+   have completed, and the run fails if they did not write ``COMMAND`` bit 0
+   and wait for the clear.
+5. When a core reset came during the run, every configuration register that
+   no packet has written since is read again, after the last ring operation,
+   and compared with its reset value.
+6. The run ends 200 cycles after the output stream, the ring operations and
+   the control operations have all finished, and prints its figures and
+   ``BENCH PASS``.
+
+A beat that starts a band waits for its switch command, then, after a core
+reset, for the ring operations that the resume marker names, and then for its
+gap. The switch command for the next band is raised with the first beat of the
+current band, so it stays pending through the band's input gaps and its
+drain. A repeat word sends the previous beat again, gap and markers included,
+and never raises a switch.
+
+The ring driver sets ``ring_in_data``, ``ring_in_ctrl`` and ``ring_rst_n`` 1 ns
+after each ``ring_clk`` edge, one byte a cycle. The node takes a byte only if
+``ring_rst_n`` was high at the edge before the one that samples the byte, so
+the operation after a ring reset pulse starts one cycle after ``ring_rst_n``
+rises. A read for node 5 carries the complement of its expected data, so a
+node that does not fill in its answer cannot pass the data check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - output stream
+     - Every accepted beat equals the next expect.hex word in ``tdata``,
+       ``tuser`` and ``tlast``. A beat after the last word, or where a resync
+       marker waits, fails the run. A missing beat stops it on the watchdog.
+   * - unknown values
+     - ``m_rgb_tvalid``, ``s_raw_tready`` and ``switch_ready`` from the second
+       ``clk`` edge on, ``ring_out_ctrl`` from the second ``ring_clk`` edge on.
+   * - core reset
+     - ``s_raw_tready``, ``switch_ready`` and ``m_rgb_tvalid`` are low in every
+       cycle that follows an edge at which ``rst_n`` was sampled low.
+   * - switch order
+     - ``s_raw_tready`` is low from an accepted end-of-band beat or a core reset
+       up to the edge that accepts the switch. ``switch_ready`` is low from an
+       accepted switch until the last output beat of its band has been taken.
+   * - pipeline latency
+     - At most 48 cycles from the accepted input beat that completes an output
+       beat's window to the first cycle of that beat's ``m_rgb_tvalid``,
+       measured while no earlier beat waits in the output queue.
+   * - ring bytes
+     - Each byte leaves 16 ring cycles after the node took it, with its
+       ``ring_out_ctrl``. Header and address bytes come back unchanged, and so
+       does the whole packet for another node, another command or a status
+       byte other than 0xA5. Data and status of node 5's answers are compared
+       as the check flags say.
+   * - ring reset
+     - ``ring_out_ctrl`` is low in every cycle that follows an edge at which
+       ``ring_rst_n`` was sampled low, and ``ring_out_data`` is zero from the
+       cycle after that until the bytes taken after the reset come out.
+   * - watchdog
+     - Nothing may stand still for 20,000 core cycles, and a run may not take
+       longer than a limit sized from its case files.
+
+The beat that completes the window of the output beat with first column ``c``
+is the input beat, in the row two below the centre row, that carries stripe
+column ``c + LANES + 3``. At two lanes it is the fifth beat of the row for the
+first output beat of the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - measured as
+   * - ``band_cycles``
+     - Mean number of cycles between the accepted first beats of two
+       consecutive bands, over the intervals that end at a continuing band and
+       have no input gap, hold or back-pressure. The workload needs at least
+       eight.
+   * - ``swap_cycles``
+     - Largest number of cycles from an accepted switch into a continuing band
+       to the first cycle of valid of the band's first output beat, over the
+       switches after which no input gap, hold or back-pressure came before
+       that beat.
+   * - ``stripe_start_cycles``
+     - The same for switches into the first band of a stripe.
+   * - ``pipeline_latency_cycles``
+     - Largest pipeline latency of the run.
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - The longest input gap of the idle run.
+   * - ``quarter_start_ns``, ``quarter_end_ns``, ``workload_start_ns``,
+       ``workload_end_ns``
+     - The first and the last accepted output beat of the run.
+
+Runs whose switches all meet an input gap before their first output beat
+(idle and quarter) print no switch figures. figures.txt is not read.
+
+Results on the RTL with Verilator 5.046 follow. The simulator gives the same
+verdicts and figures. All runs together take about 15 s, and the pipeline
+latency is 11 cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - run
+     - result
+     - time (s)
+     - figures or cause
+   * - ``workload``
+     - pass
+     - 3.7
+     - ``band_cycles`` 16,693, ``swap_cycles`` 275, ``stripe_start_cycles`` 1,299
+   * - ``idle``
+     - pass
+     - 0.5
+     - idle window 11,716 to 17,169 ns
+   * - ``quarter``
+     - pass
+     - 0.6
+     - window 15,447 to 41,515 ns
+   * - ``defects``
+     - pass
+     - 2.2
+     - ``stripe_start_cycles`` 1,299
+   * - ``learning``
+     - pass
+     - 1.7
+     - ``stripe_start_cycles`` 1,299
+   * - ``statistics``
+     - pass
+     - 1.2
+     - ``stripe_start_cycles`` 1,299
+   * - ``stripes``
+     - pass
+     - 1.6
+     - ``swap_cycles`` 275, ``stripe_start_cycles`` 1,299
+   * - ``backpressure``
+     - pass
+     - 0.6
+     - ``swap_cycles`` 275
+   * - ``core_reset``
+     - pass
+     - 0.7
+     - ``swap_cycles`` 17 (a switch to the same context), ``stripe_start_cycles`` 1,299
+   * - ``ring_reset``
+     - fail
+     - 0.9
+     - Operations 17 to 31 of ring.hex wait for 9,000 accepted beats, but the run
+       has 8,192, so the watchdog ends it. Operations 0 to 16, with the three
+       ring resets in mid-access, pass.
+   * - ``ring_errors``
+     - pass
+     - 0.8
+     - ``stripe_start_cycles`` 1,041 (a first band without a context move)
