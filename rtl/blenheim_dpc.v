@@ -248,7 +248,7 @@ module blenheim_dpc #(
     .busy                  (line_buffers_busy)
   );
 
-  // pixel lanes; lane l corrects column n-2+l of the beat starting at column n and demosaics column n-4+l
+  // lane l corrects column n-2+l of the beat that starts at column n, and demosaics column n-4+l
   genvar lane;
   genvar back;
   generate

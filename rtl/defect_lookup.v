@@ -49,8 +49,9 @@ module defect_lookup #(
     end
   end
 
-  // two tables, each entry with its own gate; kind is {learned, static} above the stripe column.
-  // Entries have no reset because every scan writes all 64 of them before a row reads them.
+  // two tables, a gate per entry
+  // an entry holds the learned and static kinds above the stripe column, and needs no reset
+  // because every scan writes all 64 entries before a row reads them
   wire [10:0] entry_in_use [0:ENTRIES-1];
 
   genvar entry;

@@ -1,6 +1,6 @@
 module raw_input #(
   parameter LANES = 2,
-  parameter [7:0] CREDITS = 8'd24
+  parameter CREDITS = 24
 ) (
   input                        clk,
   input                        reset_n,
@@ -39,6 +39,7 @@ module raw_input #(
   output reg                   marker_error_set
 );
 
+  localparam [7:0] CAPACITY = CREDITS[7:0];
   localparam [8:0] STEP = LANES;
   localparam [8:0] LAST_COLUMN = 9'd0 - STEP;
   localparam [8:0] FIRST_OUTPUT_COLUMN = 8;
@@ -62,7 +63,7 @@ module raw_input #(
   wire produces = producing_row & (column >= FIRST_OUTPUT_COLUMN);
 
   assign band_end_accept = accept & at_last & s_raw_tuser[5];
-  assign credits_full = (credits == CREDITS);
+  assign credits_full = (credits == CAPACITY);
 
   wire unit_active = stream_enable | ready | beat_valid | credit_return | state_load | !reset_n;
   wire unit_clock;
@@ -83,7 +84,7 @@ module raw_input #(
   always @(posedge unit_clock) begin
     if (!reset_n) begin
       ready <= 1'b0;
-      credits <= CREDITS;
+      credits <= CAPACITY;
       beat_valid <= 1'b0;
       marker_error_set <= 1'b0;
     end else begin

@@ -36,7 +36,7 @@ module rgb_output #(
   localparam WIDTH = 36 * LANES + 7;
   localparam [8:0] FIRST_OUTPUT_COLUMN = 8;
   localparam POINTER = (DEPTH > 16) ? 5 : 4;
-  localparam [POINTER-1:0] LAST_SLOT = DEPTH - 1;
+  localparam [POINTER-1:0] LAST_SLOT = DEPTH[POINTER-1:0] - 1'b1;
 
   wire [8:0] rgb_column = rgb_tag[8:0];
   wire       rgb_first = rgb_tag[9];
