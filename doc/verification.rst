@@ -464,7 +464,8 @@ first output beat of the row.
      - The first and the last accepted output beat of the run.
 
 Runs whose switches all meet an input gap before their first output beat
-(idle and quarter) print no switch figures. figures.txt is not read.
+(idle and quarter) print no switch figures. With ``+verbose`` the bench prints
+the latency of every switch and whether it counts. figures.txt is not read.
 
 Results on the RTL with Verilator 5.046 follow. The simulator gives the same
 verdicts and figures. All runs together take about 15 s, and the pipeline
@@ -523,4 +524,5 @@ latency is 11 cycles in every run.
    * - ``ring_errors``
      - pass
      - 0.8
-     - ``stripe_start_cycles`` 1,041 (a first band without a context move)
+     - ``stripe_start_cycles`` 1,041 (the first switch after reset, which moves
+       no data)

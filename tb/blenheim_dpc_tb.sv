@@ -142,6 +142,7 @@ module blenheim_dpc_tb;
   string test_name = "";
   string case_folder = "tests/cases";
   reg case_loaded = 1'b0;
+  reg verbose = 1'b0;
   integer beat_count = 0;
   integer band_count = 0;
   integer expect_count = 0;
@@ -324,6 +325,7 @@ module blenheim_dpc_tb;
       context_rows[i] = 0;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("cases=%s", case_folder))
       $display("bench: case files from %s", case_folder);
     path = {case_folder, "/", test_name, "/"};
@@ -706,6 +708,7 @@ module blenheim_dpc_tb;
     reg [36*LANES-1:0] expected_data;
     integer latency;
     integer disturbance;
+    string note;
     handshake = (cycle >= 1) && (m_rgb_tvalid === 1'b1) && (m_rgb_tready === 1'b1);
     first_reset_edge = (rst_n === 1'b0) && (core_reset_q === 1'b1);
     disturbance = input_idle_cycles + ready_low_cycles;
@@ -762,6 +765,13 @@ module blenheim_dpc_tb;
         end
 
         // switch latency
+        if (word[154] && verbose) begin
+          note = last_switch_stripe ? " into a stripe start" : " into a continuing band";
+          if (valid_start_disturbance != last_switch_disturbance)
+            note = {note, ", not counted since the bench held input or output"};
+          $display("bench: output band %0d starts %0d cycles after its switch%s", output_band,
+            valid_start_cycle - last_switch_cycle, note);
+        end
         if (word[154] && valid_start_disturbance == last_switch_disturbance) begin
           latency = valid_start_cycle - last_switch_cycle;
           if (last_switch_stripe) begin
@@ -804,8 +814,11 @@ module blenheim_dpc_tb;
       latency_read <= latency_write;
       output_band_base <= output_band_ends + ((handshake && word[157]) ? 1 : 0);
       if (stream_started && expect_words[expect_index] !== EXPECT_END) begin
-        while (expect_index < EXPECT_LIMIT - 1 && expect_words[expect_index] !== EXPECT_END && !expect_words[expect_index][159])
+        while (expect_index < EXPECT_LIMIT - 1 && expect_words[expect_index] !== EXPECT_END && !expect_words[expect_index][159]) begin
+          if (expect_words[expect_index][157] && !expect_words[expect_index][158])
+            output_band = output_band + 1;
           expect_index = expect_index + 1;
+        end
         if (expect_words[expect_index] === EXPECT_END)
           fail("a core reset came, but expect.hex has no resync marker for it");
         expect_index = expect_index + 1;
