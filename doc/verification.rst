@@ -374,8 +374,8 @@ A run goes through these steps:
    have completed, and the run fails if they did not write ``COMMAND`` bit 0
    and wait for the clear.
 5. When a core reset came during the run, every configuration register that
-   no packet has written since is read again, after the last ring operation,
-   and compared with its reset value.
+   no packet has written since shortly before that reset is read again after
+   the last ring operation and compared with its reset value.
 6. The run ends 200 cycles after the output stream, the ring operations and
    the control operations have all finished, and prints its figures and
    ``BENCH PASS``.
