@@ -90,7 +90,7 @@ module blenheim_dpc #(
     .clk                   (clk),
     .reset_n               (reset_n),
     .scan_en               (scan_en),
-    .port_reset_n          (port_reset_n),
+    .reset_request_n       (rst_n),
     .switch_valid          (switch_valid),
     .switch_ready          (switch_ready),
     .switch_context        (switch_context),

@@ -2,7 +2,7 @@ module context_switch (
   input                clk,
   input                reset_n,
   input                scan_en,
-  input                port_reset_n,
+  input                reset_request_n,
 
   input                switch_valid,
   output               switch_ready,
@@ -53,14 +53,14 @@ module context_switch (
   localparam [8:0] RESUME_STEP = 9'd257;
 
   reg  [1:0] state;
-  reg        ready;
+  reg        ready_port;
   reg        context_known;
   reg  [1:0] settle;
   reg  [8:0] step;
   reg  [1:0] outgoing_context;
   reg        save_pending;
 
-  assign switch_ready = ready & port_reset_n;
+  assign switch_ready = ready_port;
   assign streaming = (state == STREAM) | (state == DRAIN);
 
   wire accept = switch_valid & switch_ready;
@@ -98,10 +98,14 @@ module context_switch (
     endcase
   end
 
+  // switch_ready comes straight from a register on the free clock, and that register samples the
+  // reset input itself, so the output still falls in the first cycle of a reset
+  always @(posedge clk)
+    ready_port <= reset_request_n & reset_n & (state_next == READY);
+
   always @(posedge unit_clock) begin
     if (!reset_n) begin
       state <= DRAIN;
-      ready <= 1'b0;
       stream_enable <= 1'b0;
       settle <= 2'd0;
       step <= 9'd0;
@@ -113,7 +117,6 @@ module context_switch (
       switch_scan_context <= 2'd0;
     end else begin
       state <= state_next;
-      ready <= (state_next == READY);
       stream_enable <= (state_next == STREAM);
       if ((state == DRAIN) & drained)
         settle <= settle + 2'd1;
