@@ -291,8 +291,7 @@ module pixel_lane #(
   reg [12:0]          vertical_near;
   reg [12:0]          horizontal_far;
   reg [12:0]          vertical_far;
-  reg [12:0]          diagonal_upper;
-  reg [12:0]          diagonal_lower;
+  reg [13:0]          diagonal_total;
 
   always @(posedge sum_clock) begin
     sum_tag <= prepared_tag;
@@ -303,18 +302,16 @@ module pixel_lane #(
     vertical_near <= {1'b0, window_upper} + {1'b0, window_lower};
     horizontal_far <= {1'b0, column_far_left[11:0]} + {1'b0, column_far_right[11:0]};
     vertical_far <= {1'b0, window_top} + {1'b0, window_bottom};
-    diagonal_upper <= {1'b0, column_left[35:24]} + {1'b0, column_right[35:24]};
-    diagonal_lower <= {1'b0, column_left[47:36]} + {1'b0, column_right[47:36]};
+    diagonal_total <= {2'b00, column_left[35:24]} + {2'b00, column_right[35:24]} + {2'b00, column_left[47:36]} + {2'b00, column_right[47:36]};
   end
 
   // operands of the two interpolated colours
   wire [15:0] centre_times_four = {2'b00, sum_centre, 2'b00};
   wire [15:0] centre_times_six = {2'b00, sum_centre, 2'b00} + {3'b000, sum_centre, 1'b0};
   wire [14:0] near_total = {2'b00, horizontal_near} + {2'b00, vertical_near};
-  wire [14:0] diagonal_total = {2'b00, diagonal_upper} + {2'b00, diagonal_lower};
   wire [14:0] far_total = {2'b00, horizontal_far} + {2'b00, vertical_far};
-  wire [14:0] horizontal_far_diagonal = {2'b00, horizontal_far} + {2'b00, diagonal_upper} + {2'b00, diagonal_lower};
-  wire [14:0] vertical_far_diagonal = {2'b00, vertical_far} + {2'b00, diagonal_upper} + {2'b00, diagonal_lower};
+  wire [14:0] horizontal_far_diagonal = {2'b00, horizontal_far} + {1'b0, diagonal_total};
+  wire [14:0] vertical_far_diagonal = {2'b00, vertical_far} + {1'b0, diagonal_total};
 
   wire operand_clock;
 
@@ -343,7 +340,7 @@ module pixel_lane #(
     operand_base <= sum_green ? centre_times_six : centre_times_four;
     first_positive <= sum_green ? {1'b0, horizontal_near, 2'b00} : {near_total, 1'b0};
     first_negative <= sum_green ? horizontal_far_diagonal : far_total;
-    second_positive <= sum_green ? {1'b0, vertical_near, 2'b00} : {diagonal_total, 1'b0};
+    second_positive <= sum_green ? {1'b0, vertical_near, 2'b00} : {1'b0, diagonal_total, 1'b0};
     second_negative <= sum_green ? vertical_far_diagonal : far_total;
   end
 

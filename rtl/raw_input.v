@@ -77,6 +77,7 @@ module raw_input #(
 
   // credits for the output queue, one per beat that gives an output beat
   wire [7:0] credits_returned = credits + {7'd0, credit_return};
+  wire [7:0] credits_consumed = credits_returned - 8'd1;
   wire       ready_if_consumed = (credits_returned >= 8'd2);
   wire       ready_if_kept = (credits_returned >= 8'd1);
   wire       consume = accept & produces;
@@ -89,7 +90,7 @@ module raw_input #(
       marker_error_set <= 1'b0;
     end else begin
       ready <= stream_enable & !band_end_accept & (consume ? ready_if_consumed : ready_if_kept);
-      credits <= credits_returned - {7'd0, consume};
+      credits <= consume ? credits_consumed : credits_returned;
       beat_valid <= accept;
       marker_error_set <= first_accept & s_raw_tuser[2] & (s_raw_tuser[4:3] != current_context);
     end
