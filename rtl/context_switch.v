@@ -61,7 +61,7 @@ module context_switch (
   reg        save_pending;
 
   assign switch_ready = ready_port;
-  assign streaming = (state == STREAM) | (state == DRAIN);
+  assign streaming = (state == STREAM);
 
   wire accept = switch_valid & switch_ready;
   wire moves_data = context_known & (switch_context != current_context);
