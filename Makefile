@@ -1,0 +1,125 @@
+# Block flow of blenheim_dpc: synthesis, layout through the stock flow with the project's own hooks,
+# hand-off views and sign-off. The tools behind each step are named in tools/.
+
+DESIGN = blenheim_dpc
+NUM_CORES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+BUILD = build/flow
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
+LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
+VIEWS = $(BUILD)/views
+
+include tools/tools.mk
+
+.SECONDEXPANSION:
+
+# cells that synthesis and repair leave alone: no scan twin (DFFHQx4), asynchronous or latch flops,
+# flops outside LVT, and the platform's own list
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# the stock flow, with the synthesized netlist taken as made so that no stage is redone for it
+LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place cts route final views signoff ci-flow early check-placement clean-flow
+
+$(SYNTH_DIR) $(RESULTS) $(VIEWS):
+	mkdir -p $@
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) flow/cell_counts.py
+	python3 flow/cell_counts.py $(SYNTH_NETLIST) | tee $@
+
+# The stock flow is told not to remake its netlist and constraints, so it does not see them change.
+# A new input, or a new hook of a stage, removes that stage's database, and the flow restarts there.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) | $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc $(FUNC_SDC) | $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+STAGE_HOOKS_2_1_floorplan = flow/config.mk flow/floorplan.tcl flow/footprint.tcl flow/scan_swap.tcl
+STAGE_HOOKS_2_2_floorplan_macro = flow/macros.tcl
+STAGE_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
+STAGE_HOOKS_3_3_place_gp = flow/scan_stitch.tcl
+STAGE_HOOKS_4_1_cts = flow/cts_pre.tcl flow/cts_post.tcl
+STAGE_HOOKS_6_report = flow/final_pre.tcl
+STAGES = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 6_report
+
+$(RESULTS)/.hooks_%: $$(STAGE_HOOKS_%) | $(RESULTS)
+	rm -f $(RESULTS)/$*.odb $(LOGS)/$*.log
+	touch $@
+
+FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(foreach stage,$(STAGES),$(RESULTS)/.hooks_$(stage))
+
+floorplan: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+
+place: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) place
+	$(MAKE) $(BUILD)/placed.def
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	DB=$(RESULTS)/3_place.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1
+
+cts: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) cts
+
+route: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) route
+
+final: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) finish
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(BUILD)/placed.def
+
+# checks of the flow after global placement, for every landing
+SLOW_LIBS = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_*.lib*))) \
+  $(foreach m,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+ci-flow: $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) 3_3_place_gp
+	for checks in grid placement; do \
+	  DB=$(RESULTS)/$$( [ $$checks = grid ] && echo 2_floorplan || echo 3_3_place_gp ).odb CHECKS=$$checks \
+	  SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=flow/flow.sdc FUNC_SDC=$(FUNC_SDC) \
+	    $(call run_layout_script,flow/ci_checks.tcl) > $(BUILD)/ci_checks_$$checks.log 2>&1; \
+	  status=$$?; grep "^FAIL\|failures" $(BUILD)/ci_checks_$$checks.log; [ $$status = 0 ] || exit 1; \
+	done
+	DB=$(RESULTS)/3_3_place_gp.odb DEF=$(BUILD)/global_placed.def $(call run_layout_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1
+	python3 flow/check_layout.py $(BUILD)/global_placed.def --netlist $(SYNTH_NETLIST)
+	python3 tests/layout/test_pin_north.py $(BUILD)/global_placed.def $(SYNTH_NETLIST) $(BUILD)/tests
+
+check-placement: place
+	python3 flow/check_layout.py $(BUILD)/placed.def --netlist $(SYNTH_NETLIST)
+	python3 tests/layout/test_pin_north.py $(BUILD)/placed.def $(SYNTH_NETLIST) $(BUILD)/tests
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early -j $(NUM_CORES)
+
+# hand-off views: GDS, LEF, Liberty for each corner (one session each, from constraints without the
+# drivers of the slow library), netlist, SPEF and constraints
+views: final | $(VIEWS)
+	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS)/func_views.sdc
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) \
+	    $(call run_layout_script,flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+
+signoff: views
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	python3 flow/check_layout.py $(RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)

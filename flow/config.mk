@@ -1,0 +1,58 @@
+export DESIGN_NAME = blenheim_dpc
+export DESIGN_NICKNAME = blenheim_dpc
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(FLOW_DIR)flow.sdc
+export FLOW_SDC = $(FLOW_DIR)flow.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# libraries: LVT first, so taps, ties and fill are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(MACRO_LIB_DIR)/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 1.08
+export KEEPOUT_SIZE = 14
+export SWAP_CHANNEL = 14.04
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)footprint.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

@@ -1,0 +1,100 @@
+# Each memory clock pin gets a buffer of its own, driven from the net that feeds the leaf buffer nearest to
+# the pin, so that it is clocked with the registers around it rather than on a separate macro tree.
+set block [ord::get_db_block]
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# leaf buffers of a clock tree below a net: buffers whose output net reaches a register clock pin
+proc leaf_buffers {net} {
+  set leaves {}
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach iterm [clock_loads $current] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match CLKBUF* $master]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set registers 0
+        foreach load [clock_loads $output] {
+          if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+            incr registers
+          }
+        }
+        if {$registers} {
+          lappend leaves $inst
+        } else {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+set count 0
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set macro [$block findInst $inst_name]
+  set pin [$macro findITerm $pin_name]
+  set source [$block findNet $net_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers $source] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set input $source
+  } else {
+    set master [$best getMaster]
+    set input [[$best findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$count"]
+  set output [odb::dbNet_create $block "memory_clock_$count"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  # beside the pin edge of the memory, and legalized below
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+puts "memory clocks: $count pins on leaf buffers of their own"
+global_connect
+detailed_placement
+
+# the port budgets count from the registers' mean clock arrival once the tree is there
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,74 @@
+include = "signoff/blenheim_dpc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/blenheim_dpc.v"
+def = "build/flow/results/asap7/blenheim_dpc/base/6_final.def"
+gds = "build/flow/results/asap7/blenheim_dpc/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL has the scan ports with scan_out tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.request_active"]
+to = ["registers.request_sync.first_stage"]
+modes = ["func"]
+reason = "four-phase request of the ring node, taken into the core domain by sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.request_is_write", "ring.request_address_hold", "ring.request_data_hold"]
+modes = ["func"]
+reason = "command, address and data are held while the request is high and are taken once the synchronized request has risen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.acknowledge_hold"]
+to = ["ring.acknowledge_sync.first_stage"]
+modes = ["func"]
+reason = "four-phase acknowledge of the core, taken into the ring domain by sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.acknowledge_value"]
+modes = ["func"]
+reason = "read data is held while the acknowledge is high and is taken once the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_n"]
+to = ["ring.core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the retimed core reset tells the ring node that the core is in reset, taken into the ring domain by sync_2ff"
+
+[power]
+workload = "test=workload"
+mode = "func"
