@@ -1,0 +1,71 @@
+# The project's own checks, beside the sign-off command. Each prints one PASS or FAIL line.
+
+include tools/checks.mk
+
+DESIGN ?= blenheim_dpc
+BUILD ?= build/flow
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+RESULTS ?= $(BUILD)/results/asap7/$(DESIGN)/base
+LOGS ?= $(BUILD)/logs/asap7/$(DESIGN)/base
+CHECKS_BUILD = build/checks
+CHECK_TOOLS = PYTHONDONTWRITEBYTECODE=1 CHECK_SIMULATE="$(CHECK_SIMULATE)" CHECK_EQUIVALENCE="$(CHECK_EQUIVALENCE)" CHECK_LAYOUT="$(CHECK_LAYOUT)"
+
+PLACED_DB = $(RESULTS)/3_place.odb
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_SPEF = $(RESULTS)/6_final.spef
+SCAN_RECORD = $(LOGS)/3_3_place_gp.log
+
+.PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
+  check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt test-checks
+
+checks: check-xprop check-equiv check-scan check-power check-vt
+
+# four-state reset
+check-xprop: check-xprop-rtl check-xprop-synth
+
+check-xprop-rtl:
+	$(CHECK_TOOLS) python3 checks/xprop.py --name xprop_rtl --out $(CHECKS_BUILD)/xprop_rtl
+
+check-xprop-synth:
+	$(CHECK_TOOLS) python3 checks/xprop.py --name xprop_synth --netlist $(SYNTH_NETLIST) --out $(CHECKS_BUILD)/xprop_synth
+
+check-xprop-final:
+	$(CHECK_TOOLS) python3 checks/xprop.py --name xprop_final --netlist $(FINAL_NETLIST) --out $(CHECKS_BUILD)/xprop_final
+
+# equivalence with the RTL
+check-equiv: check-equiv-synth check-equiv-placed
+
+check-equiv-synth:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_synth --netlist $(SYNTH_NETLIST) \
+	  --stages $(SYNTH_DIR)/stages --out $(CHECKS_BUILD)/equivalence_synth
+
+check-equiv-placed:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_placed --db $(PLACED_DB) \
+	  --stages $(SYNTH_DIR)/stages --out $(CHECKS_BUILD)/equivalence_placed
+
+check-equiv-final:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_final --netlist $(FINAL_NETLIST) \
+	  --stages $(SYNTH_DIR)/stages --out $(CHECKS_BUILD)/equivalence_final
+
+# scan shift through every chain
+check-scan:
+	$(CHECK_TOOLS) python3 checks/scan_shift.py --name scan_shift_placed --db $(PLACED_DB) \
+	  --chains $(SCAN_RECORD) --out $(CHECKS_BUILD)/scan_placed
+
+check-scan-final:
+	$(CHECK_TOOLS) python3 checks/scan_shift.py --name scan_shift_final --netlist $(FINAL_NETLIST) \
+	  --chains $(SCAN_RECORD) --out $(CHECKS_BUILD)/scan_final
+
+# idle and quarter-load power, and the threshold mix
+check-power:
+	$(CHECK_TOOLS) python3 checks/power_ratio.py --name power_ratio --netlist $(FINAL_NETLIST) --db $(FINAL_DB) \
+	  --spef $(FINAL_SPEF) --out $(CHECKS_BUILD)/power
+
+check-vt:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/vt_share.py --name slvt_share --design $(FINAL_NETLIST)
+
+# each check seen to fail on a bad input
+test-checks:
+	$(CHECK_TOOLS) python3 -m pytest -q -p no:cacheprovider tests/checks

@@ -1,0 +1,175 @@
+Project checks
+==============
+
+The sign-off command measures most targets of the block. The checks described
+here cover the rest: the four-state reset behaviour, equivalence of the
+layout's netlists with the RTL, scan shift through every chain, the idle and
+partial-load power ratios and the SLVT share. Each is a short script under
+``checks/`` that prints one line, ``PASS name: figure`` or
+``FAIL name: figure (limit)``, and exits non-zero on a fail. A check whose
+input is missing, whose tool stops, or whose output cannot be read prints a
+``FAIL`` line with ``not run`` and the reason.
+
+The targets are in ``checks/checks.mk``, which the top Makefile includes. The
+commands of the simulator, the equivalence checker and the layout tool are
+taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input
+     - limit
+   * - ``check-xprop``
+     - ``xprop.py``
+     - RTL and synthesized netlist
+     - no unknown control output
+   * - ``check-equiv``
+     - ``equivalence.py``
+     - synthesized netlist and placed database
+     - proved equal
+   * - ``check-scan``
+     - ``scan_shift.py``
+     - placed database and the stitch record
+     - every chain shifts by its length
+   * - ``check-power``
+     - ``power_ratio.py``
+     - final netlist, database and SPEF
+     - idle 15%, quarter 40% of the workload
+   * - ``check-vt``
+     - ``vt_share.py``
+     - final netlist
+     - SLVT at most 32% of the cells
+
+``check-xprop-final``, ``check-equiv-final`` and ``check-scan-final`` run the
+same checks on the final netlist. ``make test-checks`` runs the tests in
+``tests/checks/``, which give each script a sound input that must pass and a
+broken or missing one that must fail.
+
+Four-state reset
+----------------
+
+The testbench ``blenheim_dpc_reset_tb`` instantiates ``blenheim_dpc`` with the
+memory models of ``tb/models/``, drives every input to a quiet value and runs
+``clk`` at 909 ps and ``ring_clk`` at 10 ns. Every register and memory starts
+unknown. Both resets are held low for 8 ring cycles (about 88 core cycles) and
+then released, the ring reset first.
+
+Sampling starts after the resets have been low for 4 ring cycles and goes on
+for 640 core cycles after ``rst_n`` rises. In the middle of every ``clk``
+cycle ``s_raw_tready``, ``switch_ready``, ``m_rgb_tvalid``, ``m_rgb_tlast`` and
+``m_rgb_tuser`` must be 0 or 1, and ``m_rgb_tdata`` too while
+``m_rgb_tvalid`` is high. ``ring_out_ctrl`` is sampled in the middle of every
+``ring_clk`` cycle. The check needs at least 600 core and 50 ring samples.
+
+In the RTL run, ``ICGx1_ASAP7_75t_L`` is replaced by a behavioural model in
+``checks/models/`` (a latch that is open while the clock is low, and an AND
+gate). A netlist runs with the kit's cell models and without timing. The kit
+ships them under RVT names only, so ``cell_models.py`` writes renamed copies
+for the LVT and SLVT cells into the build folder at run time.
+
+The negative test is the case of finding R8: a valid register whose clock
+gate opens on input data alone stays unknown through the reset.
+
+Equivalence
+-----------
+
+The reference is the RTL, written as a flat netlist of word-level cells with
+``scan_out`` removed. The candidate is a copy of the layout's netlist in which
+``scan_out`` is no longer a port. A placed or final database is first written
+out as a netlist without taps, fill and decaps. The check runs with:
+
+- both clocks listed, and the glitch rule off, as it must be with two clocks
+- ``scan_en`` held at 0
+- the stage netlists of synthesis as hints
+- an unknown value in the reference taken as any value, when the reference
+  holds reads that can pass the end of an array (the statistics unit has two)
+- a budget of 2,400 s
+
+Only a proof passes. A run that ends without an answer fails.
+
+Scan shift
+----------
+
+The stitch step records each chain as ``scan stitch: chain N has M flops`` in
+the log of global placement. The check first compares the number of scan
+flops in the netlist with the sum of the chain lengths. The testbench
+``blenheim_dpc_scan_tb`` then holds ``scan_en`` at 1, drives ``clk`` and
+``ring_clk`` together at 5 ns, and shifts a 32-bit maximal-length sequence
+into all 16 chains for the longest chain plus 256 cycles.
+
+For each chain the script looks for the one delay and polarity under which
+every known output bit equals an input bit. It must be exactly the recorded
+length, and inverted when the length is odd, because ``SDFH`` has only ``QN``
+and the stitch adds no inverter.
+
+Power ratios
+------------
+
+The bench runs ``workload``, ``idle`` and ``quarter`` on the final netlist and
+prints the window of each (``FIGURE workload_start_ns`` and ``_end_ns``, and
+likewise for the others). Each run is simulated once to read its window and
+to see ``BENCH PASS``, and again to write the activity of that window alone.
+The simulator records nets, so ``pin_activity.py`` gives every cell pin the
+activity of its net. The window of the activity file must match the bench's
+within 1%.
+
+The power is reported by the layout tool at the typical corner: the TT
+libraries of all three thresholds, the memories' typical views, the final
+database, ``constraints/func.sdc`` with propagated clocks and the final SPEF.
+At least 95% of the pins must have activity from the file. Standard-cell power
+is the total less the macro and pad groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio
+     - limit
+   * - idle over workload
+     - 15%
+   * - quarter over workload
+     - 40%
+
+SLVT share
+----------
+
+The share is the number of cells whose master ends in ``_SL`` over all
+standard cells of the final netlist (or DEF). Taps, fill, decaps and the
+memories are not counted. The limit is 32%.
+
+Results
+-------
+
+The flow has not reached a routed database, so the power ratios and the SLVT
+share of the final netlist were not measured. The power check ran once on the
+placed database with parasitics estimated from placement, to try its steps.
+That figure is not a result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - figure
+   * - four-state reset, RTL
+     - RTL
+     - 0 unknown in 684 core and 63 ring samples
+   * - four-state reset, netlist
+     - synthesized netlist
+     - 0 unknown in 684 core and 63 ring samples
+   * - equivalence
+     - synthesized netlist
+     - proved equal
+   * - equivalence
+     - placed database, scan stitched
+     - proved equal
+   * - scan shift
+     - placed database
+     - 16 chains of 342 to 576 flops (8,896 in all), each exactly its length
+   * - power ratios
+     - placed database, estimated parasitics (trial only)
+     - idle 2.2%, quarter 35.8% of 13.7 mW
+   * - SLVT share
+     - placed database (trial only)
+     - 5.6% (1,685 of 30,327 cells)

@@ -1,0 +1,220 @@
+"""Each check passes a sound input and fails a broken one or a missing one."""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests/checks")
+TOOLS = {
+    "CHECK_SIMULATE": os.environ.get("CHECK_SIMULATE", "tools/check_simulate.sh"),
+    "CHECK_EQUIVALENCE": os.environ.get("CHECK_EQUIVALENCE", "tools/check_equivalence.sh"),
+}
+
+
+def check(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", script), *arguments],
+                            cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, **TOOLS))
+    lines = result.stdout.strip().splitlines()
+    assert len(lines) == 1, result.stdout + result.stderr
+    return result.returncode, lines[0]
+
+
+def assert_pass(outcome):
+    status, line = outcome
+    assert status == 0 and line.startswith("PASS "), line
+
+
+def assert_fail(outcome, words=""):
+    status, line = outcome
+    assert status != 0 and line.startswith("FAIL "), line
+    assert words in line, line
+
+
+# four-state reset
+
+def test_xprop_passes_the_rtl(tmp_path):
+    assert_pass(check("xprop.py", "--name", "xprop", "--out", str(tmp_path)))
+
+
+def test_xprop_fails_a_valid_behind_a_gate_without_reset(tmp_path):
+    outcome = check("xprop.py", "--name", "xprop", "--out", str(tmp_path),
+                    "--design", os.path.join(CASES, "xprop/blenheim_dpc.v"))
+    assert_fail(outcome, "m_rgb_tvalid")
+
+
+def test_xprop_fails_without_its_netlist(tmp_path):
+    assert_fail(check("xprop.py", "--name", "xprop", "--out", str(tmp_path),
+                      "--netlist", str(tmp_path / "absent.v")), "not run")
+
+
+# equivalence
+
+def sample_netlist(wrong_gate):
+    lines = ["module equivalence_sample(clk, rst_n, data_in, data_out, ring_clk, ring_rst_n, ring_in, ring_out,",
+             "    scan_en, scan_in, scan_out);",
+             "  input clk;", "  input rst_n;", "  input [3:0] data_in;", "  output [3:0] data_out;",
+             "  input ring_clk;", "  input ring_rst_n;", "  input ring_in;", "  output ring_out;",
+             "  input scan_en;", "  input [15:0] scan_in;", "  output [15:0] scan_out;",
+             "  wire [3:0] next;", "  wire [3:0] stored;", "  wire ring_next;", "  wire ring_stored;"]
+    for bit in range(4):
+        gate = "OR2x2_ASAP7_75t_L" if wrong_gate and bit == 2 else "AND2x2_ASAP7_75t_L"
+        lines += [f"  {gate} next_{bit} (.A(rst_n), .B(data_in[{bit}]), .Y(next[{bit}]));",
+                  f"  DFFHQNx1_ASAP7_75t_L data_{bit} (.CLK(clk), .D(next[{bit}]), .QN(stored[{bit}]));",
+                  f"  INVx1_ASAP7_75t_L out_{bit} (.A(stored[{bit}]), .Y(data_out[{bit}]));"]
+    lines += ["  AND2x2_ASAP7_75t_L ring_gate (.A(ring_rst_n), .B(ring_in), .Y(ring_next));",
+              "  DFFHQNx1_ASAP7_75t_L ring_data (.CLK(ring_clk), .D(ring_next), .QN(ring_stored));",
+              "  INVx1_ASAP7_75t_L ring_buffer (.A(ring_stored), .Y(ring_out));",
+              "  assign scan_out = 16'b0;", "endmodule", ""]
+    return "\n".join(lines)
+
+
+@pytest.mark.parametrize("wrong_gate", [False, True])
+def test_equivalence_tells_a_wrong_gate(tmp_path, wrong_gate):
+    netlist = tmp_path / "sample.v"
+    netlist.write_text(sample_netlist(wrong_gate))
+    stages = tmp_path / "stages"
+    stages.mkdir()
+    outcome = check("equivalence.py", "--name", "equivalence", "--netlist", str(netlist), "--stages", str(stages),
+                    "--rtl", os.path.join(CASES, "equivalence/equivalence_sample.v"), "--top", "equivalence_sample",
+                    "--out", str(tmp_path / "run"))
+    if wrong_gate:
+        assert_fail(outcome, "exit 1")
+    else:
+        assert_pass(outcome)
+
+
+def test_equivalence_fails_without_its_netlist(tmp_path):
+    assert_fail(check("equivalence.py", "--name", "equivalence", "--netlist", str(tmp_path / "absent.v"),
+                      "--stages", str(tmp_path), "--out", str(tmp_path / "run")), "not run")
+
+
+# scan shift
+
+PORTS = """module blenheim_dpc(clk, rst_n, s_raw_tvalid, s_raw_tready, s_raw_tdata, s_raw_tuser, s_raw_tlast,
+    m_rgb_tvalid, m_rgb_tready, m_rgb_tdata, m_rgb_tuser, m_rgb_tlast, switch_valid, switch_ready,
+    switch_context, ring_clk, ring_rst_n, ring_node_id, ring_in_data, ring_in_ctrl, ring_out_data,
+    ring_out_ctrl, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input s_raw_tvalid;
+  output s_raw_tready;
+  input [23:0] s_raw_tdata;
+  input [5:0] s_raw_tuser;
+  input s_raw_tlast;
+  output m_rgb_tvalid;
+  input m_rgb_tready;
+  output [71:0] m_rgb_tdata;
+  output [5:0] m_rgb_tuser;
+  output m_rgb_tlast;
+  input switch_valid;
+  output switch_ready;
+  input [1:0] switch_context;
+  input ring_clk;
+  input ring_rst_n;
+  input [3:0] ring_node_id;
+  input [7:0] ring_in_data;
+  input ring_in_ctrl;
+  output [7:0] ring_out_data;
+  output ring_out_ctrl;
+  input scan_en;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+"""
+
+
+def chained_netlist(lengths, short_chain=None):
+    lines = [PORTS]
+    for chain, length in enumerate(lengths):
+        clock = "ring_clk" if chain == len(lengths) - 1 else "clk"
+        previous = f"scan_in[{chain}]"
+        outputs = []
+        for flop in range(length):
+            output = f"chain_{chain}_{flop}"
+            lines.append(f"  wire {output};")
+            lines.append(f"  SDFHx1_ASAP7_75t_L flop_{chain}_{flop} (.CLK({clock}), .D(1'b0), .SE(scan_en), "
+                         f".SI({previous}), .QN({output}));")
+            outputs.append(output)
+            previous = output
+        # a broken stitch takes the chain's output one flop early
+        tap = outputs[-2] if chain == short_chain else outputs[-1]
+        lines.append(f"  assign scan_out[{chain}] = {tap};")
+    lines.append("endmodule\n")
+    return "\n".join(lines)
+
+
+@pytest.mark.parametrize("short_chain", [None, 5])
+def test_scan_shift_tells_a_short_chain(tmp_path, short_chain):
+    lengths = [3 + chain % 4 for chain in range(16)]
+    netlist = tmp_path / "chains.v"
+    netlist.write_text(chained_netlist(lengths, short_chain))
+    record = tmp_path / "record.log"
+    record.write_text("".join(f"scan stitch: chain {chain} has {length} flops\n" for chain, length in enumerate(lengths)))
+    outcome = check("scan_shift.py", "--name", "scan", "--netlist", str(netlist), "--chains", str(record),
+                    "--out", str(tmp_path / "run"))
+    if short_chain is None:
+        assert_pass(outcome)
+    else:
+        assert_fail(outcome, "chain 5 ")
+
+
+def test_scan_shift_fails_without_its_record(tmp_path):
+    assert_fail(check("scan_shift.py", "--name", "scan", "--netlist", str(tmp_path / "absent.v"),
+                      "--chains", str(tmp_path / "absent.log"), "--out", str(tmp_path)), "not run")
+
+
+# power ratios
+
+def power_report(standard_cell_mw, annotated=1000, unannotated=0):
+    total = (standard_cell_mw + 5.0) / 1000
+    return (f"saif        {annotated}\nunannotated {unannotated}\n"
+            "Group                  Internal  Switching    Leakage      Total\n"
+            f"Sequential             0.0   0.0   0.0   {standard_cell_mw / 2000:.4e}\n"
+            f"Combinational          0.0   0.0   0.0   {standard_cell_mw / 4000:.4e}\n"
+            f"Clock                  0.0   0.0   0.0   {standard_cell_mw / 4000:.4e}\n"
+            "Macro                  0.0   0.0   0.0   5.0000e-03\n"
+            "Pad                    0.0   0.0   0.0   0.0000e+00\n"
+            f"Total                  0.0   0.0   0.0   {total:.4e}\n")
+
+
+@pytest.mark.parametrize("idle_mw, quarter_mw, unannotated, words", [
+    (1.0, 3.0, 0, ""),
+    (2.0, 3.0, 0, "idle 20.0%"),
+    (1.0, 5.0, 0, "quarter 50.0%"),
+    (1.0, 3.0, 200, "of the pins"),
+])
+def test_power_ratio_limits(tmp_path, idle_mw, quarter_mw, unannotated, words):
+    for run, power in (("workload", 10.0), ("idle", idle_mw), ("quarter", quarter_mw)):
+        (tmp_path / f"{run}.power").write_text(power_report(power, unannotated=unannotated))
+    outcome = check("power_ratio.py", "--name", "power", "--out", str(tmp_path), "--reports")
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+
+
+def test_power_ratio_fails_without_the_final_layout(tmp_path):
+    assert_fail(check("power_ratio.py", "--name", "power", "--out", str(tmp_path),
+                      "--netlist", str(tmp_path / "absent.v")), "not run")
+
+
+# threshold mix
+
+@pytest.mark.parametrize("slvt_cells, passes", [(3, True), (4, False)])
+def test_vt_share_limit(tmp_path, slvt_cells, passes):
+    masters = ["INVx1_ASAP7_75t_SL"] * slvt_cells + ["INVx1_ASAP7_75t_L"] * (10 - slvt_cells)
+    masters += ["TAPCELL_ASAP7_75t_L", "fakeram_256x64"]
+    rows = "".join(f"    - cell_{index} {master} + PLACED ( 0 0 ) N ;\n" for index, master in enumerate(masters))
+    design = tmp_path / "final.def"
+    design.write_text(f"DESIGN blenheim_dpc ;\nCOMPONENTS {len(masters)} ;\n{rows}END COMPONENTS\n")
+    outcome = check("vt_share.py", "--name", "slvt", "--design", str(design))
+    if passes:
+        assert_pass(outcome)
+    else:
+        assert_fail(outcome, "40.0%")
+
+
+def test_vt_share_fails_without_its_design(tmp_path):
+    assert_fail(check("vt_share.py", "--name", "slvt", "--design", str(tmp_path / "absent.def")), "not run")
