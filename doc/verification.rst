@@ -518,9 +518,9 @@ latency is 11 cycles in every run.
    * - ``ring_reset``
      - fail
      - 0.9
-     - Operations 17 to 31 of ring.hex wait for 9,000 accepted beats, but the run
-       has 8,192, so the watchdog ends it. Operations 0 to 16, with the three
-       ring resets in mid-access, pass.
+     - Operations 17 to 31 of ring.hex wait for 9,000 accepted beats, but the
+       run has 8,192, so the bench stops at operation 17. Operations 0 to 16,
+       with the first two ring resets in mid-access, pass.
    * - ``ring_errors``
      - pass
      - 0.8

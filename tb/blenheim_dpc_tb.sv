@@ -840,6 +840,9 @@ module blenheim_dpc_tb;
         word = control_words[control_index];
         if (word === CONTROL_END)
           control_state = CONTROL_DONE;
+        else if (word[63:32] > beat_count)
+          fail($sformatf("control.hex operation %0d waits for %0d accepted input beats, but beats.hex holds %0d",
+            control_index, word[63:32], beat_count));
         else if (accepted_beats >= word[63:32]) begin
           control_left = {8'd0, word[23:0]};
           case (word[31:24])
@@ -1275,6 +1278,9 @@ module blenheim_dpc_tb;
         ring_prefix_done = 1'b1;
       end
       ring_activity = $sformatf("waiting for %0d accepted input beats", after);
+      if (after > beat_count)
+        fail($sformatf("ring.hex operation %0d waits for %0d accepted input beats, but beats.hex holds %0d",
+          ring_op, after, beat_count));
       while (accepted_beats < after)
         ring_step();
       ring_activity = $sformatf("kind %0d", ring_kind);
