@@ -200,10 +200,12 @@ Both streams use the same ``tuser`` layout.
      - last beat of a band
      - last output beat of the band
 
-A start of frame, stripe or band is taken from the first beat of an input
-row; an end of band from the last. A band's first beat whose context differs
-from the current context sets ``marker_error`` in ``GLOBAL_STATUS`` and is
-processed in the current context.
+An input row is exactly ``512/LANES`` beats, counted by the block. A start of
+frame, stripe or band is taken from the first beat of a row and an end of band
+from its last. Two marker faults set ``marker_error`` in ``GLOBAL_STATUS``
+and change nothing else: a band's first beat whose context differs from the
+current context (it is processed in the current context), and a beat whose
+``s_raw_tlast`` disagrees with the row count (the count still ends the row).
 
 Stream rules
 ------------

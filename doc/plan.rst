@@ -22,8 +22,8 @@ Parameters and number formats
      - value
      - meaning
    * - ``LANES``
-     - 2 (4 accepted)
-     - pixels a beat, one per lane
+     - 4
+     - pixels a beat, one per lane (see below)
    * - stripe width
      - 512 input columns
      - 504 output columns (4 to 507) plus two halo columns on each side
@@ -37,6 +37,12 @@ Parameters and number formats
 A stored pixel is 16 bits: value in bits 11 to 0 and flags in bits 15 to 12.
 The colour filter is RGGB in frame coordinates: even rows hold R at even
 columns and Gr at odd ones, odd rows hold Gb at even columns and B at odd ones.
+
+``LANES`` was set at the first synthesis of the whole block, which gave
+27,360 cells at two lanes and 36,981 at four (slow corner, 909 ps, registers
+kept). Four lanes come nearest the planned 50,000 cells once scan, the clock
+tree and timing repair are added, and they leave the throughput with twice
+the margin.
 
 Frame, stripe and band geometry
 -------------------------------
@@ -296,11 +302,12 @@ The per-context state (input row within the stripe, stripe index, rotation
 pointer, statistics half) is held in registers. The bound of 320 cycles from
 the accepted switch to the first valid output beat applies to a switch into a
 band that continues its stripe, with its input waiting: 4 + 256 + 2 cycles,
-then five input beats up to the beat that completes the first output beat's
-window (at two lanes), then at most 48 cycles of pipeline latency, in all at
-most 315. A switch into the first band of a stripe cannot give output before
-four input rows are in (262 + 4 x 256 + 48 = 1,334 cycles at two lanes, plus
-the stripe's first beats); that latency is measured and reported separately.
+then the input beats up to the one that completes the first output beat's
+window (three at four lanes, five at two), then at most 48 cycles of pipeline
+latency, in all at most 313 at four lanes (315 at two). A switch into the
+first band of a stripe cannot give output before four input rows are in
+(262 + 4 x 128 + 48 = 822 cycles at four lanes, 1,334 at two, plus the
+stripe's first beats); that latency is measured and reported separately.
 
 Pipeline and flow control
 -------------------------
@@ -315,9 +322,9 @@ window to that output beat's ``m_rgb_tvalid``, with the output ready, is at
 most 48 cycles.
 
 Rows follow each other without a bubble: a 512-column row takes exactly
-``512 / LANES`` cycles of accepted input, so a 64-row band takes 16,384 cycles
-at two lanes, and the switch adds at most 262. Four sensors at 60 frames/s
-need 16,850 cycles a band at 1.1 GHz.
+``512 / LANES`` cycles of accepted input, so a 64-row band takes 8,192 cycles
+at four lanes (16,384 at two), and the switch adds at most 262. Four sensors
+at 60 frames/s need 16,850 cycles a band at 1.1 GHz.
 
 Register ring
 -------------

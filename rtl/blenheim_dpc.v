@@ -1,5 +1,5 @@
 module blenheim_dpc #(
-  parameter LANES = 2
+  parameter LANES = 4
 ) (
   input                    clk,
   input                    rst_n,

@@ -92,7 +92,7 @@ module raw_input #(
       ready <= stream_enable & !band_end_accept & (consume ? ready_if_consumed : ready_if_kept);
       credits <= consume ? credits_consumed : credits_returned;
       beat_valid <= accept;
-      marker_error_set <= first_accept & s_raw_tuser[2] & (s_raw_tuser[4:3] != current_context);
+      marker_error_set <= (first_accept & s_raw_tuser[2] & (s_raw_tuser[4:3] != current_context)) | (accept & (s_raw_tlast != at_last));
     end
   end
 
