@@ -66,7 +66,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring_errors"
+      "+test=ring_errors",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

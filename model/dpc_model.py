@@ -368,14 +368,20 @@ class DpcModel:
         self.statistics[start:start + 64] = 0
 
     def push_row(self, pixels, context, start_frame=False, start_stripe=False,
-                 start_band=False, end_band=False):
-        """Process one input row; returns its output beats as (tuser, tlast, data) tuples."""
+                 start_band=False, end_band=False, tlast=None):
+        """Process one input row; returns its output beats as (tuser, tlast, data) tuples.
+
+        tlast gives s_raw_tlast of each beat of the row when it is not the usual one on the last beat."""
         assert not self.waiting_for_switch, "input row before the switch"
         pixels = np.asarray(pixels, dtype=np.int64)
         assert pixels.shape == (STRIPE_COLUMNS,)
         if start_band:
             self.band_output_pending = True
             if context != self.current:
+                self.marker_error = 1
+        if tlast is not None:
+            counted = np.arange(STRIPE_COLUMNS // self.lanes) == STRIPE_COLUMNS // self.lanes - 1
+            if (np.asarray(tlast, dtype=bool) != counted).any():
                 self.marker_error = 1
         context = self.current
         state = self.contexts[context]

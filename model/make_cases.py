@@ -17,8 +17,9 @@ from dpc_model import (  # noqa: E402
 )
 
 NODE = 5
+LANES = 4
 RUNS = ["workload", "idle", "quarter", "defects", "learning", "statistics", "stripes",
-        "backpressure", "core_reset", "ring_reset", "ring_errors"]
+        "backpressure", "core_reset", "ring_reset", "ring_errors", "saturation"]
 
 # ring operation kinds
 ACCESS = 1
@@ -44,7 +45,12 @@ HOLD_READY = 1
 RANDOM_READY = 2
 
 RESUME_GAP = 0xFFFE
+REPEAT_GAP = 0xFFFD
 RESYNC = 1 << 159
+REPEAT_OUTPUT = 1 << 158
+
+# beats.hex bits 71:64 hold tlast in bit 0 and a switch to another context than tuser gives in bits 3:1
+SWITCH_OVERRIDE = 0x02
 
 # an operation waits at most this many core cycles (and so input beats) for earlier ones
 OPERATION_BEATS = 700
@@ -66,6 +72,8 @@ class Case:
         self.reads = []
         self.tracker_writes = []
         self.outputs_before_reset = None
+        self.resume_beat = None
+        self.deadlines = []
         self.figures = {"bands": 0, "continuing_bands": 0, "stripe_starts": 0, "frame_starts": 0,
                         "core_resets": 0, "ring_resets": 0}
 
@@ -108,6 +116,13 @@ class Case:
             flags |= 1 << (8 + alternative)
         return self.operation(ACCESS, after, header, address, expected_data, status, expected_status, flags)
 
+    def read_streaming_status(self, context, after, deadline):
+        """Read GLOBAL_STATUS while a band of the context streams; the read must be done by the deadline beat."""
+        value = 1 << 1 | context << 2 | self.model.marker_error << 4
+        number = self.operation(ACCESS, after, NODE << 4 | READ, GLOBAL_STATUS, value, REQUEST_STATUS,
+                                STATUS_DONE, CHECKED)
+        self.deadlines.append((number - 1, deadline))
+
     def clear(self):
         self.write(COMMAND, 1)
         self.operation(WAIT_CLEAR)
@@ -132,8 +147,12 @@ class Case:
 
     # streams
 
-    def band(self, context, rows, start_frame=False, start_stripe=False, gaps=None):
-        """Send rows (an N x 512 array) as one band of the context, after a switch to it."""
+    def band(self, context, rows, start_frame=False, start_stripe=False, gaps=None, switch_context=None,
+             moved_tlast=None):
+        """Send rows (an N x 512 array) as one band of the context, after a switch to it.
+
+        switch_context sends the switch to another context than the beats carry, and moved_tlast maps a row
+        of the band to the beat that carries its s_raw_tlast; both are marker faults."""
         model = self.model
         continuing = not (start_frame or start_stripe)
         if continuing:
@@ -141,34 +160,71 @@ class Case:
         self.figures["bands"] += 1
         self.figures["stripe_starts"] += int(start_frame or start_stripe)
         self.figures["frame_starts"] += int(start_frame)
-        model.switch(context)
+        override = switch_context is not None
+        model.switch(switch_context if override else context)
         if not self.history:
             self.record(None)
         per_row = STRIPE_COLUMNS // self.lanes
+        start = self.beat_count
         for index, row in enumerate(rows):
             first = index == 0
             last = index == len(rows) - 1
             markers = dict(start_frame=first and start_frame, start_stripe=first and (start_stripe or start_frame),
                            start_band=first, end_band=last)
-            outputs = model.push_row(row, context, **markers)
+            tlast = np.arange(per_row) == per_row - 1
+            if moved_tlast and index in moved_tlast:
+                tlast = np.arange(per_row) == moved_tlast[index]
+                outputs = model.push_row(row, context, tlast=tlast, **markers)
+            else:
+                outputs = model.push_row(row, context, **markers)
+            words = []
             for beat in range(per_row):
                 tuser = context << 3
+                flags = int(tlast[beat])
                 if beat == 0:
                     tuser |= (START_FRAME * markers["start_frame"] | START_STRIPE * markers["start_stripe"]
                               | START_BAND * first)
+                    if first and override:
+                        flags |= SWITCH_OVERRIDE | switch_context << 2
                 if beat == per_row - 1 and last:
                     tuser |= END_BAND
                 data = 0
                 for lane in range(self.lanes):
                     data |= int(row[beat * self.lanes + lane]) << (12 * lane)
                 gap = 0 if gaps is None else int(gaps[index * per_row + beat])
-                self.beats.append((gap, tuser, int(beat == per_row - 1), data))
+                words.append((gap, tuser, flags, data))
+            self.beats.extend(repeated(words))
             self.beat_count += per_row
-            self.expected.extend(outputs)
+            self.expected.extend(repeated(outputs))
             self.output_count += len(outputs)
-            self.record(context)
+            self.record(model.current)
+        return start
+
+    def resume(self, operations):
+        """Mark where the stream goes on after a core reset, once the first operations of ring.hex are done."""
+        self.beats.append(("resume", operations))
+        self.expected.append("resync")
+        self.outputs_before_reset = self.output_count
+        self.resume_beat = self.beat_count
+        self.history.append((self.beat_count, None, self.snapshot()))
 
     # checks of the case itself
+
+    def check_reachable(self):
+        """Every after_beat must be reached by the input beats that the run accepts."""
+        reachable = self.beat_count
+        if self.resume_beat is not None:
+            reset = min(operation["after"] for operation in self.operations
+                        if operation["kind"] == CORE_RESET and operation["after"])
+            reachable = min(reset, self.resume_beat) + self.beat_count - self.resume_beat
+        for number, operation in enumerate(self.operations):
+            if operation["after"] > reachable:
+                raise AssertionError(f"{self.name}: ring operation {number} waits for beat {operation['after']}, "
+                                     f"but only {reachable} beats are accepted")
+        for number, (after, _, _) in enumerate(self.control):
+            if after > reachable:
+                raise AssertionError(f"{self.name}: control operation {number} waits for beat {after}, "
+                                     f"but only {reachable} beats are accepted")
 
     def check_timing(self):
         """Every compared read must see one value over the whole time in which it can happen."""
@@ -183,6 +239,9 @@ class Case:
             if operation["after"] and not streams_done:
                 start_of[number] = max(operation["after"], busy_until)
                 busy_until = start_of[number] + OPERATION_BEATS
+        for number, deadline in self.deadlines:
+            if start_of[number] + OPERATION_BEATS > deadline:
+                raise AssertionError(f"{self.name}: ring operation {number} may still run at beat {deadline}")
         for address, value, after, number in self.reads:
             index = self.state_index(address)
             if index is None or number not in start_of:
@@ -223,15 +282,21 @@ class Case:
             if beat[0] == "resume":
                 beat_lines.append(f"{RESUME_GAP << 80 | beat[1]:024x}")
                 continue
-            gap, tuser, last, data = beat
-            assert gap < RESUME_GAP
-            beat_lines.append(f"{gap << 80 | tuser << 72 | last << 64 | data:024x}")
+            if beat[0] == "repeat":
+                beat_lines.append(f"{REPEAT_GAP << 80 | beat[1]:024x}")
+                continue
+            gap, tuser, flags, data = beat
+            assert gap < REPEAT_GAP
+            beat_lines.append(f"{gap << 80 | tuser << 72 | flags << 64 | data:024x}")
         beat_lines.append("f" * 24)
 
         expect_lines = []
         for word in self.expected:
             if word == "resync":
                 expect_lines.append(f"{RESYNC:040x}")
+                continue
+            if word[0] == "repeat":
+                expect_lines.append(f"{REPEAT_OUTPUT | word[1]:040x}")
                 continue
             tuser, last, data = word
             expect_lines.append(f"{tuser << 152 | last << 144 | data:040x}")
@@ -260,6 +325,23 @@ class Case:
         figures["ring_operations"] = len(self.operations)
         lines = [header] + [f"{key} {value}" for key, value in figures.items()]
         (folder / "figures.txt").write_text("\n".join(lines) + "\n")
+
+
+def repeated(words):
+    """Collapse each run of equal words of one row into the word and a repeat count."""
+    result = []
+    count = 0
+    for index, word in enumerate(words):
+        if index and word == words[index - 1]:
+            count += 1
+            continue
+        if count:
+            result.append(("repeat", count))
+            count = 0
+        result.append(word)
+    if count:
+        result.append(("repeat", count))
+    return result
 
 
 # pixel data
@@ -500,13 +582,29 @@ def stripes(case):
     large = natural_frame(case.random, 65, frame_columns(2))
     add_spots(case.random, large, 20)
     small = [natural_frame(case.random, 8, frame_columns(1)) for _ in range(3)]
+    per_row = STRIPE_COLUMNS // case.lanes
+    start = case.beat_count
+    case.read_streaming_status(0, start + 200, start + 13 * per_row)
     case.band(0, stripe_rows(large, 0)[:13], start_frame=True)
     case.band(1, stripe_rows(small[0], 0), start_frame=True)
-    case.band(0, stripe_rows(large, 0)[13:])
+
+    # the beats of this band carry context 2 while the block is switched to context 0
+    start = case.band(2, stripe_rows(large, 0)[13:], switch_context=0)
+    assert case.model.marker_error
+    clear_marker_error(case, 0, start + 8, start + 52 * per_row)
+
     case.band(1, stripe_rows(small[1], 0), start_frame=True)
     case.band(0, stripe_rows(large, 1)[:13], start_stripe=True)
     case.band(1, stripe_rows(small[2], 0), start_frame=True)
-    case.band(0, stripe_rows(large, 1)[13:])
+
+    # row 20 of the last band has its tlast on beat per_row / 3
+    start = case.beat_count
+    case.read_streaming_status(0, start + 100, start + 20 * per_row)
+    case.band(0, stripe_rows(large, 1)[13:], moved_tlast={20: per_row // 3})
+    assert case.model.marker_error
+    clear_marker_error(case, 0, start + 21 * per_row + 8, start + 52 * per_row)
+    case.wait_streams(case.beat_count)
+    case.read(GLOBAL_STATUS, case.beat_count)
     case.wait_streams(case.beat_count)
     after = case.beat_count
     case.read(context_register(0, STATUS), after)
@@ -514,6 +612,12 @@ def stripes(case):
     read_statistics(case, 0, 1, after, values=range(0, 64, 2))
     read_statistics(case, 1, 1, after)
     read_statistics(case, 1, 0, after, values=range(48, 64))
+
+
+def clear_marker_error(case, context, after, deadline):
+    case.read_streaming_status(context, after, deadline)
+    case.write(GLOBAL_STATUS, 1 << 4, after)
+    case.read_streaming_status(context, after, deadline)
 
 
 def backpressure(case):
@@ -536,8 +640,8 @@ def backpressure(case):
         start = case.beat_count
         count = rows.stop - rows.start
         case.band(context, frames[context][rows], start_frame=first, gaps=gaps(count))
-        case.control.append((start + 300, HOLD_READY, 600))
-        case.control.append((start + 1200, RANDOM_READY, 1500))
+        case.control.append((start + 300 * per_row // 256, HOLD_READY, 600))
+        case.control.append((start + 1200 * per_row // 256, RANDOM_READY, 1500))
         case.control.append((case.beat_count - 3, HOLD_READY, 700))
     case.wait_streams(case.beat_count)
     after = case.beat_count
@@ -556,7 +660,7 @@ def core_reset(case):
     case.write(tracker_address(0, 0), make_entry(100, 3, static=True))
     frames = {context: stripe_rows(natural_frame(case.random, 24, frame_columns(1)), 0) for context in (0, 1)}
     case.band(0, frames[0][:12], start_frame=True)
-    reset_beat = case.beat_count + 1500
+    reset_beat = case.beat_count + 1500 * STRIPE_COLUMNS // case.lanes // 256
     case.band(1, frames[1][:12], start_frame=True)
     case.band(0, frames[0][12:])
     assert case.model.learned_candidates == 0, "learning before the reset would depend on its timing"
@@ -573,11 +677,7 @@ def core_reset(case):
     case.read(tracker_address(0, 0), reset_beat, check_stable=False)
     for context, settings in configurations.items():
         case.configure(context, reset_beat, **settings)
-    resume_after = len(case.operations)
-    case.beats.append(("resume", resume_after))
-    case.expected.append("resync")
-    case.outputs_before_reset = case.output_count
-    case.history.append((case.beat_count, None, case.snapshot()))
+    case.resume(len(case.operations))
 
     case.band(1, frames[1], start_frame=True)
     case.band(0, frames[0][:12], start_frame=True)
@@ -591,15 +691,15 @@ def core_reset(case):
 def ring_reset(case):
     """Ring resets in mid-access while the core streams on."""
     setup(case, {
-        0: dict(defect_threshold=230, frame_width=504, frame_height=28),
-        1: dict(defect_threshold=310, frame_width=504, frame_height=28),
+        0: dict(defect_threshold=230, frame_width=504, frame_height=60),
+        1: dict(defect_threshold=310, frame_width=504, frame_height=60),
     })
     case.write(tracker_address(1, 5), make_entry(44, 9, static=True))
-    frame = natural_frame(case.random, 32, frame_columns(1))
+    frame = natural_frame(case.random, 64, frame_columns(1))
     add_spots(case.random, frame, 10)
     rows = stripe_rows(frame, 0)
-    case.band(0, rows[:16], start_frame=True)
-    case.band(0, rows[16:])
+    case.band(0, rows[:32], start_frame=True)
+    case.band(0, rows[32:])
 
     first = 1200
     case.read(context_register(1, DEFECT_THRESHOLD), first)
@@ -609,13 +709,13 @@ def ring_reset(case):
     case.read(context_register(0, DEFECT_THRESHOLD), first)
     case.read(tracker_address(1, 5), first)
 
-    second = 5000
+    second = 4000
     case.write(context_register(1, DEFECT_THRESHOLD), 310, second, NO_WAIT | MAY_BE_LOST)
     case.operation(RING_RESET, second, data=3)
     case.figures["ring_resets"] += 1
     case.read(context_register(1, DEFECT_THRESHOLD), second)
 
-    third = 9000
+    third = 6500
     case.read(tracker_address(1, 5), third, NO_WAIT_ADDRESS | MAY_BE_LOST, check_stable=False)
     case.operation(RING_RESET, third, data=8)
     case.figures["ring_resets"] += 1
@@ -690,12 +790,29 @@ def ring_errors(case):
     case.read(context_register(0, STATUS), case.beat_count)
 
 
+def saturation(case):
+    """A flat field of 4095 in one zone of 504 by 2100 pixels, more than a 32-bit sum can hold."""
+    height = 2100
+    setup(case, {0: dict(frame_width=OUTPUT_COLUMNS, frame_height=height, zone_columns=(4095, 4095, 4095),
+                         zone_rows=(4095, 4095, 4095))})
+    rows = np.full((height + 4, STRIPE_COLUMNS), 4095, dtype=np.int64)
+    for first in range(0, height + 4, 64):
+        case.band(0, rows[first:first + 64], start_frame=first == 0)
+    case.wait_streams(case.beat_count)
+    after = case.beat_count
+    assert case.model.read_register(statistics_address(0, 1, 0)) == 0xFFFFFFFF
+    assert case.model.read_register(statistics_address(0, 1, 48 + 15)) == OUTPUT_COLUMNS * height
+    case.read(context_register(0, STATUS), after)
+    read_statistics(case, 0, 1, after)
+
+
 BUILDERS = {name: globals()[name] for name in RUNS}
 
 
 def build(name, lanes, seed):
     case = Case(name, lanes, seed)
     BUILDERS[name](case)
+    case.check_reachable()
     case.check_timing()
     return case
 
@@ -707,8 +824,8 @@ def main():
                     "operations), control.hex (output back-pressure) and figures.txt (what the run should "
                     "report), in the format of the verification document, section Case files.",
         epilog="Runs: " + ", ".join(RUNS))
-    parser.add_argument("--lanes", type=int, default=2, choices=(2, 4),
-                        help="pixels a beat, as the RTL's default LANES parameter (default 2)")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=(2, 4),
+                        help=f"pixels a beat, as the RTL's default LANES parameter (default {LANES})")
     parser.add_argument("--output", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases",
                         help="folder that receives one sub-folder a run (default tests/cases)")

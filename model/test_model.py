@@ -356,6 +356,31 @@ def test_output_markers():
     assert markers[-1] == (END_BAND | 2 << 3, 1)
 
 
+def test_marker_faults_set_marker_error_and_change_nothing_else():
+    rows = bayer_flat(9, 300, 500, 700)
+    clean = configured({DEFECT_THRESHOLD: 4095}, lanes=4)
+    faulty = configured({DEFECT_THRESHOLD: 4095}, lanes=4)
+    clean.switch(1)
+    faulty.switch(1)
+    moved = np.arange(128) == 40
+    for index, row in enumerate(rows):
+        markers = dict(start_frame=index == 0, start_stripe=index == 0, start_band=index == 0,
+                       end_band=index == len(rows) - 1)
+        expected = clean.push_row(row, 1, **markers)
+        if index == 0:
+            got = faulty.push_row(row, 3, **markers)
+            assert faulty.read_register(GLOBAL_STATUS) == 1 << 4 | 1 << 2 | 1 << 1
+            faulty.write_register(GLOBAL_STATUS, 1 << 4)
+        elif index == 5:
+            got = faulty.push_row(row, 1, tlast=moved, **markers)
+        else:
+            got = faulty.push_row(row, 1, tlast=np.arange(128) == 127, **markers)
+        assert got == expected
+        assert faulty.marker_error == (index >= 5)
+    assert faulty.read_register(GLOBAL_STATUS) == 1 << 4 | 1 << 2
+    assert clean.read_register(GLOBAL_STATUS) == 1 << 2
+
+
 # register ring
 
 def test_ring_packets():
@@ -391,13 +416,23 @@ def test_core_reset_keeps_memories_and_restores_registers():
 
 # committed cases
 
+def test_generator_refuses_an_operation_after_the_last_beat():
+    import make_cases
+
+    case = make_cases.Case("unreachable", 4, 1)
+    make_cases.setup(case, {0: dict(frame_width=504, frame_height=4)})
+    case.band(0, np.zeros((8, STRIPE_COLUMNS), dtype=np.int64), start_frame=True)
+    case.read(context_register(0, STATUS), case.beat_count + 1)
+    with pytest.raises(AssertionError, match="only 1024 beats"):
+        case.check_reachable()
+
 def test_committed_cases_match_the_generator(tmp_path):
     import pathlib
     import make_cases
 
     committed = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     for number, name in enumerate(make_cases.RUNS):
-        case = make_cases.build(name, 2, 2024 + number)
+        case = make_cases.build(name, make_cases.LANES, 2024 + number)
         case.write_files(tmp_path / name)
         for path in sorted((tmp_path / name).iterdir()):
             assert path.read_text() == (committed / name / path.name).read_text(), f"{name}/{path.name} is stale"

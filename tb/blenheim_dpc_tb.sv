@@ -4,7 +4,7 @@ module blenheim_dpc_tb;
   timeprecision 1ps;
 
   // sizes follow the design's default LANES, for which the case files are generated
-  localparam LANES = 2;
+  localparam LANES = 4;
   localparam [3:0] NODE = 4'h5;
   localparam ROW_BEATS = 512 / LANES;
   localparam FIRST_COMPLETING_BEAT = (LANES + 7) / LANES;
@@ -467,10 +467,11 @@ module blenheim_dpc_tb;
   end
 
   // input stream driver
+  // bit 65 of a band's first beat sends the switch to the context in bits 67:66 rather than the one in tuser
   task raise_switch(input [95:0] word);
     begin
       switch_valid <= 1'b1;
-      switch_context <= word[76:75];
+      switch_context <= word[65] ? word[67:66] : word[76:75];
       switch_stripe_start <= word[73];
     end
   endtask
@@ -491,7 +492,7 @@ module blenheim_dpc_tb;
       // through the input gaps of the band and its drain
       if (current_word[74] && !current_repeated) begin
         index = beat_index;
-        while (beat_words[index] !== BEAT_END && !(beat_words[index][95:80] < REPEAT && beat_words[index][77] && beat_words[index][64]))
+        while (beat_words[index] !== BEAT_END && !(beat_words[index][95:80] < REPEAT && beat_words[index][77]))
           index = index + 1;
         next_word = (beat_words[index] === BEAT_END) ? BEAT_END : beat_words[index + 1];
         if (next_word !== BEAT_END && next_word[95:80] < REPEAT && next_word[74])
@@ -671,18 +672,17 @@ module blenheim_dpc_tb;
         latency_write <= latency_write + 1;
       end
 
-      if (s_raw_tlast) begin
-        if (row_beat != ROW_BEATS - 1)
-          fail($sformatf("beats.hex has a row of %0d beats, the bench expects %0d (LANES %0d)", row_beat + 1, ROW_BEATS, LANES));
+      // rows are counted as the block counts them, since a case may move s_raw_tlast on purpose
+      if (s_raw_tuser[5] && row_beat != ROW_BEATS - 1)
+        fail($sformatf("beats.hex ends a band on beat %0d of a row, the bench expects rows of %0d beats (LANES %0d)",
+          row_beat, ROW_BEATS, LANES));
+      if (row_beat == ROW_BEATS - 1) begin
         row_beat = 0;
         context_rows[current_context] = row + 1;
         if (s_raw_tuser[5])
           awaiting_switch <= 1'b1;
-      end else begin
+      end else
         row_beat = row_beat + 1;
-        if (row_beat >= ROW_BEATS)
-          fail($sformatf("beats.hex has a row longer than %0d beats (LANES %0d)", ROW_BEATS, LANES));
-      end
     end
 
     if (first_reset_edge) begin
