@@ -68,9 +68,12 @@ def main():
     command = shlex.split(args.equivalence) + [os.path.join(args.out, "work"), args.top, trimmed, args.stages] + args.rtl
     result = subprocess.run(command, capture_output=True, text=True)
     verdict = (result.stdout.strip().splitlines() or ["no verdict"])[-1]
+    summary = verdict.split(":")[0]
+    if "dont_care" in verdict:
+        summary += ", unknowns of the RTL taken as any value"
     if result.returncode == 0:
-        passed(args.name, f"equal, {verdict}")
-    fail(args.name, f"exit {result.returncode}, {verdict}", limit)
+        passed(args.name, summary)
+    fail(args.name, f"exit {result.returncode}, {summary}", limit)
 
 
 if __name__ == "__main__":

@@ -141,10 +141,11 @@ memories are not counted. The limit is 32%.
 Results
 -------
 
-The flow has not reached a routed database, so the power ratios and the SLVT
-share of the final netlist were not measured. The power check ran once on the
-placed database with parasitics estimated from placement, to try its steps.
-That figure is not a result.
+The figures below come from the first layout that reached the final stage.
+Its extraction stopped on 25 layout faults (nets that touch another net's
+metal), so the flow wrote no SPEF. The power check then fails as not run. For
+a trial, the same database was extracted with the faults let through, and the
+power ratios of that trial are given as such. They are not a result.
 
 .. list-table::
    :header-rows: 1
@@ -152,24 +153,19 @@ That figure is not a result.
    * - check
      - input
      - figure
-   * - four-state reset, RTL
-     - RTL
-     - 0 unknown in 684 core and 63 ring samples
-   * - four-state reset, netlist
-     - synthesized netlist
-     - 0 unknown in 684 core and 63 ring samples
+   * - four-state reset
+     - RTL, synthesized and final netlists
+     - 0 unknown in 684 core and 63 ring samples, each
    * - equivalence
-     - synthesized netlist
-     - proved equal
-   * - equivalence
-     - placed database, scan stitched
-     - proved equal
+     - synthesized, placed and final netlists
+     - proved equal, each
    * - scan shift
-     - placed database
-     - 16 chains of 342 to 576 flops (8,896 in all), each exactly its length
+     - final netlist
+     - 15 core chains of 762 to 786 flops and a ring chain of 342 (11,942 in
+       all), each shifting by exactly its length
    * - power ratios
-     - placed database, estimated parasitics (trial only)
-     - idle 2.2%, quarter 35.8% of 13.7 mW
+     - final database, trial extraction
+     - idle 3.6% (0.80 mW), quarter 32.9% (7.30 mW) of 22.2 mW
    * - SLVT share
-     - placed database (trial only)
-     - 5.6% (1,685 of 30,327 cells)
+     - final netlist
+     - 5.9% (3,305 of 56,435 cells)
