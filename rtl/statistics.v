@@ -521,14 +521,15 @@ module statistics #(
 
   // operands of one memory word: two zone sums or two bin counts
   reg [63:0] operand_next;
+  wire [2:0] bin_pair = written_word[2:0] - 3'd6;
 
   always @(*) begin
     if (written_word < 4'd6)
       operand_next = {{(32-SUM_WIDTH){1'b0}}, zone_sums[SUM_WIDTH*(12*job_bank + 2*written_word + 1) +: SUM_WIDTH],
                       {(32-SUM_WIDTH){1'b0}}, zone_sums[SUM_WIDTH*(12*job_bank + 2*written_word) +: SUM_WIDTH]};
     else
-      operand_next = {{(32-COUNT_WIDTH){1'b0}}, bin_counts[COUNT_WIDTH*(16*job_bank + 2*written_word - 11) +: COUNT_WIDTH],
-                      {(32-COUNT_WIDTH){1'b0}}, bin_counts[COUNT_WIDTH*(16*job_bank + 2*written_word - 12) +: COUNT_WIDTH]};
+      operand_next = {{(32-COUNT_WIDTH){1'b0}}, bin_counts[COUNT_WIDTH*(16*job_bank + 2*bin_pair + 1) +: COUNT_WIDTH],
+                      {(32-COUNT_WIDTH){1'b0}}, bin_counts[COUNT_WIDTH*(16*job_bank + 2*bin_pair) +: COUNT_WIDTH]};
   end
 
   // additions of the returned word, saturated on the way to the memory
