@@ -487,6 +487,14 @@ def defects(case):
     case.write(tracker_address(1, 40), make_entry(300, 7, static=True, valid=False))
     second[7 + 2, 300 + 4] = 4095
 
+    # the other entries of context 1 mark pixels 150 above the scene, which only their static flag replaces;
+    # their rows alternate with the segment's in the row count, so both halves of the lookup table are used
+    free = [index for index in range(64) if not (index % 3 == 0 and index <= 30) and index != 40]
+    for number, index in enumerate(free):
+        x, y = 20 + number * 191 % 960, (13, 15, 17, 19, 21)[number % 5]
+        second[y + 2, x + 4] = min(second[y + 2, x + 4] + 150, 4095)
+        case.write(tracker_address(1, index), make_entry(x, y, static=True))
+
     case.band(0, stripe_rows(frame, 0), start_frame=True)
     case.band(1, stripe_rows(second, 0), start_frame=True)
     case.band(0, stripe_rows(frame, 1), start_stripe=True)
@@ -583,6 +591,11 @@ def stripes(case):
     add_spots(case.random, large, 20)
     small = [natural_frame(case.random, 8, frame_columns(1)) for _ in range(3)]
     per_row = STRIPE_COLUMNS // case.lanes
+
+    # static entries on the first row of each continuing band, whose table the switch builds
+    for index, x in enumerate((200, 700)):
+        large[11 + 2, x + 4] = min(large[11 + 2, x + 4] + 150, 4095)
+        case.write(tracker_address(0, index), make_entry(x, 11, static=True))
     start = case.beat_count
     case.read_streaming_status(0, start + 200, start + 13 * per_row)
     case.band(0, stripe_rows(large, 0)[:13], start_frame=True)
@@ -694,6 +707,15 @@ def ring_reset(case):
         0: dict(defect_threshold=230, frame_width=504, frame_height=60),
         1: dict(defect_threshold=310, frame_width=504, frame_height=60),
     })
+
+    # the core drops a tracker read that waits for the clear sweep when a ring reset takes its request away
+    case.write(COMMAND, 1, flags=COMPARE_STATUS | NO_WAIT)
+    case.operation(WAIT_RING_CYCLES, data=5)
+    case.read(tracker_address(1, 5), flags=NO_WAIT_ADDRESS | MAY_BE_LOST, check_stable=False)
+    case.operation(RING_RESET, data=4)
+    case.figures["ring_resets"] += 1
+    case.operation(WAIT_CLEAR)
+    case.read(tracker_address(1, 5))
     case.write(tracker_address(1, 5), make_entry(44, 9, static=True))
     frame = natural_frame(case.random, 64, frame_columns(1))
     add_spots(case.random, frame, 10)
@@ -729,6 +751,17 @@ def ring_errors(case):
     """Foreign packets, busy, not ready, timeout and bad status bytes."""
     case.clear()
     case.read(GLOBAL_STATUS)
+
+    # a read that waits for a second clear sweep times out, and a write behind it finds the buffer full
+    case.write(COMMAND, 1, flags=COMPARE_STATUS | NO_WAIT)
+    case.operation(WAIT_RING_CYCLES, data=5)
+    case.packet(0x51, tracker_address(3, 9), 0, REQUEST_STATUS, 0, STATUS_TIMEOUT,
+                flags=COMPARE_DATA | COMPARE_STATUS | NO_WAIT)
+    case.write(context_register(2, LEARN_THRESHOLD), 6, flags=COMPARE_DATA | COMPARE_STATUS | NO_WAIT)
+    case.packet(0x52, context_register(2, FRAME_HEIGHT), 99, REQUEST_STATUS, 99, STATUS_BUSY)
+    case.operation(WAIT_CLEAR)
+    case.read(context_register(2, LEARN_THRESHOLD))
+    case.read(context_register(2, FRAME_HEIGHT))
     case.write(tracker_address(3, 8), make_entry(123, 45, static=True))
 
     # packets for other nodes and other commands pass unchanged
