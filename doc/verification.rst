@@ -75,24 +75,29 @@ which needs numpy and pytest:
        clear
    * - ring packets and unmapped addresses
      - other nodes and bad status bytes pass unchanged, reserved bits read 0
+   * - band of another context than the current one, ``s_raw_tlast`` off the
+       row count
+     - ``marker_error`` set, output unchanged
 
 Case files
 ----------
 
 ``model/make_cases.py`` writes one folder a run into ``tests/cases`` (about
-5 seconds, 24 MB at two lanes). It takes ``--lanes`` (2 or 4, which must match
-the default ``LANES`` of the RTL), ``--output``, ``--seed`` and the names of the
-runs to write; ``--help`` lists them. The files are committed with the
-generator and are written again after every change of the model, and the
-model's tests fail when a committed file differs from what the generator
-writes. Each file
-begins with a ``//`` line that names the generator. All other lines hold one
-hexadecimal word, and a word of all ones ends every list.
+8 seconds, 12 MB at four lanes). It takes ``--lanes`` (4 by default, or 2,
+which must match the default ``LANES`` of the RTL), ``--output``, ``--seed``
+and the names of the runs to write; ``--help`` lists them. The files are
+committed with the generator and are written again after every change of the
+model, and the model's tests fail when a committed file differs from what the
+generator writes. Each file begins with a ``//`` line that names the
+generator. All other lines hold one hexadecimal word, and a word of all ones
+ends every list.
 
 beats.hex holds the input stream, one 96-bit word a beat. The testbench issues
 a switch to the context in ``tuser`` before every beat with start of band and
-waits for ``switch_ready``. The first eight beats of every band have no gap, so
-that each switch is measured with its input waiting.
+waits for ``switch_ready``. Bit 65 of that beat sends the switch to the context
+in bits 67 and 66 instead, which gives a band whose first beat carries another
+context than the current one. The first eight beats of every band have no gap,
+so that each switch is measured with its input waiting.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +108,22 @@ that each switch is measured with its input waiting.
      - idle cycles (``s_raw_tvalid`` low) before the beat is offered
    * - 79:72
      - ``s_raw_tuser`` (bits 5 to 0)
+   * - 67:66
+     - context of the switch, on the first beat of a band with bit 65 set
+   * - 65
+     - switch to the context in bits 67 and 66
    * - 64
      - ``s_raw_tlast``
    * - 63:0
      - ``s_raw_tdata``, lane ``l`` in bits ``12l+11`` to ``12l``
 
+A word with gap 0xFFFD repeats the previous beat as many more times as bits 31
+to 0 give, gap and markers included. The generator writes one for every run of
+equal beats within a row, so a flat field takes three or four words a row.
+
 expect.hex holds the output stream, one 160-bit word a beat, compared in order.
-An extra, missing or different beat fails the run.
+An extra, missing or different beat fails the run. A word with bit 158 set
+repeats the previous word as many more times as bits 31 to 0 give.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +245,12 @@ where the model shows one value for as long as the access can happen. The
 generator checks every such read from the row before its ``after_beat`` to 700
 beats after the latest start that the earlier operations allow, and every
 tracker write during the stream must not touch a context that streams within
-about 2,800 beats of it. A case that breaks either rule is not written. Reads
-after a kind 3 wait see the final state.
+about 2,800 beats of it. A read of ``GLOBAL_STATUS`` during a band must end,
+by the same count, before the band does. Every ``after_beat`` of ring.hex and
+control.hex must be reached by the beats that the run accepts, which after a
+core reset in mid-stream are those up to the reset and those after the resume
+marker. A case that breaks any of these rules is not written. Reads after a
+kind 3 wait see the final state.
 
 Runs
 ----
@@ -263,8 +281,11 @@ the configuration it needs. All runs use ``ring_node_id`` 5.
    * - ``defects``
      - 64 static entries on one frame row, a run of five hot pixels and two
        dead ones, entries on the stripe seam, learned entries at and below the
-       threshold, an invalid entry; two stripes of two contexts
-     - output bit-exact, tracker contents (R3, D1)
+       threshold, an invalid entry, 52 static entries of the other context on
+       rows of the other parity at pixels that only their flag replaces; two
+       stripes of two contexts
+     - output bit-exact with both halves of the lookup table in use, tracker
+       contents (R3, D1)
    * - ``learning``
      - two contexts of nine frames of 8 rows, threshold 0, noisy frame rows 2
        and 7 repeated and row 5 moving, so that confidences rise to 7 and the
@@ -280,9 +301,14 @@ the configuration it needs. All runs use ``ring_node_id`` 5.
        (status only), write 1 to clear (R6, D4)
    * - ``stripes``
      - a frame of 1,000 by 61 pixels in bands of 13 and 52 rows, between three
-       frames of 504 by 4 pixels of another context
-     - markers of frame, stripe and band starts, ``stripe_start_cycles``,
-       status and statistics of both geometries (D2)
+       frames of 504 by 4 pixels of another context; static entries on the
+       first row of each continuing band; one band switched to context 0 while
+       its beats carry context 2, and one row with ``s_raw_tlast`` on beat 42
+     - markers of frame, stripe and band starts, the lookup table that a
+       switch builds, ``stripe_start_cycles``, status and statistics of both
+       geometries, output unchanged by the two marker faults,
+       ``GLOBAL_STATUS`` during the bands before and after each fault, cleared
+       by writing 1 (D2)
    * - ``backpressure``
      - two contexts, four bands, bursts and random ready, random input gaps,
        one gap of 400 cycles, ready held low across every band end
@@ -294,16 +320,23 @@ the configuration it needs. All runs use ``ring_node_id`` 5.
      - reset values read back, access in the first cycle after the reset, a
        static entry kept across the reset (R7, R8)
    * - ``ring_reset``
-     - three ring resets in mid-access (a statistics read, a posted write, a
-       tracker read) while one context streams
+     - a ring reset while a tracker read waits for the clear sweep, then
+       three ring resets in mid-access (a statistics read, a posted write, a
+       tracker read) while one context streams two bands of 32 rows
      - the first access after each reset returns its own data, output
        unchanged (R7, R10, D6)
    * - ``ring_errors``
      - packets for another node and with other commands, bad status bytes, a
-       read right after a write, accesses during a long core reset, a read
-       just before a short core reset, unmapped and reserved bits; one short
-       band
+       read that waits for the clear sweep and a write behind it, a read right
+       after a write, accesses during a long core reset, a read just before a
+       short core reset, unmapped and reserved bits; one short band
      - as listed below (D6)
+   * - ``saturation``
+     - one context, a flat field of 4095 over a frame of 504 by 2,100 pixels
+       in one zone, 32 bands of 64 rows and one of 56, each after a switch to
+       the same context
+     - zone 0 sums read 0xFFFFFFFF, bin 15 reads 1,058,400, frame status
+       (D5)
 
 Some ring outcomes depend on the phase of the two clocks. The cases give the
 outcome that the specification describes as expected and accept the others
@@ -318,6 +351,12 @@ through flag bits 15 to 8:
    * - read sent right behind a write to the same register
      - 0x02 (handshake in use)
      - 0x01 with the written data
+   * - read sent 5 ring cycles after the clear command
+     - 0x03 (it waits for the sweep)
+     - none
+   * - write sent right behind that read, and a second one behind it
+     - 0x01 for the first, 0x02 (buffer full, not performed) for the second
+     - none
    * - read whose address is in when a core reset of 140 cycles starts
      - 0x03 (reset ends about when byte 3 leaves)
      - 0x01 with the data, 0x04
@@ -333,15 +372,11 @@ through flag bits 15 to 8:
 
 Not covered by the testbench:
 
-- Saturation of a zone sum. It needs more than 1,048,832 pixels of 4095 in one
-  zone, about 525,000 cycles at two lanes, which is beyond the time budget of
-  the runs. Only the model's own test covers it.
-- ``marker_error``, because the testbench always switches to the context
-  given in ``tuser``.
 - Ring writes to the streaming context, whose effect has no fixed beat.
-- ``GLOBAL_STATUS`` bits 1 to 3, which are compared only while idle.
-- Case files for four lanes, which the generator writes but which are not
-  committed.
+- ``GLOBAL_STATUS`` bits 1 to 3 at a band boundary. They are compared while
+  idle and in the middle of the bands of the stripes run.
+- Two lanes. The generator still writes cases for ``--lanes 2``, but they are
+  not committed and the testbench is built for four.
 
 Testbench
 ---------
@@ -386,6 +421,12 @@ gap. The switch command for the next band is raised with the first beat of the
 current band, so it stays pending through the band's input gaps and its
 drain. A repeat word sends the previous beat again, gap and markers included,
 and never raises a switch.
+
+The bench counts rows as 128 accepted beats (512 over its ``LANES``
+localparam, which must equal the block's default), as the block does, and
+never ends a row on ``s_raw_tlast``, since a case may move it. An end-of-band
+beat that is not the last beat of a row by that count fails the run, which
+catches case files written for another lane count.
 
 The ring driver sets ``ring_in_data``, ``ring_in_ctrl`` and ``ring_rst_n`` 1 ns
 after each ``ring_clk`` edge, one byte a cycle. The node takes a byte only if
@@ -434,7 +475,7 @@ node that does not fill in its answer cannot pass the data check.
 
 The beat that completes the window of the output beat with first column ``c``
 is the input beat, in the row two below the centre row, that carries stripe
-column ``c + LANES + 3``. At two lanes it is the fifth beat of the row for the
+column ``c + LANES + 3``. At four lanes it is the third beat of the row for the
 first output beat of the row.
 
 .. list-table::
