@@ -27,7 +27,7 @@ export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 1.08
 export KEEPOUT_SIZE = 14
-export SWAP_CHANNEL = 14.04
+export SWAP_CHANNEL = 17.55
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
@@ -35,6 +35,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+# M9 straps of one net every 7.02 um, the first one 3.095 um into the core; the macros' pin edges are placed
+# midway between two straps, where no via stack stands
+export STRAP_PITCH = 7.02
+export STRAP_OFFSET = 3.095
 
 # placement
 export PLACE_DENSITY = 0.62

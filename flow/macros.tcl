@@ -37,6 +37,20 @@ lassign [master_size fakeram_256x64] statistics_width statistics_height
 
 # R0 has the pins on the west edge and MY on the east edge, so a pair of MY and R0 faces one channel
 set channel $::env(SWAP_CHANNEL)
+
+# pin edges stand midway between two M9 straps, where no via stack blocks the pins
+set strap_step [expr {$::env(STRAP_PITCH) / 2.0}]
+set first_gap [expr {$core_left + $::env(STRAP_OFFSET) + $strap_step / 2.0}]
+proc between_straps {x first step} {
+  expr {$first + round(($x - $first) / $step) * $step}
+}
+
+# The memories' M4 pins are 24 nm squares on the pin edge, and the router reached those of a line buffer
+# without spacing faults only with the pin centred between two M5 tracks: a west pin edge 20 nm and an east
+# one 44 nm past a multiple of 0.048 um.
+proc on_pin_phase {x phase} {
+  expr {$phase + round(($x - $phase) / 0.048) * 0.048}
+}
 set pair_width [expr {2 * $context_width + $channel}]
 
 # tracker at the west end of the north edge, pins facing east
@@ -44,6 +58,8 @@ place_macro -macro_name $tracker -location [list $core_left [expr {$core_top - $
 
 # statistics on the north edge just west of the keep-out, pins facing west
 set statistics_left [expr {$die_width - $::env(KEEPOUT_SIZE) - $statistics_width}]
+set statistics_left [between_straps [expr {$statistics_left - $strap_step / 2.0}] $first_gap $strap_step]
+set statistics_left [on_pin_phase [expr {$statistics_left - 0.024}] 0.020]
 place_macro -macro_name $statistics -location [list $statistics_left [expr {$core_top - $statistics_height}]] -orientation R0
 
 # two context pairs with their line buffers below, spaced evenly between tracker and statistics
@@ -56,8 +72,10 @@ set context_bottom [expr {$core_top - $context_height}]
 set line_bottom [expr {$context_bottom - $line_height}]
 for {set pair 0} {$pair < 2} {incr pair} {
   set pair_left [expr {$span_left + $gap + $pair * ($pair_width + $gap)}]
-  set channel_left [expr {$pair_left + $context_width}]
-  set channel_right [expr {$channel_left + $channel}]
+  set channel_left [between_straps [expr {$pair_left + $context_width}] $first_gap $strap_step]
+  set channel_left [on_pin_phase $channel_left 0.044]
+  set pair_left [expr {$channel_left - $context_width}]
+  set channel_right [on_pin_phase [between_straps [expr {$channel_left + $channel}] $first_gap $strap_step] 0.020]
   place_macro -macro_name [lindex $contexts [expr {2 * $pair}]] -location [list $pair_left $context_bottom] -orientation MY
   place_macro -macro_name [lindex $contexts [expr {2 * $pair + 1}]] -location [list $channel_right $context_bottom] -orientation R0
   place_macro -macro_name [lindex $line_buffers [expr {2 * $pair}]] -location [list [expr {$channel_left - $line_width}] $line_bottom] -orientation MY

@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 2.71 -pitch 7.02 -offset 2.7
+set strap_pitch $::env(STRAP_PITCH)
+set strap_offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # a cut pitch of 0.114 um keeps the V6 and V8 cuts of the stacks at the spacing that the rule deck wants
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
@@ -20,11 +22,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # Rails of VDD lie an odd number of rows above the core's lower edge, those of VSS an even number.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.32 -spacing 5.35 -pitch 11.88 -offset 2.97 -starts_with POWER
-add_pdn_stripe -grid mesh -layer M9 -width 0.8 -spacing 2.71 -pitch 7.02 -offset 2.7
+add_pdn_stripe -grid mesh -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories: their M4 supply bars reach the M9 straps above them by via stacks
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32} \
-  -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0 MX MY R180} -halo {0.0 0.0 0.0 0.0}
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114}
