@@ -37,15 +37,30 @@ foreach row [$block getRows] {
   }
 }
 
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
+# the block's pins whose names match a pattern, in the order of their bit index
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      lappend names $name
+    }
   }
-  return $bits
+  return [lsort -command compare_bits $names]
+}
+
+proc compare_bits {a b} {
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a bit_a
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> base_b bit_b
+  set order [string compare $base_a $base_b]
+  if {$order != 0} {
+    return $order
+  }
+  expr {($bit_a eq "" ? -1 : $bit_a) - ($bit_b eq "" ? -1 : $bit_b)}
 }
 
 # pins spread evenly between two positions along one edge, in the order given
+set ::placed_pins {}
 proc place_edge {pins edge layer from to} {
   set block [ord::get_db_block]
   set die_width [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
@@ -59,6 +74,7 @@ proc place_edge {pins edge layer from to} {
       south { set location [list $position 0] }
     }
     place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    lappend ::placed_pins $pin
     set position [expr {$position + $pitch}]
   }
 }
@@ -66,11 +82,11 @@ proc place_edge {pins edge layer from to} {
 # the tracker memory stands at the west end of the north edge, so the raw input stays below it
 set tracker_height 42.0
 set edge_gap 5.0
-set west_pins [concat [bus_bits s_raw_tdata 24] [bus_bits s_raw_tuser 6] s_raw_tlast s_raw_tvalid s_raw_tready]
+set west_pins [concat [ports_matching s_raw_tdata*] [ports_matching s_raw_tuser*] s_raw_tlast s_raw_tvalid s_raw_tready]
 place_edge $west_pins west M4 [expr {$core_bottom + $edge_gap}] [expr {$core_top - $tracker_height - $edge_gap}]
 
 # rgb output on the east edge, below the keep-out
-set east_pins [concat [bus_bits m_rgb_tdata 72] [bus_bits m_rgb_tuser 6] m_rgb_tlast m_rgb_tvalid m_rgb_tready]
+set east_pins [concat [ports_matching m_rgb_tdata*] [ports_matching m_rgb_tuser*] m_rgb_tlast m_rgb_tvalid m_rgb_tready]
 place_edge $east_pins east M4 [expr {$core_bottom + $edge_gap}] [expr {$die_height - $keepout - $edge_gap}]
 
 # south edge: the core clock in the middle, the core's ports west of it and the ring's east of it,
@@ -82,11 +98,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend west_of_clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend west_of_clock switch_valid {switch_context[0]} {switch_context[1]} switch_ready rst_n
-set east_of_clock [concat ring_clk ring_rst_n [bus_bits ring_node_id 4] ring_in_ctrl [bus_bits ring_in_data 8] \
-  ring_out_ctrl [bus_bits ring_out_data 8] scan_en]
+set east_of_clock [concat ring_clk ring_rst_n [ports_matching ring_node_id*] ring_in_ctrl [ports_matching ring_in_data*] \
+  ring_out_ctrl [ports_matching ring_out_data*] scan_en]
 for {set chain 8} {$chain < 16} {incr chain} {
   lappend east_of_clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+lappend ::placed_pins clk
 place_edge $west_of_clock south M5 $edge_gap [expr {$middle - $pitch_gap}]
 place_edge $east_of_clock south M5 [expr {$middle + $pitch_gap}] [expr {$die_width - $edge_gap}]
+
+# every pin of the block must have been placed above
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $::placed_pins [$bterm getName]] < 0} {
+    error "footprint: pin [$bterm getName] has no place on the floorplan"
+  }
+}
