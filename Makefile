@@ -123,3 +123,37 @@ views: final | $(VIEWS)
 signoff: views
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
 	python3 flow/check_layout.py $(RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)
+
+include checks/checks.mk
+
+# continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
+GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
+CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
+  flow:ci-flow,test-flow-checks equivalence:check-equiv-synth,ci-equiv-placed early:ci-early \
+  xprop:check-xprop scan:ci-scan
+
+.PHONY: ci ci-model ci-signoff test-flow-checks ci-equiv-placed ci-early ci-scan
+
+ci:
+	CHECK_THREADS=$(NUM_CORES) python3 tests/ci_steps.py --make "$(MAKE)" $(CI_STEPS)
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(NUM_CORES)
+
+# each check after global placement seen to fail on a doctored database or constraint file
+test-flow-checks:
+	SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=flow/flow.sdc FUNC_SDC=$(FUNC_SDC) \
+	  python3 tests/layout/test_flow_checks.py --layout "$(CHECK_LAYOUT)" --floorplan $(RESULTS)/2_floorplan.odb \
+	  --placed $(GLOBAL_PLACED_DB) --work $(BUILD)/tests/flow_checks
+
+ci-equiv-placed: PLACED_DB = $(GLOBAL_PLACED_DB)
+ci-equiv-placed: check-equiv-placed
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_placed.def --out build/signoff_early -j $(NUM_CORES)
+
+ci-scan: PLACED_DB = $(GLOBAL_PLACED_DB)
+ci-scan: check-scan
