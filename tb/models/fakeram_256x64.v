@@ -8,13 +8,19 @@ module fakeram_256x64 (
 );
 
   reg [63:0] words [0:255];
+  reg        accessed;
 
+  // a write returns the old word, as the kit's own model does. Where that model
+  // gives unknown data (no access), the word is inverted at the first idle edge,
+  // so a design that relies on read data being held fails the testbench.
   always @(posedge clk) begin
+    accessed <= ce_in;
     if (ce_in) begin
       if (we_in)
         words[addr_in] <= wd_in;
-      else
-        rd_out <= words[addr_in];
+      rd_out <= words[addr_in];
+    end else if (accessed) begin
+      rd_out <= ~rd_out;
     end
   end
 

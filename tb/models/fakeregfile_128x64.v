@@ -11,10 +11,16 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] words [0:127];
+  reg        read_accessed;
 
+  // read data is inverted at the first edge without a read, where the kit's
+  // model gives unknown data, so a design that relies on it being held fails
   always @(posedge rclk) begin
+    read_accessed <= ren_in;
     if (ren_in)
       rdata_out <= words[raddr_in];
+    else if (read_accessed)
+      rdata_out <= ~rdata_out;
   end
 
   // a read of the word being written returns the old word
