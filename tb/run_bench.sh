@@ -1,9 +1,10 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs the given runs, or every run
-# that design.json lists. Logs go to build/tb_verilator/RUN.log.
+# that design.json lists. Logs go to build/tb_verilator/RUN.log, or to the
+# folder that BENCH_BUILD names.
 set -e
 cd "$(dirname "$0")/.."
-build=build/tb_verilator
+build=${BENCH_BUILD:-build/tb_verilator}
 period=${PERIOD_NS:-0.909}
 runs="$*"
 if [ -z "$runs" ]; then
