@@ -23,6 +23,9 @@ def main():
     arguments = parser.parse_args()
 
     os.makedirs(arguments.logs, exist_ok=True)
+    summary = os.path.join(arguments.logs, "summary.txt")
+    if os.path.exists(summary):
+        os.remove(summary)
     passed, failed = 0, 0
     started = time.monotonic()
     for step in arguments.steps:
@@ -50,7 +53,10 @@ def main():
         sys.stdout.flush()
 
     print("total %s" % minutes(time.monotonic() - started))
-    print("%d passed, %d failed" % (passed, failed))
+    count = "%d passed, %d failed" % (passed, failed)
+    print(count)
+    with open(summary, "w") as out:
+        out.write(count + "\n")
     return 1 if failed else 0
 
 
