@@ -805,6 +805,20 @@ def ring_errors(case):
     case.model.core_reset()
     case.read(context_register(2, DEFECT_THRESHOLD), flags=CHECKED | RETRY_NOT_READY)
 
+    # the core leaves a reset one to four cycles before a ring reset takes away the request it has just seen.
+    # The clocks drift by about 1 ps a ring cycle, so the four lengths keep both drops (during decode and
+    # during the access) inside the sweep.
+    for length in (38, 39, 40, 41):
+        case.read(context_register(2, FRAME_WIDTH), flags=NO_WAIT_ADDRESS | MAY_BE_LOST, check_stable=False)
+        case.operation(CORE_RESET, data=length, flags=NO_WAIT)
+        case.figures["core_resets"] += 1
+        case.model.core_reset()
+        case.operation(WAIT_RING_CYCLES, data=1)
+        case.operation(RING_RESET, data=3)
+        case.figures["ring_resets"] += 1
+        case.operation(WAIT_CORE_RESET)
+        case.read(context_register(2, FRAME_WIDTH), flags=CHECKED | RETRY_NOT_READY)
+
     setup_after = dict(defect_threshold=280, frame_width=504, frame_height=4)
     case.configure(0, **setup_after)
     for offset in (DEFECT_THRESHOLD, FRAME_WIDTH, FRAME_HEIGHT, LEARN_THRESHOLD):
