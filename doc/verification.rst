@@ -329,8 +329,10 @@ the configuration it needs. All runs use ``ring_node_id`` 5.
      - packets for another node and with other commands, bad status bytes, a
        read that waits for the clear sweep and a write behind it, a read right
        after a write, accesses during a long core reset, a read just before a
-       short core reset, unmapped and reserved bits; one short band
-     - as listed below (D6)
+       short core reset, four core resets of 38 to 41 cycles that each end
+       just before a ring reset takes away a read's request, unmapped and
+       reserved bits; one short band
+     - as listed below (R10, D6)
    * - ``saturation``
      - one context, a flat field of 4095 over a frame of 504 by 2,100 pixels
        in one zone, 32 bands of 64 rows and one of 56, each after a switch to
@@ -369,6 +371,12 @@ through flag bits 15 to 8:
    * - first access after a ring reset
      - 0x01 with its own data
      - 0x02 and 0x03, retried
+   * - read sent as a core reset of 38 to 41 cycles starts, followed by a
+       ring reset of 3 ring cycles
+     - cut short by the ring reset and not compared. The core drops the
+       access when the request falls during its decode or access cycle, and
+       the next read returns the reset value.
+     - any status of the cut read
 
 Not covered by the testbench:
 
@@ -390,8 +398,18 @@ and the scan inputs are held at 0. The file list ``tb/bench.f`` names the RTL,
 the memory models, a behavioural model of the clock gate cell for plain
 simulation (sign-off brings its own cell models) and the bench.
 ``tb/run_bench.sh`` builds the bench with Verilator and runs every run that
-design.json lists, or the runs given on its command line. The simulator takes
-the same file list (see tools/).
+design.json lists, or the runs given on its command line. It builds in
+``build/tb_verilator``, or in the folder that ``BENCH_BUILD`` names. The
+simulator takes the same file list (see tools/).
+
+The memory models (``tb/models/``) also serve the gate-level runs of sign-off
+and the project's own checks. Their read ports behave as the kit's own models
+do wherever those define the data: a read gives the word from the edge that
+samples it, and a write gives the old word of its address. In a cycle without
+an access the kit's model gives unknown read data. The models invert the word
+at the first such edge instead and hold it, so a run fails if the RTL uses read
+data later than the cycle after the access. Writes store the new word, where
+the kit's model ORs it into the old one.
 
 A run goes through these steps:
 
@@ -508,9 +526,29 @@ Runs whose switches all meet an input gap before their first output beat
 (idle and quarter) print no switch figures. With ``+verbose`` the bench prints
 the latency of every switch and whether it counts. figures.txt is not read.
 
-Results on the RTL with Verilator 5.046 follow. The simulator gives the same
-verdicts and figures. All runs together take about 15 s, and the pipeline
-latency is 11 cycles in every run.
+Results
+-------
+
+All figures below come from commit 6c8134a, at four lanes. The sign-off
+command (signoff 1.6d) ran each group in its own run and output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/blenheim_dpc.toml --only lock,design,bench --out OUT/signoff_bench -j 4
+   signoff run signoff/blenheim_dpc.toml --only coverage --out OUT/signoff_cov -j 4
+   signoff run signoff/blenheim_dpc.toml --only mutants --out OUT/signoff_mut -j 4
+
+They took 80 s, 85 s and 484 s of wall time. The first reported 24.9 s of
+simulation for the twelve runs together, against a limit of 40 s.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The table gives each run in Verilator 5.046 (``tb/run_bench.sh``, one run at
+a time). The simulator gave the same verdicts and figures for all twelve runs.
+The pipeline latency is 11 cycles in every run. A ``swap_cycles`` of 15 is a
+switch to the same context, and a ``stripe_start_cycles`` of 527 is the first
+switch after a reset, which moves no data.
 
 .. list-table::
    :header-rows: 1
@@ -519,51 +557,137 @@ latency is 11 cycles in every run.
    * - run
      - result
      - time (s)
-     - figures or cause
+     - figures
    * - ``workload``
      - pass
      - 3.7
-     - ``band_cycles`` 16,693, ``swap_cycles`` 275, ``stripe_start_cycles`` 1,299
+     - ``band_cycles`` 8,501, ``swap_cycles`` 273, ``stripe_start_cycles`` 785
    * - ``idle``
      - pass
-     - 0.5
+     - 0.4
      - idle window 11,716 to 17,169 ns
    * - ``quarter``
      - pass
-     - 0.6
-     - window 15,447 to 41,515 ns
+     - 0.7
+     - window 13,578 to 26,622 ns
    * - ``defects``
      - pass
-     - 2.2
-     - ``stripe_start_cycles`` 1,299
+     - 1.6
+     - ``stripe_start_cycles`` 785
    * - ``learning``
      - pass
-     - 1.7
-     - ``stripe_start_cycles`` 1,299
+     - 1.5
+     - ``stripe_start_cycles`` 785
    * - ``statistics``
      - pass
      - 1.2
-     - ``stripe_start_cycles`` 1,299
+     - ``stripe_start_cycles`` 785
    * - ``stripes``
      - pass
-     - 1.6
-     - ``swap_cycles`` 275, ``stripe_start_cycles`` 1,299
+     - 1.2
+     - ``swap_cycles`` 273, ``stripe_start_cycles`` 785
    * - ``backpressure``
      - pass
      - 0.6
-     - ``swap_cycles`` 275
+     - no switch figure, since an input gap or back-pressure comes before
+       the first output beat of every band
    * - ``core_reset``
      - pass
-     - 0.7
-     - ``swap_cycles`` 17 (a switch to the same context), ``stripe_start_cycles`` 1,299
+     - 0.8
+     - ``swap_cycles`` 15, ``stripe_start_cycles`` 785
    * - ``ring_reset``
-     - fail
-     - 0.9
-     - Operations 17 to 31 of ring.hex wait for 9,000 accepted beats, but the
-       run has 8,192, so the bench stops at operation 17. Operations 0 to 16,
-       with the first two ring resets in mid-access, pass.
+     - pass
+     - 0.6
+     - ``swap_cycles`` 15, ``stripe_start_cycles`` 527
    * - ``ring_errors``
      - pass
-     - 0.8
-     - ``stripe_start_cycles`` 1,041 (the first switch after reset, which moves
-       no data)
+     - 0.5
+     - ``stripe_start_cycles`` 527
+   * - ``saturation``
+     - pass
+     - 3.9
+     - ``band_cycles`` 8,243, ``swap_cycles`` 15, ``stripe_start_cycles`` 527
+
+Coverage
+~~~~~~~~
+
+The twelve runs together reach 978 of 978 lines and 414 of 414 branches of the
+RTL (100%, bar 90%). No code is excluded, and the sign-off configuration has
+no ``[[coverage.exclude]]`` entry.
+
+The last two branches (``config_registers``, a request that falls while the
+access is in decode or in its access cycle) need a request that the core sees
+for only one or two cycles. That happens only when a core reset ends just
+before a ring reset takes the request away, which ``ring_errors`` now does with
+core resets of 38 to 41 cycles. The lengths of 39 and 40 cycles reach the two
+branches. The clocks drift by about 1 ps a ring cycle, so a later change to
+the operations before them can move the hits by a cycle, which the sweep
+allows for. If coverage drops below 100%, these two branches are the first to
+check.
+
+Mutants
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - result
+     - also drawn and replaced
+   * - all modules
+     - 27 of 30
+     - 26 of 30
+     - pass
+     - 1 set aside (a context memory address bit)
+   * - control logic
+     - 19 of 20
+     - 14 of 20
+     - pass
+     - 1 proved equivalent, 1 set aside
+
+The statistics memory with its clock inverted (number 15) survived while the
+memory models held read data between accesses, because the word then arrived
+half a cycle early and stayed valid until it was taken. With the read data
+inverted at the first edge without an access, ``ring_reset`` catches it.
+
+No test can catch the four survivors, because the change does not reach any
+output under legal input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - change
+     - why no output changes
+   * - 14
+     - write enable of line buffer 1 stuck at 1
+     - The port registers hold the last address and word, so the extra writes
+       store the same word again. Before the first write they store zeros in
+       word 0, which the memory already holds when a run starts.
+   * - 21
+     - the clock gate of lookup entry 59 (even table) no longer opens during
+       reset
+     - The entry has no reset. The prefetch scan writes all 64 entries before
+       a row reads them, and the first row after a reset starts a stripe and
+       reads no entry.
+   * - 24
+     - the match registers of the tracker also load during a scan that only
+       builds a table
+     - Only the prefetch scan of a switch builds without applying. Every
+       scan that applies a queue clears these registers at its start and
+       rewrites them before its learning slots.
+   * - 108
+     - the statistics read-data register also loads in the cycle after a
+       write
+     - It then takes the old word of the written address, but the row-end
+       addition and the ring read use the register only after a read has
+       loaded it again.
+
+Open items
+~~~~~~~~~~
+
+None of the three checks misses its bar. The testbench does not cover the
+items listed at the end of Runs.
