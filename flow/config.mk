@@ -35,10 +35,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
-# M9 straps of one net every 7.02 um, the first one 3.095 um into the core; the macros' pin edges are placed
-# midway between two straps, where no via stack stands
+# M9 straps of one net every 7.02 um, the first one 3.223 um into the core; the macros' pin edges are placed
+# midway between two straps, where no via stack stands. The via stacks down to the rails and the memories
+# take the strap's width on M7, whose widest wire is 0.64 um (M7.W.2), so the straps are 0.544 um wide, a
+# width of M7's width table.
 export STRAP_PITCH = 7.02
-export STRAP_OFFSET = 3.095
+export STRAP_OFFSET = 3.223
+export STRAP_WIDTH = 0.544
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -40,7 +40,7 @@ set channel $::env(SWAP_CHANNEL)
 
 # pin edges stand midway between two M9 straps, where no via stack blocks the pins
 set strap_step [expr {$::env(STRAP_PITCH) / 2.0}]
-set first_gap [expr {$core_left + $::env(STRAP_OFFSET) + $strap_step / 2.0}]
+set first_gap [expr {$core_left + $::env(STRAP_OFFSET) + $::env(STRAP_WIDTH) / 2.0 + $strap_step / 2.0}]
 proc between_straps {x first step} {
   expr {$first + round(($x - $first) / $step) * $step}
 }

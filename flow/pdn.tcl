@@ -12,7 +12,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set strap_pitch $::env(STRAP_PITCH)
 set strap_offset $::env(STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] -pitch $strap_pitch -offset $strap_offset
+set strap_width $::env(STRAP_WIDTH)
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # a cut pitch of 0.114 um keeps the V6 and V8 cuts of the stacks at the spacing that the rule deck wants
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
@@ -22,7 +23,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # Rails of VDD lie an odd number of rows above the core's lower edge, those of VSS an even number.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.32 -spacing 5.35 -pitch 11.88 -offset 2.97 -starts_with POWER
-add_pdn_stripe -grid mesh -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories: their M4 supply bars reach the M9 straps above them by via stacks
