@@ -162,7 +162,8 @@ proc port_net {block name} {
   return $net
 }
 
-# stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+# stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out through a buffer
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain 0
 foreach names $chains {
   set net [port_net $block "scan_in\[$chain\]"]
@@ -174,7 +175,18 @@ foreach names $chains {
   set output [$block findBTerm "scan_out\[$chain\]"]
   set constant [$output getNet]
   $output disconnect
-  $output connect $net
+
+  # The last QN also feeds the core's logic, so the port gets a buffer of its own, which timing repair
+  # must leave in place.
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  set pin_box [[lindex [$output getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
+  $port_buffer setPlacementStatus PLACED
+  $port_buffer setDoNotTouch 1
   if {$constant ne "NULL"} {
     remove_unread $constant
   }
