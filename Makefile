@@ -31,7 +31,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow early check-placement clean-flow
+.PHONY: synth floorplan place cts route final views signoff ci-flow early check-placement clean-flow clock-report \
+  check-layout-final
 
 $(SYNTH_DIR) $(RESULTS) $(VIEWS):
 	mkdir -p $@
@@ -112,7 +113,7 @@ early: place
 
 # hand-off views: GDS, LEF, Liberty for each corner (one session each, from constraints without the
 # drivers of the slow library), netlist, SPEF and constraints
-views: final | $(VIEWS)
+views: final $(BUILD)/final.def | $(VIEWS)
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS)/func_views.sdc
 	for corner in slow fast; do \
 	  CORNER_NAME=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) \
@@ -120,9 +121,30 @@ views: final | $(VIEWS)
 	done
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 
+# The stock final report drops the routing obstructions from its DEF, so the hand-off DEF, which keeps
+# the keep-out on every layer, is written again from the final database.
+$(BUILD)/final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
+	DB=$(RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(BUILD)/write_final_def.log 2>&1
+
+# insertion delay and skew of each clock, by mode
+clock-report: $(BUILD)/final.def
+	for mode in func shift; do \
+	  DB=$(RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(RESULTS)/6_final.spef MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call run_layout_script,flow/clock_report.tcl) > $(BUILD)/clock_report_$$mode.log 2>&1 || exit 1; \
+	  grep -A12 "^Clock\|^corner\|^clock report" $(BUILD)/clock_report_$$mode.log | grep "^Clock\|^corner\|^clock report\|latency$$\|skew$$"; \
+	done
+
+check-layout-final: $(BUILD)/final.def
+	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
+
+# sign-off, then the project's own checks on the final layout; every check runs whatever the others give
+FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power check-vt clock-report
+
 signoff: views
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
-	python3 flow/check_layout.py $(RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 include checks/checks.mk
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/blenheim_dpc.v"
-def = "build/flow/results/asap7/blenheim_dpc/base/6_final.def"
+def = "build/flow/final.def"
 gds = "build/flow/results/asap7/blenheim_dpc/base/6_final.gds"
 
 [[macro]]
