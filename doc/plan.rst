@@ -2,14 +2,14 @@ BLENHEIM-DPC specification
 ==========================
 
 BLENHEIM-DPC corrects defective pixels and demosaics raw Bayer stripes for four
-sensor contexts. It takes two pixels a cycle (one per lane) at 1.1 GHz, keeps
+sensor contexts. It takes four pixels a cycle (one per lane) at 1.1 GHz, keeps
 four rows of each context in its line buffers and context memories, and
 switches between contexts at band boundaries. It is hardened as one flat block,
 ``blenheim_dpc``, on ASAP7.
 
 The reference model (``model/``) implements every rule of this document and is
-bit-exact with the RTL. The ports and registers are listed in the interface
-description (doc/interface.rst). Figures marked as estimates rest on the
+bit-exact with the RTL. The ports and registers are listed in *BLENHEIM-DPC
+interface*. Figures marked as estimates rest on the
 abstract SRAM models, which have typical timing only.
 
 Parameters and number formats
@@ -436,6 +436,76 @@ stream 410 ps, the RGB stream 365 ps, the switch command and ``rst_n`` 455 ps,
 and every port 2 ns in ``shift``. The crossings are the two request and
 acknowledge synchronizers and the data they qualify; each is bounded by a
 maximum delay that ignores clock latency.
+
+Floorplan
+---------
+
+The die is sized from the synthesized netlist. Its standard cells take
+6,406 um2 and the ten memories 7,795 um2, so a starting utilization of 54%
+needs a core of 26,298 um2. With the die 1.5 times as wide as it is tall and a
+margin of about 1.1 um round the core, the core is 199.21 by 132.03 um (489
+rows of 0.27 um) and the die 203.63 by 135.81 um. The core's top edge lies on
+the 0.048 um grid of the memories' M4 pins, so that the north memories sit
+flush with it. Taps, scan cells, the clock trees and timing repair then raise
+the utilization of the core to about 63%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place
+     - reason
+   * - defect tracker memory (``fakeram7_256x32``)
+     - north-west corner, pins facing east
+     - the raw input and the lookup sit below and east of it
+   * - context memories (``fakeram_256x128``)
+     - two mirrored pairs on the north edge, each pair facing one channel of
+       17.55 um
+     - the save and restore data of the switch crosses only the channel
+   * - line buffers (``fakeregfile_128x64``)
+     - below each context memory, pins on the same channel
+     - a line buffer and its context memory share the window logic
+   * - statistics memory (``fakeram_256x64``)
+     - north edge, west of the keep-out, pins facing west
+     - the statistics unit lies beside it and away from the pixel lanes
+   * - keep-out
+     - 14 by 14 um at the north-east corner of the die, every layer
+     - reserved for the chip
+   * - raw input pins
+     - west edge, M4, below the tracker memory
+     - the stream enters at the head of the pipeline
+   * - RGB output pins
+     - east edge, M4, below the keep-out
+     - the stream leaves at its end
+   * - ``clk``, switch, reset, ring and scan pins
+     - south edge, M5, ``clk`` in the middle, the core's ports west of it and
+       the ring's east of it
+     - the clock tree starts from the middle of the long edge; no pin is on
+       the north edge
+
+Every pin edge of a memory lies midway between two M9 straps and on the phase
+of the M5 tracks, so that no via stack of the supply stands beside its pins.
+The supply has M1 and M2 rails on every row, an M8 mesh (0.32 um every
+11.88 um) and M9 straps (0.544 um every 7.02 um), which also reach the memories'
+M4 supply bars. Signals are routed on M2 to M7.
+
+Clock tree
+----------
+
+The core clock's tree starts at ``clk`` on the south edge, and the ring clock
+has a tree of its own. Before the tree is built, the memories' clock pins are
+taken off the clock net, and afterwards each is driven by a buffer of its own
+from the net that feeds the nearest register leaf buffer, so the memories are
+clocked with the registers around them (R11). Clock wires are routed on M4 and
+above and estimated on M5. Once the tree is in, the port budgets count from
+the registers' mean clock arrival, which the constraints take with
+``at_mean_arrival``.
+
+The margins of the 909 ps period are 27 ps of setup uncertainty, derates of 5%
+on cells and wires and 10% on the memories, and the register overhead of the
+``SDFH`` scan cells (about 25 ps of setup and 80 ps from clock to output at
+the slow corner). The longest register paths are the lanes' adder chains of
+the demosaic, about 770 ps of logic at placement.
 
 Test
 ----
