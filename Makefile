@@ -55,7 +55,7 @@ $(RESULTS)/1_2_yosys.sdc: flow/flow.sdc $(FUNC_SDC) | $(RESULTS)
 STAGE_HOOKS_2_1_floorplan = flow/config.mk flow/floorplan.tcl flow/footprint.tcl flow/scan_swap.tcl
 STAGE_HOOKS_2_2_floorplan_macro = flow/macros.tcl
 STAGE_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
-STAGE_HOOKS_3_3_place_gp = flow/scan_stitch.tcl
+STAGE_HOOKS_3_3_place_gp = flow/place_post.tcl flow/scan_stitch.tcl
 STAGE_HOOKS_4_1_cts = flow/cts_pre.tcl flow/cts_post.tcl
 STAGE_HOOKS_6_report = flow/final_pre.tcl
 STAGES = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 6_report

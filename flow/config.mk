@@ -45,7 +45,7 @@ export STRAP_WIDTH = 0.544
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 export SCAN_CHAINS = 16
 
 # clock tree and repair
