@@ -52,6 +52,10 @@ export SCAN_CHAINS = 16
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends skew on slow paths unless bounded, and it delayed the clock of the port registers
+# with the tightest input budgets by up to 94 ps, past the 45 ps that port registers may lie off their mean.
+# A bound of 40 ps holds every register, the routing reserve included.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 
