@@ -131,7 +131,7 @@ clock-report: $(BUILD)/final.def
 	for mode in func shift; do \
 	  DB=$(RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(RESULTS)/6_final.spef MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call run_layout_script,flow/clock_report.tcl) > $(BUILD)/clock_report_$$mode.log 2>&1 || exit 1; \
-	  grep -A12 "^Clock\|^corner\|^clock report" $(BUILD)/clock_report_$$mode.log | grep "^Clock\|^corner\|^clock report\|latency$$\|skew$$"; \
+	  sed -n '/^clock report/,$$p' $(BUILD)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
 	done
 
 check-layout-final: $(BUILD)/final.def
@@ -140,9 +140,12 @@ check-layout-final: $(BUILD)/final.def
 # sign-off, then the project's own checks on the final layout; every check runs whatever the others give
 FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power check-vt clock-report
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
