@@ -32,7 +32,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
   $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final views signoff ci-flow early check-placement clean-flow clock-report \
-  check-layout-final
+  check-layout-final picture
 
 $(SYNTH_DIR) $(RESULTS) $(VIEWS):
 	mkdir -p $@
@@ -133,6 +133,11 @@ clock-report: $(BUILD)/final.def
 	    $(call run_layout_script,flow/clock_report.tcl) > $(BUILD)/clock_report_$$mode.log 2>&1 || exit 1; \
 	  sed -n '/^clock report/,$$p' $(BUILD)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
 	done
+
+# picture of the final layout for the README
+picture: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def IMAGE=runs/layout.png WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 check-layout-final: $(BUILD)/final.def
 	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
