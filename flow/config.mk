@@ -54,8 +54,12 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder spends skew on slow paths unless bounded, and it delayed the clock of the port registers
 # with the tightest input budgets by up to 94 ps, past the 45 ps that port registers may lie off their mean.
-# A bound of 40 ps holds every register, the routing reserve included.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# A bound of 40 ps holds every register, the routing reserve included. The tree is built of LVT buffers of
+# x4 and up: the ungated branches are delayed to meet the gated ones, and a BUFx2 in such a delay chain
+# drove 19 fF once routed and arrived 93 ps late at a port register.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -buf_list {$(CLOCK_BUFFERS)} \
+  -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 
