@@ -52,6 +52,37 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# Few leaves are ungated, so most memories choose the same leaf net, whose driver was sized for two leaves.
+# Their buffers hang instead on a trunk buffer of their own beside that driver, fed from the driver's input.
+set ::trunks {}
+proc trunk_for {net} {
+  set block [ord::get_db_block]
+  if {[dict exists $::trunks [$net getName]]} {
+    return [dict get $::trunks [$net getName]]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    dict set ::trunks [$net getName] $net
+    return $net
+  }
+  set index [dict size $::trunks]
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "memory_clock_trunk_$index"]
+  set output [odb::dbNet_create $block "memory_clock_trunk_$index"]
+  $output setSigType CLOCK
+  [$trunk findITerm A] connect [[$driver findITerm A] getNet]
+  [$trunk findITerm Y] connect $output
+  lassign [$driver getLocation] x y
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+  dict set ::trunks [$net getName] $output
+  return $output
+}
+
 set count 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -74,7 +105,7 @@ foreach entry $::memory_clock_pins {
     set input $source
   } else {
     set master [$best getMaster]
-    set input [[$best findITerm A] getNet]
+    set input [trunk_for [[$best findITerm A] getNet]]
   }
   set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$count"]
   set output [odb::dbNet_create $block "memory_clock_$count"]
@@ -87,8 +118,13 @@ foreach entry $::memory_clock_pins {
   $buffer setPlacementStatus PLACED
   incr count
 }
-puts "memory clocks: $count pins on leaf buffers of their own"
+puts "memory clocks: $count pins on leaf buffers of their own, [dict size $::trunks] trunks"
 global_connect
+detailed_placement
+
+# the tree is evened out again with the memory buffers in place
+estimate_parasitics -placement
+repair_clock_tree
 detailed_placement
 
 # the port budgets count from the registers' mean clock arrival once the tree is there
