@@ -1,10 +1,13 @@
 include = "signoff/blenheim_dpc.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/blenheim_dpc.v"
-def = "build/flow/final.def"
-gds = "build/flow/results/asap7/blenheim_dpc/base/6_final.gds"
+synth = "$flow/synth/blenheim_dpc.v"
+def = "$flow/final.def"
+gds = "$flow/results/asap7/blenheim_dpc/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
