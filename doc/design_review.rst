@@ -95,8 +95,9 @@ or flow run that covers it.
        135 ps against 60 ps and unbalance the memory paths.
      - medium
      - Each memory clock pin gets its own leaf buffer on the register tree.
-     - clock slew and skew of the first full layout, hold on the swap and
-       window paths at the fast corner
+     - the clock group of the whole sign-off (clock slew, skew at the port
+       registers) and hold on the swap and window paths at the fast corner,
+       on run 14 of the layout runs; the clock report of ``make signoff``
    * - R12
      - ``scan_out`` is tied low in the RTL and driven by the chains in the
        netlist.
@@ -109,7 +110,7 @@ or flow run that covers it.
      - none
      - No change. The block is one level, and the 2% is its own drop from its
        M9 supply pins; the integration notes say so.
-     - sign-off ``ir`` check
+     - sign-off ``ir`` check on run 14 of the layout runs
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives
@@ -152,8 +153,8 @@ or flow run that covers it.
      - medium
      - Sums saturate at 0xFFFFFFFF, and the interface states that a zone of at
        most 1,048,832 pixels cannot saturate.
-     - ``statistics`` (a flat field of 4095 in one zone of over a million
-       pixels)
+     - ``saturation`` (a flat field of 4095 over 504 by 2,100 pixels in one
+       zone, 1,058,400 pixels)
    * - D6
      - A ring reset of one instance cuts a passing write short, and the next
        instance writes the missing bytes as zero.

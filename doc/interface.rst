@@ -293,6 +293,11 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - undefined
      - statistics word ``(addr - 0x2000) >> 1``, bits 31:0 at even addresses and 63:32 at odd ones
 
+The zone bounds must leave every zone at most 1,048,832 pixels, so that a colour
+sum stays below 2^32 even with every pixel at 4095. A sum that would pass
+0xFFFFFFFF reads 0xFFFFFFFF, so a wrong setting shows a zone as full scale,
+never as dark.
+
 Shared resources and order
 --------------------------
 
