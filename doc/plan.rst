@@ -449,6 +449,10 @@ the 0.048 um grid of the memories' M4 pins, so that the north memories sit
 flush with it. Taps, scan cells, the clock trees and timing repair then raise
 the utilization of the core to about 63%.
 
+The RTL is frozen at commit 0073a1a, and with it the outline: a die of 203.634
+by 135.810 um (27,656 um2). A later change of the RTL needs a reason from a
+report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
