@@ -26,7 +26,9 @@ Clocks and timing
 port budgets count from the mean arrival of ``clk`` at its registers (raw
 stream 410 ps, RGB stream 365 ps, switch command and ``rst_n`` 455 ps, ring
 ports 4 ns). The Liberty views carry the clock latency of the built tree, so
-the chip's tree balances to the block's clock pin.
+the chip's tree balances to the block's clock pin. The block is one level
+with no hardened block inside, so its own sign-off times every path, and no
+flat timing across levels is needed.
 
 Stream and switch protocol
 --------------------------
@@ -48,8 +50,8 @@ Switch latency
 The switch bound of 320 core cycles applies to a switch into a band that
 continues its stripe, with its input waiting: from the accepted switch command
 to the first valid output beat. A switch into the first band of a stripe
-cannot give output before four input rows are in, so its latency is about
-1,340 cycles at two lanes. It happens once per stripe and context, and the
+cannot give output before four input rows are in, so its latency is longer:
+785 cycles at four lanes in the ``stripes`` run (``stripe_start_cycles``). It happens once per stripe and context, and the
 throughput figure (cycles a band) includes it in the band-slot budget.
 
 Register ring
