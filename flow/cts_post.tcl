@@ -72,7 +72,7 @@ proc trunk_for {net} {
   }
   set index [dict size $::trunks]
   set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "memory_clock_trunk_$index"]
-  set output [odb::dbNet_create $block "memory_clock_trunk_$index"]
+  set output [odb::dbNet_create $block "memory_clock_trunk_net_$index"]
   $output setSigType CLOCK
   [$trunk findITerm A] connect [[$driver findITerm A] getNet]
   [$trunk findITerm Y] connect $output
