@@ -63,3 +63,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers: $kept kept"
+
+# the cells added above join the supply nets
+global_connect
