@@ -141,11 +141,9 @@ memories are not counted. The limit is 32%.
 Results
 -------
 
-The figures below come from the first layout that reached the final stage.
-Its extraction stopped on 25 layout faults (nets that touch another net's
-metal), so the flow wrote no SPEF. The power check then fails as not run. For
-a trial, the same database was extracted with the faults let through, and the
-power ratios of that trial are given as such. They are not a result.
+The figures below come from run 14 of the layout runs, the rebuild of commit
+17fa3bb from a clean checkout with ``make signoff``, which runs these checks
+after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -153,19 +151,27 @@ power ratios of that trial are given as such. They are not a result.
    * - check
      - input
      - figure
+   * - floorplan and layout targets
+     - final DEF
+     - 14 of 14 passed: outline 1.4994:1, starting utilization 53.99%,
+       keep-out clear of cells, pins and wires with obstructions on every
+       layer, no pin on the north edge, signals up to M7, 16 chains
    * - four-state reset
-     - RTL, synthesized and final netlists
-     - 0 unknown in 684 core and 63 ring samples, each
+     - final netlist
+     - 0 unknown in 684 core and 63 ring samples
    * - equivalence
-     - synthesized, placed and final netlists
-     - proved equal, each
+     - final netlist
+     - proved equal
    * - scan shift
      - final netlist
-     - 15 core chains of 762 to 786 flops and a ring chain of 342 (11,942 in
-       all), each shifting by exactly its length
+     - 16 chains of 342 to 791 flops (11,942 in all), each shifting by exactly
+       its length
    * - power ratios
-     - final database, trial extraction
-     - idle 3.6% (0.80 mW), quarter 32.9% (7.30 mW) of 22.2 mW
+     - final netlist and database, extracted parasitics, typical corner
+     - idle 3.7% (0.80 mW), quarter 35.2% (7.70 mW) of 21.90 mW
    * - SLVT share
      - final netlist
-     - 5.9% (3,305 of 56,435 cells)
+     - 3.9% (2,048 of 52,510 standard cells)
+
+The RTL, the synthesized netlist and the globally placed design are checked
+for the four-state reset, equivalence and scan shift in every CI run.

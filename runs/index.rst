@@ -1,0 +1,163 @@
+Layout runs
+===========
+
+Each run is one pass of the flow from the synthesized netlist. Runs 1 to 3
+were trial layouts of the two-lane RTL, whose figures beyond routing were not
+kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
+every mode and corner), and otherwise the flow's own final report at the slow
+corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
+(runs 4 on). Global routing ended without overflow in every run from run 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - global-route overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - 71919f7
+     - detailed route (two lanes)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 863 router faults, 78 shorts
+     - not kept
+     - Routing at the line buffers' pin edges
+   * - 2
+     - edits of ba7b930
+     - detailed route (two lanes)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 570 router faults, 25 shorts
+     - not kept
+     - Routing at the line buffers' pin edges
+   * - 3
+     - ba7b930
+     - detailed route (two lanes)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 88 router faults, 17 shorts
+     - not kept
+     - Routing at the line buffers' pin edges
+   * - 4
+     - d2d8797
+     - sign-off
+     - +12.6 ps
+     - 0
+     - +0.3 ps
+     - 0
+     - 2,765 (M7.W.2)
+     - 8,673 um2
+     - First full pass at four lanes
+   * - 5
+     - c679193
+     - sign-off
+     - +1.3 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 5,516 (M5.W.3)
+     - 8,682 um2
+     - Second full pass
+   * - 6
+     - 65b89a0
+     - GDS
+     - +7.2 ps (flow)
+     - 0
+     - not read
+     - 0
+     - 0 router faults
+     - not read
+     - Second full pass and the supply vias
+   * - 7
+     - 9e7c2ec
+     - GDS
+     - +18.2 ps (flow)
+     - 0
+     - not read
+     - 0
+     - 0 router faults
+     - not read
+     - Second full pass and the supply vias
+   * - 8
+     - 5288c23
+     - GDS
+     - +8.0 ps (flow)
+     - 0
+     - not read
+     - 0
+     - 2,454 router faults (V8)
+     - not read
+     - Second full pass and the supply vias
+   * - 9
+     - 5288c23 and the mesh pitch
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,272 router faults (V8 spacing)
+     - not read
+     - Second full pass and the supply vias
+   * - 10
+     - c7c31e6
+     - sign-off
+     - +25.4 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 8,790 um2
+     - Clock tree and port skew
+   * - 11
+     - 2f464c5
+     - sign-off of clocks, slack, electrical and placement
+     - +23.6 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0 router faults
+     - 8,739 um2
+     - Clock tree and port skew
+   * - 12
+     - 2f464c5 and the tree repair
+     - sign-off of clocks
+     - +15.2 ps (flow)
+     - 0
+     - not read
+     - 0
+     - 0 router faults
+     - not read
+     - Clock tree and port skew
+   * - 13
+     - 32a4f2c
+     - sign-off of clocks
+     - +18.7 ps (flow)
+     - 0
+     - not read
+     - 0
+     - 0 router faults
+     - not read
+     - Clock tree and port skew
+   * - 14
+     - 17fa3bb
+     - sign-off, SIGNOFF PASS
+     - +29.4 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 8,478 um2
+     - Sign-off from a clean checkout

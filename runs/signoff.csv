@@ -1,0 +1,24 @@
+name,figure,value
+blenheim_dpc,bench_band_cycles,8501
+blenheim_dpc,bench_idle_end_ns,17169
+blenheim_dpc,bench_idle_start_ns,11716
+blenheim_dpc,bench_pipeline_latency_cycles,11
+blenheim_dpc,bench_quarter_end_ns,26622
+blenheim_dpc,bench_quarter_start_ns,13578
+blenheim_dpc,bench_stripe_start_cycles,785
+blenheim_dpc,bench_swap_cycles,273
+blenheim_dpc,bench_workload_end_ns,120734
+blenheim_dpc,bench_workload_start_ns,28755
+blenheim_dpc,cell_area_um2,8477.51
+blenheim_dpc,core_area_um2,26301.2
+blenheim_dpc,die_area_um2,27655.5
+blenheim_dpc,excepted_endpoints,324
+blenheim_dpc,exceptions,10
+blenheim_dpc,hold_slack_ns,0.008506
+blenheim_dpc,max_delays_ns,0.9
+blenheim_dpc,period_ns,0.909
+blenheim_dpc,power_mw,71.8977
+blenheim_dpc,setup_slack_ns,0.029385
+blenheim_dpc,synth_cells,39152
+blenheim_dpc,timed_endpoints,50584
+blenheim_dpc,wire_length_um,398649
