@@ -30,3 +30,40 @@ register to ``switch_ready`` (``FLOW-040``, ``FLOW-046``), which layout then clo
 ``zone_sums`` and ``bin_counts`` in the statistics unit were reported (``SV-276``). The logic cell count is
 56% of the 50,000 that the floorplan of the plan assumed, so the die came out at 190.3 x 126.9 um rather than
 about 205 x 137 um.
+
+Four lanes
+----------
+
+The first whole-block syntheses of one RTL version gave 27,360 cells at two
+lanes and 36,981 at four, and ``LANES`` was set to 4, which comes nearest the
+50,000 standard cells of the specification once scan, the clock trees and
+repair are added. The frozen RTL (commit 0073a1a) synthesizes at four lanes,
+in run 14, to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two lanes (above)
+     - four lanes (frozen RTL)
+   * - cells
+     - 28,027
+     - 39,162
+   * - logic cells (buffers and ties aside)
+     - 28,009
+     - 39,134
+   * - flops
+     - 8,920
+     - 11,942
+   * - clock gates (instantiated)
+     - 300
+     - 313
+   * - threshold mix
+     - LVT 39.1%, RVT 57.6%, SLVT 3.3%
+     - LVT 40.6%, RVT 54.0%, SLVT 5.4%
+   * - synthesis estimate of the 909 ps clock
+     - missed by 15 ps
+     - met with 4 ps to spare
+
+The final layout of run 14 holds 52,510 placed standard cells, taps, port
+buffers, the clock trees and repair buffers included.
