@@ -34,10 +34,10 @@ about 205 x 137 um.
 Four lanes
 ----------
 
-The first whole-block syntheses of one RTL version gave 27,360 cells at two
-lanes and 36,981 at four, and ``LANES`` was set to 4, which comes nearest the
-50,000 standard cells of the specification once scan, the clock trees and
-repair are added. The frozen RTL (commit 0073a1a) synthesizes at four lanes,
+The two syntheses that set ``LANES``, of one version of the RTL, gave 27,360
+cells at two lanes and 36,981 at four (the two-lane run above is of another
+version). ``LANES`` was set to 4, which comes nearest the 50,000 standard
+cells of the specification once scan, the clock trees and repair are added. The frozen RTL (commit 0073a1a) synthesizes at four lanes,
 in run 14, to:
 
 .. list-table::
