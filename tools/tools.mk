@@ -7,7 +7,7 @@ EQUIVALENCE = eqcheck
 LAYOUT_FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT)
 
 # synthesis: netlist, stages and hints for the equivalence check, reports
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) | $(SYNTH_DIR)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum | $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
