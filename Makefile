@@ -17,6 +17,15 @@ LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 VIEWS = $(BUILD)/views
 
+# A stamp holds the checksums of its inputs and is rewritten only when they change, so that a step is redone
+# for new content and never for a newer date alone.
+STAMPS = $(BUILD)/stamps
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 include tools/tools.mk
 
 .SECONDEXPANSION:
@@ -45,12 +54,22 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) flow/cell_counts.py
 # The stock flow is told not to remake its netlist and constraints, so it does not see them change.
 # A new input, or a new hook of a stage, removes that stage's database, and the flow restarts there.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) | $(RESULTS)
-	cp $< $@
+	if ! cmp -s $< $@; then cp $< $@; rm -f $(RESULTS)/1_synth.odb; fi
+
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow_sdc.sum | $(RESULTS)
+	cp flow/flow.sdc $@
 	rm -f $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc $(FUNC_SDC) | $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/hooks_%.sum
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC))
+
+$(STAMPS)/flow_sdc.sum: FORCE
+	$(call content_stamp,flow/flow.sdc $(FUNC_SDC))
+
+$(STAMPS)/hooks_%.sum: FORCE
+	$(call content_stamp,$(STAGE_HOOKS_$*))
 
 STAGE_HOOKS_2_1_floorplan = flow/config.mk flow/floorplan.tcl flow/footprint.tcl flow/scan_swap.tcl
 STAGE_HOOKS_2_2_floorplan_macro = flow/macros.tcl
@@ -60,7 +79,7 @@ STAGE_HOOKS_4_1_cts = flow/cts_pre.tcl flow/cts_post.tcl
 STAGE_HOOKS_6_report = flow/final_pre.tcl
 STAGES = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 6_report
 
-$(RESULTS)/.hooks_%: $$(STAGE_HOOKS_%) | $(RESULTS)
+$(RESULTS)/.hooks_%: $(STAMPS)/hooks_%.sum | $(RESULTS)
 	rm -f $(RESULTS)/$*.odb $(LOGS)/$*.log
 	touch $@
 
