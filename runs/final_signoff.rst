@@ -114,3 +114,14 @@ clock delay. The ``shift`` mode gives the same trees. Nothing was left out or
 waived. The memories' timing, power and IR figures rest on their abstract
 views, which have typical timing only, and the rule deck is the flow's own, as
 the sign-off notes say.
+
+Run 15 repeated the rebuild from a clean checkout at commit 17ac022, whose
+make rules redo a stage only when the content of its inputs changes. It ran
+``make signoff`` without ``--record``, so that the sign-off compared its
+figures with the recorded ones::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS blenheim_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout databases of runs 14 and 15 carry the same checksums stage by
+stage, and the project's own checks passed again.

@@ -161,3 +161,13 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,478 um2
      - Sign-off from a clean checkout
+   * - 15
+     - 17ac022
+     - sign-off, SIGNOFF PASS, figures equal to the record
+     - +29.4 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 8,478 um2
+     - Sign-off from a clean checkout
