@@ -99,3 +99,8 @@ max = 16850
 [[goal]]
 figure = "bench_max_swap_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 203.634 x 135.810 um from 54% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 27656
