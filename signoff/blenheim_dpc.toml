@@ -75,3 +75,6 @@ reason = "the retimed core reset tells the ring node that the core is in reset, 
 [power]
 workload = "test=workload"
 mode = "func"
+# the steady band stream, after the clear sweep and configuration; the project's power check uses the same window
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
