@@ -17,7 +17,7 @@ blenheim_dpc,exceptions,10
 blenheim_dpc,hold_slack_ns,0.008506
 blenheim_dpc,max_delays_ns,0.9
 blenheim_dpc,period_ns,0.909
-blenheim_dpc,power_mw,71.8977
+blenheim_dpc,power_mw,79.3356
 blenheim_dpc,setup_slack_ns,0.029385
 blenheim_dpc,synth_cells,39152
 blenheim_dpc,timed_endpoints,50584
