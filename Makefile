@@ -162,7 +162,8 @@ check-layout-final: $(BUILD)/final.def
 	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
 
 # sign-off, then the project's own checks on the final layout; every check runs whatever the others give
-FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power check-vt clock-report
+FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power check-vt check-gating \
+  clock-report
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=

@@ -18,9 +18,9 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
-  check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt test-checks
+  check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating test-checks
 
-checks: check-xprop check-equiv check-scan check-power check-vt
+checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
 # four-state reset
 check-xprop: check-xprop-rtl check-xprop-synth
@@ -65,6 +65,10 @@ check-power:
 
 check-vt:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/vt_share.py --name slvt_share --design $(FINAL_NETLIST)
+
+# registers behind a clock gate
+check-gating:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating --netlist $(FINAL_NETLIST)
 
 # each check seen to fail on a bad input
 test-checks:

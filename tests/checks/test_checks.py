@@ -14,12 +14,15 @@ TOOLS = {
 }
 
 
-def check(script, *arguments):
+def check(script, *arguments, table=False):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", script), *arguments],
                             cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, **TOOLS))
     lines = result.stdout.strip().splitlines()
-    assert len(lines) == 1, result.stdout + result.stderr
-    return result.returncode, lines[0]
+    # a check with a table prints it ahead of its one result line
+    results = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+    assert len(results) == 1 and lines[-1] == results[0], result.stdout + result.stderr
+    assert table or len(lines) == 1, result.stdout
+    return result.returncode, lines[-1]
 
 
 def assert_pass(outcome):
@@ -218,3 +221,64 @@ def test_vt_share_limit(tmp_path, slvt_cells, passes):
 
 def test_vt_share_fails_without_its_design(tmp_path):
     assert_fail(check("vt_share.py", "--name", "slvt", "--design", str(tmp_path / "absent.def")), "not run")
+
+
+# clock gating share
+
+CLOCK_ROOT = "BUFx4_ASAP7_75t_L clkbuf_0_clk (.A(clk), .Y(clock_root))"
+
+
+def gated_netlist(ungated_bits, reset_clock="clock_root", root=CLOCK_ROOT):
+    lines = ["module blenheim_dpc(clk, rst_n, data_in, data_out);",
+             "  input clk;", "  input rst_n;", "  input [7:0] data_in;", "  output [7:0] data_out;",
+             "  wire clock_root;", "  wire lane_clock;", "  wire bank_clock;", "  wire bank_leaf;", "  wire lane_enable;",
+             f"  {root};",
+             "  AND2x2_ASAP7_75t_L enable_gate (.A(rst_n), .B(data_in[0]), .Y(lane_enable));",
+             "  ICGx1_ASAP7_75t_L \\lanes[0].pixel.unit_gate.gate  (.CLK(clock_root), .ENA(lane_enable), .SE(1'b0),",
+             "    .GCLK(lane_clock));",
+             "  ICGx1_ASAP7_75t_L \\lanes[0].pixel.bank_gate.gate  (.CLK(lane_clock), .ENA(data_in[1]), .SE(1'b0),",
+             "    .GCLK(bank_clock));",
+             "  INVx2_ASAP7_75t_L clkbuf_1_bank (.A(bank_clock), .Y(bank_leaf));",
+             f"  SDFHx1_ASAP7_75t_L \\reset_n$_DFF_P_  (.CLK({reset_clock}), .D(rst_n), .SE(1'b0), .SI(1'b0), .QN());"]
+    for bit in range(8):
+        clock = "clock_root" if bit < ungated_bits else ("bank_leaf" if bit % 2 else "lane_clock")
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\lanes[0].pixel.window[{bit}]$_DFF_P_  (.CLK({clock}), .D(data_in[{bit}]),"
+                     f" .SE(1'b0), .SI(1'b0), .QN(data_out[{bit}]));")
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+@pytest.mark.parametrize("ungated_bits, reset_clock, words", [
+    (0, "bank_leaf", ""),
+    (2, "clock_root", "66.7% gated (6 of 9 registers)"),
+])
+def test_clock_gating_limit(tmp_path, ungated_bits, reset_clock, words):
+    netlist = tmp_path / "gated.v"
+    netlist.write_text(gated_netlist(ungated_bits, reset_clock))
+    outcome = check("clock_gating.py", "--name", "gating", "--netlist", str(netlist), table=True)
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+
+
+def test_clock_gating_fails_a_clock_from_logic(tmp_path):
+    netlist = tmp_path / "logic_clock.v"
+    netlist.write_text(gated_netlist(0, root="AND2x2_ASAP7_75t_L clock_and (.A(clk), .B(rst_n), .Y(clock_root))"))
+    assert_fail(check("clock_gating.py", "--name", "gating", "--netlist", str(netlist)), "reaches no clock port")
+
+
+def test_clock_gating_fails_an_unparsed_netlist(tmp_path):
+    netlist = tmp_path / "cut.v"
+    netlist.write_text(gated_netlist(0)[:-40])
+    assert_fail(check("clock_gating.py", "--name", "gating", "--netlist", str(netlist)), "not run")
+
+
+def test_clock_gating_fails_without_registers(tmp_path):
+    netlist = tmp_path / "empty.v"
+    netlist.write_text("module blenheim_dpc(clk);\n  input clk;\nendmodule\n")
+    assert_fail(check("clock_gating.py", "--name", "gating", "--netlist", str(netlist)), "no registers")
+
+
+def test_clock_gating_fails_without_its_netlist(tmp_path):
+    assert_fail(check("clock_gating.py", "--name", "gating", "--netlist", str(tmp_path / "absent.v")), "not run")
