@@ -4,9 +4,10 @@ Project checks
 The sign-off command measures most targets of the block. The checks described
 here cover the rest: the four-state reset behaviour, equivalence of the
 layout's netlists with the RTL, scan shift through every chain, the idle and
-partial-load power ratios and the SLVT share. Each is a short script under
-``checks/`` that prints one line, ``PASS name: figure`` or
-``FAIL name: figure (limit)``, and exits non-zero on a fail. A check whose
+partial-load power ratios, the SLVT share and the share of gated registers.
+Each is a short script under ``checks/`` whose result is one line,
+``PASS name: figure`` or ``FAIL name: figure (limit)``, and which exits
+non-zero on a fail. A check whose
 input is missing, whose tool stops, or whose output cannot be read prints a
 ``FAIL`` line with ``not run`` and the reason.
 
@@ -41,6 +42,10 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
      - ``vt_share.py``
      - final netlist
      - SLVT at most 32% of the cells
+   * - ``check-gating``
+     - ``clock_gating.py``
+     - final netlist
+     - at least 95% of the registers behind a clock gate
 
 ``check-xprop-final``, ``check-equiv-final`` and ``check-scan-final`` run the
 same checks on the final netlist. ``make test-checks`` runs the tests in
@@ -138,6 +143,23 @@ The share is the number of cells whose master ends in ``_SL`` over all
 standard cells of the final netlist (or DEF). Taps, fill, decaps and the
 memories are not counted. The limit is 32%.
 
+Clock gating
+------------
+
+The script reads the final netlist as one flat module and follows the clock
+pin of every register (``SDFH`` and any other flip-flop or latch of the kit)
+back through buffers, inverters and ``ICG`` cells to a clock port. A register
+is gated when at least one ``ICG`` lies on that path. A register whose clock
+reaches anything else, such as a logic gate or an undriven net, fails the
+check, as does a netlist with a statement it cannot read or with no registers.
+Registers are assigned to units by the top-level instance in their name, and
+the two top-level reset registers form a row of their own.
+
+Ahead of its result line the check prints a table by unit (registers behind a
+gate, behind two gates, all registers, share) and lists the ungated registers
+by group with their clock port. The reason for each ungated group is given in
+the specification, under *Clock gating*.
+
 Results
 -------
 
@@ -172,6 +194,10 @@ after the sign-off command.
    * - SLVT share
      - final netlist
      - 3.9% (2,048 of 52,510 standard cells)
+
+The clock gating check was added after run 14. On the final netlist of run 15
+(commit 17ac022), whose layout databases equal those of run 14, it gave 99.9%
+(11,932 of 11,942 registers behind a clock gate, 11,497 of them behind two).
 
 The RTL, the synthesized netlist and the globally placed design are checked
 for the four-state reset, equivalence and scan shift in every CI run.

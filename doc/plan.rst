@@ -511,6 +511,130 @@ on cells and wires and 10% on the memories, and the register overhead of the
 the slow corner). The longest register paths are the lanes' adder chains of
 the demosaic, about 770 ps of logic at placement.
 
+Clock gating
+------------
+
+The idle and partial-load power targets rest on clock gating at two levels.
+Each unit has a coarse gate that stops its clock while it holds no valid data,
+and each register bank has a gate of its own on its load enable, below the
+unit's gate. Every gate is an ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate``
+wrapper, with its test enable on ``scan_en``, and every gate's enable includes
+the retimed reset. At least 95% of the registers must have a clock that passes
+a clock gate. Window and adder operands are loaded on valid beats only, and
+memory chip enables are low whenever a memory is not accessed.
+
+The share below was measured on the final netlist of layout run 15 (commit
+17ac022) by the project's gating check. The layout holds 313 clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gated
+     - behind two gates
+     - share
+   * - ``raw_input``
+     - 118
+     - 118
+     - 98
+     - 100%
+   * - ``defect_lookup``
+     - 1,490
+     - 1,490
+     - 1,488
+     - 100%
+   * - ``line_buffers``
+     - 941
+     - 941
+     - 934
+     - 100%
+   * - ``pixel_lane`` (4)
+     - 3,064
+     - 3,064
+     - 3,040
+     - 100%
+   * - ``statistics``
+     - 1,684
+     - 1,684
+     - 1,627
+     - 100%
+   * - ``defect_tracker``
+     - 657
+     - 657
+     - 614
+     - 100%
+   * - ``context_switch``
+     - 324
+     - 323
+     - 244
+     - 99.7%
+   * - ``rgb_output``
+     - 2,774
+     - 2,774
+     - 2,757
+     - 100%
+   * - ``ring_node``
+     - 342
+     - 337
+     - 164
+     - 98.5%
+   * - ``config_registers``
+     - 546
+     - 544
+     - 531
+     - 99.6%
+   * - ``blenheim_dpc`` (top level)
+     - 2
+     - 0
+     - 0
+     - 0%
+   * - all
+     - 11,942
+     - 11,932
+     - 11,497
+     - 99.9%
+
+The ten registers on a free-running clock cannot be gated without breaking
+the reset or a crossing. They are on ``clk`` unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - reason
+   * - ``reset_n`` (top level)
+     - 1
+     - Retimes ``rst_n``. Every clock gate's enable includes it, so it must
+       see every clock edge for the gates to open during a reset.
+   * - ``port_reset_n`` (top level)
+     - 1
+     - The copy of the retimed reset that holds ``s_raw_tready`` and
+       ``m_rgb_tvalid`` low. It must fall in the first cycle of a reset,
+       before any gate has opened.
+   * - ``ready_port`` in ``context_switch``
+     - 1
+     - Drives ``switch_ready`` and samples ``rst_n`` itself, so the output
+       falls in the first cycle of a reset while the unit's gate may still be
+       shut.
+   * - ``request_sync`` in ``config_registers``
+     - 2
+     - Synchronizer of the ring's request. Its stages must sample the
+       asynchronous input on every edge, and its output is part of the unit
+       gate's enable, so it wakes the unit.
+   * - ``ring_reset_n`` in ``ring_node`` (``ring_clk``)
+     - 1
+     - Retimes ``ring_rst_n``. Every gate of the ring node includes it in its
+       enable, and it holds ``ring_out_ctrl`` low from the first cycle of a
+       ring reset.
+   * - ``core_reset_sync`` and ``acknowledge_sync`` in ``ring_node``
+       (``ring_clk``)
+     - 4
+     - Synchronizers of the core reset and of the core's acknowledge. They
+       must sample on every edge, and the acknowledge is part of the unit
+       gate's enable.
+
 Test
 ----
 
