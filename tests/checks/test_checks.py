@@ -1,6 +1,7 @@
 """Each check passes a sound input and fails a broken one or a missing one."""
 
 import os
+import re
 import subprocess
 import sys
 
@@ -218,3 +219,87 @@ def test_vt_share_limit(tmp_path, slvt_cells, passes):
 
 def test_vt_share_fails_without_its_design(tmp_path):
     assert_fail(check("vt_share.py", "--name", "slvt", "--design", str(tmp_path / "absent.def")), "not run")
+
+
+# hand-off views read back
+
+SAMPLE = "views_sample"
+LABELS = {"clk": (5, 0.04), "data_in[0]": (0.04, 3), "data_in[1]": (0.04, 5), "data_out[0]": (9.96, 3),
+          "data_out[1]": (9.96, 5), "ready": (9.96, 2), "VDD": (2.2, 4), "VSS": (5.2, 4)}
+
+
+def sample_views(folder):
+    """The small views of tests/checks/views, with the fast ones made from the slow and a GDS drawn here."""
+    import klayout.db as db
+    folder.mkdir()
+    source = os.path.join(CASES, "views")
+    for name in os.listdir(source):
+        with open(os.path.join(source, name)) as handle:
+            (folder / name).write_text(handle.read())
+    slow = (folder / f"{SAMPLE}_slow.lib").read_text()
+    (folder / f"{SAMPLE}_fast.lib").write_text(slow.replace(f"{SAMPLE}_slow", f"{SAMPLE}_fast"))
+    (folder / f"{SAMPLE}_fast.spef").write_text((folder / f"{SAMPLE}_slow.spef").read_text())
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell(SAMPLE)
+    top.shapes(layout.layer(235, 5)).insert(db.DBox(0, 0, 10, 8))
+    for name, (x, y) in LABELS.items():
+        top.shapes(layout.layer(50, 2)).insert(db.DText(name, db.DTrans(x, y)))
+    layout.write(str(folder / f"{SAMPLE}.gds"))
+
+
+def without_ready_pin(folder):
+    path = folder / f"{SAMPLE}.lef"
+    text, count = re.subn(r"  PIN ready\n.*?  END ready\n", "", path.read_text(), flags=re.S)
+    assert count == 1
+    path.write_text(text)
+
+
+def liberty_cut_short(folder):
+    path = folder / f"{SAMPLE}_slow.lib"
+    text = path.read_text()
+    path.write_text(text[:len(text) // 2])
+
+
+def netlist_port_renamed(folder):
+    path = folder / f"{SAMPLE}.v"
+    text = re.sub(r"\bready\b(?!_tie)", "ready_out", path.read_text())
+    path.write_text(text)
+
+
+def keepout_open_on_m5(folder):
+    path = folder / f"{SAMPLE}.lef"
+    text, count = re.subn(r"    LAYER M5 ;\n     RECT  0 0 10 8 ;\n", "", path.read_text())
+    assert count == 1
+    path.write_text(text)
+
+
+def constraint_on_no_port(folder):
+    path = folder / "func.sdc"
+    path.write_text(path.read_text() + "set_false_path -to [get_ports no_such_port]\n")
+
+
+def fast_spef_missing(folder):
+    (folder / f"{SAMPLE}_fast.spef").unlink()
+
+
+@pytest.mark.parametrize("doctor, words", [
+    (None, ""),
+    (without_ready_pin, "lef lacks ready"),
+    (liberty_cut_short, "slow reading stopped"),
+    (netlist_port_renamed, "lacks ready_out"),
+    (keepout_open_on_m5, "blockage on M5 open"),
+    (constraint_on_no_port, "no_such_port"),
+    (fast_spef_missing, f"lacks {SAMPLE}_fast.spef"),
+])
+def test_views_read_back(tmp_path, doctor, words):
+    views = tmp_path / "views"
+    sample_views(views)
+    if doctor:
+        doctor(views)
+    outcome = check("views.py", "--name", "views", "--views", str(views), "--design", SAMPLE,
+                    "--out", str(tmp_path / "read"))
+    if doctor:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)

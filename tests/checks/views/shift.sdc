@@ -1,0 +1,5 @@
+create_clock -name clk -period 5000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_delay 2000 -clock clk [get_ports {data_in[*]}]
+set_output_delay 2000 -clock clk [get_ports {data_out[*] ready}]
+set_load 10 [get_ports {data_out[*] ready}]
