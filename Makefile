@@ -40,10 +40,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow early check-placement clean-flow clock-report \
-  check-layout-final picture
+.PHONY: synth floorplan place cts route final views views-power signoff ci-flow early check-placement clean-flow \
+  clock-report check-layout-final picture
 
-$(SYNTH_DIR) $(RESULTS) $(VIEWS):
+$(SYNTH_DIR) $(RESULTS):
 	mkdir -p $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -130,15 +130,34 @@ check-placement: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early -j $(NUM_CORES)
 
-# hand-off views: GDS, LEF, Liberty for each corner (one session each, from constraints without the
-# drivers of the slow library), netlist, SPEF and constraints
-views: final $(BUILD)/final.def | $(VIEWS)
-	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEWS)/func_views.sdc
+# hand-off views of the final layout, each read back by a tool that takes it
+VIEW_LOGS = $(BUILD)/views_logs
+VIEW_INPUTS = DB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR)
+
+views: final $(BUILD)/final.def
+	rm -rf $(VIEWS) $(VIEW_LOGS)
+	mkdir -p $(VIEWS) $(VIEW_LOGS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_LOGS)/func_model.sdc
 	for corner in slow fast; do \
-	  CORNER_NAME=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) \
-	    $(call run_layout_script,flow/views.tcl) > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner SDC=$(VIEW_LOGS)/func_model.sdc $(VIEW_INPUTS) $(call run_layout_script,flow/views.tcl) \
+	    > $(VIEW_LOGS)/write_$$corner.log 2>&1 || { tail -5 $(VIEW_LOGS)/write_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	for mode in func shift; do \
+	  MODE=$$mode SDC=constraints/$$mode.sdc SPEF=$(VIEWS)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
+	    $(call run_layout_script,flow/views_sdc.tcl) > $(VIEW_LOGS)/write_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEW_LOGS)/write_$$mode.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/final.def $(VIEWS)/$(DESIGN).def
+	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(VIEWS) --design $(DESIGN) --out $(VIEW_LOGS)/read
+
+# power reports of the power check, at the slow and typical corners
+POWER_REPORTS = $(foreach run,workload idle quarter,$(foreach corner,ss tt,$(CHECKS_BUILD)/power/$(run)_$(corner).power))
+
+views-power:
+	mkdir -p $(VIEWS)
+	cp $(POWER_REPORTS) $(VIEWS)/
 
 # The stock final report drops the routing obstructions from its DEF, so the hand-off DEF, which keeps
 # the keep-out on every layer, is written again from the final database.
@@ -162,7 +181,8 @@ check-layout-final: $(BUILD)/final.def
 	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
 
 # sign-off, then the project's own checks on the final layout; every check runs whatever the others give
-FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power check-vt clock-report
+FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power views-power check-vt \
+  clock-report
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
