@@ -153,10 +153,15 @@ clock-report: $(BUILD)/final.def
 	  sed -n '/^clock report/,$$p' $(BUILD)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
 	done
 
-# picture of the final layout for the README
-picture: $(BUILD)/final.def
-	DEF=$(BUILD)/final.def IMAGE=runs/layout.png WIDTH=640 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# runs/layout.png is generated here from the final DEF and the kit's LEF views, and committed for the README;
+# the placement of each unit goes to picture.log
+PYTHON_EXE ?= python3
+PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(m).lef)
+
+picture: $(BUILD)/final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.def --lef $(PICTURE_LEFS) --image runs/layout.png --width 1000 \
+	  > $(BUILD)/picture.log
 
 check-layout-final: $(BUILD)/final.def
 	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
