@@ -493,6 +493,263 @@ The supply has M1 and M2 rails on every row, an M8 mesh (0.32 um every
 11.88 um) and M9 straps (0.544 um every 7.02 um), which also reach the memories'
 M4 supply bars. Signals are routed on M2 to M7.
 
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The placement below is that of run 15 (commit 17ac022), which the layout
+picture of the README shows. ``make picture`` gives every standard cell the unit in its
+name, and a gate without one the unit of the registers, memories or ports
+that it feeds, and prints the table. The memory columns reach from 16.3 um
+above the core's lower edge to its top, so they divide the core into five
+bays: west of context 0, the two swap channels, the middle bay between
+contexts 1 and 2, and the east. Only the strip of 14.4 um below the line
+buffers joins the bays for cells. Distances are Manhattan distances from a
+cell to the memory pin or port that it shares a net with (for a port, also
+through the port's buffer).
+
+.. list-table:: Placement of the units in run 15
+   :header-rows: 1
+
+   * - unit
+     - cell area (um2)
+     - centroid (um)
+     - middle 90% of cells, x and y (um)
+     - to memory pins, median and largest (um)
+     - to ports, median and largest (um)
+   * - raw input and lookup
+     - 1,305
+     - (31, 60)
+     - 6 to 84, 37 to 82
+     - 17, 49
+     - 12, 120
+   * - tracker
+     - 483
+     - (82, 108)
+     - 23 to 95, 81 to 133
+     - 30, 91
+     -
+   * - line buffers' logic
+     - 741
+     - (83, 36)
+     - 47 to 122, 17 to 54
+     - 21, 81
+     -
+   * - context switch
+     - 253
+     - (91, 79)
+     - 60 to 126, 29 to 131
+     - 38, 153
+     - 63, 70
+   * - pixel lanes 0, 1, 2, 3
+     - 540, 521, 510, 524
+     - (102, 18), (79, 24), (102, 24), (81, 32)
+     - 71 to 136, 28 to 156, 68 to 134, 48 to 130 (x)
+     -
+     -
+   * - RGB output
+     - 1,467
+     - (175, 39)
+     - 144 to 199, 14 to 67
+     -
+     - 12, 86
+   * - statistics
+     - 1,415
+     - (170, 83)
+     - 129 to 196, 54 to 123
+     - 6, 26
+     -
+   * - ring and registers
+     - 470
+     - (117, 111)
+     - 93 to 132, 81 to 131
+     -
+     - 44, 168
+
+The two ends of the pipeline follow the west-to-east data flow. The raw input
+and lookup lie in the west (70% of their area west of context 0 and 25% in the
+first swap channel), the RGB output lies in the east below the keep-out, and
+the statistics lie beside their memory. The pixel lanes run through the south
+of the core, in the strip below the line buffers and between them, with their
+middle at x = 91 um. The units between the ends do not keep the planned order.
+The tracker's logic stands in the middle bay, about 70 um east of its memory,
+beside the lanes' tag registers that it compares. The context switch spreads
+over the middle bay and both channels, up to 153 um from the context memories'
+pins, and the ring and registers stand in the second swap channel, up to
+168 um from their pins on the south edge. No lane keeps to a bay. Lane 1 reaches
+from x = 28 to 156 um, across all four line buffers, and lane 3 lies in both
+swap channels (27% and 29% of its area).
+
+The worst setup path of each unit at SS is given below. Slack is the
+sign-off's of run 15 (``func``, SS). Length, wire delay and repeaters come
+from a timing session of the run-15 database in the layout tool, with the SS
+libraries of every threshold, the memories derated by 10% as in
+``constraints/func.sdc``, and the sign-off's SS parasitics. That session gave
+a worst slack of +28.7 ps, against +29.4 ps at sign-off. Repeaters count the
+buffers and inverters that timing repair added and the port buffers, with
+their delay in parentheses.
+
+.. list-table:: Worst setup path of each unit in run 15 (SS)
+   :header-rows: 1
+
+   * - unit
+     - worst path
+     - slack (ps)
+     - length (um)
+     - wire (ps)
+     - repeaters
+   * - statistics
+     - ``zone_statistics.class_zone_column[0]`` to ``zone_addend[124]``
+     - +29.4
+     - 35
+     - 5.7
+     - none
+   * - tracker
+     - ``lanes[0].pixel.prepared_tag[0]`` to ``tracker.lanes[1].qualified``
+     - +32.8
+     - 14
+     - 1.7
+     - none
+   * - lane 0
+     - ``buffers.history_bottom[29]`` to ``lanes[0].pixel.pair_gradient[1][11]``
+     - +35.3
+     - 12
+     - 3.2
+     - 1 (40 ps)
+   * - lane 1
+     - ``buffers.history_bottom[42]`` to ``lanes[1].pixel.pair_mean[1][10]``
+     - +40.1
+     - 6
+     - 1.2
+     - none
+   * - lane 3
+     - ``lanes[3].pixel.horizontal_far[0]`` to ``first_negative[13]``
+     - +43.5
+     - 16
+     - 1.7
+     - none
+   * - lane 2
+     - ``lanes[2].pixel.pair_gradient[1][1]`` to ``replacement[10]``
+     - +47.0
+     - 16
+     - 4.4
+     - none
+   * - RGB output
+     - ``m_rgb_tready`` to ``output_stage.head[83]``
+     - +58.6
+     - 116
+     - 14.3
+     - 5 (167 ps)
+   * - raw input and lookup
+     - ``input_stage.beat_valid`` to ``lookup.flagged_pixels[44]``
+     - +61.1
+     - 111
+     - 17.4
+     - 6 (206 ps)
+   * - context switch
+     - ``switch_valid`` to ``switch_control.ready_port``
+     - +91.9
+     - 77
+     - 7.2
+     - 1 (27 ps)
+   * - ring and registers
+     - ``registers.access_address[4]`` to ``acknowledge_value[9]``
+     - +136.4
+     - 113
+     - 18.9
+     - 3 (191 ps)
+   * - line buffers' logic
+     - ``switch_control.current_context[1]`` to ``buffers.ports[0].data[10]``
+     - +153.2
+     - 142
+     - 29.2
+     - 3 (169 ps)
+
+The six worst paths (statistics, tracker and the four lanes) are bound by
+their logic, not by the placement. They are 6 to 35 um long, with at most
+6 ps of wire, and the split lanes lose nothing by it: every lane endpoint
+whose worst path starts more than 50 um away has at least 124 ps of slack.
+The distance of the tracker, the context switch and the ring from their
+memories and pins costs no margin either. Every path into a memory keeps at
+least 287 ps at sign-off, every path out of one at least 217 ps in the
+timing session (from contexts 0 and 1, the farthest from the switch), and
+the ring's ports more than 5 ns.
+
+The placement costs margin on three paths. The beat fan-out of the raw input
+crosses context 0 four times, because the lookup stands partly by the raw pins
+west of the memory and partly in the first swap channel, where the line
+buffers' write ports take its flags. ``m_rgb_tready`` enters at the top of the
+east pins, just below the keep-out, about 75 um above the output registers
+that it enables. The switch's ``current_context`` reaches the line buffers'
+ports in the first channel from the middle bay. All three keep more than
+58 ps.
+
+Holding the raw input and lookup west of context 0 and line buffer 0 by a
+region (a group of their cells in the macro script) was tried from the
+floorplan to global routing in runs 16 and 17, and compared with run 15 at
+the same stage. At
+global routing, the beat path of run 15 has +22.6 ps, with 32 ps of wire over
+108 um. A first trial held only the registers, which carry the units' names.
+The placer keeps every cell outside a region that is not in its group, so
+the lookup's gates were held away from their registers, and the worst slack
+fell to -58.7 ps. A second trial added every gate that feeds only the group.
+Its beat paths no longer show among the worst, but the raw input's row
+counters moved to the north end of the region, 75 um from ``s_raw_tuser[1]``
+and 82 um from the tracker, and became the unit's worst paths. The unit lost 7 ps, the tracker lost 4.5 ps, the
+lanes gained 8 ps, and the region cost 7% of wire and 2,560 more cells,
+2,051 of them hold buffers. The design's worst path stays in the statistics,
+whose logic limits the margin, so the region was not kept.
+
+.. list-table:: Raw input region at global routing (SS, flow's report and a
+   timing session with global-route parasitics)
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 16, registers held west
+     - run 17, registers and their gates held west
+   * - worst setup slack (ps)
+     - +12.4
+     - -58.7
+     - +14.1
+   * - total negative slack (ps)
+     - 0
+     - -77.5
+     - 0
+   * - worst hold slack (ps)
+     - +9.7
+     - -5.8
+     - +10.0
+   * - raw input and lookup, worst (ps)
+     - +22.6
+     - not timed
+     - +15.5
+   * - tracker, worst (ps)
+     - +19.0
+     - not timed
+     - +14.5
+   * - pixel lanes, worst (ps)
+     - +23.3
+     - not timed
+     - +31.1
+   * - wire length (um)
+     - 497,601
+     - 627,578
+     - 531,237
+   * - standard cells
+     - 52,510
+     - 55,851
+     - 55,070
+   * - standard-cell area (um2)
+     - 8,478
+     - 8,715
+     - 8,658
+
+Two changes remain untried. The RGB handshake pins can stand level with the
+output registers instead of at the end of the east pins, which would shorten
+the ``m_rgb_tready`` path by up to 75 um. The region can hold the lookup
+alone, so that the raw input's counters stay free to sit between the pins,
+the switch and the tracker.
+
 Clock tree
 ----------
 

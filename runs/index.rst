@@ -171,3 +171,23 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,478 um2
      - Sign-off from a clean checkout
+   * - 16
+     - 17ac022 and a region of the raw input's registers
+     - global route (trial)
+     - -58.7 ps (flow)
+     - -77.5 ps
+     - -5.8 ps (flow)
+     - 0
+     - not routed
+     - 8,715 um2
+     - Raw input region
+   * - 17
+     - 17ac022 and a region of the raw input and its gates
+     - global route (trial)
+     - +14.1 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 0
+     - not routed
+     - 8,658 um2
+     - Raw input region
