@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Idle and quarter-load standard-cell power against the workload's, from gate-level activity."""
+"""Idle and quarter-load standard-cell power against the workload's, at the slow and typical corners."""
 
 import argparse
 import glob
+import math
 import os
 import re
 import shlex
@@ -15,33 +16,112 @@ CHECKS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(CHECKS)
 RUNS = ("workload", "idle", "quarter")
 LIMITS = {"idle": 0.15, "quarter": 0.40}
+CORNERS = {"slow": "SS", "typical": "TT"}
+GROUPS = (("clock", "Clock"), ("sequential", "Sequential"), ("combinational", "Combinational"),
+          ("memories", "Macro"))
+ROWS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 SCOPE = "blenheim_dpc_tb.dut"
 PERIOD_NS = 0.909
 LEAST_ANNOTATED = 0.95
+THRESHOLDS = ("L", "R", "SL")
+MEMORIES = 4
 
 
 def figures(text):
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}
 
 
-def standard_cell_power(report):
-    """Return (standard-cell watts, annotated share) from a power report, or raise ValueError."""
+def number(text, what):
+    try:
+        value = float(text)
+    except ValueError:
+        raise ValueError(f"unparsed {what} '{text}'") from None
+    if not math.isfinite(value) or value < 0:
+        raise ValueError(f"unparsed {what} '{text}'")
+    return value
+
+
+def single(pattern, text, what):
+    found = re.findall(pattern, text, re.M)
+    if not found:
+        raise ValueError(f"no {what}")
+    if len(found) > 1:
+        raise ValueError(f"{len(found)} {what} lines")
+    return found[0]
+
+
+def close(value, reference):
+    # the report rounds to six significant digits
+    return abs(value - reference) <= 2e-4 * max(value, reference) + 1e-9
+
+
+def read_report(text, corner):
+    """Return the groups, standard-cell watts, annotated share and window of one report, or raise ValueError."""
+    stated = single(r"^corner (\S+)$", text, "corner")
+    if stated != corner:
+        raise ValueError(f"a report of the {stated} corner, not the {corner}")
+    tag = CORNERS[corner]
+    libraries = [os.path.basename(path) for path in re.findall(r"^library (\S+)$", text, re.M)]
+    for library in libraries:
+        if not re.search(rf"_(?:{'|'.join(THRESHOLDS)})VT_{tag}_nldm_", library):
+            raise ValueError(f"library {library} is not of the {tag} corner")
+    for threshold in THRESHOLDS:
+        if not any(f"_{threshold}VT_{tag}_" in library for library in libraries):
+            raise ValueError(f"no {threshold}VT library of the {tag} corner")
+    if len(re.findall(r"^memory library \S+$", text, re.M)) != MEMORIES:
+        raise ValueError("the memories' views are not all read")
+    single(r"^parasitics (\S+)$", text, "parasitics")
+
     rows = {}
-    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-        match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", report, re.M)
-        if not match:
-            raise ValueError(f"no {group} row")
-        rows[group] = float(match.group(4))
-    annotated = re.search(r"^saif\s+(\d+)$", report, re.M)
-    unannotated = re.search(r"^unannotated\s+(\d+)$", report, re.M)
-    if not annotated or not unannotated:
-        raise ValueError("no activity annotation summary")
-    share = int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
-    return rows["Total"] - rows["Macro"] - rows["Pad"], share
+    for label in ROWS:
+        fields = single(rf"^{label}[ \t]+(.*)$", text, f"{label} row").split()
+        if len(fields) < 4:
+            raise ValueError(f"unparsed {label} row")
+        rows[label] = [number(field, f"{label} figure") for field in fields[:4]]
+        if not close(sum(rows[label][:3]), rows[label][3]):
+            raise ValueError(f"the {label} row does not add up")
+    for column in range(4):
+        if not close(sum(rows[label][column] for label in ROWS[:-1]), rows["Total"][column]):
+            raise ValueError("the groups do not add up to the total")
+    if rows["Macro"][3] <= 0:
+        raise ValueError("no memory power")
+
+    pins, annotated = (int(value) for value in single(r"^pins (\d+) annotated (\d+)$", text, "pin count"))
+    if pins == 0 or annotated > pins:
+        raise ValueError(f"pin count {annotated} of {pins}")
+    start, end = (number(value, "window") for value in single(r"^window (\S+) (\S+)$", text, "window"))
+    if end <= start:
+        raise ValueError(f"window {start:.0f} to {end:.0f} ns")
+
+    groups = {group: rows[label] for group, label in GROUPS}
+    standard = sum(groups[group][3] for group in ("clock", "sequential", "combinational"))
+    return {"groups": groups, "standard": standard, "pins": pins, "annotated": annotated,
+            "share": annotated / pins, "window": (start, end)}
+
+
+def write_report(path, run, corner, report, ratios):
+    start, end = report["window"]
+    lines = [f"power of the {run} run at the {corner} corner",
+             f"standard cells {CORNERS[corner]}, memories typical (estimate)",
+             f"window {start:.0f} to {end:.0f} ns",
+             f"pins with activity from the simulation: {report['annotated']} of {report['pins']} "
+             f"({report['share']:.2%})",
+             "",
+             f"{'group':<22}{'internal mW':>13}{'switching mW':>14}{'leakage mW':>12}{'total mW':>10}"]
+    for group, _ in GROUPS:
+        label = "memories (estimate)" if group == "memories" else group
+        lines.append(f"{label:<22}" + "".join(f"{value * 1000:>{width}.4f}" for value, width
+                                                in zip(report["groups"][group], (13, 14, 12, 10))))
+    lines.append(f"{'standard cells':<22}{'':>39}{report['standard'] * 1000:>10.4f}")
+    lines += ["", f"{'ratio':<22}{'measured':>13}{'limit':>14}"]
+    for name, limit in LIMITS.items():
+        lines.append(f"{name + ' over workload':<22}{ratios[name]:>13.2%}{limit:>14.0%}")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 def simulate_run(args, run, file_list):
-    """Simulate one bench run twice, the second time for its window's activity; return the activity file."""
+    """Simulate one bench run twice, the second time for its window's activity; return the activity and window."""
     log = os.path.join(args.out, f"{run}.log")
     status = run_logged(shlex.split(args.simulate) + ["--netlist", file_list, "blenheim_dpc_tb", log,
                                                       f"+test={run}", f"+period_ns={PERIOD_NS}"],
@@ -69,9 +149,11 @@ def simulate_run(args, run, file_list):
     joined = subprocess.run([sys.executable, os.path.join(CHECKS, "pin_activity.py"), "--netlist", args.netlist,
                              "--activity", activity, "--scope", SCOPE, "--out", pins],
                             capture_output=True, text=True)
+    with open(os.path.join(args.out, f"{run}.pins.log"), "w") as out:
+        out.write(joined.stdout + joined.stderr)
     if joined.returncode != 0:
         raise RuntimeError(f"the {run} activity could not be put on pins: {joined.stderr.strip()}")
-    return pins, end - start
+    return pins, (start, end)
 
 
 def measure(args):
@@ -92,17 +174,36 @@ def measure(args):
                             + open(os.path.join(cell_dir, "cells.f")).read().split()
                             + [os.path.join(ROOT, "tb/blenheim_dpc_tb.sv")]) + "\n")
 
-    for run in RUNS:
-        pins, window_ns = simulate_run(args, run, file_list)
-        report = os.path.join(args.out, f"{run}.power")
-        environment = dict(os.environ, DB=args.db, SDC=args.sdc, SPEF=args.spef, ACTIVITY=pins,
-                           SCOPE=SCOPE.replace(".", "/"))
-        environment.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-        command = shlex.split(args.layout) + [os.path.join(CHECKS, "power.tcl")]
-        if run_logged(command, report, environment) != 0:
-            raise RuntimeError(f"the power report of the {run} run failed, see {report}")
-        with open(report, "a") as out:
-            out.write(f"window_ns {window_ns:.0f}\n")
+    # one simulation a run serves both corners
+    activity = {run: simulate_run(args, run, file_list) for run in RUNS}
+
+    for corner, tag in CORNERS.items():
+        os.makedirs(os.path.join(args.out, corner), exist_ok=True)
+        for run in RUNS:
+            pins, (start, end) = activity[run]
+            report = os.path.join(args.out, corner, f"{run}.power")
+            environment = dict(os.environ, CORNER=corner, LIBRARY_CORNER=tag, DB=args.db, SDC=args.sdc,
+                               SPEF=args.spef, ACTIVITY=pins, SCOPE=SCOPE.replace(".", "/"))
+            environment.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                                "platforms/asap7"))
+            command = shlex.split(args.layout) + [os.path.join(CHECKS, "power.tcl")]
+            if run_logged(command, report, environment) != 0:
+                raise RuntimeError(f"the power report of the {run} run at the {corner} corner failed, see {report}")
+            with open(report, "a") as out:
+                out.write(f"window {start:.0f} {end:.0f}\n")
+
+
+def summary(reports, ratios):
+    lines = [f"{'corner':<9}{'run':<10}{'std cells mW':>14}{'memories mW*':>14}{'annotated':>11}{'ratio':>8}"
+             f"{'limit':>7}"]
+    for corner in CORNERS:
+        for run in RUNS:
+            report = reports[corner][run]
+            ratio = f"{ratios[corner][run]:>8.1%}{LIMITS[run]:>7.0%}" if run in LIMITS else ""
+            lines.append(f"{corner:<9}{run:<10}{report['standard'] * 1000:>14.3f}"
+                         f"{report['groups']['memories'][3] * 1000:>14.3f}{report['share']:>11.2%}{ratio}")
+    lines.append("* memories from their typical views at both corners, an estimate")
+    print("\n".join(lines))
 
 
 def main():
@@ -110,7 +211,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--netlist", help="final netlist")
     parser.add_argument("--db", help="final layout database")
-    parser.add_argument("--spef", help="extracted parasitics")
+    parser.add_argument("--spef", help="extracted parasitics, one extraction for both corners")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/func.sdc"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", default=os.environ.get("CHECK_SIMULATE", ""))
@@ -123,7 +224,7 @@ def main():
     # the bench reads its case files from the project's root
     os.chdir(ROOT)
 
-    limit = f"limits idle {LIMITS['idle']:.0%}, quarter {LIMITS['quarter']:.0%} of the workload"
+    limit = f"limits idle {LIMITS['idle']:.0%}, quarter {LIMITS['quarter']:.0%} of the workload at each corner"
     os.makedirs(args.out, exist_ok=True)
     if not args.reports:
         try:
@@ -131,23 +232,38 @@ def main():
         except RuntimeError as error:
             fail(args.name, f"not run, {error}", limit)
 
-    power = {}
-    for run in RUNS:
-        path = os.path.join(args.out, f"{run}.power")
-        try:
-            power[run], share = standard_cell_power(open(path).read())
-        except (OSError, ValueError) as error:
-            fail(args.name, f"not run, {path}: {error}", limit)
-        if share < LEAST_ANNOTATED:
-            fail(args.name, f"only {share:.1%} of the pins of the {run} run have activity", limit)
-    if power["workload"] <= 0:
-        fail(args.name, f"workload power is {power['workload']} W", limit)
+    reports = {corner: {} for corner in CORNERS}
+    for corner in CORNERS:
+        for run in RUNS:
+            path = os.path.join(args.out, corner, f"{run}.power")
+            try:
+                reports[corner][run] = read_report(open(path).read(), corner)
+            except (OSError, ValueError) as error:
+                fail(args.name, f"not run, {path}: {error}", limit)
+        if reports[corner]["workload"]["standard"] <= 0:
+            fail(args.name, f"not run, no workload power at the {corner} corner", limit)
 
-    ratios = {run: power[run] / power["workload"] for run in LIMITS}
-    figure = (f"idle {ratios['idle']:.1%}, quarter {ratios['quarter']:.1%} of {power['workload'] * 1000:.2f} mW "
-              f"(idle {power['idle'] * 1000:.2f} mW, quarter {power['quarter'] * 1000:.2f} mW)")
-    if any(ratios[run] > LIMITS[run] for run in LIMITS):
-        fail(args.name, figure, limit)
+    ratios = {corner: {run: reports[corner][run]["standard"] / reports[corner]["workload"]["standard"]
+                       for run in LIMITS} for corner in CORNERS}
+    for corner in CORNERS:
+        for run in RUNS:
+            write_report(os.path.join(args.out, corner, f"{run}.report"), run, corner, reports[corner][run],
+                         ratios[corner])
+    summary(reports, ratios)
+
+    for corner in CORNERS:
+        for run in RUNS:
+            share = reports[corner][run]["share"]
+            if share < LEAST_ANNOTATED:
+                fail(args.name, f"only {share:.1%} of the pins of the {run} run have activity at the {corner} corner",
+                     f"at least {LEAST_ANNOTATED:.0%}")
+
+    figure = "; ".join(f"{corner} idle {ratios[corner]['idle']:.1%}, quarter {ratios[corner]['quarter']:.1%} "
+                       f"of {reports[corner]['workload']['standard'] * 1000:.2f} mW" for corner in CORNERS)
+    misses = [f"{corner} {run} {ratios[corner][run]:.1%}" for corner in CORNERS for run in LIMITS
+              if ratios[corner][run] > LIMITS[run]]
+    if misses:
+        fail(args.name, f"over the limit at {', '.join(misses)}; {figure}", limit)
     passed(args.name, figure)
 
 

@@ -18,8 +18,9 @@ def check(script, *arguments):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", script), *arguments],
                             cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, **TOOLS))
     lines = result.stdout.strip().splitlines()
-    assert len(lines) == 1, result.stdout + result.stderr
-    return result.returncode, lines[0]
+    verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+    assert lines and verdicts == lines[-1:], result.stdout + result.stderr
+    return result.returncode, lines[-1]
 
 
 def assert_pass(outcome):
@@ -167,32 +168,83 @@ def test_scan_shift_fails_without_its_record(tmp_path):
 
 # power ratios
 
-def power_report(standard_cell_mw, annotated=1000, unannotated=0):
-    total = (standard_cell_mw + 5.0) / 1000
-    return (f"saif        {annotated}\nunannotated {unannotated}\n"
-            "Group                  Internal  Switching    Leakage      Total\n"
-            f"Sequential             0.0   0.0   0.0   {standard_cell_mw / 2000:.4e}\n"
-            f"Combinational          0.0   0.0   0.0   {standard_cell_mw / 4000:.4e}\n"
-            f"Clock                  0.0   0.0   0.0   {standard_cell_mw / 4000:.4e}\n"
-            "Macro                  0.0   0.0   0.0   5.0000e-03\n"
-            "Pad                    0.0   0.0   0.0   0.0000e+00\n"
-            f"Total                  0.0   0.0   0.0   {total:.4e}\n")
+CORNER_LIBRARIES = {"slow": "SS", "typical": "TT"}
+SOUND_POWER = {"workload": 10.0, "idle": 1.0, "quarter": 3.0}
 
 
-@pytest.mark.parametrize("idle_mw, quarter_mw, unannotated, words", [
-    (1.0, 3.0, 0, ""),
-    (2.0, 3.0, 0, "idle 20.0%"),
-    (1.0, 5.0, 0, "quarter 50.0%"),
-    (1.0, 3.0, 200, "of the pins"),
+def power_report(corner, standard_mw, annotated=1000):
+    tag = CORNER_LIBRARIES[corner]
+    groups = [("Sequential", standard_mw / 2000), ("Combinational", standard_mw / 4000),
+              ("Clock", standard_mw / 4000), ("Macro", 0.005), ("Pad", 0.0)]
+    groups.append(("Total", sum(total for _, total in groups)))
+    lines = [f"corner {corner}"]
+    lines += [f"library /kit/asap7sc7p5t_SIMPLE_{threshold}VT_{tag}_nldm_211120.lib.gz" for threshold in ("L", "R", "SL")]
+    lines += [f"memory library /kit/{memory}.lib"
+              for memory in ("fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")]
+    lines += ["parasitics /layout/6_final.spef", f"pins 1000 annotated {annotated}",
+              "Group                   Internal   Switching     Leakage       Total",
+              "                           Power       Power       Power       Power (Watts)"]
+    lines += [f"{label:<20} {total * 0.6:.5e} {total * 0.3:.5e} {total * 0.1:.5e} {total:.5e}  10.0%"
+              for label, total in groups]
+    lines.append("window 28755 120734")
+    return "\n".join(lines) + "\n"
+
+
+def write_power_reports(folder, power=None, annotated=None):
+    for corner in CORNER_LIBRARIES:
+        (folder / corner).mkdir()
+        for run, standard_mw in SOUND_POWER.items():
+            standard_mw = (power or {}).get((corner, run), standard_mw)
+            count = (annotated or {}).get((corner, run), 1000)
+            (folder / corner / f"{run}.power").write_text(power_report(corner, standard_mw, count))
+
+
+def check_power_reports(folder):
+    return check("power_ratio.py", "--name", "power", "--out", str(folder), "--reports")
+
+
+@pytest.mark.parametrize("power, annotated, words", [
+    ({}, {}, ""),
+    ({("slow", "idle"): 2.0}, {}, "slow idle 20.0%"),
+    ({("typical", "quarter"): 5.0}, {}, "typical quarter 50.0%"),
+    ({}, {("slow", "quarter"): 900}, "the quarter run have activity at the slow corner"),
 ])
-def test_power_ratio_limits(tmp_path, idle_mw, quarter_mw, unannotated, words):
-    for run, power in (("workload", 10.0), ("idle", idle_mw), ("quarter", quarter_mw)):
-        (tmp_path / f"{run}.power").write_text(power_report(power, unannotated=unannotated))
-    outcome = check("power_ratio.py", "--name", "power", "--out", str(tmp_path), "--reports")
+def test_power_ratio_limits_at_each_corner(tmp_path, power, annotated, words):
+    write_power_reports(tmp_path, power, annotated)
+    outcome = check_power_reports(tmp_path)
     if words:
         assert_fail(outcome, words)
     else:
         assert_pass(outcome)
+        report = (tmp_path / "slow" / "quarter.report").read_text()
+        for row in ("clock", "sequential", "combinational", "memories (estimate)", "standard cells", "quarter over"):
+            assert f"\n{row} " in report, report
+
+
+@pytest.mark.parametrize("corner, run, old, new, words", [
+    ("slow", "workload", "Clock ", "Clocks ", "no Clock row"),
+    ("typical", "quarter", "Combinational        4.50000e-04", "Combinational        -nan", "unparsed Combinational"),
+    ("slow", "idle", "_SS_nldm", "_TT_nldm", "not of the SS corner"),
+    ("typical", "workload", "corner typical", "corner slow", "not the typical"),
+    ("slow", "quarter", "window 28755 120734", "", "no window"),
+    ("typical", "idle", "pins 1000 annotated 1000", "", "no pin count"),
+    ("slow", "workload", "memory library /kit/fakeram_256x64.lib", "", "memories' views"),
+    ("typical", "workload", "Pad                  0.00000e+00 0.00000e+00 0.00000e+00 0.00000e+00",
+     "Pad                  1.00000e-03 0.00000e+00 0.00000e+00 1.00000e-03", "do not add up"),
+])
+def test_power_ratio_fails_a_broken_report(tmp_path, corner, run, old, new, words):
+    write_power_reports(tmp_path)
+    report = tmp_path / corner / f"{run}.power"
+    text = report.read_text()
+    assert old in text
+    report.write_text(text.replace(old, new, 1))
+    assert_fail(check_power_reports(tmp_path), words)
+
+
+def test_power_ratio_fails_without_a_report(tmp_path):
+    write_power_reports(tmp_path)
+    (tmp_path / "typical" / "idle.power").unlink()
+    assert_fail(check_power_reports(tmp_path), "not run")
 
 
 def test_power_ratio_fails_without_the_final_layout(tmp_path):
