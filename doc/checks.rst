@@ -5,8 +5,8 @@ The sign-off command measures most targets of the block. The checks described
 here cover the rest: the four-state reset behaviour, equivalence of the
 layout's netlists with the RTL, scan shift through every chain, the idle and
 partial-load power ratios and the SLVT share. Each is a short script under
-``checks/`` that prints one line, ``PASS name: figure`` or
-``FAIL name: figure (limit)``, and exits non-zero on a fail. A check whose
+``checks/`` whose last line is ``PASS name: figure`` or
+``FAIL name: figure (limit)``, and which exits non-zero on a fail. A check whose
 input is missing, whose tool stops, or whose output cannot be read prints a
 ``FAIL`` line with ``not run`` and the reason.
 
@@ -36,7 +36,7 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
    * - ``check-power``
      - ``power_ratio.py``
      - final netlist, database and SPEF
-     - idle 15%, quarter 40% of the workload
+     - idle 15%, quarter 40% of the workload, at SS and at TT
    * - ``check-vt``
      - ``vt_share.py``
      - final netlist
@@ -107,29 +107,167 @@ and the stitch adds no inverter.
 Power ratios
 ------------
 
-The bench runs ``workload``, ``idle`` and ``quarter`` on the final netlist and
-prints the window of each (``FIGURE workload_start_ns`` and ``_end_ns``, and
-likewise for the others). Each run is simulated once to read its window and
-to see ``BENCH PASS``, and again to write the activity of that window alone.
-The simulator records nets, so ``pin_activity.py`` gives every cell pin the
-activity of its net. The window of the activity file must match the bench's
-within 1%.
-
-The power is reported by the layout tool at the typical corner: the TT
-libraries of all three thresholds, the memories' typical views, the final
-database, ``constraints/func.sdc`` with propagated clocks and the final SPEF.
-At least 95% of the pins must have activity from the file. Standard-cell power
-is the total less the macro and pad groups.
+The ratios compare the standard-cell power of two light loads with that of
+full load, on the final netlist and with extracted parasitics. Three bench runs
+give the activity:
 
 .. list-table::
    :header-rows: 1
 
-   * - ratio
+   * - run
+     - load
+     - window
+     - window on the final netlist
+   * - ``workload``
+     - four contexts in rotation, 12 bands of 64 rows, input always valid,
+       output always ready
+     - first to last output beat
+     - 28,755 to 120,734 ns
+   * - ``idle``
+     - one context, 6,000 cycles without input before a stripe of 8 rows
+     - the longest gap in the input
+     - 11,716 to 17,169 ns
+   * - ``quarter``
+     - one context, two bands of 16 rows at 25% input duty
+     - first to last output beat
+     - 13,578 to 26,622 ns
+
+Each run prints its window (``FIGURE workload_start_ns`` and
+``workload_end_ns``, and likewise for the others). The workload's window
+leaves out the clear sweep and the configuration ahead of the band stream.
+Each run is simulated on the final netlist without timing, once to read its
+window and see ``BENCH PASS``, and once more to record the activity of that
+window alone. The
+activity file must cover the window within 1%. The simulator records nets, so
+``pin_activity.py`` gives every cell pin the activity of its net. The activity
+does not depend on the corner, so each run is simulated for one activity file,
+which both corners read.
+
+Power is reported by the layout tool, in a session of its own for each corner
+and run. Every session reads the final database, ``constraints/func.sdc`` with
+propagated clocks, the final SPEF and the run's activity file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - memories
+   * - slow (0.63 V, 100 C), where the requirements state the targets
+     - ``asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*``
+     - typical views, so their figures are estimates
+   * - typical (0.7 V, 25 C), where the sign-off command reports power
+     - ``asap7sc7p5t_*_{L,R,SL}VT_TT_nldm_*``
+     - typical views
+
+The kit's extraction rules (``rcx_patterns.rules``) hold one corner only, so a
+slow and a fast extraction of this layout are the same. The sign-off command's
+own SS, TT and FF extractions of run 15 are identical files. The final SPEF of
+the flow is therefore the slow extraction and the typical one, and both corners
+read it.
+
+A pin counts as annotated when the power is computed with activity of its own
+from the file. The share is taken over every connected signal pin of a library
+cell, clock pins included, and must be at least 95% for each run at each
+corner. The pins of the ungated clock tree take the clock's own activity and
+count as not annotated (109 of 203,018 pins), which changes no figure because
+those nets toggle at the clock's rate.
+
+Standard-cell power is the sum of the clock, sequential and combinational
+groups. The memories form the macro group, which is reported and left out of
+the ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio, at each corner
      - limit
    * - idle over workload
      - 15%
    * - quarter over workload
      - 40%
+
+The check fails when a ratio misses at either corner, when the annotated share
+of any run at any corner is under 95%, and when a report, a group row, a figure,
+the pin count, the window or the list of libraries is missing or cannot be
+read. A report that read libraries of another corner, or whose groups do not
+add up to its total, fails as unread.
+
+For each corner and run, ``build/checks/power/CORNER/RUN.report`` gives the
+power of each group split into internal, switching and leakage power, the
+standard-cell total, the annotated share and the two ratios of that corner.
+The layout tool's own output is beside it in ``RUN.power``. The check prints a
+summary table of all six reports ahead of its ``PASS`` or ``FAIL`` line.
+
+Comparison with the sign-off power group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's power group reports the whole block at the typical
+corner (figure ``power_mw``). Its memory figure adds the specification's
+estimated memory power to each memory's Liberty power (2.2 mW for each context
+memory, 1.3 mW for the statistics memory, 0.9 mW for each line buffer and for
+the tracker memory, 14.6 mW in all). The check's figures are standard-cell
+power only, at the slow and the typical corner, and its memory figures are
+Liberty power alone.
+
+Until commit e985d38, the sign-off configuration averaged over the whole
+workload run (143,967 ns, the clear sweep and the configuration included). Run
+15 (commit 17ac022) then gave 71.9 mW with 57.5 mW of memories, about 14.4 mW of
+standard cells, against the check's 21.90 mW. The configuration now sets the
+window of the power run to ``workload_start_ns`` and ``workload_end_ns``, the
+check's window. On the layout of run 15, with that window, the two agree
+within 0.9%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, TT, mW
+     - sign-off power group
+     - the check
+     - the check's activity with the sign-off parasitics
+   * - clock
+     - 5.035
+     - 5.113
+     - 5.035
+   * - sequential
+     - 10.835
+     - 10.867
+     - 10.801
+   * - combinational
+     - 5.921
+     - 6.001
+     - 5.897
+   * - standard cells
+     - 21.791
+     - 21.981
+     - 21.734
+   * - memories, Liberty
+     - 42.945
+     - 42.954
+     - 42.945
+   * - memories, the specification's estimates
+     - 14.600
+     - not added
+     - not added
+   * - whole block
+     - 79.336 (``power_mw``)
+     - 64.936
+     - 64.678
+
+The remaining 0.19 mW has two causes. The sign-off command extracts its own
+parasitics from the DEF, with 60.42 pF of net capacitance in all, while the
+flow's final SPEF holds 66.03 pF. Read with the sign-off command's SPEF, the
+check's activity gives 21.73 mW and exactly the sign-off clock power. The last
+0.06 mW lies wholly in the 25,375 cells that have a pin at an unknown value for
+some of the window in the check's four-state simulation. The other cells agree
+with the sign-off figures within 0.01 uW in all. 5,154 of the 57,315 nets are
+unknown over the whole workload window, so the activity file gives them no
+time at 0 or 1. They come from 2,571 of the 11,942 registers, which hold no
+known value in the run (2,304 of them in the slots of the RGB output buffer,
+which stays empty while the output is always ready, and most of the rest in
+the tracker's queue and match registers). The sign-off simulation starts them
+at random values, which changes the state-dependent internal power of those
+cells.
 
 SLVT share
 ----------
@@ -143,7 +281,9 @@ Results
 
 The figures below come from run 14 of the layout runs, the rebuild of commit
 17fa3bb from a clean checkout with ``make signoff``, which runs these checks
-after the sign-off command.
+after the sign-off command. The power ratios were measured again at both
+corners on the layout of run 15 (commit 17ac022), whose databases carry the
+same checksums as those of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +307,10 @@ after the sign-off command.
      - 16 chains of 342 to 791 flops (11,942 in all), each shifting by exactly
        its length
    * - power ratios
-     - final netlist and database, extracted parasitics, typical corner
-     - idle 3.7% (0.80 mW), quarter 35.2% (7.70 mW) of 21.90 mW
+     - final netlist and database, extracted parasitics, SS and TT
+     - on the layout of run 15, SS: idle 6.6% (1.20 mW), quarter 36.6%
+       (6.70 mW) of 18.34 mW, TT: idle 3.7% (0.81 mW), quarter 34.7%
+       (7.62 mW) of 21.98 mW
    * - SLVT share
      - final netlist
      - 3.9% (2,048 of 52,510 standard cells)
