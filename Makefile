@@ -153,11 +153,12 @@ views: final $(BUILD)/final.def
 	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(VIEWS) --design $(DESIGN) --out $(VIEW_LOGS)/read
 
 # power reports of the power check, at the slow and typical corners
-POWER_REPORTS = $(foreach run,workload idle quarter,$(foreach corner,ss tt,$(CHECKS_BUILD)/power/$(run)_$(corner).power))
-
 views-power:
 	mkdir -p $(VIEWS)
-	cp $(POWER_REPORTS) $(VIEWS)/
+	for run in workload idle quarter; do \
+	  cp $(CHECKS_BUILD)/power/slow/$$run.report $(VIEWS)/$${run}_ss.power || exit 1; \
+	  cp $(CHECKS_BUILD)/power/typical/$$run.report $(VIEWS)/$${run}_tt.power || exit 1; \
+	done
 
 # The stock final report drops the routing obstructions from its DEF, so the hand-off DEF, which keeps
 # the keep-out on every layer, is written again from the final database.
