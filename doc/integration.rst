@@ -1,76 +1,11 @@
 Integration notes
 =================
 
-BLENHEIM-DPC is delivered as one hard block with its GDS, LEF, Liberty for the
-slow and fast corners, netlist, SPEF and the SDC of each mode. Three instances
-serve the chip, each with its own ``ring_node_id`` strap.
-
-Placement and supply
---------------------
-
-The raw stream pins are on the west edge (M4), the RGB pins on the east edge
-(M4), and the switch command, ring, clocks, resets and scan pins on the south
-edge (M5). The north edge has no pins. A 14 x 14 um keep-out at the north-east
-corner is free of cells, wires and straps on every layer for the chip's
-thermal sensor and process monitor.
-
-The supply pins are the block's M9 straps. The static IR drop limit of 2% is
-the block's own drop from those pins to its cells and memories. The drop in
-the chip's grid up to the M9 pins is outside it and must be budgeted at the
-chip level, since the two add.
-
-Clocks and timing
------------------
-
-``clk`` (1.1 GHz) and ``ring_clk`` (100 MHz) are asynchronous. The block's
-port budgets count from the mean arrival of ``clk`` at its registers (raw
-stream 410 ps, RGB stream 365 ps, switch command and ``rst_n`` 455 ps, ring
-ports 4 ns). The Liberty views carry the clock latency of the built tree, so
-the chip's tree balances to the block's clock pin. The block is one level
-with no hardened block inside, so its own sign-off times every path, and no
-flat timing across levels is needed.
-
-Stream and switch protocol
---------------------------
-
-The source must mark every band with start of band on its first beat and end
-of band on its last. After each band the source must issue a switch command
-before the next band, also when the next band belongs to the same context.
-``s_raw_tready`` stays low from the accepted end-of-band beat until that
-switch has completed, so a source that sends the next band early is simply
-held.
-
-Stripe ``s`` of a frame starts at frame column ``504*s - 4``. The DMA must
-pad the last stripe on the right; padding columns do not enter statistics or
-learning.
-
-Switch latency
---------------
-
-The switch bound of 320 core cycles applies to a switch into a band that
-continues its stripe, with its input waiting: from the accepted switch command
-to the first valid output beat. A switch into the first band of a stripe
-cannot give output before four input rows are in, so its latency is longer:
-785 cycles at four lanes in the ``stripes`` run (``stripe_start_cycles``). It happens once per stripe and context, and the
-throughput figure (cycles a band) includes it in the band-slot budget.
-
-Register ring
--------------
-
-The host sends every request with status byte 0xA5. A write is performed only
-when that byte arrives, so a packet cut short by a ring reset upstream is
-never written. Every access is idempotent: a request repeated after a busy or
-timeout status, or after either reset, changes nothing more.
-
-Memory contents are undefined after power-up. Before the first frame the host
-must write the clear command (``COMMAND`` bit 0) and wait until
-``GLOBAL_STATUS`` bit 0 reads 0. After a core reset alone the memories keep
-their contents, the configuration registers return to their reset values and
-every context must restart with a start of stripe.
-
-Statistics of a context's completed frame stay in their half of the
-statistics memory for the whole of its next frame. ``STATUS`` bit 0 marks the
-completion and bit 1 names the half.
+BLENHEIM-DPC is delivered as one hard block, ``blenheim_dpc``, of 203.634 by
+135.810 um with ten memories inside. The chip carries three instances, each
+serving four sensors, and tells them apart by the ``ring_node_id`` strap. The
+figures below come from the release run named in the README, unless another
+run is named.
 
 Hand-off views
 --------------
@@ -138,7 +73,8 @@ missing).
      - copied as written
 
 The timing models written from the layout of run 15 (commit 17ac022) give
-these clock tree latencies, for a rising edge at 0 ps input transition.
+these latencies of the block's clock trees, from the clock pin to the
+registers, for a rising edge at 0 ps input transition.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +88,253 @@ these clock tree latencies, for a rising edge at 0 ps input transition.
    * - ``ring_clk``
      - 161 to 185 ps
      - 98 to 113 ps
+
+Placement, pins and keep-out
+----------------------------
+
+The raw stream pins are on the west edge (M4), the RGB pins on the east edge
+(M4), and the switch command, clocks, resets, ring, ``ring_node_id`` and scan
+pins on the south edge (M5), with ``clk`` in the middle, the core's ports west
+of it and the ring's east of it. The north edge has no pins. Pins are ordered
+by lane and bit along their edge, so the neighbours of the block should face
+those edges in the same order.
+
+The abstract obstructs the whole block on M1 to M9, so the chip routes no
+signal across it. A keep-out of 14 by 14 um at the north-east corner of the
+die holds no cell, wire, pin or supply strap of the block on any layer. It is
+reserved for the chip's thermal sensor and process monitor, which the chip
+places there with its own wiring, entering from the north or east.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the block's M9 straps (0.544 um wide, every 7.02 um),
+which are its supply pins. The chip's grid must join them from above or at
+their ends. The limit of 2% static drop is the block's own, from those pins to
+its cells and memories, and sign-off measured 1.15% at the workload's power
+with the memories' estimated powers added (run 15 layout). The drop in the
+chip's grid up to the M9 pins comes on top of it, so the chip's own budget for
+this region is what is left of its total after the block's 1.15%.
+
+No metal fill is inserted. The kit's rule deck as sign-off runs it has no
+density rules, so fill is the chip's step, over the whole die at once. The
+block places filler cells in every empty site of its rows.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (909 ps) and ``ring_clk`` (10 ns) are asynchronous. In the shift mode
+both run at 5 ns. Each port budget is counted from the mean arrival of its
+clock at the block's registers, so a budget is the time that the chip's logic
+on the other side may use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget outside the block (func)
+   * - raw stream
+     - ``s_raw_*``
+     - 410 ps, inputs and ``s_raw_tready``
+   * - RGB stream
+     - ``m_rgb_*``
+     - 365 ps, outputs and ``m_rgb_tready``
+   * - switch command, core reset
+     - ``switch_*``, ``rst_n``
+     - 455 ps
+   * - register ring
+     - ``ring_*``
+     - 4 ns
+   * - every port (shift)
+     - all
+     - 2 ns of the 5 ns period
+
+The budgets hold when the chip's registers on the other side of a port are
+clocked at the block's mean register arrival. The clock latency of the block's
+own tree, from its ``clk`` pin to its registers, is given in the timing models
+(see *Hand-off views*), so the chip's tree must deliver ``clk`` to the block's
+pin that much earlier than to the neighbouring registers. The timing models
+carry that latency in their arcs, so the chip's timing with them shows any
+imbalance as lost slack. The models hold no derate: the chip applies its own
+5% on-chip variation to them.
+
+The crossings between ``clk`` and ``ring_clk`` are inside the block, through
+two-register synchronizers, and need nothing from the chip.
+
+Resets and bring-up
+-------------------
+
+Both resets are synchronous and active low, each on its own clock, and each is
+retimed by one register at its port, so it acts one cycle after it is seen.
+One cycle low with the clock running is enough. Either can be asserted alone,
+at any time and in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - Clears the pixel pipeline, the output queue, the context state and the
+       configuration registers. The memories keep their contents. The ring
+       keeps forwarding bytes and answers accesses to this node with status
+       0x04 (not ready). Afterwards the block waits for a switch command, and
+       every context restarts with a start of stripe.
+   * - ``ring_rst_n``
+     - Clears the node's delay line and ``ring_out_data``, holds
+       ``ring_out_ctrl`` low and drops arriving bytes. A posted write not yet
+       performed is lost. The core keeps streaming.
+
+The handshake outputs (``s_raw_tready``, ``switch_ready``, ``m_rgb_tvalid``
+and ``ring_out_ctrl``) fall in the first cycle of a reset, so no transfer
+completes on the edge at which the logic behind it clears.
+
+Bring-up after power-up:
+
+#. Start both clocks, assert both resets and release them.
+#. The memories' contents are undefined. Write the clear command (``COMMAND``
+   bit 0) over the ring and wait until ``GLOBAL_STATUS`` bit 0 reads 0. The
+   sweep takes 256 core cycles and must be given while no band is streaming.
+#. Write each context's thresholds, frame size and zone bounds, and the static
+   defect entries.
+#. Issue the first switch command, then send each context's first band with
+   start of stripe set.
+
+After a core reset alone the memories keep their contents, so the clear is
+needed only at power-up, but the configuration registers must be written
+again.
+
+Stream, switch and stripes
+--------------------------
+
+The source marks every band with start of band on its first beat and end of
+band (``tuser`` bit 5) on its last. After each band it issues a switch command
+before the next band, also when the next band belongs to the same context.
+``s_raw_tready`` stays low from the accepted end-of-band beat until that
+switch has completed, so a source that sends the next band early is held.
+``switch_ready`` is high only while the block waits for a switch.
+
+The switch bound of 320 core cycles applies to a switch into a band that
+continues its stripe, with its input waiting: from the accepted switch command
+to the first valid output beat (273 cycles in the ``workload`` run). A switch
+into the first band of a stripe cannot give output before four input rows are
+in, so its latency is longer, 785 cycles in the ``stripes`` run. It happens
+once per stripe and context, and the throughput figure (8,501 core cycles a
+band in the ``workload`` run, against 16,850) includes it.
+
+Stripe ``s`` of a frame starts at frame column ``504*s - 4``, so its output
+columns are frame columns ``504*s`` to ``504*s + 503`` and its first and last
+four input columns are halo columns. The source supplies the columns left of
+the frame for stripe 0 and pads the last stripe on the right; columns outside
+the frame do not enter statistics or learning. Input row ``r`` of a stripe is
+frame row ``r - 2``, so a stripe of H output rows arrives as H + 4 input rows,
+and the first band of a stripe must hold at least five rows.
+
+Register ring and node numbers
+------------------------------
+
+The three instances sit on one daisy chain of the 8-bit register ring. Each
+instance's ``ring_node_id`` must be strapped to a distinct constant (0, 1 and
+2 for the chip's three instances are suggested) and held static. A packet
+whose header's high nibble differs from the strap passes the node unchanged,
+16 ring cycles after it arrived, so the chain adds 16 cycles a node.
+
+The host sends every request with status byte 0xA5. A write is performed only
+when that byte arrives, so a packet cut short by a reset upstream is never
+written. Every access is idempotent: a request repeated after a busy or
+timeout status, or after either reset, changes nothing more. Statistics of a
+context's completed frame stay in their half of the statistics memory for the
+whole of its next frame; ``STATUS`` bit 0 marks the completion and bit 1 names
+the half.
+
+Scan
+----
+
+The block has full scan in 16 chains of ``SDFH`` cells, stitched by location.
+The chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (run 15 layout)
+     - polarity
+   * - 0 to 14
+     - ``clk``
+     - 763 to 791 flip-flops
+     - inverted where the length is odd
+   * - 15
+     - ``ring_clk``
+     - 342 flip-flops
+     - not inverted
+
+``SDFH`` has only an inverted output and the stitch adds no inverter, so a
+chain of odd length gives the complement of what was shifted in. Shift is
+timed at 5 ns (200 MHz) on both clocks, with 2 ns of budget at every port.
+``scan_en`` is a static test signal: 1 for the whole of a shift, 0 in
+functional operation, and it also opens every clock gate through its test
+enable. No chain mixes the two clocks, so no lockup latch is needed. Capture
+is not a mode of the block's constraints: a capture on ``clk`` at its
+functional period or slower is covered by the ``func`` mode, while a capture
+on ``ring_clk`` faster than its 10 ns functional period is not timed.
+
+Power
+-----
+
+Power is measured on the final netlist with extracted parasitics and the
+activity of three testbench runs: ``workload`` (four contexts in rotation,
+input always valid, output always ready), ``idle`` (no input) and ``quarter``
+(one sensor at 25% input duty). The figures below are from the layout of run
+15 (commit 17ac022). Memory figures rest on the memories' typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells, SS (0.63 V, 100 C)
+     - standard cells, TT (0.7 V, 25 C)
+     - memories, Liberty (estimate)
+   * - ``workload``
+     - 18.34 mW
+     - 21.98 mW
+     - 43.0 mW
+   * - ``idle``
+     - 1.20 mW (6.6%)
+     - 0.81 mW (3.7%)
+     - 42.7 mW
+   * - ``quarter``
+     - 6.70 mW (36.6%)
+     - 7.62 mW (34.7%)
+     - 42.8 mW
+
+The percentages are of the workload's standard-cell power at the same corner,
+against limits of 15% for idle and 40% for one sensor. Standard-cell leakage
+is 0.55 mW at SS and 0.06 mW at TT, so at SS it is half of the idle power. The
+memories' Liberty puts their internal power on the clock pin, which is never
+gated, so their figure hardly changes with load. The sign-off command reports
+the whole block at TT with the specification's estimated memory powers added
+(2.2 mW for each context memory, 1.3 mW for the statistics memory and 0.9 mW
+for each line buffer and the tracker memory): 79.3 mW for the workload, of
+which 21.8 mW are standard cells and 57.5 mW memories. The reports of each
+run and corner are among the hand-off views.
+
+Known limits
+------------
+
+- The memories are the kit's abstract macros with typical timing only. Their
+  timing is derated by 10% at every corner, and every figure that depends on
+  them (memory paths, memory power, IR drop) is an estimate. Their GDS cells
+  are empty, because the kit has no layout for them.
+- DRC is the kit's KLayout deck as the sign-off command runs it, and LVS is
+  extracted from the GDS with the memories as black boxes. The deck has no
+  density rules, and no fill is inserted.
+- The timing models cover the ``func`` mode only and carry no derate.
+- The slow and fast SPEF are one extraction, because the kit's extraction
+  rules hold one corner.
+- The block is timed in ``func`` and ``shift``. Capture on ``ring_clk``
+  faster than its functional period is not timed.
+- Glitch power is not counted: the activity comes from simulations without
+  cell delays.
