@@ -50,7 +50,8 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
 ``check-xprop-final``, ``check-equiv-final`` and ``check-scan-final`` run the
 same checks on the final netlist. ``make test-checks`` runs the tests in
 ``tests/checks/``, which give each script a sound input that must pass and a
-broken or missing one that must fail.
+broken or missing one that must fail. Their small sample inputs are in
+``tests/cases/checks/``.
 
 Four-state reset
 ----------------

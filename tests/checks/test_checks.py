@@ -8,7 +8,7 @@ import sys
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-CASES = os.path.join(ROOT, "tests/checks")
+CASES = os.path.join(ROOT, "tests/cases/checks")
 TOOLS = {
     "CHECK_SIMULATE": os.environ.get("CHECK_SIMULATE", "tools/check_simulate.sh"),
     "CHECK_EQUIVALENCE": os.environ.get("CHECK_EQUIVALENCE", "tools/check_equivalence.sh"),
@@ -343,7 +343,7 @@ LABELS = {"clk": (5, 0.04), "data_in[0]": (0.04, 3), "data_in[1]": (0.04, 5), "d
 
 
 def sample_views(folder):
-    """The small views of tests/checks/views, with the fast ones made from the slow and a GDS drawn here."""
+    """The small views of tests/cases/checks/views, with the fast ones made from the slow and a GDS drawn here."""
     import klayout.db as db
     folder.mkdir()
     source = os.path.join(CASES, "views")
