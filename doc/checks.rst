@@ -302,11 +302,10 @@ the specification, under *Clock gating*.
 Results
 -------
 
-The figures below come from run 14 of the layout runs, the rebuild of commit
-17fa3bb from a clean checkout with ``make signoff``, which runs these checks
-after the sign-off command. The power ratios were measured again at both
-corners on the layout of run 15 (commit 17ac022), whose databases carry the
-same checksums as those of run 14.
+The figures below come from run 18 of the layout runs, the release run of
+commit eda9803 from a clean checkout with ``make signoff``, which runs these
+checks after the sign-off command. Its final database is byte for byte that
+of run 15 (commit 17ac022).
 
 .. list-table::
    :header-rows: 1
@@ -331,16 +330,17 @@ same checksums as those of run 14.
        its length
    * - power ratios
      - final netlist and database, extracted parasitics, SS and TT
-     - on the layout of run 15, SS: idle 6.6% (1.20 mW), quarter 36.6%
+     - SS: idle 6.6% (1.20 mW), quarter 36.6%
        (6.70 mW) of 18.34 mW, TT: idle 3.7% (0.81 mW), quarter 34.7%
        (7.62 mW) of 21.98 mW
    * - SLVT share
      - final netlist
      - 3.9% (2,048 of 52,510 standard cells)
 
-The clock gating check was added after run 14. On the final netlist of run 15
-(commit 17ac022), whose layout databases equal those of run 14, it gave 99.9%
-(11,932 of 11,942 registers behind a clock gate, 11,497 of them behind two).
+The clock gating check gave 99.9% on the final netlist of run 18 (11,932 of
+11,942 registers behind a clock gate, 11,497 of them behind two, as on run
+15), and the hand-off views were read back with 273 signal ports and both
+supplies alike in every view.
 
 The RTL, the synthesized netlist and the globally placed design are checked
 for the four-state reset, equivalence and scan shift in every CI run.

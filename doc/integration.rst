@@ -4,8 +4,9 @@ Integration notes
 BLENHEIM-DPC is delivered as one hard block, ``blenheim_dpc``, of 203.634 by
 135.810 um with ten memories inside. The chip carries three instances, each
 serving four sensors, and tells them apart by the ``ring_node_id`` strap. The
-figures below come from the release run named in the README, unless another
-run is named.
+figures below come from run 18, the release run of release 1.0 (commit
+eda9803), whose final database is byte for byte that of run 15 (commit
+17ac022), unless another run is named.
 
 Hand-off views
 --------------
@@ -63,8 +64,8 @@ missing).
      - The constraints of each mode, written by the layout tool after it has
        read ``constraints/func.sdc`` or ``constraints/shift.sdc`` on the final
        layout. Every port budget refers to the clock pin of the register
-       nearest the mean clock arrival, so the files stand without the
-       sign-off's helper script.
+       nearest the mean clock arrival, so the files need no procedure of the
+       sign-off command (``at_mean_arrival``).
      - read on the linked netlist
    * - ``workload_ss.power``, ``idle_ss.power``, ``quarter_ss.power`` and the
        same three with ``_tt``
@@ -112,7 +113,7 @@ Supply and IR drop
 which are its supply pins. The chip's grid must join them from above or at
 their ends. The limit of 2% static drop is the block's own, from those pins to
 its cells and memories, and sign-off measured 1.15% at the workload's power
-with the memories' estimated powers added (run 15 layout). The drop in the
+with the memories' estimated powers added (run 18). The drop in the
 chip's grid up to the M9 pins comes on top of it, so the chip's own budget for
 this region is what is left of its total after the block's 1.15%.
 
@@ -286,8 +287,8 @@ Power
 Power is measured on the final netlist with extracted parasitics and the
 activity of three testbench runs: ``workload`` (four contexts in rotation,
 input always valid, output always ready), ``idle`` (no input) and ``quarter``
-(one sensor at 25% input duty). The figures below are from the layout of run
-15 (commit 17ac022). Memory figures rest on the memories' typical-only views
+(one sensor at 25% input duty). The figures below are from run 18 (commit
+eda9803). Memory figures rest on the memories' typical-only views
 and are estimates.
 
 .. list-table::
@@ -308,11 +309,11 @@ and are estimates.
    * - ``quarter``
      - 6.70 mW (36.6%)
      - 7.62 mW (34.7%)
-     - 42.8 mW
+     - 43.1 mW
 
 The percentages are of the workload's standard-cell power at the same corner,
 against limits of 15% for idle and 40% for one sensor. Standard-cell leakage
-is 0.55 mW at SS and 0.06 mW at TT, so at SS it is half of the idle power. The
+is 0.55 mW at SS and 0.06 mW at TT, so at SS it is nearly half of the idle power. The
 memories' Liberty puts their internal power on the clock pin, which is never
 gated, so their figure hardly changes with load. The sign-off command reports
 the whole block at TT with the specification's estimated memory powers added
