@@ -137,10 +137,13 @@ VIEW_INPUTS = DB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN=$(DESIGN) PLATFORM
 views: final $(BUILD)/final.def
 	rm -rf $(VIEWS) $(VIEW_LOGS)
 	mkdir -p $(VIEWS) $(VIEW_LOGS)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_LOGS)/func_model.sdc
-	for corner in slow fast; do \
-	  CORNER=$$corner SDC=$(VIEW_LOGS)/func_model.sdc $(VIEW_INPUTS) $(call run_layout_script,flow/views.tcl) \
-	    > $(VIEW_LOGS)/write_$$corner.log 2>&1 || { tail -5 $(VIEW_LOGS)/write_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  grep -v set_driving_cell constraints/$$mode.sdc > $(VIEW_LOGS)/$${mode}_model.sdc; \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner SDC=$(VIEW_LOGS)/$${mode}_model.sdc $(VIEW_INPUTS) \
+	      $(call run_layout_script,flow/views.tcl) > $(VIEW_LOGS)/write_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(VIEW_LOGS)/write_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	for mode in func shift; do \
 	  MODE=$$mode SDC=constraints/$$mode.sdc SPEF=$(VIEWS)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
