@@ -417,3 +417,48 @@ def test_views_read_back(tmp_path, doctor, words):
         assert_fail(outcome, words)
     else:
         assert_pass(outcome)
+
+
+# the block's abstract in a chip, with the sensor on the keep-out
+
+# a sample of the abstract in the form of release 1.1, or a built abstract given as TRIAL_ABSTRACT
+ABSTRACT = os.environ.get("TRIAL_ABSTRACT", os.path.join(CASES, "abstract/blenheim_dpc.lef"))
+
+
+def abstract_trial(abstract, work):
+    environment = {name: value for name, value in os.environ.items() if not name.startswith("MAKE")}
+    result = subprocess.run(["make", "-s", "--no-print-directory", "abstract-trial", f"TRIAL_ABSTRACT={abstract}",
+                             f"TRIAL_DIR={work}"], cwd=ROOT, capture_output=True, text=True, env=environment)
+    lines = result.stdout.strip().splitlines()
+    verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+    assert lines and verdicts == lines[-1:], result.stdout + result.stderr
+    return result.returncode, lines[-1]
+
+
+def obstructions_filled(text):
+    """The abstract as release 1.0 wrote it: each layer obstructed over the whole outline, keep-out included."""
+    width, height = re.search(r"^  SIZE (\S+) BY (\S+) ;$", text, re.M).groups()
+    pins, obstructions = text.split("\n  OBS\n")
+    filled, count = re.subn(r"^(    LAYER \S+ ;\n)(?:     RECT [^\n]*\n)+", rf"\g<1>     RECT  0 0 {width} {height} ;\n",
+                            obstructions, flags=re.M)
+    assert count == 15
+    return pins + "\n  OBS\n" + filled
+
+
+@pytest.mark.parametrize("filled", [False, True])
+def test_abstract_trial_needs_the_keepout_open(tmp_path, filled):
+    abstract = tmp_path / "blenheim_dpc.lef"
+    with open(ABSTRACT) as handle:
+        text = handle.read()
+    abstract.write_text(obstructions_filled(text) if filled else text)
+    outcome = abstract_trial(abstract, tmp_path / "trial")
+    if filled:
+        assert_fail(outcome, "the block obstructs the keep-out on 15 layers")
+        assert "router violations" in outcome[1], outcome[1]
+    else:
+        assert_pass(outcome)
+    assert (tmp_path / "trial" / "chip.def").is_file()
+
+
+def test_abstract_trial_fails_without_its_abstract(tmp_path):
+    assert_fail(abstract_trial(tmp_path / "absent.lef", tmp_path / "trial"), "not run")
