@@ -191,7 +191,7 @@ check-layout-final: $(BUILD)/final.def
 
 # sign-off, then the project's own checks on the final layout; every check runs whatever the others give
 FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop-final check-power views-power check-vt \
-  check-gating clock-report
+  check-gating clock-report abstract-trial
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
