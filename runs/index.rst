@@ -192,7 +192,7 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 8,658 um2
      - Raw input region
    * - 18
-     - eda9803 (``v1.0``)
+     - eda9803 (release 1.0)
      - release sign-off, SIGNOFF PASS, figures equal to the record
      - +29.4 ps
      - 0

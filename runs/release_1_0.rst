@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Run 18 cloned the repository at commit eda9803 (tag ``v1.0``) into an empty
+Run 18 cloned the repository at commit eda9803 (release 1.0) into an empty
 folder, with an empty build folder, and ran
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``. That synthesized the RTL,
 took it through the layout flow to GDS, wrote and read back the hand-off views,
