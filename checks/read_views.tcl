@@ -58,6 +58,7 @@ switch $part {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     puts $listing "outline def [microns [$die dx]] [microns [$die dy]]"
+    puts $listing "origin def [microns [$die xMin]] [microns [$die yMin]]"
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
       set use [$bterm getSigType]

@@ -10,11 +10,11 @@ from collections import defaultdict
 from result import fail, passed, run_logged
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
-LIMIT = "every view loads, and all carry the same ports"
-PARTS = ("layout", "slow", "fast", "netlist")
+LIMIT = "every view loads, all carry the same ports, and the keep-out is left to the chip"
+CORNERS = ("slow", "fast")
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "bidirect": "inout"}
-PORT_VIEWS = ("lef", "def", "liberty_slow", "liberty_fast")
 NEAR = 0.0015
+SCALE = 1000
 
 
 class Fault(Exception):
@@ -22,8 +22,9 @@ class Fault(Exception):
 
 
 def view_files(design, modes):
-    names = [f"{design}.gds", f"{design}.lef", f"{design}.def", f"{design}_slow.lib", f"{design}_fast.lib",
-             f"{design}.v", f"{design}_slow.spef", f"{design}_fast.spef"]
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.def"]
+    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [f"{design}.v"] + [f"{design}_{corner}.spef" for corner in CORNERS]
     return names + [f"{mode}.sdc" for mode in modes]
 
 
@@ -45,8 +46,36 @@ def read_gds(path, design):
     for layer in layout.layer_indexes():
         for shape in top.shapes(layer).each(db.Shapes.STexts):
             labels.add(shape.text_string)
-    box = top.dbbox()
-    return labels, (box.width(), box.height())
+    return layout, top, labels
+
+
+def gds_in_keepout(layout, top, keepout, boundary):
+    """Layers of the GDS, the boundary's aside, with a shape or a label inside the keep-out (in microns)."""
+    import klayout.db as db
+    area = db.Region()
+    for box in keepout:
+        area.insert(db.DBox(*box).to_itype(layout.dbu))
+    area.merge()
+    interior = area.sized(-1)
+    found = []
+    for layer in layout.layer_indexes():
+        name = layout.get_info(layer).to_s()
+        if name == boundary:
+            continue
+        shapes = db.Region()
+        labels = []
+        for polygon in area.each():
+            shapes += db.Region(top.begin_shapes_rec_overlapping(layer, polygon.bbox()))
+            labels += [text.string for text in db.Texts(top.begin_shapes_rec_overlapping(layer, polygon.bbox())).each()
+                       if any(part.inside(text.position()) for part in interior.each())]
+        inside = shapes & area
+        if not inside.is_empty():
+            box = inside.bbox().to_dtype(layout.dbu)
+            found.append((name, f"{inside.count()} {'shape' if inside.count() == 1 else 'shapes'} within "
+                                f"{box.left:g} {box.bottom:g} {box.right:g} {box.top:g}"))
+        elif labels:
+            found.append((name, f"the label {labels[0]}"))
+    return found
 
 
 def run_part(layout, part, views, design, work):
@@ -77,22 +106,36 @@ def edges(boxes, outline):
     return found
 
 
-def covered(boxes, obstructions):
-    """True when the union of the obstructions covers every box."""
+# geometry
+
+def region(boxes):
     import klayout.db as db
-    scale = 1000
-    region = db.Region()
-    for left, bottom, right, top in obstructions:
-        region.insert(db.Box(round(left * scale), round(bottom * scale), round(right * scale), round(top * scale)))
-    wanted = db.Region()
-    for left, bottom, right, top in boxes:
-        wanted.insert(db.Box(round(left * scale), round(bottom * scale), round(right * scale), round(top * scale)))
-    return (wanted - region).is_empty()
+    result = db.Region()
+    for box in boxes:
+        result.insert(db.Box(*(round(value * SCALE) for value in box)))
+    return result.merged()
 
 
-def layer_span(layers):
-    ordered = sorted(layers, key=lambda name: (re.sub(r"\d+$", "", name), int(re.sub(r"^\D*", "", name) or 0)))
-    return f"{ordered[0]} to {ordered[-1]}" if len(ordered) > 2 else " and ".join(ordered)
+def microns(box):
+    return " ".join(f"{value / SCALE:g}" for value in (box.left, box.bottom, box.right, box.top))
+
+
+def layer_list(layers):
+    """Layer names in order, with a run of three or more numbered metals written as a span."""
+    def number(name):
+        digits = re.search(r"\d+$", name)
+        return int(digits.group()) if digits else None
+    ordered = sorted(layers, key=lambda name: (number(name) is not None, re.sub(r"\d+$", "", name), number(name) or 0))
+    runs = []
+    for name in ordered:
+        last = runs[-1][-1] if runs else None
+        if (last and number(name) is not None and number(last) is not None
+                and re.sub(r"\d+$", "", name) == re.sub(r"\d+$", "", last) and number(name) == number(last) + 1):
+            runs[-1].append(name)
+        else:
+            runs.append([name])
+    words = [f"{run[0]} to {run[-1]}" if len(run) > 2 else " and ".join(run) for run in runs]
+    return ", ".join(words[:-1]) + " and " + words[-1] if len(words) > 1 else words[0]
 
 
 def differences(reference, other, view):
@@ -107,39 +150,42 @@ def differences(reference, other, view):
     return faults
 
 
-def judge(lines, complaints, labels, gds_outline, modes):
-    ports = defaultdict(dict)
-    supplies = defaultdict(dict)
-    shapes = defaultdict(lambda: defaultdict(list))
-    outlines = {"gds": gds_outline}
-    obstructions = defaultdict(lambda: defaultdict(list))
-    unannotated = []
-    clocks = defaultdict(list)
+def read_listing(lines):
+    listing = {
+        "ports": defaultdict(dict), "supplies": defaultdict(dict), "outlines": {}, "origin": (0.0, 0.0),
+        "shapes": defaultdict(lambda: defaultdict(list)), "obstructions": defaultdict(lambda: defaultdict(list)),
+        "unannotated": [], "clocks": defaultdict(list)}
     for line in lines:
         words = line.split()
         kind, view = words[0], words[1]
         if kind == "port":
-            ports[view][words[2]] = DIRECTIONS.get(words[3], words[3])
+            listing["ports"][view][words[2]] = DIRECTIONS.get(words[3], words[3])
         elif kind == "supply":
-            supplies[view][words[2]] = words[3]
+            listing["supplies"][view][words[2]] = words[3]
         elif kind == "shape":
-            shapes[view][words[2]].append((words[3], tuple(float(value) for value in words[4:8])))
+            listing["shapes"][view][words[2]].append((words[3], tuple(float(value) for value in words[4:8])))
         elif kind == "outline":
-            outlines[view] = (float(words[2]), float(words[3]))
+            listing["outlines"][view] = (float(words[2]), float(words[3]))
+        elif kind == "origin":
+            listing["origin"] = (float(words[2]), float(words[3]))
         elif kind == "obstruction":
-            obstructions[view][words[3]].append(tuple(float(value) for value in words[4:8]))
+            listing["obstructions"][view][words[3]].append(tuple(float(value) for value in words[4:8]))
         elif kind == "unannotated":
-            unannotated.append(f"{words[2]} in {view}")
+            listing["unannotated"].append(f"{words[2]} in {view}")
         elif kind == "clock":
-            clocks[view].append(words[2])
+            listing["clocks"][view].append(words[2])
         else:
             raise Fault(f"unknown listing line '{line}'")
+    return listing
 
+
+def judge_ports(listing, complaints, labels, gds_outline, port_views):
+    ports, supplies, outlines, shapes = (listing[key] for key in ("ports", "supplies", "outlines", "shapes"))
     reference = ports["netlist"]
     if not reference:
         raise Fault("the netlist has no ports")
     faults = []
-    for view in PORT_VIEWS:
+    for view in port_views:
         faults += differences(reference, ports[view], view)
     expected_labels = set(reference) | set(supplies["lef"])
     faults += [f"the GDS has no label {name}" for name in sorted(expected_labels - labels)]
@@ -150,6 +196,7 @@ def judge(lines, complaints, labels, gds_outline, modes):
     if complaints:
         raise Fault(complaints[0])
 
+    outlines["gds"] = gds_outline
     for view in ("lef", "gds"):
         if any(abs(a - b) > NEAR for a, b in zip(outlines.get(view, (0, 0)), outlines["def"])):
             raise Fault(f"the {view} outline {outlines.get(view)} differs from the DEF's {outlines['def']}")
@@ -166,19 +213,43 @@ def judge(lines, complaints, labels, gds_outline, modes):
         placed = {layer for layer, _ in shapes["def"][name]}
         if lef != placed:
             raise Fault(f"supply pin {name} is on {sorted(lef)} in the LEF, on {sorted(placed)} in the DEF")
+    return len(reference), sorted(supplies["lef"])
 
-    if not obstructions["def"]:
+
+def judge_keepout(listing):
+    """Holds the LEF to the keep-out of the DEF's routing blockages, and gives the keep-out in DEF coordinates."""
+    blocked = listing["obstructions"]["def"]
+    if not blocked:
         raise Fault("the DEF holds no routing blockage of the keep-out")
-    for layer, boxes in obstructions["def"].items():
-        if not covered(boxes, obstructions["lef"].get(layer, [])):
-            raise Fault(f"the LEF leaves the DEF's blockage on {layer} open")
+    x, y = listing["origin"]
+    keepout_boxes = [box for boxes in blocked.values() for box in boxes]
+    keepout = region([(left - x, bottom - y, right - x, top - y) for left, bottom, right, top in keepout_boxes])
+    width, height = listing["outlines"]["def"]
 
-    if unannotated:
-        raise Fault(f"{len(unannotated)} driven nets have no parasitics, first {unannotated[0]}")
-    for mode in modes:
-        if not clocks[mode]:
-            raise Fault(f"the {mode} constraints define no clock")
-    return len(reference), sorted(supplies["lef"]), layer_span(obstructions["def"])
+    # LEF abstract shapes against the keep-out, edges may touch
+    shapes = [("obstruction", layer, box) for layer, boxes in listing["obstructions"]["lef"].items() for box in boxes]
+    shapes += [(f"pin {name}", layer, box) for name, boxes in listing["shapes"]["lef"].items() for layer, box in boxes]
+    inside = [(what, layer, box) for what, layer, box in shapes if not (region([box]) & keepout).is_empty()]
+    if inside:
+        what, layer, box = inside[0]
+        raise Fault(f"the LEF has {len(inside)} {'shape' if len(inside) == 1 else 'shapes'} in the keep-out "
+                    f"({microns(keepout.bbox())}) on {layer_list({layer for _, layer, _ in inside})}, "
+                    f"first the {what} {' '.join(f'{value:g}' for value in box)} on {layer}")
+
+    # LEF obstruction of the rest of the block, on each layer that the DEF blocks
+    open_layers = []
+    for layer, boxes in blocked.items():
+        rest = region([(0, 0, width, height)]) - region([(left - x, bottom - y, right - x, top - y)
+                                                         for left, bottom, right, top in boxes])
+        gap = rest - region(listing["obstructions"]["lef"].get(layer, []))
+        if not gap.is_empty():
+            open_layers.append((layer, gap))
+    if open_layers:
+        layer, gap = open_layers[0]
+        raise Fault(f"the LEF's obstructions leave the block open outside the keep-out on "
+                    f"{layer_list([layer for layer, _ in open_layers])}, first {gap.area() / SCALE ** 2:g} um2 "
+                    f"within {microns(gap.bbox())} on {layer}")
+    return keepout_boxes, layer_list(blocked)
 
 
 def main():
@@ -187,6 +258,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--design", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--boundary-layer", default="235/0", help="GDS layer of the cell boundary")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout", default=os.environ.get("CHECK_LAYOUT", ""))
     args = parser.parse_args()
@@ -199,19 +271,38 @@ def main():
         fail(args.name, "not run, no layout command given", LIMIT)
     os.makedirs(args.out, exist_ok=True)
     try:
-        labels, gds_outline = read_gds(os.path.join(views, f"{args.design}.gds"), args.design)
+        layout, top, labels = read_gds(os.path.join(views, f"{args.design}.gds"), args.design)
         lines, complaints = [], []
-        for part in PARTS + tuple(args.modes):
+        for part in ("layout",) + CORNERS + ("netlist",) + tuple(args.modes):
             listing, warned = run_part(shlex.split(args.layout), part, views, args.design, os.path.abspath(args.out))
             lines += listing
             complaints += warned
+        listing = read_listing(lines)
+
         # differing ports are named before the warnings that they cause in later readings
-        count, supplies, keepout = judge(lines, complaints, labels, gds_outline, args.modes)
+        box = top.dbbox()
+        port_views = ("lef", "def") + tuple(f"liberty_{corner}" for corner in CORNERS)
+        count, supplies = judge_ports(listing, complaints, labels, (box.width(), box.height()), port_views)
+
+        keepout, blocked_layers = judge_keepout(listing)
+        in_gds = gds_in_keepout(layout, top, keepout, args.boundary_layer)
+        if in_gds:
+            layer, what = in_gds[0]
+            raise Fault(f"the GDS has shapes in the keep-out on {len(in_gds)} "
+                        f"{'layer' if len(in_gds) == 1 else 'layers'} besides the boundary {args.boundary_layer}, "
+                        f"first {what} on {layer}")
+
+        if listing["unannotated"]:
+            raise Fault(f"{len(listing['unannotated'])} driven nets have no parasitics, first {listing['unannotated'][0]}")
+        for mode in args.modes:
+            if not listing["clocks"][mode]:
+                raise Fault(f"the {mode} constraints define no clock")
     except Fault as fault:
         fail(args.name, str(fault), LIMIT)
     passed(args.name, f"{count} signal ports and the supplies {' '.join(supplies)} alike in the GDS, LEF, DEF, "
            f"netlist and both Liberty views; SPEF and {' and '.join(args.modes)} constraints read on the netlist; "
-           f"the LEF blocks the keep-out on {keepout}")
+           f"the LEF obstructs the block but the keep-out on {blocked_layers}, and no LEF or GDS shape lies in the "
+           f"keep-out")
 
 
 if __name__ == "__main__":

@@ -338,35 +338,52 @@ def test_clock_gating_fails_without_its_netlist(tmp_path):
 # hand-off views read back
 
 SAMPLE = "views_sample"
-LABELS = {"clk": (5, 0.04), "data_in[0]": (0.04, 3), "data_in[1]": (0.04, 5), "data_out[0]": (9.96, 3),
-          "data_out[1]": (9.96, 5), "ready": (9.96, 2), "VDD": (2.2, 4), "VSS": (5.2, 4)}
+LABELS = {"clk": (100, 0.04), "data_in[0]": (0.04, 3), "data_in[1]": (0.04, 5), "data_out[0]": (203.59, 3),
+          "data_out[1]": (203.59, 5), "ready": (203.59, 2), "scan_en": (90, 0.04), "scan_in[0]": (92, 0.04),
+          "scan_out[0]": (110, 0.04), "VDD": (20.272, 60), "VSS": (40.272, 60)}
+KEEPOUT = (189.634, 121.81, 203.634, 135.81)
 
 
-def sample_views(folder):
-    """The small views of tests/cases/checks/views, with the fast ones made from the slow and a GDS drawn here."""
+def sample_views(folder, in_keepout=None):
+    """The small views of tests/cases/checks/views, with the fast models and SPEF made from the slow ones and a GDS
+    drawn here to the sample's outline."""
     import klayout.db as db
     folder.mkdir()
     source = os.path.join(CASES, "views")
     for name in os.listdir(source):
-        with open(os.path.join(source, name)) as handle:
-            (folder / name).write_text(handle.read())
+        if name.startswith(SAMPLE) or name.endswith(".sdc"):
+            with open(os.path.join(source, name)) as handle:
+                (folder / name).write_text(handle.read())
     slow = (folder / f"{SAMPLE}_slow.lib").read_text()
     (folder / f"{SAMPLE}_fast.lib").write_text(slow.replace(f"{SAMPLE}_slow", f"{SAMPLE}_fast"))
     (folder / f"{SAMPLE}_fast.spef").write_text((folder / f"{SAMPLE}_slow.spef").read_text())
+
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell(SAMPLE)
-    top.shapes(layout.layer(235, 5)).insert(db.DBox(0, 0, 10, 8))
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 203.634, 135.81))
+    # straps up to the keep-out's edge, which they may touch
+    for x in (20, 40):
+        top.shapes(layout.layer(90, 0)).insert(db.DBox(x, 0.5, x + 0.544, 135.31))
+    top.shapes(layout.layer(20, 0)).insert(db.DBox(150, 121.738, 189.634, 121.81))
+    top.shapes(layout.layer(30, 0)).insert(db.DBox(189.562, 100, 189.634, 135.81))
+    if in_keepout:
+        layer, shape = in_keepout
+        text = isinstance(shape[0], str)
+        top.shapes(layout.layer(*layer)).insert(db.DText(shape[0], db.DTrans(db.DVector(*shape[1:]))) if text else db.DBox(*shape))
     for name, (x, y) in LABELS.items():
-        top.shapes(layout.layer(50, 2)).insert(db.DText(name, db.DTrans(x, y)))
+        top.shapes(layout.layer(40, 2)).insert(db.DText(name, db.DTrans(db.DVector(x, y))))
     layout.write(str(folder / f"{SAMPLE}.gds"))
 
 
-def without_ready_pin(folder):
-    path = folder / f"{SAMPLE}.lef"
-    text, count = re.subn(r"  PIN ready\n.*?  END ready\n", "", path.read_text(), flags=re.S)
-    assert count == 1
+def edit(path, old, new, flags=0):
+    text, count = re.subn(old, new, path.read_text(), flags=flags)
+    assert count == 1, old
     path.write_text(text)
+
+
+def without_ready_pin(folder):
+    edit(folder / f"{SAMPLE}.lef", r"  PIN ready\n.*?  END ready\n", "", re.S)
 
 
 def liberty_cut_short(folder):
@@ -381,11 +398,31 @@ def netlist_port_renamed(folder):
     path.write_text(text)
 
 
-def keepout_open_on_m5(folder):
-    path = folder / f"{SAMPLE}.lef"
-    text, count = re.subn(r"    LAYER M5 ;\n     RECT  0 0 10 8 ;\n", "", path.read_text())
-    assert count == 1
-    path.write_text(text)
+def release_1_0_obstructions(folder):
+    # the abstract of release 1.0, which obstructed the whole block on every layer, keep-out included; the case
+    # file is typed in by hand, as are the other sample views
+    with open(os.path.join(CASES, "views/release_1_0_obs.lef")) as handle:
+        obstructions = handle.read()
+    edit(folder / f"{SAMPLE}.lef", r"  OBS\n.*?\n  END\n", lambda match: obstructions, re.S)
+
+
+def pin_in_keepout(folder):
+    edit(folder / f"{SAMPLE}.lef", r"RECT  203.55 4.988 203.634 5.012", "RECT  203.55 129.988 203.634 130.012")
+    edit(folder / f"{SAMPLE}.def", r"FIXED \( 203592 5000 \)", "FIXED ( 203592 130000 )")
+
+
+def supply_in_keepout(folder):
+    edit(folder / f"{SAMPLE}.lef", r"(        RECT  20 0.5 20.544 135.31 ;\n)",
+         r"\1        RECT  195 0.5 195.544 135.31 ;\n")
+
+
+def no_obstruction_on_m5(folder):
+    edit(folder / f"{SAMPLE}.lef", r"    LAYER M5 ;\n(     RECT  .*\n)+", "")
+
+
+def open_on_m3(folder):
+    edit(folder / f"{SAMPLE}.lef", r"(    LAYER M3 ;\n     RECT  0 0 203.634 121.81 ;\n)     RECT  0 121.81 189.634 135.81 ;\n",
+         r"\1     RECT  0 121.81 150 135.81 ;\n")
 
 
 def constraint_on_no_port(folder):
@@ -402,7 +439,12 @@ def fast_spef_missing(folder):
     (without_ready_pin, "lef lacks ready"),
     (liberty_cut_short, "slow reading stopped"),
     (netlist_port_renamed, "lacks ready_out"),
-    (keepout_open_on_m5, "blockage on M5 open"),
+    (release_1_0_obstructions, "LEF has 15 shapes in the keep-out (189.634 121.81 203.634 135.81) on LVTN, LVTP, "
+                               "RVTN, RVTP, SLVTN, SLVTP and M1 to M9, first the obstruction 0 0 203.634 135.81 on LVTN"),
+    (pin_in_keepout, "the pin data_out[1] 203.55 129.988 203.634 130.012 on M4"),
+    (supply_in_keepout, "the pin VDD 195 0.5 195.544 135.31 on M9"),
+    (no_obstruction_on_m5, "open outside the keep-out on M5"),
+    (open_on_m3, "open outside the keep-out on M3, first 554.876 um2 within 150 121.81 189.634 135.81"),
     (constraint_on_no_port, "no_such_port"),
     (fast_spef_missing, f"lacks {SAMPLE}_fast.spef"),
 ])
@@ -417,3 +459,18 @@ def test_views_read_back(tmp_path, doctor, words):
         assert_fail(outcome, words)
     else:
         assert_pass(outcome)
+
+
+@pytest.mark.parametrize("layer, box, words", [
+    # the keep-out's placement blockage, which the GDS merge can write on a layer of its own
+    ((31, 0), KEEPOUT, "1 shape within 189.634 121.81 203.634 135.81 on 31/0"),
+    ((20, 0), (195, 125, 195.5, 125.072), "1 shape within 195 125 195.5 125.072 on 20/0"),
+    ((90, 2), ("VDD", 196, 130), "the label VDD on 90/2"),
+    ((90, 0), (198, 100, 198.544, 121.9), "1 shape within 198 121.81 198.544 121.9 on 90/0"),
+])
+def test_views_fail_a_gds_shape_in_the_keepout(tmp_path, layer, box, words):
+    views = tmp_path / "views"
+    sample_views(views, in_keepout=(layer, box))
+    outcome = check("views.py", "--name", "views", "--views", str(views), "--design", SAMPLE,
+                    "--out", str(tmp_path / "read"))
+    assert_fail(outcome, f"the GDS has shapes in the keep-out on 1 layer besides the boundary 235/0, first {words}")

@@ -1,5 +1,6 @@
 create_clock -name clk -period 909 [get_ports clk]
 set_propagated_clock [get_clocks clk]
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay 410 -clock clk [get_ports {data_in[*]}]
 set_output_delay 365 -clock clk [get_ports {data_out[*] ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk data_in[*]}]

@@ -8,13 +8,13 @@ END UNITS
 MACRO views_sample
   FOREIGN views_sample 0 0 ;
   CLASS BLOCK ;
-  SIZE 10 BY 8 ;
+  SIZE 203.634 BY 135.81 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.988 0 5.012 0.084 ;
+        RECT  99.988 0 100.012 0.084 ;
     END
   END clk
   PIN data_in[0]
@@ -38,7 +38,7 @@ MACRO views_sample
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  9.916 2.988 10 3.012 ;
+        RECT  203.55 2.988 203.634 3.012 ;
     END
   END data_out[0]
   PIN data_out[1]
@@ -46,7 +46,7 @@ MACRO views_sample
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  9.916 4.988 10 5.012 ;
+        RECT  203.55 4.988 203.634 5.012 ;
     END
   END data_out[1]
   PIN ready
@@ -54,15 +54,39 @@ MACRO views_sample
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  9.916 1.988 10 2.012 ;
+        RECT  203.55 1.988 203.634 2.012 ;
     END
   END ready
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  89.988 0 90.012 0.084 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  91.988 0 92.012 0.084 ;
+    END
+  END scan_in[0]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  109.988 0 110.012 0.084 ;
+    END
+  END scan_out[0]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  2 0.5 2.544 7.5 ;
+        RECT  20 0.5 20.544 135.31 ;
     END
   END VDD
   PIN VSS
@@ -70,28 +94,37 @@ MACRO views_sample
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  5 0.5 5.544 7.5 ;
+        RECT  40 0.5 40.544 135.31 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M2 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M3 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M4 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M5 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M6 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M7 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M8 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
     LAYER M9 ;
-     RECT  0 0 10 8 ;
+     RECT  0 0 203.634 121.81 ;
+     RECT  0 121.81 189.634 135.81 ;
   END
 END views_sample
 
