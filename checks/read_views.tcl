@@ -50,7 +50,7 @@ proc read_netlist {} {
   link_design $::design
 }
 
-switch $part {
+switch -glob $part {
   layout {
     # the DEF, as the layout tool places the block
     read_kit_lef
@@ -103,11 +103,17 @@ switch $part {
     }
   }
 
-  slow -
-  fast {
-    # the timing model of one corner, as the chip's timer takes it
+  *_slow -
+  *_fast {
+    # the timing model of one mode and corner, as the chip's timer takes it
     read_liberty $views/${design}_$part.lib
-    set cell [get_lib_cells ${design}_$part/$design]
+    if {[get_libs -quiet ${design}_$part] eq ""} {
+      error "${design}_$part.lib holds no library ${design}_$part"
+    }
+    set cell [get_lib_cells -quiet ${design}_$part/$design]
+    if {$cell eq ""} {
+      error "library ${design}_$part has no cell $design"
+    }
     foreach pin [get_lib_pins -of_objects $cell] {
       puts $listing "port liberty_$part [get_name $pin] [get_property $pin direction]"
     }

@@ -21,9 +21,13 @@ class Fault(Exception):
     pass
 
 
+def models(modes):
+    return [f"{mode}_{corner}" for mode in modes for corner in CORNERS]
+
+
 def view_files(design, modes):
     names = [f"{design}.gds", f"{design}.lef", f"{design}.def"]
-    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [f"{design}_{model}.lib" for model in models(modes)]
     names += [f"{design}.v"] + [f"{design}_{corner}.spef" for corner in CORNERS]
     return names + [f"{mode}.sdc" for mode in modes]
 
@@ -104,6 +108,118 @@ def edges(boxes, outline):
                                             ("south", bottom <= NEAR), ("north", top >= height - NEAR)) if touches]
         found.update((layer, side) for side in sides or ["inside"])
     return found
+
+
+# liberty text
+
+LIBERTY_SKIP = re.compile(r'(?:\s+|/\*.*?\*/|\\\n)+', re.S)
+LIBERTY_STATEMENT = re.compile(r'(?P<close>\}\s*;?)'
+                               r'|(?P<head>[A-Za-z_][\w.]*)\s*(?:'
+                               r'\((?P<arguments>(?:"[^"]*"|[^")])*)\)\s*(?P<open>\{|;?)'
+                               r'|:\s*(?P<value>"[^"]*"|[^;"\n]*?)\s*;)')
+
+
+class Group:
+    def __init__(self, kind, names):
+        self.kind = kind
+        self.names = names
+        self.attributes = {}
+        self.children = []
+
+    def groups(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def parse_liberty(text, source):
+    """The groups of a Liberty file, with their simple attributes. Any text that is no statement is a fault."""
+    root = Group("file", [])
+    stack = [root]
+    position = 0
+    while True:
+        skipped = LIBERTY_SKIP.match(text, position)
+        if skipped:
+            position = skipped.end()
+        if position >= len(text):
+            break
+        match = LIBERTY_STATEMENT.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise Fault(f"{source} line {line} is no Liberty statement: {text[position:position + 40].strip()!r}")
+        position = match.end()
+        if match.group("close"):
+            if len(stack) == 1:
+                raise Fault(f"{source} closes a group that it never opened")
+            stack.pop()
+        elif match.group("open") == "{":
+            names = [name.strip().strip('"') for name in match.group("arguments").split(",") if name.strip()]
+            group = Group(match.group("head"), names)
+            stack[-1].children.append(group)
+            stack.append(group)
+        elif match.group("value") is not None:
+            stack[-1].attributes[match.group("head")] = match.group("value").strip('"')
+    if len(stack) != 1:
+        raise Fault(f"{source} ends inside the group {stack[-1].kind} {' '.join(stack[-1].names)}")
+    return root
+
+
+def timing_types(group):
+    return {timing.attributes.get("timing_type", "combinational") for timing in group.groups("timing")
+            if "related_pin" in timing.attributes}
+
+
+def model_pins(path, design):
+    """Each pin of the design's cell with its direction and the timing types of its arcs."""
+    root = parse_liberty(open(path).read(), os.path.basename(path))
+    libraries = root.groups("library")
+    if len(libraries) != 1:
+        raise Fault(f"{os.path.basename(path)} holds {len(libraries)} libraries, not one")
+    cells = [cell for cell in libraries[0].groups("cell") if cell.names == [design]]
+    if not cells:
+        raise Fault(f"{os.path.basename(path)} has no cell {design}")
+    cell = cells[0]
+    types = {group.names[0]: group.attributes for group in libraries[0].groups("type") + cell.groups("type")
+             if group.names}
+    pins = {}
+    for pin in cell.groups("pin"):
+        for name in pin.names:
+            pins[name] = (pin.attributes.get("direction"), timing_types(pin))
+    for bus in cell.groups("bus"):
+        direction = bus.attributes.get("direction")
+        shared = timing_types(bus)
+        members = bus.groups("pin")
+        for pin in members:
+            for name in pin.names:
+                pins[name] = (pin.attributes.get("direction", direction), shared | timing_types(pin))
+        if not members:
+            width = types.get(bus.attributes.get("bus_type"), {})
+            try:
+                first, last = int(width["bit_from"]), int(width["bit_to"])
+            except (KeyError, ValueError):
+                raise Fault(f"{os.path.basename(path)} gives the bus {bus.names} no width")
+            for bit in range(min(first, last), max(first, last) + 1):
+                pins[f"{bus.names[0]}[{bit}]"] = (direction, shared)
+    if not pins:
+        raise Fault(f"{os.path.basename(path)} was read to no pin of {design}")
+    return pins
+
+
+def missing_arcs(pins, inputs, outputs):
+    """Bits of the named input buses without a setup and a hold check, and of the output buses without an arc."""
+    faults = []
+    for ports, kind in ((inputs, "input"), (outputs, "output")):
+        for port in ports:
+            bits = sorted((name for name in pins if name == port or name.startswith(port + "[")),
+                          key=lambda name: int(re.sub(r"\D", "", name) or 0))
+            if not bits:
+                faults.append(f"no pin {port}")
+            for name in bits:
+                found = pins[name][1]
+                if kind == "input" and not (any(t.startswith("setup") for t in found)
+                                            and any(t.startswith("hold") for t in found)):
+                    faults.append(f"no setup and hold check on {name}")
+                if kind == "output" and not found - {"min_pulse_width", "minimum_period"}:
+                    faults.append(f"no arc to {name}")
+    return faults
 
 
 # geometry
@@ -258,6 +374,9 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--design", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--functional-inputs", nargs="+", default=["s_raw_tdata"])
     parser.add_argument("--boundary-layer", default="235/0", help="GDS layer of the cell boundary")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout", default=os.environ.get("CHECK_LAYOUT", ""))
@@ -273,7 +392,7 @@ def main():
     try:
         layout, top, labels = read_gds(os.path.join(views, f"{args.design}.gds"), args.design)
         lines, complaints = [], []
-        for part in ("layout",) + CORNERS + ("netlist",) + tuple(args.modes):
+        for part in ("layout",) + tuple(models(args.modes)) + ("netlist",) + tuple(args.modes):
             listing, warned = run_part(shlex.split(args.layout), part, views, args.design, os.path.abspath(args.out))
             lines += listing
             complaints += warned
@@ -281,7 +400,7 @@ def main():
 
         # differing ports are named before the warnings that they cause in later readings
         box = top.dbbox()
-        port_views = ("lef", "def") + tuple(f"liberty_{corner}" for corner in CORNERS)
+        port_views = ("lef", "def") + tuple(f"liberty_{model}" for model in models(args.modes))
         count, supplies = judge_ports(listing, complaints, labels, (box.width(), box.height()), port_views)
 
         keepout, blocked_layers = judge_keepout(listing)
@@ -292,18 +411,30 @@ def main():
                         f"{'layer' if len(in_gds) == 1 else 'layers'} besides the boundary {args.boundary_layer}, "
                         f"first {what} on {layer}")
 
-        if listing["unannotated"]:
-            raise Fault(f"{len(listing['unannotated'])} driven nets have no parasitics, first {listing['unannotated'][0]}")
+        unannotated = listing["unannotated"]
+        if unannotated:
+            raise Fault(f"{len(unannotated)} driven nets have no parasitics, first {unannotated[0]}")
         for mode in args.modes:
             if not listing["clocks"][mode]:
                 raise Fault(f"the {mode} constraints define no clock")
+
+        # arcs of each mode's models, read from the Liberty text
+        for model in models(args.modes):
+            pins = model_pins(os.path.join(views, f"{args.design}_{model}.lib"), args.design)
+            if model.startswith("shift_"):
+                faults = missing_arcs(pins, [args.scan_in], [args.scan_out])
+            else:
+                faults = missing_arcs(pins, args.functional_inputs, [])
+            if faults:
+                raise Fault(f"the {model} model lacks {len(faults)} "
+                            f"{'arc' if len(faults) == 1 else 'arcs'}, first {'; '.join(faults[:3])}")
     except Fault as fault:
         fail(args.name, str(fault), LIMIT)
     passed(args.name, f"{count} signal ports and the supplies {' '.join(supplies)} alike in the GDS, LEF, DEF, "
-           f"netlist and both Liberty views; SPEF and {' and '.join(args.modes)} constraints read on the netlist; "
-           f"the LEF obstructs the block but the keep-out on {blocked_layers}, and no LEF or GDS shape lies in the "
-           f"keep-out")
-
+           f"netlist and the {len(models(args.modes))} timing models, with checks on {args.scan_in} and arcs to "
+           f"{args.scan_out} in the shift models and checks on {' and '.join(args.functional_inputs)} in the "
+           f"others; SPEF and {' and '.join(args.modes)} constraints read on the netlist; the LEF obstructs the "
+           f"block but the keep-out on {blocked_layers}, and no LEF or GDS shape lies in the keep-out")
 
 if __name__ == "__main__":
     main()

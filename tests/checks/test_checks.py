@@ -349,28 +349,34 @@ def sample_views(folder, in_keepout=None):
     drawn here to the sample's outline."""
     import klayout.db as db
     folder.mkdir()
+    # the case files are typed in by hand, none is a view that the flow wrote
     source = os.path.join(CASES, "views")
     for name in os.listdir(source):
         if name.startswith(SAMPLE) or name.endswith(".sdc"):
             with open(os.path.join(source, name)) as handle:
                 (folder / name).write_text(handle.read())
-    slow = (folder / f"{SAMPLE}_slow.lib").read_text()
-    (folder / f"{SAMPLE}_fast.lib").write_text(slow.replace(f"{SAMPLE}_slow", f"{SAMPLE}_fast"))
+    for mode in ("func", "shift"):
+        slow = (folder / f"{SAMPLE}_{mode}_slow.lib").read_text()
+        fast = slow.replace(f"{SAMPLE}_{mode}_slow", f"{SAMPLE}_{mode}_fast")
+        (folder / f"{SAMPLE}_{mode}_fast.lib").write_text(fast)
     (folder / f"{SAMPLE}_fast.spef").write_text((folder / f"{SAMPLE}_slow.spef").read_text())
 
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell(SAMPLE)
     top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 203.634, 135.81))
-    # straps up to the keep-out's edge, which they may touch
     for x in (20, 40):
         top.shapes(layout.layer(90, 0)).insert(db.DBox(x, 0.5, x + 0.544, 135.31))
+    # wires may touch the keep-out's edges
     top.shapes(layout.layer(20, 0)).insert(db.DBox(150, 121.738, 189.634, 121.81))
     top.shapes(layout.layer(30, 0)).insert(db.DBox(189.562, 100, 189.634, 135.81))
     if in_keepout:
         layer, shape = in_keepout
-        text = isinstance(shape[0], str)
-        top.shapes(layout.layer(*layer)).insert(db.DText(shape[0], db.DTrans(db.DVector(*shape[1:]))) if text else db.DBox(*shape))
+        if isinstance(shape[0], str):
+            shape = db.DText(shape[0], db.DTrans(db.DVector(*shape[1:])))
+        else:
+            shape = db.DBox(*shape)
+        top.shapes(layout.layer(*layer)).insert(shape)
     for name, (x, y) in LABELS.items():
         top.shapes(layout.layer(40, 2)).insert(db.DText(name, db.DTrans(db.DVector(x, y))))
     layout.write(str(folder / f"{SAMPLE}.gds"))
@@ -387,7 +393,7 @@ def without_ready_pin(folder):
 
 
 def liberty_cut_short(folder):
-    path = folder / f"{SAMPLE}_slow.lib"
+    path = folder / f"{SAMPLE}_func_slow.lib"
     text = path.read_text()
     path.write_text(text[:len(text) // 2])
 
@@ -399,8 +405,7 @@ def netlist_port_renamed(folder):
 
 
 def release_1_0_obstructions(folder):
-    # the abstract of release 1.0, which obstructed the whole block on every layer, keep-out included; the case
-    # file is typed in by hand, as are the other sample views
+    # the obstructions of the release 1.0 abstract, typed in by hand from its LEF
     with open(os.path.join(CASES, "views/release_1_0_obs.lef")) as handle:
         obstructions = handle.read()
     edit(folder / f"{SAMPLE}.lef", r"  OBS\n.*?\n  END\n", lambda match: obstructions, re.S)
@@ -421,8 +426,36 @@ def no_obstruction_on_m5(folder):
 
 
 def open_on_m3(folder):
-    edit(folder / f"{SAMPLE}.lef", r"(    LAYER M3 ;\n     RECT  0 0 203.634 121.81 ;\n)     RECT  0 121.81 189.634 135.81 ;\n",
-         r"\1     RECT  0 121.81 150 135.81 ;\n")
+    edit(folder / f"{SAMPLE}.lef", r"(    LAYER M3 ;\n.*\n)     RECT  0 121.81 189.634 135.81",
+         r"\1     RECT  0 121.81 150 135.81")
+
+
+def shift_model_without_scan_arcs(folder):
+    # a model of the block before its chains are stitched, with scan_out tied low as in the RTL
+    path = folder / f"{SAMPLE}_shift_slow.lib"
+    text, count = re.subn(r'(      pin\("scan_in\[0\]"\) \{\n.*?capacitance : 0.5;\n).*?\n      \}\n', r"\1      }\n",
+                          path.read_text(), flags=re.S)
+    assert count == 1
+    text, count = re.subn(r'(      pin\("scan_out\[0\]"\) \{\n        direction : output;\n).*?\n      \}\n',
+                          r'\1        function : "0";\n      }\n', text, flags=re.S)
+    assert count == 1
+    path.write_text(text)
+
+
+def func_model_without_input_checks(folder):
+    path = folder / f"{SAMPLE}_func_fast.lib"
+    text, count = re.subn(r'(      pin\("data_in\[0\]"\) \{\n.*?capacitance : 0.5;\n).*?\n      \}\n', r"\1      }\n",
+                          path.read_text(), flags=re.S)
+    assert count == 1
+    path.write_text(text)
+
+
+def model_under_its_release_1_0_name(folder):
+    edit(folder / f"{SAMPLE}_func_fast.lib", f'library \\("{SAMPLE}_func_fast"\\)', f'library ("{SAMPLE}_fast")')
+
+
+def shift_model_missing(folder):
+    (folder / f"{SAMPLE}_shift_fast.lib").unlink()
 
 
 def constraint_on_no_port(folder):
@@ -437,14 +470,20 @@ def fast_spef_missing(folder):
 @pytest.mark.parametrize("doctor, words", [
     (None, ""),
     (without_ready_pin, "lef lacks ready"),
-    (liberty_cut_short, "slow reading stopped"),
+    (liberty_cut_short, "func_slow reading stopped"),
     (netlist_port_renamed, "lacks ready_out"),
-    (release_1_0_obstructions, "LEF has 15 shapes in the keep-out (189.634 121.81 203.634 135.81) on LVTN, LVTP, "
-                               "RVTN, RVTP, SLVTN, SLVTP and M1 to M9, first the obstruction 0 0 203.634 135.81 on LVTN"),
+    (release_1_0_obstructions, "LEF has 15 shapes in the keep-out (189.634 121.81 203.634 135.81) on LVTN, "
+                               "LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M9, first the obstruction 0 0 203.634 135.81 "
+                               "on LVTN"),
     (pin_in_keepout, "the pin data_out[1] 203.55 129.988 203.634 130.012 on M4"),
     (supply_in_keepout, "the pin VDD 195 0.5 195.544 135.31 on M9"),
     (no_obstruction_on_m5, "open outside the keep-out on M5"),
     (open_on_m3, "open outside the keep-out on M3, first 554.876 um2 within 150 121.81 189.634 135.81"),
+    (shift_model_without_scan_arcs, "shift_slow model lacks 2 arcs, first no setup and hold check on scan_in[0]; "
+                                    "no arc to scan_out[0]"),
+    (func_model_without_input_checks, "func_fast model lacks 1 arc, first no setup and hold check on data_in[0]"),
+    (model_under_its_release_1_0_name, f"holds no library {SAMPLE}_func_fast"),
+    (shift_model_missing, f"lacks {SAMPLE}_shift_fast.lib"),
     (constraint_on_no_port, "no_such_port"),
     (fast_spef_missing, f"lacks {SAMPLE}_fast.spef"),
 ])
@@ -454,7 +493,7 @@ def test_views_read_back(tmp_path, doctor, words):
     if doctor:
         doctor(views)
     outcome = check("views.py", "--name", "views", "--views", str(views), "--design", SAMPLE,
-                    "--out", str(tmp_path / "read"))
+                    "--functional-inputs", "data_in", "--out", str(tmp_path / "read"))
     if doctor:
         assert_fail(outcome, words)
     else:
@@ -472,5 +511,21 @@ def test_views_fail_a_gds_shape_in_the_keepout(tmp_path, layer, box, words):
     views = tmp_path / "views"
     sample_views(views, in_keepout=(layer, box))
     outcome = check("views.py", "--name", "views", "--views", str(views), "--design", SAMPLE,
-                    "--out", str(tmp_path / "read"))
+                    "--functional-inputs", "data_in", "--out", str(tmp_path / "read"))
     assert_fail(outcome, f"the GDS has shapes in the keep-out on 1 layer besides the boundary 235/0, first {words}")
+
+
+@pytest.mark.parametrize("text, words", [
+    ('library ("lib") {\n  cell ("views_sample") {\n    area : 1;\n  }\n}\n', "to no pin of views_sample"),
+    ('library ("lib") {\n  cell ("views_sample") {\n    pin("a") {\n', "ends inside the group pin a"),
+    ('library ("lib") {\n  cell ("views_sample") {\n    pin("a") {\n      direction input;\n',
+     "line 4 is no Liberty statement"),
+    ('library ("lib") {\n  cell ("other") {\n  }\n}\n', "has no cell views_sample"),
+])
+def test_views_liberty_reading_faults(tmp_path, text, words):
+    sys.path.insert(0, os.path.join(ROOT, "checks"))
+    import views
+    path = tmp_path / "model.lib"
+    path.write_text(text)
+    with pytest.raises(views.Fault, match=re.escape(words)):
+        views.model_pins(str(path), SAMPLE)

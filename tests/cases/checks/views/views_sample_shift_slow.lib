@@ -1,4 +1,4 @@
-library ("views_sample_slow") {
+library ("views_sample_shift_slow") {
   delay_model : table_lookup;
   time_unit : "1ps";
   voltage_unit : "1V";
@@ -87,94 +87,45 @@ library ("views_sample_slow") {
     bus("data_in") {
       bus_type : data_in;
       direction : input;
-      pin("data_in[1]") {
-        direction : input;
-        capacitance : 0.5;
-        timing() {
-          related_pin : "clk";
-          timing_type : setup_rising;
-          rise_constraint(scalar) {
-            values("25");
-          }
-          fall_constraint(scalar) {
-            values("25");
-          }
+      capacitance : 0.5;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("25");
         }
-        timing() {
-          related_pin : "clk";
-          timing_type : hold_rising;
-          rise_constraint(scalar) {
-            values("5");
-          }
-          fall_constraint(scalar) {
-            values("5");
-          }
+        fall_constraint(scalar) {
+          values("25");
         }
       }
-      pin("data_in[0]") {
-        direction : input;
-        capacitance : 0.5;
-        timing() {
-          related_pin : "clk";
-          timing_type : setup_rising;
-          rise_constraint(scalar) {
-            values("25");
-          }
-          fall_constraint(scalar) {
-            values("25");
-          }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("5");
         }
-        timing() {
-          related_pin : "clk";
-          timing_type : hold_rising;
-          rise_constraint(scalar) {
-            values("5");
-          }
-          fall_constraint(scalar) {
-            values("5");
-          }
+        fall_constraint(scalar) {
+          values("5");
         }
       }
     }
     bus("data_out") {
       bus_type : data_out;
       direction : output;
-      pin("data_out[1]") {
-        direction : output;
-        timing() {
-          related_pin : "clk";
-          timing_type : rising_edge;
-          cell_rise(scalar) {
-            values("60");
-          }
-          cell_fall(scalar) {
-            values("60");
-          }
-          rise_transition(scalar) {
-            values("10");
-          }
-          fall_transition(scalar) {
-            values("10");
-          }
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("60");
         }
-      }
-      pin("data_out[0]") {
-        direction : output;
-        timing() {
-          related_pin : "clk";
-          timing_type : rising_edge;
-          cell_rise(scalar) {
-            values("60");
-          }
-          cell_fall(scalar) {
-            values("60");
-          }
-          rise_transition(scalar) {
-            values("10");
-          }
-          fall_transition(scalar) {
-            values("10");
-          }
+        cell_fall(scalar) {
+          values("60");
+        }
+        rise_transition(scalar) {
+          values("10");
+        }
+        fall_transition(scalar) {
+          values("10");
         }
       }
     }
