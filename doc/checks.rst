@@ -4,7 +4,8 @@ Project checks
 The sign-off command measures most targets of the block. The checks described
 here cover the rest: the four-state reset behaviour, equivalence of the
 layout's netlists with the RTL, scan shift through every chain, the idle and
-partial-load power ratios, the SLVT share and the share of gated registers.
+partial-load power ratios, the SLVT share, the share of gated registers and
+the hand-off views.
 Each is a short script under ``checks/`` whose last line is
 ``PASS name: figure`` or ``FAIL name: figure (limit)``, and which exits
 non-zero on a fail. A check whose
@@ -299,6 +300,86 @@ gate, behind two gates, all registers, share) and lists the ungated registers
 by group with their clock port. The reason for each ungated group is given in
 the specification, under *Clock gating*.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/flow/views``
+and then runs ``views.py`` on them. The script reads every view with a tool
+that takes it: the GDS in KLayout, the LEF and the DEF in the layout tool,
+each timing model in the layout tool's timer, and the netlist linked to the
+PDK's cells with both SPEF files and the constraints of each mode. The layout
+tool runs ``read_views.tcl`` once for each reading and lists what it found,
+and the script compares the lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``blenheim_dpc.gds``, ``blenheim_dpc.lef``, ``blenheim_dpc.def``
+   * - timing models
+     - ``blenheim_dpc_func_slow.lib``, ``blenheim_dpc_func_fast.lib``,
+       ``blenheim_dpc_shift_slow.lib``, ``blenheim_dpc_shift_fast.lib``
+   * - netlist and parasitics
+     - ``blenheim_dpc.v``, ``blenheim_dpc_slow.spef``,
+       ``blenheim_dpc_fast.spef``
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+
+Each timing model must hold one library named as its file and the cell
+``blenheim_dpc``. The rules below apply in this order, and the first one that
+is broken gives the ``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - fails when
+   * - ports
+     - the LEF, the DEF or a timing model lacks a port of the netlist, has a
+       port that the netlist lacks, or gives a port another direction, or the
+       GDS lacks the label of a port or supply pin
+   * - outline and pins
+     - the LEF or GDS outline differs from the DEF's die by more than 1.5 nm,
+       a pin lies on another layer or edge in the LEF than in the DEF, or the
+       supply pins differ in name or layer
+   * - keep-out in the LEF
+     - any obstruction, signal pin or supply pin of the LEF, on any layer,
+       overlaps the keep-out with some area, or the LEF's obstructions leave
+       part of the outline outside the keep-out open on a layer that the DEF
+       blocks
+   * - keep-out in the GDS
+     - the GDS holds a shape, or a label, inside the keep-out on any layer
+       other than the cell boundary (235/0)
+   * - parasitics
+     - a driven net with a load has no parasitics in either SPEF file
+   * - constraints
+     - a mode's constraints define no clock
+   * - shift models
+     - a bit of ``scan_in`` has no setup or no hold check, or a bit of
+       ``scan_out`` has no arc
+   * - func models
+     - a bit of ``s_raw_tdata`` has no setup or no hold check
+
+The keep-out is the union of the DEF's routing blockages, which the floorplan
+places on M1 to M9 over the north-east corner of the die. A shape that only
+touches its edge is allowed, so the abstract can obstruct the rest of the
+block with rectangles that end on the keep-out. The GDS is searched with a region query
+over the keep-out through the whole hierarchy. The boundary layer is exempt
+because the block's own boundary covers the whole die.
+
+The arcs are read from the Liberty text by the script itself, with the pins of
+a bus taken either from its ``pin`` groups or, where it has none, from its bus
+type. The shift models are written from ``constraints/shift.sdc`` with
+``scan_en`` held at 1, so a shift model without the scan arcs is one of a
+block whose chains are not stitched, or one written in the wrong mode.
+
+The check also fails when a view is missing, when a reading stops, warns or
+lists a line that the script does not know, when a model holds no library
+named as its file, and when the Liberty text holds anything that is no
+Liberty statement or gives no pin of the cell.
+
 Results
 -------
 
@@ -340,7 +421,9 @@ of run 15 (commit 17ac022).
 The clock gating check gave 99.9% on the final netlist of run 18 (11,932 of
 11,942 registers behind a clock gate, 11,497 of them behind two, as on run
 15), and the hand-off views were read back with 273 signal ports and both
-supplies alike in every view.
+supplies alike in every view. Under the rules above, which came after that run,
+its views fail: the abstract obstructs the keep-out on every layer, and the
+GDS holds the keep-out's placement blockage on layer 31/0.
 
 The RTL, the synthesized netlist and the globally placed design are checked
 for the four-state reset, equivalence and scan shift in every CI run.
