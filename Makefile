@@ -16,6 +16,7 @@ RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 VIEWS = $(BUILD)/views
+PYTHON_EXE ?= python3
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so that a step is redone
 # for new content and never for a newer date alone.
@@ -150,7 +151,8 @@ views: final $(BUILD)/final.def
 	    $(call run_layout_script,flow/views_sdc.tcl) > $(VIEW_LOGS)/write_$$mode.log 2>&1 \
 	    || { tail -5 $(VIEW_LOGS)/write_$$mode.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	$(PYTHON_EXE) flow/handoff_gds.py $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds --design $(DESIGN) \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt | tee $(VIEW_LOGS)/gds.log
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(BUILD)/final.def $(VIEWS)/$(DESIGN).def
 	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(VIEWS) --design $(DESIGN) --out $(VIEW_LOGS)/read
@@ -178,7 +180,6 @@ clock-report: $(BUILD)/final.def
 
 # runs/layout.png is generated here from the final DEF and the kit's LEF views, and committed for the README;
 # the placement of each unit goes to picture.log
-PYTHON_EXE ?= python3
 PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(m).lef)
 

@@ -7,7 +7,7 @@ flow = "build/flow"
 [files]
 synth = "$flow/synth/blenheim_dpc.v"
 def = "$flow/final.def"
-gds = "$flow/results/asap7/blenheim_dpc/base/6_final.gds"
+gds = "$flow/views/blenheim_dpc.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
