@@ -380,6 +380,31 @@ lists a line that the script does not know, when a model holds no library
 named as its file, and when the Liberty text holds anything that is no
 Liberty statement or gives no pin of the cell.
 
+The flow's GDS merge reads the DEF's placement blockage onto a layer that the
+PDK's layer map does not name, and numbers it 31/0, so the merged GDS holds a
+rectangle over the keep-out that no mask uses. The views step writes the
+hand-off GDS without the top cell's shapes on such layers
+(``flow/handoff_gds.py``), and the sign-off reads that GDS. Nothing else of
+the merged GDS changes.
+
+Abstract in a chip
+------------------
+
+``make abstract-trial`` reads the abstract as a chip uses it. In a chip 40 um
+larger than the block in each direction, it fixes the block, fixes a
+14 x 14 um stand-in for the thermal sensor exactly on the keep-out, and routes
+one net from a port on the chip's north edge to the sensor's pin with the
+router. It fails when any shape of the block lies in the keep-out, when a
+shape of the sensor lies on an obstruction of the block, when the net's wire
+does not join the port to the pin, when the router reports a violation, or
+when a wire lies over the block outside the keep-out. The placement check is
+run and reported but not judged, because it reports the sensor's overlap of
+the block's rectangular footprint for every abstract. The runs and their
+results are in ``runs/abstract_trial.rst``. The tests run it on a sample
+abstract with the keep-out open, which passes, on the same abstract with each
+layer obstructed over the whole outline as release 1.0 wrote it, which fails,
+and on a missing abstract.
+
 Results
 -------
 

@@ -15,7 +15,9 @@ Hand-off views
 and reads each of them back with a tool that takes it. It fails when a view
 does not load, when the LEF, the DEF, the netlist and both Liberty files do not
 carry the same ports, bit by bit and with the same directions, or when the GDS
-lacks the label of a port. ``make signoff`` runs it before the sign-off, and
+lacks the label of a port. It also fails when any shape of the abstract or the
+GDS lies in the keep-out, when the abstract leaves any other part of the block
+open on a layer, or when a model lacks the arcs of its mode's ports. ``make signoff`` runs it before the sign-off, and
 copies the power reports into the same folder once the power check has written
 them (``make views-power``, which fails while any of the six reports is
 missing).
@@ -30,23 +32,28 @@ missing).
    * - ``blenheim_dpc.gds``
      - The layout, merged with the standard cells as the flow merges it, with a
        label on every pin. The memories are empty cells under their own names,
-       because the PDK has no layout for them.
+       because the PDK has no layout for them. The merge's marker of the
+       keep-out's placement blockage, on a layer that no mask uses (31/0), is
+       left out, so the keep-out holds nothing but the cell boundary (235/0).
+       This is the GDS that the sign-off reads.
      - KLayout
    * - ``blenheim_dpc.lef``
      - The abstract, 203.634 x 135.810 um. Signal pins are on M4 on the west
        and east edges and on M5 on the south edge. ``VDD`` and ``VSS`` are the
-       M9 straps. Obstructions cover the whole block on M1 to M9, the keep-out
-       included.
-     - the layout tool
-   * - ``blenheim_dpc_slow.lib``, ``blenheim_dpc_fast.lib``
+       M9 straps. Obstructions cover the block on every layer that it uses
+       (M1 to M9 and the threshold-voltage implants), as two rectangles a layer
+       that leave the keep-out open. No pin or supply shape lies in the
+       keep-out. The footprint is still the full rectangle (see *Placement,
+       pins and keep-out*).
+     - the layout tool, and a trial chip (see *Placement, pins and keep-out*)
+   * - ``blenheim_dpc_func_slow.lib``, ``blenheim_dpc_func_fast.lib``
      - Timing models of the ``func`` mode at the slow corner (SS, 0.63 V,
-       100 C) and the fast corner (FF), each written in a session of its own
-       from the extracted layout with the built clock trees propagated. They
-       hold the setup and hold arcs of the inputs, the clock-to-output arcs of
-       the outputs and the latency of each clock tree, and no derate. They are
-       written from constraints without the input driving cells, which would
-       otherwise be counted into every arc. ``scan_en`` has no arc, because
-       the ``func`` mode holds it at 0.
+       100 C) and the fast corner (FF), for the chip's functional mode: setup
+       at the slow corner, hold at the fast one.
+     - the layout tool's timer
+   * - ``blenheim_dpc_shift_slow.lib``, ``blenheim_dpc_shift_fast.lib``
+     - Timing models of the ``shift`` mode at the same corners, for the chip's
+       scan shift at 200 MHz.
      - the layout tool's timer
    * - ``blenheim_dpc.v``
      - The final netlist, without filler and decap cells.
@@ -72,6 +79,47 @@ missing).
      - The power reports of the three power runs at the slow and typical
        corners, as the power check writes them.
      - copied as written
+
+Each timing model is written in a session of its own, with one corner
+loaded, from the extracted layout with the built clock trees propagated and
+the mode's constraints read without the input driving cells, which would
+otherwise be counted into every arc. A model holds the setup and hold arcs of
+the inputs, the clock-to-output arcs of the outputs and the latency of each
+clock tree, with the mode's derates (5% on cells and nets, 10% on the
+memories) applied. The Liberty library of each file is named as the file, and
+its cell is ``blenheim_dpc``, so a chip loads one model for each of its modes
+and corners. What the models hold for the scan ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` models
+     - ``shift`` models
+   * - ``scan_en``
+     - no arc, held at 0 by the mode
+     - no arc, held at 1 by the mode
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - setup and hold to ``clk``
+     - setup and hold to ``clk``
+   * - ``scan_in[15]``
+     - setup and hold to ``ring_clk``
+     - setup and hold to ``ring_clk``
+   * - ``scan_out[0]`` to ``scan_out[14]``
+     - clock-to-output from ``clk``
+     - clock-to-output from ``clk``
+   * - ``scan_out[15]``
+     - clock-to-output from ``ring_clk``
+     - clock-to-output from ``ring_clk``
+
+The check of an ``SDFH`` cell on its scan input does not depend on the scan
+enable, so the ``func`` models hold the scan arcs as well. Written from the
+layout of run 15, the two modes' models of one corner differ by 0.34 ps at
+most in any value. The ``shift`` models are the ones written under the
+constraints of the shift (both clocks at 5 ns, ``scan_en`` at 1), and the
+chip's shift mode should load them. No model
+times ``scan_en`` itself, because each mode holds it constant: the chip must
+settle it before the first clock edge of a shift or a capture (see *Scan*).
 
 The timing models written from the layout of run 15 (commit 17ac022) give
 these latencies of the block's clock trees, from the clock pin to the
@@ -100,11 +148,40 @@ of it and the ring's east of it. The north edge has no pins. Pins are ordered
 by lane and bit along their edge, so the neighbours of the block should face
 those edges in the same order.
 
-The abstract obstructs the whole block on M1 to M9, so the chip routes no
-signal across it. A keep-out of 14 by 14 um at the north-east corner of the
-die holds no cell, wire, pin or supply strap of the block on any layer. It is
-reserved for the chip's thermal sensor and process monitor, which the chip
-places there with its own wiring, entering from the north or east.
+A keep-out of 14 by 14 um at the north-east corner of the die, from
+(189.634, 121.810) to (203.634, 135.810) in the block's coordinates, holds no
+cell, wire, pin or supply strap of the block on any layer. It is reserved for
+the chip's thermal sensor and process monitor, which the chip places there
+with its own wiring, entering from the north or east. The abstract obstructs
+the rest of the block on every layer that the block uses, so the chip routes
+no signal across it, and leaves the keep-out open on every layer. The block's
+DEF keeps the keep-out's placement and routing blockages, which serve the
+block's own flow, and the GDS holds no shape there but the cell boundary.
+
+The abstract's footprint cannot follow the notch. A rectilinear block is
+described in LEF by obstructions on an OVERLAP layer, and the PDK's technology
+LEF does not define one, so the abstract's size stays the full 203.634 by
+135.810 um rectangle. The chip's tools must be told three things:
+
+- The placement check reports the sensor as overlapping the block, over
+  exactly the keep-out. Both instances must be fixed before any placement
+  step, and this one overlap, of this pair of instances and this box, must be
+  allowed or waived. Any other overlap of the block's outline is still an
+  error.
+- The sensor's abstract must keep its obstructions at least 0.072 um (the
+  spacing of M4 and M5 to wide metal) inside its west and south edges, on
+  every layer that both obstruct. Otherwise the router reports each abutting
+  edge as a short, and those must be waived as well.
+- The router needs nothing more, because the obstructions leave the keep-out
+  open.
+
+``make abstract-trial`` reads the abstract back this way: it places the block
+in a small chip with a 14 by 14 um stand-in for the sensor on the keep-out and
+routes one net into it from the die's north edge. With the abstract of release
+1.1 the net is routed onto the sensor's pin from above with no router
+violation and no wire over the block. With that of release 1.0, which
+obstructed the keep-out, the sensor's pin lay under the block's M5 obstruction
+and the router reported it as a short (``runs/abstract_trial.rst``).
 
 Supply and IR drop
 ------------------
@@ -157,8 +234,8 @@ own tree, from its ``clk`` pin to its registers, is given in the timing models
 (see *Hand-off views*), so the chip's tree must deliver ``clk`` to the block's
 pin that much earlier than to the neighbouring registers. The timing models
 carry that latency in their arcs, so the chip's timing with them shows any
-imbalance as lost slack. The models hold no derate: the chip applies its own
-5% on-chip variation to them.
+imbalance as lost slack. The block's own derates are already in the models'
+arcs, so the chip applies its on-chip variation to its own side only.
 
 The crossings between ``clk`` and ``ring_clk`` are inside the block, through
 two-register synchronizers, and need nothing from the chip.
@@ -273,7 +350,8 @@ The chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
 ``SDFH`` has only an inverted output and the stitch adds no inverter, so a
 chain of odd length gives the complement of what was shifted in. Shift is
-timed at 5 ns (200 MHz) on both clocks, with 2 ns of budget at every port.
+timed at 5 ns (200 MHz) on both clocks, with 2 ns of budget at every port, and
+the ``shift`` timing models (see *Hand-off views*) give the chip its arcs.
 ``scan_en`` is a static test signal: 1 for the whole of a shift, 0 in
 functional operation, and it also opens every clock gate through its test
 enable. No chain mixes the two clocks, so no lockup latch is needed. Capture
@@ -332,7 +410,12 @@ Known limits
 - DRC is the kit's KLayout deck as the sign-off command runs it, and LVS is
   extracted from the GDS with the memories as black boxes. The deck has no
   density rules, and no fill is inserted.
-- The timing models cover the ``func`` mode only and carry no derate.
+- The abstract's footprint is the full rectangle, because the PDK's
+  technology LEF has no OVERLAP layer to notch it. The chip's placement check
+  must allow the sensor's overlap of the keep-out (see *Placement, pins and
+  keep-out*).
+- No timing model times ``scan_en``, which each mode holds constant, and no
+  model covers a capture mode.
 - The slow and fast SPEF are one extraction, because the kit's extraction
   rules hold one corner.
 - The block is timed in ``func`` and ``shift``. Capture on ``ring_clk``

@@ -180,7 +180,4 @@ Not checked
 -----------
 
 The trial uses a stand-in for the sensor, without its supply or any wiring
-from the east, and does not merge GDS or run the chip's DRC on the corner. The
-hand-off views check still requires the abstract to cover the DEF's keep-out
-blockage on M1 to M9, so it will fail on the release 1.1 abstract as it
-stands. It was not run here.
+from the east, and does not merge GDS or run the chip's DRC on the corner.
