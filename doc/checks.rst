@@ -448,7 +448,11 @@ The clock gating check gave 99.9% on the final netlist of run 18 (11,932 of
 15), and the hand-off views were read back with 273 signal ports and both
 supplies alike in every view. Under the rules above, which came after that run,
 its views fail: the abstract obstructs the keep-out on every layer, and the
-GDS holds the keep-out's placement blockage on layer 31/0.
+GDS holds the keep-out's placement blockage on layer 31/0. Run 19, the
+release run of release 1.1 with the same final database, passed every check
+above with the same figures, and its views passed the rules above with 273
+signal ports in the four timing models. Its abstract trial routed the
+sensor's net with 30.478 um of wire on M5 to M7 and no router violation.
 
 The RTL, the synthesized netlist and the globally placed design are checked
 for the four-state reset, equivalence and scan shift in every CI run.

@@ -3,10 +3,11 @@ Integration notes
 
 BLENHEIM-DPC is delivered as one hard block, ``blenheim_dpc``, of 203.634 by
 135.810 um with ten memories inside. The chip carries three instances, each
-serving four sensors, and tells them apart by the ``ring_node_id`` strap. The
-figures below come from run 18, the release run of release 1.0 (commit
-eda9803), whose final database is byte for byte that of run 15 (commit
-17ac022), unless another run is named.
+serving four sensors, and tells them apart by the ``ring_node_id`` strap.
+These notes describe release 1.1 (commit 45a00c2), whose release run, run 19,
+gave a final database byte for byte that of run 18, the release run of
+release 1.0, and of run 15 (commit 17ac022). The figures below come from
+run 18 unless another run is named.
 
 Hand-off views
 --------------

@@ -201,3 +201,13 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,478 um2
      - Release 1.0
+   * - 19
+     - 45a00c2 (release 1.1)
+     - release sign-off, SIGNOFF PASS, figures equal to the record
+     - +29.4 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 8,478 um2
+     - Release 1.1
