@@ -14,14 +14,14 @@ Hand-off views
 
 ``make views`` writes the views of the final layout into ``build/flow/views``
 and reads each of them back with a tool that takes it. It fails when a view
-does not load, when the LEF, the DEF, the netlist and both Liberty files do not
-carry the same ports, bit by bit and with the same directions, or when the GDS
-lacks the label of a port. It also fails when any shape of the abstract or the
-GDS lies in the keep-out, when the abstract leaves any other part of the block
-open on a layer, or when a model lacks the arcs of its mode's ports. ``make signoff`` runs it before the sign-off, and
-copies the power reports into the same folder once the power check has written
-them (``make views-power``, which fails while any of the six reports is
-missing).
+does not load, when the LEF, the DEF, the netlist and the four timing models
+do not carry the same ports, bit by bit and with the same directions, or when
+the GDS lacks the label of a port. It also fails when any shape of the
+abstract or the GDS lies in the keep-out, when the abstract leaves any other
+part of the block open on a layer, or when a model lacks the arcs of its
+mode's ports. ``make signoff`` runs it before the sign-off, and copies the
+power reports into the same folder once the power check has written them
+(``make views-power``, which fails while any of the six reports is missing).
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,9 @@ enable, so the ``func`` models hold the scan arcs as well. Written from the
 layout of run 15, the two modes' models of one corner differ by 0.34 ps at
 most in any value. The ``shift`` models are the ones written under the
 constraints of the shift (both clocks at 5 ns, ``scan_en`` at 1), and the
-chip's shift mode should load them. No model
-times ``scan_en`` itself, because each mode holds it constant: the chip must
-settle it before the first clock edge of a shift or a capture (see *Scan*).
+chip's shift mode should load them. No model times ``scan_en`` itself,
+because each mode holds it constant, so the chip must settle it before the
+first clock edge of a shift or a capture (see *Scan*).
 
 The timing models written from the layout of run 15 (commit 17ac022) give
 these latencies of the block's clock trees, from the clock pin to the
