@@ -131,31 +131,36 @@ check-placement: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early -j $(NUM_CORES)
 
-# hand-off views of the final layout, each read back by a tool that takes it
+# hand-off views of a final layout, each read back by a tool that takes it:
+# $(call write_views,RESULTS,FINAL_DEF,VIEWS,LOGS)
 VIEW_LOGS = $(BUILD)/views_logs
-VIEW_INPUTS = DB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEW_INPUTS = VIEWS=$(3) DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) DB=$(1)/6_final.odb
 
-views: final $(BUILD)/final.def
-	rm -rf $(VIEWS) $(VIEW_LOGS)
-	mkdir -p $(VIEWS) $(VIEW_LOGS)
+define write_views
+	rm -rf $(3) $(4)
+	mkdir -p $(3) $(4)
 	for mode in func shift; do \
-	  grep -v set_driving_cell constraints/$$mode.sdc > $(VIEW_LOGS)/$${mode}_model.sdc; \
+	  grep -v set_driving_cell constraints/$$mode.sdc > $(4)/$${mode}_model.sdc; \
 	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner SDC=$(VIEW_LOGS)/$${mode}_model.sdc $(VIEW_INPUTS) \
-	      $(call run_layout_script,flow/views.tcl) > $(VIEW_LOGS)/write_$${mode}_$$corner.log 2>&1 \
-	      || { tail -5 $(VIEW_LOGS)/write_$${mode}_$$corner.log; exit 1; }; \
+	    MODE=$$mode CORNER=$$corner SDC=$(4)/$${mode}_model.sdc $(VIEW_INPUTS) \
+	      $(call run_layout_script,flow/views.tcl) > $(4)/write_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(4)/write_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	for mode in func shift; do \
-	  MODE=$$mode SDC=constraints/$$mode.sdc SPEF=$(VIEWS)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
-	    $(call run_layout_script,flow/views_sdc.tcl) > $(VIEW_LOGS)/write_$$mode.log 2>&1 \
-	    || { tail -5 $(VIEW_LOGS)/write_$$mode.log; exit 1; }; \
+	  MODE=$$mode SDC=constraints/$$mode.sdc SPEF=$(3)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
+	    $(call run_layout_script,flow/views_sdc.tcl) > $(4)/write_$$mode.log 2>&1 \
+	    || { tail -5 $(4)/write_$$mode.log; exit 1; }; \
 	done
-	$(PYTHON_EXE) flow/handoff_gds.py $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds --design $(DESIGN) \
-	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt | tee $(VIEW_LOGS)/gds.log
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/final.def $(VIEWS)/$(DESIGN).def
-	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(VIEWS) --design $(DESIGN) --out $(VIEW_LOGS)/read
+	$(PYTHON_EXE) flow/handoff_gds.py $(1)/6_final.gds $(3)/$(DESIGN).gds --design $(DESIGN) \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt | tee $(4)/gds.log
+	cp $(1)/6_final.v $(3)/$(DESIGN).v
+	cp $(2) $(3)/$(DESIGN).def
+	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(3) --design $(DESIGN) --out $(4)/read
+endef
+
+views: final $(BUILD)/final.def
+	$(call write_views,$(RESULTS),$(BUILD)/final.def,$(VIEWS),$(VIEW_LOGS))
 
 # power reports of the power check, at the slow and typical corners
 views-power:
@@ -197,10 +202,13 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-signoff: views
+# release 1.1's layout and then the memory clock gating ECO on it (release 1.2), each with its own configuration
+signoff: views eco-synth eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(ECO_FINAL_CHECKS) || status=1; \
 	exit $$status
 
 include checks/checks.mk
