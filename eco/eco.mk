@@ -34,3 +34,63 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sum $(ECO_DIR)/design.json
 
 $(ECO_SYNTH_DIR)/cells.txt: $(ECO_NETLIST) flow/cell_counts.py
 	python3 flow/cell_counts.py $(ECO_NETLIST) | tee $@
+
+# the layout of release 1.2, its views and the project's checks on it; eco-final is the ECO stage
+ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/memory_gating
+ECO_DEF = $(BUILD)/eco_final.def
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_CHECKS_BUILD = build/checks_eco
+ECO_CHECK_VARS = FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DB=$(ECO_RESULTS)/6_final.odb \
+  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_BUILD=$(ECO_CHECKS_BUILD) VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-views eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
+  eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare
+
+eco-views: eco-final
+	$(call write_views,$(ECO_RESULTS),$(ECO_DEF),$(ECO_VIEWS),$(ECO_DIR)/views_logs)
+
+eco-check-layout:
+	python3 flow/check_layout.py $(ECO_DEF) --netlist $(ECO_NETLIST)
+
+# equivalence with the patched RTL, guided by the stages of its synthesis
+eco-check-equiv:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_memory_gating --netlist $(ECO_RESULTS)/6_final.v \
+	  --stages $(ECO_SYNTH_DIR)/stages --rtl $(ECO_RTL_FILES) --out $(ECO_CHECKS_BUILD)/equivalence_final
+
+eco-check-scan:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-scan-final
+
+eco-check-xprop:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-xprop-final
+
+eco-check-vt:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-vt
+
+eco-check-power:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) POWER_FLAGS="--memories counted" check-power
+
+eco-views-power:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) views-power
+
+eco-check-gating:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_memory_gating \
+	  --netlist $(ECO_RESULTS)/6_final.v --memory-clocks 14
+
+eco-clock-report:
+	for mode in func shift; do \
+	  DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(ECO_RESULTS)/6_final.spef MODE=$$mode \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,flow/clock_report.tcl) > $(ECO_DIR)/clock_report_$$mode.log 2>&1 \
+	    || exit 1; \
+	  sed -n '/^clock report/,$$p' $(ECO_DIR)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
+	done
+
+eco-abstract-trial:
+	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(ECO_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(ECO_DIR)/abstract_trial abstract-trial
+
+# the chip has integrated release 1.1's abstract, so release 1.2's must have the same pins and obstructions
+eco-abstract-compare:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/abstract_compare.py --name abstract_compare \
+	  $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
+
+ECO_FINAL_CHECKS = eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
+  eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare eco-margins
