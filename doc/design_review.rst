@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across the
 ports and corners, the clock and power plans, and the design's own hazards. A
-second review of the plan added cases D1 to D6. Each finding below was fixed in
-the plan or kept with a reason, and each names the testbench run (``+test=``)
-or flow run that covers it.
+second review of the plan added cases D1 to D6. The plan's memory clock gating
+of release 1.2 was reviewed the same way, in two passes that had the
+requirements, the plan, the kit's views and the memory wrappers and models,
+and gave R14 to R17. Each finding below was fixed in the plan or kept with a
+reason, and each names the testbench run (``+test=``), flow run or check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,49 @@ or flow run that covers it.
      - No change. The block is one level, and the 2% is its own drop from its
        M9 supply pins; the integration notes say so.
      - sign-off ``ir`` check on run 14 of the layout runs
+   * - R14
+     - A small clock gate (``ICGx1``) driving a memory clock pin directly sees
+       25 fF and the wire. Its edge is about 200 ps at TT and 300 ps at SS,
+       three times the buffer's, with 140 to 155 ps of delay at SS.
+     - high
+     - Each gate takes the place of its pin's leaf buffer and is sized to the
+       buffer's delay and edge from the kit's tables (``ICGx4``, plan section
+       Memory clock gating).
+     - sign-off ``electrical`` and ``clocks`` on the release 1.2 layout in
+       both modes; each memory clock pin's latency and edge before and after,
+       in the release 1.2 ECO run record (``make eco-margins``)
+   * - R15
+     - With the gate driving the pin, every memory clock arrives 51 to 66 ps
+       later at FF, and about 990 memory inputs lose that much hold against
+       the memories' 50 ps hold requirement. The last store of a context save
+       would be lost.
+     - high
+     - As R14. In the buffer's place the gate keeps the latency within a few
+       picoseconds, and the ECO repairs hold if the fast corner asks.
+     - sign-off ``slack`` at FF and TT on the release 1.2 layout; hold into the
+       memories before and after by class in the ECO run record; the
+       testbench on the release 1.2 netlist (sign-off ``gatesim``), with the
+       switch runs
+   * - R16
+     - The memory wrappers have no ``scan_en`` input, so a gate inside them
+       would read an undriven test enable: the RTL would stop the memory
+       clocks in shift while the layout runs them.
+     - low
+     - Each wrapper has a ``test_enable`` input, connected to ``scan_en`` at its
+       four instance sites by the same patch.
+     - sign-off ``equiv``, ``rtl`` and ``structure`` on the release 1.2 netlist;
+       the clock-gating check (every memory gate's test enable traced to
+       ``scan_en``); scan shift simulation of the release 1.2 netlist
+   * - R17
+     - The first full-load estimate (35 to 40 mW at TT) left out the tracker,
+       clocked on 64 prefetch reads and up to 8 learning writes of every
+       128-cycle row, and the statistics memory, clocked on about 22% of
+       cycles.
+     - low
+     - The estimate is restated from each pin's clocked cycles (plan section
+       Memory clock gating).
+     - power check, which prints the clocked cycles of each memory clock pin in
+       each run, against the plan's estimate
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives
