@@ -4,16 +4,17 @@
 import argparse
 import re
 
+from netlist import Unparsed, memory_clock_pins, read_netlist
 from result import fail, passed
 
 LIMIT = 0.95
 LISTED = 20
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][\w]+|\d+|\S")
 REGISTER = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_")
 GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
-DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
+OUTPUTS = ("Y", "GCLK", "Q", "QN", "H", "L", "CON", "SN")
+SCAN_ENABLE = "scan_en"
 
 UNITS = {
     "input_stage": "raw_input",
@@ -28,98 +29,6 @@ UNITS = {
     "registers": "config_registers",
     "": "top level",
 }
-
-
-class Unparsed(Exception):
-    pass
-
-
-def plain(name):
-    return name[1:] if name.startswith("\\") else name
-
-
-def statements(path):
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
-    statement = []
-    for token in TOKEN.findall(text):
-        if token == ";":
-            yield statement
-            statement = []
-        elif token == "endmodule" and not statement:
-            yield [token]
-        else:
-            statement.append(token)
-    if statement:
-        raise Unparsed(f"text after the last statement: {' '.join(statement[:6])}")
-
-
-def net_name(tokens):
-    if not tokens:
-        return ""
-    if len(tokens) == 4 and tokens[1] == "[" and tokens[3] == "]":
-        return f"{plain(tokens[0])}[{tokens[2]}]"
-    if len(tokens) == 1:
-        return plain(tokens[0])
-    return " ".join(tokens)
-
-
-def declared_bits(tokens):
-    if tokens and tokens[0] == "[":
-        close = tokens.index("]")
-        high, low = int(tokens[1]), int(tokens[3])
-        names = [plain(token) for token in tokens[close + 1:] if token != ","]
-        return [f"{name}[{bit}]" for name in names for bit in range(min(high, low), max(high, low) + 1)]
-    return [plain(token) for token in tokens if token != ","]
-
-
-def connections(tokens, instance):
-    if tokens[0] != "(" or tokens[-1] != ")":
-        raise Unparsed(f"instance {instance} has no pin list")
-    pins = {}
-    position = 1
-    while position < len(tokens) - 1:
-        if tokens[position] == ",":
-            position += 1
-            continue
-        if tokens[position] != "." or tokens[position + 2] != "(":
-            raise Unparsed(f"instance {instance} has a pin connected by position")
-        pin = tokens[position + 1]
-        depth = 1
-        end = position + 3
-        while depth:
-            depth += {"(": 1, ")": -1}.get(tokens[end], 0)
-            end += 1
-        pins[pin] = net_name(tokens[position + 3:end - 1])
-        position = end
-    return pins
-
-
-def read_netlist(path):
-    """Return (input ports, {instance: (master, {pin: net})}, {net: net it is assigned from})."""
-    inputs = set()
-    cells = {}
-    aliases = {}
-    modules = 0
-    for statement in statements(path):
-        keyword = statement[0] if statement else ""
-        if keyword == "module":
-            modules += 1
-        elif keyword == "endmodule" or not statement:
-            continue
-        elif keyword in DECLARATIONS:
-            if keyword == "input":
-                inputs.update(declared_bits(statement[1:]))
-        elif keyword == "assign":
-            equals = statement.index("=")
-            aliases[net_name(statement[1:equals])] = net_name(statement[equals + 1:])
-        elif len(statement) > 3 and re.match(r"[A-Za-z_]", keyword):
-            instance = plain(statement[1])
-            cells[instance] = (keyword, connections(statement[2:], instance))
-        else:
-            raise Unparsed(f"statement '{' '.join(statement[:6])}'")
-    if modules != 1:
-        raise Unparsed(f"{modules} modules, the check reads one flat module")
-    return inputs, cells, aliases
 
 
 def clock_source(net, inputs, drivers, aliases):
@@ -148,13 +57,59 @@ def group_of(register):
     return re.sub(r"\[\d+\]|\$_\w+$", "", register)
 
 
+def memory_gate(net, aliases, sources):
+    """Return (clock gate or None, last net) on the way back from a memory clock pin through buffers and inverters."""
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in sources:
+            break
+        instance, master, pins = sources[net]
+        if GATE.match(master):
+            return instance, net
+        net = pins.get("A", "")
+    return None, net
+
+
+def test_enable_fault(net, inputs, aliases, sources, outputs):
+    """Return why a test enable does not come from the scan enable port through buffers, or None."""
+    seen = set()
+    while net and net not in seen:
+        if net == SCAN_ENABLE and net in inputs:
+            return None
+        seen.add(net)
+        if net in aliases:
+            net = aliases[net]
+        elif net in sources and BUFFER.match(sources[net][1]):
+            net = sources[net][2].get("A", "")
+        else:
+            break
+    if not net:
+        return "unconnected"
+    if re.match(r"\d*'[bBhHdDoO]", net):
+        return f"tied to {net}"
+    if net in inputs:
+        return f"on the port {net}"
+    if net in outputs:
+        return f"driven by {outputs[net][1]} {outputs[net][0]}"
+    return f"on {net}, which nothing drives"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True)
     parser.add_argument("--netlist", required=True, help="flat Verilog netlist")
+    parser.add_argument("--memory-clocks", type=int, metavar="COUNT",
+                        help="require exactly this many memory clock pins, each behind a gate")
     args = parser.parse_args()
 
     limit = f"limit {LIMIT:.0%} behind a clock gate"
+    if args.memory_clocks is not None:
+        limit += (f", each of {args.memory_clocks} memory clock pins behind a gate with its test enable on "
+                  f"{SCAN_ENABLE}")
     try:
         inputs, cells, aliases = read_netlist(args.netlist)
     except (OSError, ValueError, IndexError, Unparsed) as error:
@@ -162,11 +117,18 @@ def main():
 
     # drivers of clock tree nets
     drivers = {}
+    sources = {}
+    outputs = {}
     for instance, (master, pins) in cells.items():
         if GATE.match(master) and "GCLK" in pins and "CLK" in pins:
             drivers[pins["GCLK"]] = (1, pins["CLK"])
+            sources[pins["GCLK"]] = (instance, master, pins)
         elif (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins and "A" in pins:
             drivers[pins["Y"]] = (0, pins["A"])
+            sources[pins["Y"]] = (instance, master, pins)
+        for pin in OUTPUTS:
+            if pins.get(pin):
+                outputs[pins[pin]] = (instance, master)
 
     counts = {}
     ungated = {}
@@ -203,10 +165,45 @@ def main():
     if len(ungated) > LISTED:
         print(f"ungated: {len(ungated) - LISTED} more groups")
 
+    # memory clock pins
+    memory_pins = memory_clock_pins(cells)
+    ungated_pins = []
+    faults = []
+    for memory, clock, net, _ in memory_pins:
+        gate, last = memory_gate(net, aliases, sources)
+        if gate is None:
+            _, port, _ = clock_source(net, inputs, drivers, aliases)
+            source = f"clock {port}" if port else f"reaches {last or 'nothing'}, no clock port"
+            ungated_pins.append(f"{memory}/{clock} (net {net or 'unconnected'}, {source})")
+            continue
+        pins = cells[gate][1]
+        if clock_source(pins.get("CLK", ""), inputs, drivers, aliases)[1] is None:
+            faults.append(f"gate {gate} of {memory}/{clock}: its clock reaches no clock port")
+        fault = test_enable_fault(pins.get("SE", ""), inputs, aliases, sources, outputs)
+        if fault:
+            faults.append(f"gate {gate} of {memory}/{clock}: test enable {fault}")
+
+    behind = len(memory_pins) - len(ungated_pins)
+    judged = "" if args.memory_clocks is not None else " (not judged)"
+    print(f"memory clock pins: {behind} of {len(memory_pins)} behind a gate{judged}")
+    for pin in ungated_pins:
+        print(f"ungated memory clock: {pin}")
+    for fault in faults:
+        print(f"memory clock {fault}")
+
     share = gated / registers
-    figure = f"{share:.1%} gated ({gated} of {registers} registers)"
-    if share < LIMIT:
-        fail(args.name, figure, limit)
+    figure = f"{share:.1%} gated ({gated} of {registers} registers), memory clock pins {behind} of {len(memory_pins)}"
+    misses = []
+    if args.memory_clocks is not None:
+        if len(memory_pins) != args.memory_clocks:
+            misses.append(f"{len(memory_pins)} memory clock pins, not {args.memory_clocks}")
+        if ungated_pins:
+            misses.append(f"{len(ungated_pins)} of {len(memory_pins)} memory clock pins ungated, "
+                          f"first {ungated_pins[0]}")
+        if faults:
+            misses.append(f"{len(faults)} memory clock gate faults, first {faults[0]}")
+    if share < LIMIT or misses:
+        fail(args.name, "; ".join(misses + [figure]), limit)
     passed(args.name, figure)
 
 

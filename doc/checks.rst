@@ -300,6 +300,29 @@ gate, behind two gates, all registers, share) and lists the ungated registers
 by group with their clock port. The reason for each ungated group is given in
 the specification, under *Clock gating*.
 
+The check also follows every memory clock pin (``rclk`` and ``wclk`` of each
+``fakeregfile``, ``clk`` of each ``fakeram``, found by master and never by
+instance name) back through buffers and inverters. The pin is behind a gate
+when that path ends on the ``GCLK`` of an ``ICG`` cell. The gate's test
+enable must then reach the ``scan_en`` port through buffers alone, and its
+clock must reach a clock port. The check prints ``memory clock pins: N of M
+behind a gate`` and lists every ungated pin and every gate whose test enable
+is tied, undriven or driven by other logic.
+
+With ``--memory-clocks COUNT`` these become requirements. The check then fails
+unless the netlist has exactly COUNT memory clock pins, each behind a gate
+whose test enable comes from ``scan_en`` and whose clock comes from a clock
+port. Without the option the count is reported and changes no verdict, as in
+release 1.1, whose 14 memory clock pins are driven by leaf buffers of the
+register tree and none is behind a gate.
+
+The tests read a small netlist with 14 memory clock pins behind gates, one of
+them ahead of a leaf buffer, which passes. The same netlist with the leaf
+buffers of release 1.1 passes without the option and fails with it. With the
+option, the check also fails one pin left on its buffer, a test enable tied
+low, undriven or taken from a port other than ``scan_en``, and a memory clock
+trunk driven by logic.
+
 Hand-off views
 --------------
 

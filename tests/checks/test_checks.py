@@ -335,6 +335,62 @@ def test_clock_gating_fails_without_its_netlist(tmp_path):
     assert_fail(check("clock_gating.py", "--name", "gating", "--netlist", str(tmp_path / "absent.v")), "not run")
 
 
+# memory clock pins behind a gate
+
+def gate_replaced_by_buffer(text):
+    return text.replace("ICGx4_ASAP7_75t_L memory_clock_gate_9 (.CLK(memory_trunk), .ENA(context_enable_1), "
+                        ".SE(scan_leaf), .GCLK(memory_clock_9));",
+                        "BUFx4_ASAP7_75t_L memory_clock_buffer_9 (.A(memory_trunk), .Y(memory_clock_9));")
+
+
+def scan_enable_tied_low(text):
+    return text.replace(".ENA(tracker_enable), .SE(scan_leaf)", ".ENA(tracker_enable), .SE(1'b0)")
+
+
+def scan_enable_undriven(text):
+    return text.replace(".ENA(context_enable_2), .SE(scan_leaf)", ".ENA(context_enable_2), .SE(scan_floating)")
+
+
+def scan_enable_from_logic(text):
+    return text.replace(".ENA(statistics_enable), .SE(scan_leaf)", ".ENA(statistics_enable), .SE(statistics_enable)")
+
+
+def trunk_from_logic(text):
+    return text.replace("BUFx16f_ASAP7_75t_L memory_clock_trunk_0 (.A(clock_root), .Y(memory_trunk));",
+                        "AND2x2_ASAP7_75t_L memory_clock_trunk_0 (.A(clock_root), .B(rst_n), .Y(memory_trunk));")
+
+
+@pytest.mark.parametrize("case, count, doctor, words", [
+    ("memory_gates", "14", None, ""),
+    ("memory_gates", None, None, ""),
+    ("memory_buffers", None, None, ""),
+    ("memory_buffers", "14", None, "14 of 14 memory clock pins ungated, first buffers.buffers[0].memory.memory/rclk "
+                                   "(net memory_clock_0, clock clk)"),
+    ("memory_gates", "14", gate_replaced_by_buffer, "1 of 14 memory clock pins ungated, first "
+                                                    "switch_control.memories[1].memory.memory/clk"),
+    ("memory_gates", "14", scan_enable_tied_low, "gate memory_clock_gate_12 of tracker.memory.memory/clk: "
+                                                 "test enable tied to 1'b0"),
+    ("memory_gates", "14", scan_enable_undriven, "test enable on scan_floating, which nothing drives"),
+    ("memory_gates", "14", scan_enable_from_logic, "test enable on the port enable_in[13]"),
+    ("memory_gates", "14", trunk_from_logic, "14 memory clock gate faults, first gate memory_clock_gate_0 of "
+                                             "buffers.buffers[0].memory.memory/rclk: its clock reaches no clock port"),
+    ("memory_gates", "13", None, "14 memory clock pins, not 13"),
+])
+def test_clock_gating_memory_clocks(tmp_path, case, count, doctor, words):
+    with open(os.path.join(CASES, f"gating/{case}.v")) as handle:
+        text = handle.read()
+    netlist = tmp_path / f"{case}.v"
+    netlist.write_text(doctor(text) if doctor else text)
+    options = ["--memory-clocks", count] if count else []
+    outcome = check("clock_gating.py", "--name", "gating", "--netlist", str(netlist), *options)
+    behind = "0" if case == "memory_buffers" else ("13" if doctor is gate_replaced_by_buffer else "14")
+    assert f"memory clock pins {behind} of 14" in outcome[1], outcome[1]
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+
+
 # hand-off views read back
 
 SAMPLE = "views_sample"
