@@ -181,30 +181,81 @@ count as not annotated (109 of 203,018 pins), which changes no figure because
 those nets toggle at the clock's rate.
 
 Standard-cell power is the sum of the clock, sequential and combinational
-groups. The memories form the macro group, which is reported and left out of
-the ratios.
+groups. The memories form the macro group. Whole-block power is the report's
+total, memories included, and is an estimate because the memories have
+typical views only.
 
 .. list-table::
    :header-rows: 1
 
    * - ratio, at each corner
      - limit
-   * - idle over workload
+     - judged
+   * - idle over workload, standard cells
      - 15%
-   * - quarter over workload
+     - always
+   * - quarter over workload, standard cells
      - 40%
+     - always
+   * - idle over workload, whole block
+     - 15%
+     - with ``--memories counted``
+   * - quarter over workload, whole block
+     - 40%
+     - with ``--memories counted``
 
-The check fails when a ratio misses at either corner, when the annotated share
-of any run at any corner is under 95%, and when a report, a group row, a figure,
-the pin count, the window or the list of libraries is missing or cannot be
-read. A report that read libraries of another corner, or whose groups do not
-add up to its total, fails as unread.
+Release 1.1 leaves the memories' clock pins running on every cycle, so its
+whole-block ratios are printed but not judged. Release 1.2 gates them and runs
+the check with ``--memories counted``.
+
+The check fails when a judged ratio misses at either corner, when the
+annotated share of any run at any corner is under 95%, and when a report, a
+group row, a figure, the pin count, the window or the list of libraries is
+missing or cannot be read. A report that read libraries of another corner, or
+whose groups do not add up to its total, fails as unread.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each run's activity file also gives the activity of the 14 memory clock pins
+(``rclk`` and ``wclk`` of each ``fakeregfile``, ``clk`` of each ``fakeram``),
+found by their masters in the final netlist. For each pin, the net on the pin
+and the net on its port's enable (``ren_in``, ``wen_in`` or ``ce_in``) are
+taken by the netlist's own names, and ``RUN.clocks`` records the pin net's
+toggle count and the enable net's time at 1 and at X within the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from
+   * - cycles in the window
+     - window length over the 0.909 ns period
+   * - clocked cycles
+     - rising edges at the pin, half the pin net's toggles rounded up
+   * - enable high
+     - the enable net's time at 1 over the period
+
+Release 1.1 clocks every pin on every cycle of the window. A gate that opens
+on the port's enable clocks the pin only in the cycles with the enable high,
+so on release 1.1 the enable-high figures estimate the clocked cycles of the
+gated design. An enable that is unknown for part of the window is noted
+beside its pin. The check fails when a run's ``RUN.clocks`` is missing, holds
+a line that it cannot read, lacks one of the 14 pins or gives one twice, or
+has another window or other pins than the power reports.
+
+The tests read release 1.1's reports and memory clock activity, typed in from
+its power check. They pass as release 1.1 is checked and fail with
+``--memories counted``, at 67.0% idle and 78.2% quarter of the whole block at
+TT. Broken activity files fail as not run.
 
 For each corner and run, ``build/checks/power/CORNER/RUN.report`` gives the
 power of each group split into internal, switching and leakage power, the
-standard-cell total, the annotated share and the two ratios of that corner.
-The layout tool's own output is beside it in ``RUN.power``. The check prints a
-summary table of all six reports ahead of its ``PASS`` or ``FAIL`` line.
+standard-cell and whole-block totals, the annotated share, the four ratios of
+that corner and the run's memory clock table. The layout tool's own output is
+beside it in ``RUN.power``. The check prints a summary table of all six
+reports and the memory clock table of each run ahead of its ``PASS`` or
+``FAIL`` line.
 
 Comparison with the sign-off power group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

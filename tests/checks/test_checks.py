@@ -2,6 +2,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -172,12 +173,15 @@ def test_scan_shift_fails_without_its_record(tmp_path):
 
 CORNER_LIBRARIES = {"slow": "SS", "typical": "TT"}
 SOUND_POWER = {"workload": 10.0, "idle": 1.0, "quarter": 3.0}
+WINDOWS = {"workload": "28755 120734", "idle": "11716 17169", "quarter": "13578 26622"}
+# release 1.1's reports, typed in with the group figures and memory clock activity of its power check
+RELEASE_1_1 = os.path.join(CASES, "power/release_1_1")
 
 
-def power_report(corner, standard_mw, annotated=1000):
+def power_report(corner, standard_mw, annotated=1000, window=WINDOWS["workload"], memory_mw=5.0):
     tag = CORNER_LIBRARIES[corner]
     groups = [("Sequential", standard_mw / 2000), ("Combinational", standard_mw / 4000),
-              ("Clock", standard_mw / 4000), ("Macro", 0.005), ("Pad", 0.0)]
+              ("Clock", standard_mw / 4000), ("Macro", memory_mw / 1000), ("Pad", 0.0)]
     groups.append(("Total", sum(total for _, total in groups)))
     lines = [f"corner {corner}"]
     lines += [f"library /kit/asap7sc7p5t_SIMPLE_{threshold}VT_{tag}_nldm_211120.lib.gz" for threshold in ("L", "R", "SL")]
@@ -188,21 +192,26 @@ def power_report(corner, standard_mw, annotated=1000):
               "                           Power       Power       Power       Power (Watts)"]
     lines += [f"{label:<20} {total * 0.6:.5e} {total * 0.3:.5e} {total * 0.1:.5e} {total:.5e}  10.0%"
               for label, total in groups]
-    lines.append("window 28755 120734")
+    lines.append(f"window {window}")
     return "\n".join(lines) + "\n"
 
 
-def write_power_reports(folder, power=None, annotated=None):
+def write_power_reports(folder, power=None, annotated=None, memories=None):
     for corner in CORNER_LIBRARIES:
         (folder / corner).mkdir()
         for run, standard_mw in SOUND_POWER.items():
             standard_mw = (power or {}).get((corner, run), standard_mw)
             count = (annotated or {}).get((corner, run), 1000)
-            (folder / corner / f"{run}.power").write_text(power_report(corner, standard_mw, count))
+            memory_mw = (memories or {}).get(run, 5.0)
+            (folder / corner / f"{run}.power").write_text(power_report(corner, standard_mw, count, WINDOWS[run],
+                                                                       memory_mw))
+    for run in SOUND_POWER:
+        with open(os.path.join(RELEASE_1_1, f"{run}.clocks")) as handle:
+            (folder / f"{run}.clocks").write_text(handle.read())
 
 
-def check_power_reports(folder):
-    return check("power_ratio.py", "--name", "power", "--out", str(folder), "--reports")
+def check_power_reports(folder, *options):
+    return check("power_ratio.py", "--name", "power", "--out", str(folder), "--reports", *options)
 
 
 @pytest.mark.parametrize("power, annotated, words", [
@@ -228,7 +237,7 @@ def test_power_ratio_limits_at_each_corner(tmp_path, power, annotated, words):
     ("typical", "quarter", "Combinational        4.50000e-04", "Combinational        -nan", "unparsed Combinational"),
     ("slow", "idle", "_SS_nldm", "_TT_nldm", "not of the SS corner"),
     ("typical", "workload", "corner typical", "corner slow", "not the typical"),
-    ("slow", "quarter", "window 28755 120734", "", "no window"),
+    ("slow", "quarter", "window 13578 26622", "", "no window"),
     ("typical", "idle", "pins 1000 annotated 1000", "", "no pin count"),
     ("slow", "workload", "memory library /kit/fakeram_256x64.lib", "", "memories' views"),
     ("typical", "workload", "Pad                  0.00000e+00 0.00000e+00 0.00000e+00 0.00000e+00",
@@ -247,6 +256,67 @@ def test_power_ratio_fails_without_a_report(tmp_path):
     write_power_reports(tmp_path)
     (tmp_path / "typical" / "idle.power").unlink()
     assert_fail(check_power_reports(tmp_path), "not run")
+
+
+# the memories counted in the whole block's ratios, and the memory clock activity
+
+@pytest.mark.parametrize("memories, words", [
+    ("reported", ""),
+    ("counted", "over the limit at slow idle whole block 71.7%, slow quarter whole block 81.3%, "
+                "typical idle whole block 67.0%, typical quarter whole block 78.2%"),
+])
+def test_power_ratio_counts_the_memories_of_release_1_1(tmp_path, memories, words):
+    shutil.copytree(RELEASE_1_1, tmp_path, dirs_exist_ok=True)
+    outcome = check_power_reports(tmp_path, "--memories", memories)
+    if words:
+        assert_fail(outcome, words)
+        assert "whole block (estimate) slow idle 71.7%" in outcome[1], outcome[1]
+    else:
+        assert_pass(outcome)
+    report = (tmp_path / "typical" / "idle.report").read_text()
+    assert re.search(r"^idle over workload, whole block \(estimate\) +67\.03%", report, re.M), report
+    assert re.search(r"^tracker\.memory\.memory/clk +memory_clock_12 +5999 +5999 +100\.0%$", report, re.M), report
+    assert "memory clocks of the idle run, 5999 cycles in the window 11716 to 17169 ns" in report, report
+
+
+@pytest.mark.parametrize("memories, words", [
+    ({"workload": 10.0, "idle": 0.4, "quarter": 0.9}, ""),
+    ({"workload": 10.0, "idle": 2.2, "quarter": 0.9}, "slow idle whole block 16.0%"),
+    ({"workload": 10.0, "idle": 0.4, "quarter": 6.0}, "typical quarter whole block 45.0%"),
+])
+def test_power_ratio_whole_block_limits(tmp_path, memories, words):
+    write_power_reports(tmp_path, memories=memories)
+    outcome = check_power_reports(tmp_path, "--memories", "counted")
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+        assert "whole block (estimate) slow idle 7.0%, quarter 19.5% of 20.00 mW" in outcome[1], outcome[1]
+
+
+@pytest.mark.parametrize("run, old, new, words", [
+    ("idle", "clock tracker.memory.memory/clk net memory_clock_12 toggles 11998 enable net5096 high 5452737 "
+             "unknown 0\n", "", "13 memory clock pins, not 14"),
+    ("workload", "toggles 202374 enable _13125_ high 90160834", "toggles 202374 enable _13125_ high 9.0e7",
+     "unparsed line 'clock buffers.buffers[0].memory.memory/rclk"),
+    ("quarter", "window 13578 26622\n", "", "no window"),
+    ("quarter", "window 13578 26622", "window 13578 26623", "the window is not that of the quarter power reports"),
+    ("workload", "clock zone_statistics.memory.memory/clk net memory_clock_13 toggles 202374",
+     "clock tracker.memory.memory/clk net memory_clock_13 toggles 202374", "the pin tracker.memory.memory/clk is given twice"),
+])
+def test_power_ratio_fails_broken_memory_clock_activity(tmp_path, run, old, new, words):
+    write_power_reports(tmp_path)
+    activity = tmp_path / f"{run}.clocks"
+    text = activity.read_text()
+    assert old in text
+    activity.write_text(text.replace(old, new, 1))
+    assert_fail(check_power_reports(tmp_path), words)
+
+
+def test_power_ratio_fails_without_memory_clock_activity(tmp_path):
+    write_power_reports(tmp_path)
+    (tmp_path / "quarter.clocks").unlink()
+    assert_fail(check_power_reports(tmp_path, "--memories", "counted"), "not run")
 
 
 def test_power_ratio_fails_without_the_final_layout(tmp_path):
