@@ -58,17 +58,22 @@ check-scan-final:
 	$(CHECK_TOOLS) python3 checks/scan_shift.py --name scan_shift_final --netlist $(FINAL_NETLIST) \
 	  --chains $(SCAN_RECORD) --out $(CHECKS_BUILD)/scan_final
 
+# Release 1.1 reports the memories beside the standard-cell ratios and counts the memory clock pins behind a gate.
+# Release 1.2 holds both to their limits with POWER_FLAGS="--memories counted" and GATING_FLAGS="--memory-clocks 14".
+POWER_FLAGS ?=
+GATING_FLAGS ?=
+
 # idle and quarter-load power, and the threshold mix
 check-power:
 	$(CHECK_TOOLS) python3 checks/power_ratio.py --name power_ratio --netlist $(FINAL_NETLIST) --db $(FINAL_DB) \
-	  --spef $(FINAL_SPEF) --out $(CHECKS_BUILD)/power
+	  --spef $(FINAL_SPEF) $(POWER_FLAGS) --out $(CHECKS_BUILD)/power
 
 check-vt:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/vt_share.py --name slvt_share --design $(FINAL_NETLIST)
 
-# registers behind a clock gate
+# registers and memory clock pins behind a clock gate
 check-gating:
-	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating --netlist $(FINAL_NETLIST)
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating --netlist $(FINAL_NETLIST) $(GATING_FLAGS)
 
 # each check seen to fail on a bad input
 test-checks:

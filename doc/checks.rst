@@ -38,7 +38,8 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
    * - ``check-power``
      - ``power_ratio.py``
      - final netlist, database and SPEF
-     - idle 15%, quarter 40% of the workload, at SS and at TT
+     - idle 15%, quarter 40% of the workload, at SS and at TT, for the
+       standard cells and, with ``--memories counted``, for the whole block
    * - ``check-vt``
      - ``vt_share.py``
      - final netlist
@@ -46,10 +47,14 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
    * - ``check-gating``
      - ``clock_gating.py``
      - final netlist
-     - at least 95% of the registers behind a clock gate
+     - at least 95% of the registers behind a clock gate and, with
+       ``--memory-clocks 14``, every memory clock pin
 
 ``check-xprop-final``, ``check-equiv-final`` and ``check-scan-final`` run the
-same checks on the final netlist. ``make test-checks`` runs the tests in
+same checks on the final netlist. Release 1.1 runs ``check-power`` and
+``check-gating`` as they are. Release 1.2 adds ``--memories counted`` to the
+power check (``POWER_FLAGS``) and ``--memory-clocks 14`` to the gating check
+(``GATING_FLAGS``), which hold the memories to its limits. ``make test-checks`` runs the tests in
 ``tests/checks/``, which give each script a sound input that must pass and a
 broken or missing one that must fail. Their small sample inputs are in
 ``tests/cases/checks/``.
