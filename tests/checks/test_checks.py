@@ -700,3 +700,37 @@ def test_abstract_trial_needs_the_keepout_open(tmp_path, filled):
 
 def test_abstract_trial_fails_without_its_abstract(tmp_path):
     assert_fail(abstract_trial(tmp_path / "absent.lef", tmp_path / "trial"), "not run")
+
+
+# release 1.2's abstract against release 1.1's
+
+ABSTRACT = os.path.join(CASES, "abstract_compare", "block.lef")
+
+
+@pytest.mark.parametrize("old, new, words", [
+    (None, None, ""),
+    ("RECT  10.008 0 10.032 0.084", "RECT  10.008 0 10.032 0.096", "pin clk differs"),
+    ("DIRECTION OUTPUT", "DIRECTION INOUT", "pin data_out[0] differs"),
+    ("data_out[0]", "data_out[1]", "pin data_out[0] is missing"),
+    ("RECT  0.000 8.000 18.000 10.000 ;\n  END", "RECT  0.000 8.000 20.000 10.000 ;\n  END",
+     "obstructions: 1 shapes removed, 1 added"),
+    ("SIZE 20.000 BY 10.000", "SIZE 20.000 BY 12.000", "SIZE"),
+    ("    LAYER M1 ;\n", "    LAYER M1 ;\n     SPACING 0.1 ;\n", "unparsed"),
+])
+def test_abstract_compare(tmp_path, old, new, words):
+    other = tmp_path / "other.lef"
+    text = open(ABSTRACT).read()
+    if old:
+        assert old in text
+        text = text.replace(old, new)
+    other.write_text(text)
+    outcome = check("abstract_compare.py", "--name", "abstract_compare", ABSTRACT, str(other))
+    if old:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+
+
+def test_abstract_compare_fails_without_an_abstract(tmp_path):
+    outcome = check("abstract_compare.py", "--name", "abstract_compare", ABSTRACT, str(tmp_path / "absent.lef"))
+    assert_fail(outcome, "not run")
