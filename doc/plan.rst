@@ -892,6 +892,253 @@ the reset or a crossing. They are on ``clk`` unless stated.
        must sample on every edge, and the acknowledge is part of the unit
        gate's enable.
 
+Memory clock gating
+-------------------
+
+Release 1.1 clocks the ten memories on every cycle. Their Liberty views charge
+1.345 pJ on each clock edge, rising and falling, whatever the chip enable
+does, so the 14 clock pins draw 41.4 mW at 1.1 GHz and the whole block idles
+at about two thirds of its full-load power. Release 1.2 gates each memory
+clock pin on the enable that the port already has, as an ECO on release 1.1's
+routed database, and keeps the outline, pins, abstract and placement that the
+chip has integrated.
+
+In the RTL each memory wrapper holds one ``clock_gate`` for each clock pin and
+has a ``test_enable`` input, which is connected to ``scan_en`` where the wrapper
+is instanced. The enables are low whenever a memory is not accessed, so no
+other logic changes. A memory that is not clocked keeps its read data, and
+every read is used on the edge after it, so the output is that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory clock pin
+     - gate in the RTL
+     - enable
+     - test enable
+   * - ``rclk`` of line buffer ``k`` (4)
+     - ``buffers.buffers[k].memory.read_gate``
+     - ``read_enable`` of buffer ``k``: a word read of the window, or a
+       transfer read of the pair that holds ``k``
+     - ``scan_en``
+   * - ``wclk`` of line buffer ``k`` (4)
+     - ``buffers.buffers[k].memory.write_gate``
+     - ``port_write[k]``: an input write, a write-back of the centre row or a
+       transfer write
+     - ``scan_en``
+   * - ``clk`` of context memory ``k`` (4)
+     - ``switch_control.memories[k].memory.gate``
+     - ``memory_enable`` of bank ``k``
+     - ``scan_en``
+   * - ``clk`` of the tracker memory
+     - ``tracker.memory.gate``
+     - ``memory_enable``
+     - ``scan_en``
+   * - ``clk`` of the statistics memory
+     - ``zone_statistics.memory.gate``
+     - ``port_enable``
+     - ``scan_en``
+
+In the layout each gate takes the place of its pin's leaf buffer
+(``memory_clock_buffer_N``, a ``BUFx4_ASAP7_75t_L`` on the memory trunk, see
+Clock tree), so that the leaf net and the wire to the pin stay as they are. The
+gate must drive the pin's 25.2 fF with the buffer's delay and edge. The table
+gives both from the kit's tables at the leaf's input slew in release 1.1 (82,
+70 and 65 ps at SS, TT and FF, from sign-off's parasitics) and its load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - SS delay rise/fall, ps
+     - SS edge rise/fall, ps
+     - TT delay rise/fall, ps
+     - TT edge rise/fall, ps
+     - FF delay rise/fall, ps
+     - FF edge rise/fall, ps
+   * - ``BUFx4_ASAP7_75t_L``
+     - 76 / 78
+     - 82 / 63
+     - 53 / 56
+     - 54 / 45
+     - 40 / 43
+     - 40 / 35
+   * - ``ICGx1_ASAP7_75t_L``
+     - 148 / 123
+     - 293 / 207
+     - 96 / 88
+     - 189 / 148
+     - 68 / 66
+     - 134 / 113
+   * - ``ICGx2_ASAP7_75t_L``
+     - 88 / 79
+     - 150 / 107
+     - 59 / 57
+     - 97 / 76
+     - 42 / 43
+     - 70 / 59
+   * - ``ICGx3_ASAP7_75t_L``
+     - 71 / 68
+     - 103 / 74
+     - 48 / 49
+     - 67 / 53
+     - 35 / 37
+     - 48 / 41
+   * - ``ICGx4_ASAP7_75t_L``
+     - 64 / 63
+     - 79 / 58
+     - 44 / 46
+     - 52 / 42
+     - 33 / 35
+     - 38 / 32
+   * - ``ICGx5_ASAP7_75t_L``
+     - 61 / 63
+     - 67 / 50
+     - 43 / 45
+     - 44 / 36
+     - 32 / 35
+     - 32 / 28
+   * - ``ICGx4DC_ASAP7_75t_L``
+     - 54 / 52
+     - 78 / 56
+     - 36 / 38
+     - 50 / 39
+     - 26 / 29
+     - 36 / 30
+   * - ``ICGx8DC_ASAP7_75t_L``
+     - 40 / 42
+     - 42 / 31
+     - 27 / 31
+     - 27 / 22
+     - 20 / 24
+     - 20 / 17
+
+``ICGx4_ASAP7_75t_L`` is chosen: its edge is within 3 ps of the buffer's at
+every corner, and its delay is 7 to 12 ps shorter, so each memory is clocked
+that much earlier. That gives the memory inputs a few picoseconds more hold
+margin and costs paths into a memory as much setup, against a worst setup
+margin into a memory of 287 ps. ``ICGx3`` matches the delay better but has an
+edge 21 ps slower at SS, and the small ``ICGx1`` would give edges three times
+the buffer's (R14). The gate is 1.13 um wide against the buffer's 0.38 um; the
+fill around each leaf buffer gives the room, so no other cell moves. The gate's
+enable meets its setup at the gate's clock pin, which the clock reaches before
+the memory pin by the gate's delay.
+
+Each pin is clocked in the cycles in which its enable is high. The table gives
+those cycles in release 1.1's power runs, from the enable nets' high time in
+the activity of its final netlist (the project's power check prints them with
+the clocked cycles of each pin). Release 1.1 clocks every pin in every cycle of
+each window: 101,187 cycles of ``workload``, 5,999 of ``idle`` and 14,350 of
+``quarter``. These counts are the estimate of the clocked cycles of release
+1.2, which the power check measures on its netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory clock pin
+     - ``workload``
+     - ``idle``
+     - ``quarter``
+   * - ``rclk`` of each line buffer (4)
+     - 99,187 (98.0%)
+     - 0
+     - 3,579
+   * - ``wclk`` of line buffers 0 to 3
+     - 49,909, 49,920, 49,914, 49,920 (49.3%)
+     - 0
+     - 1,787 to 1,792
+   * - ``clk`` of context memories 0 to 3
+     - 1,280, 1,536, 1,536, 1,280 (1.3%)
+     - 0
+     - 0
+   * - ``clk`` of the tracker memory
+     - 50,425 (49.8%)
+     - 5,999 (100%)
+     - 1,798
+   * - ``clk`` of the statistics memory
+     - 21,124 (20.9%)
+     - 0
+     - 756
+   * - all 14 pins
+     - 673,592 of 1,416,618 (47.5%)
+     - 5,999 of 83,986
+     - 24,030 of 200,900
+
+The line buffers are read on nearly every cycle of a band and written on half
+of them, the tracker serves 64 prefetch reads and up to 8 learning writes in
+every 128-cycle row, and the context memories are clocked only during the
+switches. The tracker's chip enable stays high through ``idle``: its register
+``memory_enable`` keeps the value of the last row, because the tracker's own
+unit gate closes with the register set. Gating on the chip enable therefore
+saves nothing for the tracker while the block is idle. The register is
+harmless to the function, and the idle target is met with it, so the patch
+leaves it as it is.
+
+The memories' power follows from these counts. Their Liberty views charge
+1.345 pJ on each clock edge and 128.9 uW of leakage a macro, so a pin clocked
+on every cycle at 1.1 GHz draws 2.96 mW. Scaling release 1.1's memory power in
+each run by the clocked share of each pin, with the switching and leakage
+power kept, gives the estimate below (typical views at both corners). The
+standard cells are taken as in release 1.1, since the ECO adds 14 gates and
+removes 14 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - run
+     - memories, mW
+     - whole block, mW
+     - ratio to ``workload``
+     - limit
+   * - TT
+     - ``workload``
+     - 21.2
+     - 43.2
+     - \-
+     - \-
+   * - TT
+     - ``idle``
+     - 4.25
+     - 5.06
+     - 11.7%
+     - 15%
+   * - TT
+     - ``quarter``
+     - 6.62
+     - 14.2
+     - 33.0%
+     - 40%
+   * - SS
+     - ``workload``
+     - 21.2
+     - 39.6
+     - \-
+     - \-
+   * - SS
+     - ``idle``
+     - 4.25
+     - 5.45
+     - 13.8%
+     - 15%
+   * - SS
+     - ``quarter``
+     - 6.62
+     - 13.3
+     - 33.7%
+     - 40%
+
+The sign-off command adds the specification's SRAM power for IR analysis
+(14.6 mW for the ten memories) to the Liberty power of the memories. Its
+``macro_power_mw`` of the workload is therefore estimated at 35.8 mW and its
+``power_mw`` at 57.8 mW, where release 1.1 gave 57.5 and 79.3 mW. The
+configuration of release 1.2 holds both to the estimate plus 5%: 37.6 and
+60.7 mW.
+
+The idle ratio at SS has the least margin, 1.2 points, because of the tracker.
+Closing the tracker's enable with its unit gate would bring idle to about 4.9%
+at TT and 6.3% at SS.
+
 Test
 ----
 

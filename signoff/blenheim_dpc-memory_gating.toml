@@ -86,3 +86,12 @@ mode = "func"
 # the steady band stream, after the clear sweep and configuration; the project's power check uses the same window
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the workload's power as the plan estimates it for release 1.2, plus 5%
+[[goal]]
+figure = "power_mw"
+max = 60.7
+
+[[goal]]
+figure = "macro_power_mw"
+max = 37.6
