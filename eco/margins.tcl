@@ -17,6 +17,8 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 
 # The constraints count port budgets from the built tree, as the sign-off does, and then the parasitics are read.
+# With no layout database the memories count among the tree's sinks, so the reference pin of the port budgets is
+# another register than the sign-off's, and port paths can move by a picosecond or two. No port reaches a memory.
 set_cmd_units -time ps -capacitance fF
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
