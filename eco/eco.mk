@@ -43,7 +43,7 @@ ECO_CHECKS_BUILD = build/checks_eco
 ECO_CHECK_VARS = FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DB=$(ECO_RESULTS)/6_final.odb \
   FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_BUILD=$(ECO_CHECKS_BUILD) VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-views eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
+.PHONY: eco-picture eco-views eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
   eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare
 
 eco-views: eco-final
@@ -94,3 +94,8 @@ eco-abstract-compare:
 
 ECO_FINAL_CHECKS = eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
   eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare eco-margins
+
+# runs/memory_gating.png is generated here from the ECO's DEF, with the 14 memory clock gates framed
+eco-picture: flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(ECO_DEF) --lef $(PICTURE_LEFS) --image runs/memory_gating.png --width 1000 \
+	  --mark 'memory_clock_gate_*' --mark-label "memory clock gates (14)" > $(ECO_DIR)/picture.log
