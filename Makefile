@@ -205,6 +205,7 @@ signoff: views
 
 include checks/checks.mk
 include flow/trial.mk
+include eco/stage.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
