@@ -38,3 +38,20 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_final.sum
 # the DEF keeps the routing obstructions that the final report drops
 $(BUILD)/eco_final.def: $(ECO_RESULTS)/6_final.odb flow/write_def.tcl
 	DB=$< DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(ECO_LOGS)/write_def.log 2>&1
+
+# setup, hold and memory clocks of release 1.1 and of the variant, one mode and corner a session
+.PHONY: eco-timing
+
+eco-timing: $(ECO_RESULTS)/6_final.odb
+	for variant in base $(ECO_VARIANT); do \
+	  for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	      log=$(ECO_LOGS)/timing_$${variant}_$${mode}_$$corner.log; \
+	      results=$(BUILD)/results/asap7/$(DESIGN)/$$variant; \
+	      MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc DB=$$results/6_final.odb SPEF=$$results/6_final.spef \
+	        PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,eco/corner_timing.tcl) > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	      grep "^$$mode $$corner" $$log | sed "s/^/$$variant /"; \
+	    done; \
+	  done; \
+	done
