@@ -19,30 +19,32 @@ ECO_ENV = BASE_DB=$(RESULTS)/6_final.odb BASE_SDC=$(RESULTS)/6_final.sdc BASE_SP
 
 .PHONY: eco-final
 
-eco-final: $(ECO_RESULTS)/6_final.odb $(BUILD)/eco_final.def
+eco-final: $(ECO_RESULTS)/6_final.gds $(BUILD)/eco_final.def
 
+# release 1.1's final views, from the flow where they are missing
 $(ECO_INPUTS) &:
 	$(MAKE) --no-print-directory final
 
 $(STAMPS)/eco_final.sum: FORCE | $(ECO_INPUTS)
-	$(call content_stamp,$(ECO_INPUTS) eco/memory_gating.tcl flow/final_pre.tcl)
+	$(call content_stamp,$(ECO_INPUTS) eco/memory_gating.tcl flow/config.mk flow/final_pre.tcl)
 
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_final.sum
+# the GDS is written last, so that a failed step leaves it out of date
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_final.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
 	$(ECO_ENV) $(call run_layout_script,eco/memory_gating.tcl) > $(ECO_LOGS)/memory_gating.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/memory_gating.log; exit 1; }
 	grep "^memory gating:" $(ECO_LOGS)/memory_gating.log
-	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # the DEF keeps the routing obstructions that the final report drops
-$(BUILD)/eco_final.def: $(ECO_RESULTS)/6_final.odb flow/write_def.tcl
-	DB=$< DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(ECO_LOGS)/write_def.log 2>&1
+$(BUILD)/eco_final.def: $(ECO_RESULTS)/6_final.gds flow/write_def.tcl
+	DB=$(ECO_RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(ECO_LOGS)/write_def.log 2>&1
 
 # setup, hold and memory clocks of release 1.1 and of the variant, one mode and corner a session
 .PHONY: eco-timing
 
-eco-timing: $(ECO_RESULTS)/6_final.odb
+eco-timing: $(ECO_RESULTS)/6_final.gds
 	for variant in base $(ECO_VARIANT); do \
 	  for mode in func shift; do \
 	    for corner in slow typical fast; do \
