@@ -104,6 +104,19 @@ proc source_port {net} {
   return [list [[lindex [$net getBTerms] 0] getName] $inversions]
 }
 
+proc nearest_gate {gates x y} {
+  set best ""
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $gate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc lock_cells {block} {
   set status {}
   foreach inst [$block getInsts] {
@@ -159,7 +172,7 @@ set base_fill [fill_count $block]
 set base_wires [wire_signatures $block]
 report_slack "release 1.1"
 
-# memory clock pins and the leaf buffers that drive them
+# memory clock pins, the leaf buffers that drive them and the enables of their ports
 set enable_pins {rclk ren_in wclk wen_in clk ce_in}
 set memory_clock_pins {}
 set leaves {}
@@ -182,24 +195,12 @@ foreach inst [$block getInsts] {
 puts "[llength $leaves] memory clock pins, each driven by a leaf buffer of its own"
 report_memory_clocks "release 1.1" $memory_clock_pins
 
+# clock gates of release 1.1
 set existing_gates {}
 foreach inst [$block getInsts] {
   if {[library_cell $inst] ne "" && [get_property [library_cell $inst] is_clock_gate]} {
     lappend existing_gates $inst
   }
-}
-
-proc nearest_gate {gates x y} {
-  set best ""
-  foreach gate $gates {
-    lassign [$gate getLocation] gate_x gate_y
-    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $gate
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 # fill out, every cell locked
