@@ -214,6 +214,7 @@ signoff: views eco-synth eco-views
 include checks/checks.mk
 include flow/trial.mk
 include eco/eco.mk
+include eco/stage.mk
 include eco/margins.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report

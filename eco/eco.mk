@@ -36,7 +36,6 @@ $(ECO_SYNTH_DIR)/cells.txt: $(ECO_NETLIST) flow/cell_counts.py
 	python3 flow/cell_counts.py $(ECO_NETLIST) | tee $@
 
 # the layout of release 1.2, its views and the project's checks on it; eco-final is the ECO stage
-ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/memory_gating
 ECO_DEF = $(BUILD)/eco_final.def
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_CHECKS_BUILD = build/checks_eco
