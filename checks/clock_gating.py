@@ -75,15 +75,18 @@ def memory_gate(net, aliases, sources):
 
 
 def test_enable_fault(net, inputs, aliases, sources, outputs):
-    """Return why a test enable does not come from the scan enable port through buffers, or None."""
+    """Return why a test enable does not come from the scan enable port through buffers and inverter pairs, or None."""
     seen = set()
+    inversions = 0
     while net and net not in seen:
         if net == SCAN_ENABLE and net in inputs:
-            return None
+            plural = "" if inversions == 1 else "s"
+            return f"inverted from {SCAN_ENABLE} by {inversions} inverter{plural}" if inversions % 2 else None
         seen.add(net)
         if net in aliases:
             net = aliases[net]
-        elif net in sources and BUFFER.match(sources[net][1]):
+        elif net in sources and (BUFFER.match(sources[net][1]) or INVERTER.match(sources[net][1])):
+            inversions += 1 if INVERTER.match(sources[net][1]) else 0
             net = sources[net][2].get("A", "")
         else:
             break

@@ -425,6 +425,17 @@ def scan_enable_from_logic(text):
     return text.replace(".ENA(statistics_enable), .SE(scan_leaf)", ".ENA(statistics_enable), .SE(statistics_enable)")
 
 
+def scan_enable_inverted_twice(text):
+    return text.replace("BUFx3_ASAP7_75t_SL input_scan_en (.A(scan_en), .Y(scan_leaf));",
+                        "INVx2_ASAP7_75t_R scan_invert_0 (.A(scan_en), .Y(scan_inverted));\n"
+                        "  INVx6_ASAP7_75t_R scan_invert_1 (.A(scan_inverted), .Y(scan_leaf));")
+
+
+def scan_enable_inverted(text):
+    return text.replace("BUFx3_ASAP7_75t_SL input_scan_en (.A(scan_en), .Y(scan_leaf));",
+                        "INVx2_ASAP7_75t_R scan_invert_0 (.A(scan_en), .Y(scan_leaf));")
+
+
 def trunk_from_logic(text):
     return text.replace("BUFx16f_ASAP7_75t_L memory_clock_trunk_0 (.A(clock_root), .Y(memory_trunk));",
                         "AND2x2_ASAP7_75t_L memory_clock_trunk_0 (.A(clock_root), .B(rst_n), .Y(memory_trunk));")
@@ -442,6 +453,8 @@ def trunk_from_logic(text):
                                                  "test enable tied to 1'b0"),
     ("memory_gates", "14", scan_enable_undriven, "test enable on scan_floating, which nothing drives"),
     ("memory_gates", "14", scan_enable_from_logic, "test enable on the port enable_in[13]"),
+    ("memory_gates", "14", scan_enable_inverted_twice, ""),
+    ("memory_gates", "14", scan_enable_inverted, "test enable inverted from scan_en by 1 inverter"),
     ("memory_gates", "14", trunk_from_logic, "14 memory clock gate faults, first gate memory_clock_gate_0 of "
                                              "buffers.buffers[0].memory.memory/rclk: its clock reaches no clock port"),
     ("memory_gates", "13", None, "14 memory clock pins, not 13"),
