@@ -360,8 +360,9 @@ The check also follows every memory clock pin (``rclk`` and ``wclk`` of each
 ``fakeregfile``, ``clk`` of each ``fakeram``, found by master and never by
 instance name) back through buffers and inverters. The pin is behind a gate
 when that path ends on the ``GCLK`` of an ``ICG`` cell. The gate's test
-enable must then reach the ``scan_en`` port through buffers alone, and its
-clock must reach a clock port. The check prints ``memory clock pins: N of M
+enable must then reach the ``scan_en`` port through buffers and an even number
+of inverters, as the scan enable's buffer tree has them, and its clock must
+reach a clock port. The check prints ``memory clock pins: N of M
 behind a gate`` and lists every ungated pin and every gate whose test enable
 is tied, undriven or driven by other logic.
 
@@ -376,8 +377,9 @@ The tests read a small netlist with 14 memory clock pins behind gates, one of
 them ahead of a leaf buffer, which passes. The same netlist with the leaf
 buffers of release 1.1 passes without the option and fails with it. With the
 option, the check also fails one pin left on its buffer, a test enable tied
-low, undriven or taken from a port other than ``scan_en``, and a memory clock
-trunk driven by logic.
+low, undriven, taken from a port other than ``scan_en`` or turned over by a
+single inverter, and a memory clock trunk driven by logic. A test enable
+through an inverter pair passes.
 
 Hand-off views
 --------------
