@@ -942,14 +942,21 @@ every read is used on the edge after it, so the output is that of release 1.1.
 In the layout each gate takes the place of its pin's leaf buffer
 (``memory_clock_buffer_N``, a ``BUFx4_ASAP7_75t_L`` on the memory trunk, see
 Clock tree), so that the leaf net and the wire to the pin stay as they are. The
-gate must drive the pin's 25.2 fF with the buffer's delay and edge. The table
-gives both from the kit's tables at the leaf's input slew in release 1.1 (82,
-70 and 65 ps at SS, TT and FF, from sign-off's parasitics) and its load.
+gate must drive the pin's 25.2 fF with about the buffer's delay and edge. A
+gate's clock input is four times the buffer's input, and the 14 gates hang at
+the far ends of the long memory trunk, so the trunk's edge at the gates is
+slower than it was at the buffers: 104 to 126 ps at SS against 76 to 86 ps,
+from the layout tool's timer on each layout's own extraction. The table gives
+each cell's delay and edge from the kit's tables at the load of the leaf net,
+the buffer at its input edge in release 1.1 (82, 70 and 65 ps at SS, TT and
+FF) and the gates at the edge that they see (115, 102 and 98 ps). It is
+written by ``eco/gate_table.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - cell
+     - clock input, fF
      - SS delay rise/fall, ps
      - SS edge rise/fall, ps
      - TT delay rise/fall, ps
@@ -957,6 +964,7 @@ gives both from the kit's tables at the leaf's input slew in release 1.1 (82,
      - FF delay rise/fall, ps
      - FF edge rise/fall, ps
    * - ``BUFx4_ASAP7_75t_L``
+     - 0.55
      - 76 / 78
      - 82 / 63
      - 53 / 56
@@ -964,65 +972,77 @@ gives both from the kit's tables at the leaf's input slew in release 1.1 (82,
      - 40 / 43
      - 40 / 35
    * - ``ICGx1_ASAP7_75t_L``
-     - 148 / 123
-     - 293 / 207
-     - 96 / 88
+     - 2.27
+     - 149 / 126
+     - 294 / 207
+     - 97 / 91
      - 189 / 148
-     - 68 / 66
-     - 134 / 113
+     - 69 / 69
+     - 135 / 114
    * - ``ICGx2_ASAP7_75t_L``
-     - 88 / 79
+     - 2.27
+     - 90 / 83
      - 150 / 107
-     - 59 / 57
-     - 97 / 76
-     - 42 / 43
+     - 60 / 61
+     - 97 / 77
+     - 43 / 47
      - 70 / 59
    * - ``ICGx3_ASAP7_75t_L``
-     - 71 / 68
-     - 103 / 74
-     - 48 / 49
-     - 67 / 53
-     - 35 / 37
+     - 2.27
+     - 74 / 72
+     - 104 / 75
+     - 50 / 53
+     - 67 / 54
+     - 36 / 41
      - 48 / 41
    * - ``ICGx4_ASAP7_75t_L``
-     - 64 / 63
-     - 79 / 58
-     - 44 / 46
+     - 2.27
+     - 67 / 68
+     - 80 / 59
+     - 46 / 51
      - 52 / 42
-     - 33 / 35
-     - 38 / 32
+     - 34 / 39
+     - 38 / 33
    * - ``ICGx5_ASAP7_75t_L``
-     - 61 / 63
-     - 67 / 50
-     - 43 / 45
-     - 44 / 36
-     - 32 / 35
-     - 32 / 28
+     - 2.27
+     - 65 / 68
+     - 67 / 52
+     - 45 / 50
+     - 45 / 37
+     - 34 / 39
+     - 33 / 29
    * - ``ICGx4DC_ASAP7_75t_L``
-     - 54 / 52
+     - 6.17
+     - 55 / 56
      - 78 / 56
-     - 36 / 38
-     - 50 / 39
-     - 26 / 29
-     - 36 / 30
+     - 37 / 41
+     - 51 / 40
+     - 27 / 32
+     - 36 / 31
    * - ``ICGx8DC_ASAP7_75t_L``
-     - 40 / 42
-     - 42 / 31
-     - 27 / 31
-     - 27 / 22
-     - 20 / 24
-     - 20 / 17
+     - 6.17
+     - 42 / 46
+     - 43 / 32
+     - 29 / 35
+     - 28 / 23
+     - 21 / 28
+     - 20 / 18
 
-``ICGx4_ASAP7_75t_L`` is chosen: its edge is within 3 ps of the buffer's at
-every corner, and its delay is 7 to 12 ps shorter, so each memory is clocked
-that much earlier. That gives the memory inputs a few picoseconds more hold
-margin and costs paths into a memory as much setup, against a worst setup
-margin into a memory of 287 ps. ``ICGx3`` matches the delay better but has an
-edge 21 ps slower at SS, and the small ``ICGx1`` would give edges three times
-the buffer's (R14). The gate is 1.13 um wide against the buffer's 0.38 um; the
-fill around each leaf buffer gives the room, so no other cell moves. The gate's
-enable meets its setup at the gate's clock pin, which the clock reaches before
-the memory pin by the gate's delay.
+``ICGx5_ASAP7_75t_L`` is chosen. Its delay is 10 ps shorter than the buffer's
+at SS and 4 to 8 ps shorter at TT and FF, which about makes up for the slower
+trunk, and its edges are sharper than the buffer's at every corner. ``ICGx4``
+has the same clock input and edges closer to the buffer's, but reaches the
+pin 1 to 2 ps later, and hold on the memory inputs at FF is the margin that
+the slower trunk costs. The ``DC`` gates have clock inputs of 6.2 fF, which
+slow the trunk further: with ``ICGx8DC`` the worst hold at FF went negative.
+The small ``ICGx1`` would give edges three times the buffer's (R14). The gate
+is 1.4 um wide against the buffer's 0.38 um, and the fill around each leaf
+buffer gives the room, so no cell of release 1.1 moves.
+
+The gate's enable meets the gate's setup at its clock pin, which the clock
+reaches before the memory pin by the gate's delay. The enables had 307 ps of
+setup margin or more at the memory pins at SS in release 1.1, so the
+difference of about 100 ps leaves ample margin.
 
 Each pin is clocked in the cycles in which its enable is high. The table gives
 those cycles in release 1.1's power runs, from the enable nets' high time in

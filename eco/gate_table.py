@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Delay and edge of the memory clock's leaf buffer and of the clock gates that may take its place, from the
-kit's Liberty tables at the slew and load that the leaf sees, as a table for the plan."""
+kit's Liberty tables at the load of the leaf net and at the input slew that each sees, as a table for the plan."""
 
 import argparse
 import bisect
@@ -61,6 +61,13 @@ def arc_tables(cell, related_pin):
     return tables
 
 
+def pin_capacitance(cell, pin):
+    found = re.search(r"pin\s*\(\s*" + pin + r"\s*\)\s*\{[^}]*?capacitance\s*:\s*([\d.]+)", cell)
+    if not found:
+        raise SystemExit(f"no capacitance of pin {pin}")
+    return float(found.group(1))
+
+
 def lookup(table, slew, load):
     slews, loads, values = table
 
@@ -80,30 +87,39 @@ def lookup(table, slew, load):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-    parser.add_argument("--slew", nargs=3, type=float, required=True, metavar=CORNERS,
-                        help="input slew of the leaf at SS, TT and FF, in ps")
+    parser.add_argument("--buffer-slew", nargs=3, type=float, required=True, metavar=CORNERS,
+                        help="input slew of the leaf buffer at SS, TT and FF, in ps")
+    parser.add_argument("--gate-slew", nargs=3, type=float, required=True, metavar=CORNERS,
+                        help="input slew of a gate in the buffer's place at SS, TT and FF, in ps")
     parser.add_argument("--load", type=float, required=True, help="load of the leaf net, in fF")
     args = parser.parse_args()
 
     library_dir = os.path.join(args.platform, "lib/NLDM")
     rows = {}
-    for corner, slew in zip(CORNERS, args.slew):
+    inputs = {}
+    for corner, buffer_slew, gate_slew in zip(CORNERS, args.buffer_slew, args.gate_slew):
         buffers = library_text(f"{library_dir}/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_*.lib*")
         gates = library_text(f"{library_dir}/asap7sc7p5t_SEQ_LVT_{corner}_nldm_*.lib*")
-        for cell, text, pin in [(BUFFER, buffers, "A")] + [(gate, gates, "CLK") for gate in GATES]:
-            tables = arc_tables(cell_text(text, cell), pin)
+        cells = [(BUFFER, buffers, "A", buffer_slew)] + [(gate, gates, "CLK", gate_slew) for gate in GATES]
+        for cell, text, pin, slew in cells:
+            body = cell_text(text, cell)
+            tables = arc_tables(body, pin)
             figures = [lookup(tables[name], slew, args.load) for name in TABLES]
             rows.setdefault(cell, {})[corner] = figures
+            if corner == "TT":
+                inputs[cell] = pin_capacitance(body, pin)
 
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     print("   * - cell")
+    print("     - clock input, fF")
     for corner in CORNERS:
         print(f"     - {corner} delay rise/fall, ps")
         print(f"     - {corner} edge rise/fall, ps")
     for cell, by_corner in rows.items():
         print(f"   * - ``{cell}``")
+        print(f"     - {inputs[cell]:.2f}")
         for corner in CORNERS:
             rise, fall, rise_edge, fall_edge = by_corner[corner]
             print(f"     - {rise:.0f} / {fall:.0f}")
