@@ -97,4 +97,4 @@ ECO_FINAL_CHECKS = eco-check-layout eco-check-equiv eco-check-scan eco-check-xpr
 # runs/memory_gating.png is generated here from the ECO's DEF, with the 14 memory clock gates framed
 eco-picture: flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(ECO_DEF) --lef $(PICTURE_LEFS) --image runs/memory_gating.png --width 1000 \
-	  --mark 'memory_clock_gate_*' --mark-label "memory clock gates (14)" > $(ECO_DIR)/picture.log
+	  --mark '*.memory.*gate.gate' --mark-label "memory clock gates (14)" > $(ECO_DIR)/picture.log

@@ -174,6 +174,7 @@ report_slack "release 1.1"
 
 # memory clock pins, the leaf buffers that drive them and the enables of their ports
 set enable_pins {rclk ren_in wclk wen_in clk ce_in}
+set gate_instances {rclk read_gate wclk write_gate clk gate}
 set memory_clock_pins {}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -188,8 +189,13 @@ foreach inst [$block getInsts] {
     if {[llength [$leaf_net getITerms]] != 2 || ![get_property [library_cell $buffer] is_buffer]} {
       error "[get_full_name $pin] is not driven by a leaf buffer of its own"
     }
-    set enable_net [[$inst findITerm [dict get $enable_pins [[$clock_iterm getMTerm] getName]]] getNet]
-    lappend leaves [list $buffer $leaf_net $enable_net]
+    set pin_name [[$clock_iterm getMTerm] getName]
+    set enable_net [[$inst findITerm [dict get $enable_pins $pin_name]] getNet]
+
+    # the gate takes the name that synthesis gives the patched RTL's gate, so that equivalence pairs the two
+    set wrapper [regsub {\.memory$} [$inst getName] {}]
+    set gate_name "$wrapper.[dict get $gate_instances $pin_name].gate"
+    lappend leaves [list $buffer $leaf_net $enable_net $gate_name]
   }
 }
 puts "[llength $leaves] memory clock pins, each driven by a leaf buffer of its own"
@@ -209,13 +215,13 @@ set status [lock_cells $block]
 global_route -start_incremental
 
 # Each leaf buffer is replaced by a gate at its place. The gates' clock pins load the trunk four times as much
-# as the buffers did, so its edge at the far gates grows to about 125 ps at the slow corner, where ICGx4 leaves
-# the memory clock pins at 62 to 66 ps. ICGx5 has the same clock pin and keeps them under 56 ps.
+# as the buffers did, so its edge at the far gates grows to about 125 ps at the slow corner. ICGx5 has the same
+# clock pin as ICGx4 but reaches the memory pin earlier, which the memories' input hold at the fast corner needs.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set touched_nets {}
 set gates {}
 foreach leaf $leaves {
-  lassign $leaf buffer leaf_net enable_net
+  lassign $leaf buffer leaf_net enable_net gate_name
   set buffer_name [$buffer getName]
   set clock_net [[$buffer findITerm A] getNet]
   lassign [$buffer getLocation] x y
@@ -232,7 +238,6 @@ foreach leaf $leaves {
   puts "removed $buffer_name [[$buffer getMaster] getName] at [microns $block $x] [microns $block $y]"
   odb::dbInst_destroy $buffer
 
-  regsub {_buffer_} $buffer_name {_gate_} gate_name
   set gate [odb::dbInst_create $block $gate_master $gate_name]
   $gate setOrient $orient
   $gate setLocation $x $y

@@ -13,9 +13,9 @@ gds = "$eco/views/blenheim_dpc.gds"
 # release 1.1's final layout, as its DEF keeps it
 [frozen]
 start = "$flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["memory_clock_buffer_*", "FILLER_*"]
-reason = "each memory clock's leaf buffer gives its place to the clock gate of that pin, and the fill is removed and placed again around the gates"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["memory_clock_buffer_*", "*.memory.*gate.gate"]
+reason = "each memory clock pin's leaf buffer (memory_clock_buffer_N) gives its place to the clock gate of that pin, named as the patched RTL's gate; the rest of the tree is kept"
 
 [[macro]]
 name = "fakeregfile_128x64"
