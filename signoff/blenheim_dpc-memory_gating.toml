@@ -14,8 +14,8 @@ gds = "$eco/views/blenheim_dpc.gds"
 [frozen]
 start = "$flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["memory_clock_buffer_*", "*.memory.*gate.gate"]
-reason = "each memory clock pin's leaf buffer (memory_clock_buffer_N) gives its place to the clock gate of that pin, named as the patched RTL's gate; the rest of the tree is kept"
+except = ["memory_clock_buffer_*", "*.memory.*gate.gate", "*.memory.memory"]
+reason = "each memory clock pin's leaf buffer (memory_clock_buffer_N) gives its place to the clock gate of that pin, named as the patched RTL's gate, so the ten memories are clock sinks of the gates; the rest of the tree is kept"
 
 [[macro]]
 name = "fakeregfile_128x64"
