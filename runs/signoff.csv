@@ -22,3 +22,26 @@ blenheim_dpc,setup_slack_ns,0.029385
 blenheim_dpc,synth_cells,39152
 blenheim_dpc,timed_endpoints,50584
 blenheim_dpc,wire_length_um,398649
+blenheim_dpc-memory_gating,bench_band_cycles,8501
+blenheim_dpc-memory_gating,bench_idle_end_ns,17169
+blenheim_dpc-memory_gating,bench_idle_start_ns,11716
+blenheim_dpc-memory_gating,bench_pipeline_latency_cycles,11
+blenheim_dpc-memory_gating,bench_quarter_end_ns,26622
+blenheim_dpc-memory_gating,bench_quarter_start_ns,13578
+blenheim_dpc-memory_gating,bench_stripe_start_cycles,785
+blenheim_dpc-memory_gating,bench_swap_cycles,273
+blenheim_dpc-memory_gating,bench_workload_end_ns,120734
+blenheim_dpc-memory_gating,bench_workload_start_ns,28755
+blenheim_dpc-memory_gating,cell_area_um2,8480.57
+blenheim_dpc-memory_gating,core_area_um2,26301.2
+blenheim_dpc-memory_gating,die_area_um2,27655.5
+blenheim_dpc-memory_gating,excepted_endpoints,324
+blenheim_dpc-memory_gating,exceptions,10
+blenheim_dpc-memory_gating,hold_slack_ns,0.006765
+blenheim_dpc-memory_gating,max_delays_ns,0.9
+blenheim_dpc-memory_gating,period_ns,0.909
+blenheim_dpc-memory_gating,power_mw,57.5162
+blenheim_dpc-memory_gating,setup_slack_ns,0.029385
+blenheim_dpc-memory_gating,synth_cells,39145
+blenheim_dpc-memory_gating,timed_endpoints,50612
+blenheim_dpc-memory_gating,wire_length_um,398795
