@@ -717,7 +717,7 @@ def test_abstract_trial_fails_without_its_abstract(tmp_path):
 
 # release 1.2's abstract against release 1.1's
 
-ABSTRACT = os.path.join(CASES, "abstract_compare", "block.lef")
+COMPARED_ABSTRACT = os.path.join(CASES, "abstract_compare", "block.lef")
 
 
 @pytest.mark.parametrize("old, new, words", [
@@ -732,12 +732,12 @@ ABSTRACT = os.path.join(CASES, "abstract_compare", "block.lef")
 ])
 def test_abstract_compare(tmp_path, old, new, words):
     other = tmp_path / "other.lef"
-    text = open(ABSTRACT).read()
+    text = open(COMPARED_ABSTRACT).read()
     if old:
         assert old in text
         text = text.replace(old, new)
     other.write_text(text)
-    outcome = check("abstract_compare.py", "--name", "abstract_compare", ABSTRACT, str(other))
+    outcome = check("abstract_compare.py", "--name", "abstract_compare", COMPARED_ABSTRACT, str(other))
     if old:
         assert_fail(outcome, words)
     else:
@@ -745,5 +745,5 @@ def test_abstract_compare(tmp_path, old, new, words):
 
 
 def test_abstract_compare_fails_without_an_abstract(tmp_path):
-    outcome = check("abstract_compare.py", "--name", "abstract_compare", ABSTRACT, str(tmp_path / "absent.lef"))
+    outcome = check("abstract_compare.py", "--name", "abstract_compare", COMPARED_ABSTRACT, str(tmp_path / "absent.lef"))
     assert_fail(outcome, "not run")
