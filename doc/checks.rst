@@ -486,6 +486,27 @@ abstract with the keep-out open, which passes, on the same abstract with each
 layer obstructed over the whole outline as release 1.0 wrote it, which fails,
 and on a missing abstract.
 
+Abstract against release 1.1's
+------------------------------
+
+The chip has integrated release 1.1's abstract, so release 1.2's must give it
+nothing new to place or route around. ``make eco-abstract-compare`` reads both
+LEF abstracts and compares their class, origin, size and symmetry, each pin's
+direction, use and shapes (layer and rectangle, to 0.1 nm), and the set of
+obstruction shapes. It fails on any difference, on a pin that is missing or
+new, on a line of the macro that it cannot read, and on a missing abstract.
+The tests pass two equal abstracts and fail a moved pin shape, a changed
+direction, a renamed pin, a changed obstruction, a new size, an unread line
+and a missing file.
+
+The release 1.2 targets also run the other checks on the ECO's layout:
+``eco-check-layout``, ``eco-check-equiv`` (against the patched RTL, with the
+stages of its synthesis), ``eco-check-scan``, ``eco-check-xprop``,
+``eco-check-power`` (with ``--memories counted``), ``eco-check-vt``,
+``eco-check-gating`` (with ``--memory-clocks 14``), ``eco-clock-report``,
+``eco-abstract-trial`` and ``eco-margins``, the margins report of the ECO's
+run record. Their work files go to ``build/checks_eco/`` and ``build/eco/``.
+
 Results
 -------
 
@@ -537,3 +558,33 @@ sensor's net with 30.478 um of wire on M5 to M7 and no router violation.
 
 The RTL, the synthesized netlist and the globally placed design are checked
 for the four-state reset, equivalence and scan shift in every CI run.
+
+Release 1.2's checks ran in run 21, its release run, on the ECO's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - floorplan and layout targets
+     - 14 of 14 passed, as on release 1.1
+   * - equivalence with the patched RTL
+     - proved equal
+   * - scan shift
+     - 16 chains of 342 to 791 flops, each shifting by exactly its length
+   * - four-state reset
+     - 0 unknown in 684 core and 63 ring samples
+   * - power ratios, memories counted (estimates)
+     - whole block: SS idle 13.4%, quarter 32.1% of 39.49 mW; TT idle 11.3%,
+       quarter 31.4% of 43.12 mW. Standard cells: SS idle 5.8%, quarter 34.8%
+       of 18.27 mW; TT idle 2.9%, quarter 32.8% of 21.89 mW
+   * - SLVT share
+     - 3.9% (2,048 of 52,510 standard cells)
+   * - clock gating
+     - 99.9% of the registers, 14 of 14 memory clock pins
+   * - abstract against release 1.1's
+     - equal: 275 pins with 330 shapes and 30 obstruction shapes
+   * - abstract trial
+     - sensor net routed with 30.478 um of wire on M5 to M7, no router
+       violation
+

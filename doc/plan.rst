@@ -1037,7 +1037,9 @@ the slower trunk costs. The ``DC`` gates have clock inputs of 6.2 fF, which
 slow the trunk further: with ``ICGx8DC`` the worst hold at FF went negative.
 The small ``ICGx1`` would give edges three times the buffer's (R14). The gate
 is 1.4 um wide against the buffer's 0.38 um, and the fill around each leaf
-buffer gives the room, so no cell of release 1.1 moves.
+buffer gives the room, so no cell of release 1.1 moves. Each gate takes the
+name that synthesis gives the patched RTL's gate (the table above), so that
+equivalence checking pairs the two.
 
 The gate's enable meets the gate's setup at its clock pin, which the clock
 reaches before the memory pin by the gate's delay. The enables had 307 ps of

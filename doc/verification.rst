@@ -686,6 +686,14 @@ output under legal input:
        addition and the ring read use the register only after a read has
        loaded it again.
 
+The sign-off of release 1.2 draws the mutants from the patched RTL, in which
+each memory wrapper holds the clock gates of its pins. Its runs 20 and 21
+caught 27 of 30 and 19 of 20 with the same four survivors. Number 14 now ties
+the line buffer's ``wen_in`` pin high behind the write clock gate, which still
+opens only on a real write, so the stuck enable never reaches the memory. The
+testbench passes on the patched RTL and on the ECO's netlist (sign-off
+``bench`` and ``gatesim``) unchanged, with the figures of release 1.1.
+
 Open items
 ~~~~~~~~~~
 
