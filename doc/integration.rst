@@ -4,16 +4,21 @@ Integration notes
 BLENHEIM-DPC is delivered as one hard block, ``blenheim_dpc``, of 203.634 by
 135.810 um with ten memories inside. The chip carries three instances, each
 serving four sensors, and tells them apart by the ``ring_node_id`` strap.
-These notes describe release 1.1 (commit 45a00c2), whose release run, run 19,
-gave a final database byte for byte that of run 18, the release run of
-release 1.0, and of run 15 (commit 17ac022). The figures below come from
-run 18 unless another run is named.
+These notes describe release 1.2, which is release 1.1 (commit 45a00c2) with
+the memories' clocks gated by an ECO on its routed database (see *Memory clock
+gating*). The outline, pins, abstract and placement are those of release 1.1,
+and so are the figures below unless a release or run is named. Release 1.1's
+release run, run 19, gave a final database byte for byte that of run 18, the
+release run of release 1.0, and of run 15 (commit 17ac022); its figures come
+from run 18.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/flow/views``
-and reads each of them back with a tool that takes it. It fails when a view
+``make views`` writes the views of release 1.1's final layout into
+``build/flow/views``, and ``make eco-views`` those of release 1.2 into
+``build/eco/views``, under the same names. Each is read back with a tool that
+takes it. It fails when a view
 does not load, when the LEF, the DEF, the netlist and the four timing models
 do not carry the same ports, bit by bit and with the same directions, or when
 the GDS lacks the label of a port. It also fails when any shape of the
@@ -138,6 +143,46 @@ registers, for a rising edge at 0 ps input transition.
    * - ``ring_clk``
      - 161 to 185 ps
      - 98 to 113 ps
+
+Memory clock gating
+-------------------
+
+Release 1.2 gates each of the memories' 14 clock pins on the enable of its
+port, so that a memory is clocked only in the cycles in which it is read or
+written. Each pin's leaf buffer of release 1.1 is replaced, at its place, by
+an ``ICGx5_ASAP7_75t_L`` clock gate whose enable is the port's read, write or
+chip enable and whose test enable is ``scan_en``. In the ``shift`` mode every
+gate is open and the memories are clocked as before. The function is that of
+release 1.1, and the testbench passes on the patched RTL and the netlist.
+
+What the chip keeps and what it takes again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+   * - outline, pins, pin order, placement of every other cell
+     - those of release 1.1 (sign-off's frozen check against release 1.1's
+       final DEF)
+   * - abstract (``blenheim_dpc.lef``)
+     - equal to release 1.1's in size, every pin's shapes and every
+       obstruction (``make eco-abstract-compare``: 275 pins, 330 pin shapes,
+       30 obstruction shapes), so the chip's floorplan and routing stay valid;
+       the abstract trial passes on it
+   * - supply grid and straps
+     - those of release 1.1
+   * - GDS, netlist, DEF, SPEF
+     - new: 14 cells replaced and 53 nets rerouted
+   * - timing models
+     - written again from the ECO's layout; the port arcs do not touch the
+       memories, whose clocks arrive up to 9 ps later at SS and 13 ps at FF
+   * - power reports
+     - new, with the memories clocked only when accessed
+
+Inside the block, setup is unchanged (+29.4 ps at SS) and the worst hold at
+FF falls from +8.5 to +6.8 ps, now on the tracker memory's inputs. The margins
+by class are in the ECO's run record.
 
 Placement, pins and keep-out
 ----------------------------
@@ -401,6 +446,45 @@ for each line buffer and the tracker memory): 79.3 mW for the workload, of
 which 21.8 mW are standard cells and 57.5 mW memories. The reports of each
 run and corner are among the hand-off views.
 
+Release 1.2 clocks each memory only when it is accessed. The power check of
+its layout (run 21) gives, with the memories counted in the ratios (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells, SS
+     - standard cells, TT
+     - whole block, SS
+     - whole block, TT
+   * - ``workload``
+     - 18.27 mW
+     - 21.89 mW
+     - 39.49 mW
+     - 43.12 mW
+   * - ``idle``
+     - 1.06 mW (5.8%)
+     - 0.63 mW (2.9%)
+     - 5.31 mW (13.4%)
+     - 4.88 mW (11.3%)
+   * - ``quarter``
+     - 6.35 mW (34.8%)
+     - 7.18 mW (32.8%)
+     - 12.69 mW (32.1%)
+     - 13.52 mW (31.4%)
+
+The whole-block limits are those of the standard cells, 15% for idle and 40%
+for one sensor, at SS and TT. The line buffers are clocked on nearly every
+cycle of a band, the tracker on half and the statistics memory on a fifth, and
+the context memories only during switches. The tracker's chip enable stays
+high while the block is idle, so the tracker is clocked through ``idle`` and
+holds the idle ratio at SS to 13.4%. The sign-off command reports the whole
+block at TT, with the specification's memory powers added as above, at
+57.5 mW for the workload, of which 35.8 mW memories (release 1.1:
+79.3 and 57.5 mW). Its static drop is 1.49% (release 1.1: 1.15%) at the same point, the
+memory trunk's driver beside ``clkbuf_2_0__f_clk``, which now drives the gates'
+clock inputs, four times the buffers'.
+
 Known limits
 ------------
 
@@ -423,3 +507,10 @@ Known limits
   faster than its functional period is not timed.
 - Glitch power is not counted: the activity comes from simulations without
   cell delays.
+- In release 1.2 the tracker memory is clocked while the block is idle,
+  because its chip enable register keeps its last value when the tracker's
+  unit gate closes. Idle power at SS is 13.4% of full load against the 15%
+  limit; closing that enable with the unit gate would bring it to about 6%.
+- Release 1.2's worst hold, +6.8 ps at FF on the tracker memory's inputs, is
+  1.7 ps less than release 1.1's, because the gates' clock inputs load the
+  memory trunk more than the buffers did.

@@ -211,3 +211,25 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,478 um2
      - Release 1.1
+   * - 20
+     - e47af77 and the memory clock gating ECO on run 19's database
+     - ECO to GDS, whole sign-off of ``blenheim_dpc-memory_gating``: FAIL
+       (frozen); equivalence check inconclusive
+     - +29.4 ps
+     - 0
+     - +6.8 ps
+     - 0 (incremental)
+     - 0
+     - 8,481 um2
+     - Memory clock gating ECO
+   * - 21
+     - 5844b8e (release 1.2)
+     - release sign-off of both configurations, SIGNOFF PASS, figures equal
+       to the record; release 1.1's database rebuilt byte for byte
+     - +29.4 ps
+     - 0
+     - +6.8 ps
+     - 0 (incremental)
+     - 0
+     - 8,481 um2
+     - Release 1.2
