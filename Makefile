@@ -132,7 +132,7 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early -j $(NUM_CORES)
 
 # hand-off views of a final layout, each read back by a tool that takes it:
-# $(call write_views,RESULTS,FINAL_DEF,VIEWS,LOGS)
+# $(call write_views,RESULTS,FINAL_DEF,VIEWS,LOGS[,SUFFIX]), with the constraints constraints/MODE[SUFFIX].sdc
 VIEW_LOGS = $(BUILD)/views_logs
 VIEW_INPUTS = VIEWS=$(3) DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) DB=$(1)/6_final.odb
 
@@ -140,7 +140,7 @@ define write_views
 	rm -rf $(3) $(4)
 	mkdir -p $(3) $(4)
 	for mode in func shift; do \
-	  grep -v set_driving_cell constraints/$$mode.sdc > $(4)/$${mode}_model.sdc; \
+	  grep -v set_driving_cell constraints/$$mode$(5).sdc > $(4)/$${mode}_model.sdc; \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner SDC=$(4)/$${mode}_model.sdc $(VIEW_INPUTS) \
 	      $(call run_layout_script,flow/views.tcl) > $(4)/write_$${mode}_$$corner.log 2>&1 \
@@ -148,7 +148,7 @@ define write_views
 	  done; \
 	done
 	for mode in func shift; do \
-	  MODE=$$mode SDC=constraints/$$mode.sdc SPEF=$(3)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
+	  MODE=$$mode SDC=constraints/$$mode$(5).sdc SPEF=$(3)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
 	    $(call run_layout_script,flow/views_sdc.tcl) > $(4)/write_$$mode.log 2>&1 \
 	    || { tail -5 $(4)/write_$$mode.log; exit 1; }; \
 	done
@@ -216,6 +216,7 @@ include flow/trial.mk
 include eco/eco.mk
 include eco/stage.mk
 include eco/margins.mk
+include speed/speed.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb

@@ -2,6 +2,7 @@
 """Idle and quarter-load power against the workload's, at the slow and typical corners."""
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
@@ -316,6 +317,7 @@ def summary(reports, ratios, whole_ratios, counted, clocks):
 
 
 def main():
+    global PERIOD_NS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True)
     parser.add_argument("--netlist", help="final netlist")
@@ -328,7 +330,11 @@ def main():
     parser.add_argument("--reports", action="store_true", help="only read the reports already in --out")
     parser.add_argument("--memories", choices=("reported", "counted"), default="reported",
                         help="counted: the whole block's ratios, memories included, are held to the limits too")
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="core clock period of the bench runs")
+    parser.add_argument("--idle-unclocked", action="append", default=[], metavar="PATTERN",
+                        help="memory clock pins that must see no clock edge in the idle run")
     args = parser.parse_args()
+    PERIOD_NS = args.period_ns
     for option in ("netlist", "db", "spef", "sdc", "out"):
         if getattr(args, option):
             setattr(args, option, os.path.abspath(getattr(args, option)))
@@ -400,6 +406,18 @@ def main():
                    for run in LIMITS if whole_ratios[corner][run] > LIMITS[run]]
     if misses:
         fail(args.name, f"over the limit at {', '.join(misses)}; {figure}", limit)
+
+    # memories whose clock must stop while the block is idle
+    for pattern in args.idle_unclocked:
+        pins = {pin: activity for pin, activity in clocks["idle"]["pins"].items() if fnmatch.fnmatchcase(pin, pattern)}
+        if not pins:
+            fail(args.name, f"no memory clock pin matches {pattern}", limit)
+        clocked = [f"{pin} {(activity['toggles'] + 1) // 2}" for pin, activity in sorted(pins.items())
+                   if activity["toggles"]]
+        if clocked:
+            fail(args.name, f"clocked in the idle run: {', '.join(clocked)} edges; {figure}",
+                 f"no clock edge at {pattern} in the idle run")
+        figure += f"; {len(pins)} pin{'s' if len(pins) > 1 else ''} of {pattern} unclocked in idle"
     passed(args.name, figure)
 
 if __name__ == "__main__":

@@ -313,6 +313,27 @@ def test_power_ratio_fails_broken_memory_clock_activity(tmp_path, run, old, new,
     assert_fail(check_power_reports(tmp_path), words)
 
 
+@pytest.mark.parametrize("toggles, pattern, words", [
+    ("0", "tracker.memory.memory/clk", ""),
+    ("11998", "tracker.memory.memory/clk", "clocked in the idle run: tracker.memory.memory/clk 5999 edges"),
+    ("0", "tracker.memory/clk", "no memory clock pin matches tracker.memory/clk"),
+])
+def test_power_ratio_idle_unclocked_memory(tmp_path, toggles, pattern, words):
+    write_power_reports(tmp_path)
+    activity = tmp_path / "idle.clocks"
+    text = activity.read_text()
+    old = "clock tracker.memory.memory/clk net memory_clock_12 toggles 11998 enable net5096 high 5452737"
+    assert old in text
+    activity.write_text(text.replace(old, f"clock tracker.memory.memory/clk net memory_clock_12 toggles {toggles} "
+                                          "enable net5096 high 0", 1))
+    outcome = check_power_reports(tmp_path, "--idle-unclocked", pattern)
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+        assert "1 pin of tracker.memory.memory/clk unclocked in idle" in outcome[1], outcome[1]
+
+
 def test_power_ratio_fails_without_memory_clock_activity(tmp_path):
     write_power_reports(tmp_path)
     (tmp_path / "quarter.clocks").unlink()
