@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Write the speed grade's design description: the project's own, with each RTL file taken from the patched copy
+and the core clock at the speed grade's period."""
+
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("design", help="the project's design description")
+parser.add_argument("rtl", help="folder of the patched copy of rtl/")
+parser.add_argument("output")
+parser.add_argument("--clock", default="clk")
+parser.add_argument("--period-ns", type=float, required=True)
+args = parser.parse_args()
+
+design = json.load(open(args.design))
+files = []
+for path in design["files"]:
+    if os.path.dirname(path) != "rtl":
+        raise SystemExit(f"{path} is not in rtl/, so the patched copy can't stand for it")
+    copy = os.path.join(args.rtl, os.path.basename(path))
+    if not os.path.isfile(copy):
+        raise SystemExit(f"{copy} is missing")
+    files.append(copy)
+design["files"] = files
+
+clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
+if len(clocks) != 1:
+    raise SystemExit(f"the design description has {len(clocks)} clocks on port {args.clock}")
+clocks[0]["period_ns"] = args.period_ns
+clocks[0]["target_ns"] = args.period_ns
+
+with open(args.output, "w") as output:
+    json.dump(design, output, indent=2)
+    output.write("\n")
