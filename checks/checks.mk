@@ -18,7 +18,8 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
-  check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating test-checks
+  check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating \
+  check-tracker-clear check-tracker-clear-final test-checks
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
@@ -74,6 +75,17 @@ check-vt:
 # registers and memory clock pins behind a clock gate
 check-gating:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating --netlist $(FINAL_NETLIST) $(GATING_FLAGS)
+
+# the ring's clear sweep over the tracker memory; release 1.2 gives its patched copy of the RTL
+TRACKER_CLEAR_RTL ?= $(RTL_FILES)
+
+check-tracker-clear:
+	$(CHECK_TOOLS) python3 checks/tracker_clear.py --name tracker_clear_rtl --design $(TRACKER_CLEAR_RTL) \
+	  --out $(CHECKS_BUILD)/tracker_clear_rtl
+
+check-tracker-clear-final:
+	$(CHECK_TOOLS) python3 checks/tracker_clear.py --name tracker_clear_final --netlist $(FINAL_NETLIST) \
+	  --out $(CHECKS_BUILD)/tracker_clear_final
 
 # each check seen to fail on a bad input
 test-checks:
