@@ -49,9 +49,13 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
      - final netlist
      - at least 95% of the registers behind a clock gate and, with
        ``--memory-clocks 14``, every memory clock pin
+   * - ``check-tracker-clear``
+     - ``tracker_clear.py``
+     - RTL files (``TRACKER_CLEAR_RTL``, ``rtl/`` by default)
+     - no word of the tracker memory left uncleared
 
-``check-xprop-final``, ``check-equiv-final`` and ``check-scan-final`` run the
-same checks on the final netlist. Release 1.1 runs ``check-power`` and
+``check-xprop-final``, ``check-equiv-final``, ``check-scan-final`` and
+``check-tracker-clear-final`` run the same checks on the final netlist. Release 1.1 runs ``check-power`` and
 ``check-gating`` as they are. Release 1.2 adds ``--memories counted`` to the
 power check (``POWER_FLAGS``) and ``--memory-clocks 14`` to the gating check
 (``GATING_FLAGS``), which hold the memories to its limits. ``make test-checks`` runs the tests in
@@ -380,6 +384,36 @@ option, the check also fails one pin left on its buffer, a test enable tied
 low, undriven, taken from a port other than ``scan_en`` or turned over by a
 single inverter, and a memory clock trunk driven by logic. A test enable
 through an inverter pair passes.
+
+Tracker clear
+-------------
+
+The ring's clear command (bit 0 written to the command register at 0x0040)
+starts a sweep that writes zero to each of the 256 words of the tracker
+memory, one word a cycle, while ``clear_busy`` is high. The testbench
+``blenheim_dpc_tracker_clear_tb`` sets every word of the memory model to all
+ones, applies both resets as the four-state reset check does, and sends the
+clear command as a ring write packet. It then reads the global status register
+(0x0041) over the ring until its clear bit is low, so that both sweeps have
+ended, and waits 200 more core cycles with no traffic, so that every clock
+gate of the tracker has closed. A packet that returns a status other than done
+is sent again, up to 20 times. Finally the testbench reads the model's array
+through its hierarchical name, ``tracker.memory.memory``, which a flat netlist
+keeps as an escaped instance name.
+
+The check passes only if all 256 words are zero. Otherwise it reports the
+number of uncleared words and the first eight addresses with their contents. A
+sweep that is still busy after 100 status reads, and a packet that never
+completes, fail the check. The RTL and netlist runs are set up as in the
+four-state reset check.
+
+The hazard is that of the tracker memory's enable gated by the tracker unit's
+own clock gate enable. The last clear write (word 255) is set up on the edge
+at which ``clear_busy`` falls, and the unit's gate is closed on the next edge,
+when the memory would take the write. The tests pass ``rtl/`` and release
+1.2's patched RTL, and fail the patched RTL with
+``tests/checks/tracker_enable_gated.patch`` applied, which ANDs the enable of
+the ``sram_tracker`` instance with ``unit_active``, with word 255 uncleared.
 
 Hand-off views
 --------------
