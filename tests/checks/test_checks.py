@@ -747,3 +747,57 @@ def test_abstract_compare(tmp_path, old, new, words):
 def test_abstract_compare_fails_without_an_abstract(tmp_path):
     outcome = check("abstract_compare.py", "--name", "abstract_compare", COMPARED_ABSTRACT, str(tmp_path / "absent.lef"))
     assert_fail(outcome, "not run")
+
+
+# spare cells
+
+SPARE_CLUSTER = [("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR2x1"), ("nor2_1", "NOR2x1"),
+                 ("inv_0", "INVx1"), ("inv_1", "INVx1"), ("inv_2", "INVx1"), ("buf_0", "BUFx2"),
+                 ("aoi21_0", "AOI21x1"), ("oai21_0", "OAI21x1"), ("mux_0", "AO22x1"), ("flop_0", "SDFHx1"),
+                 ("tie", "TIELOx1")]
+
+
+def spare_def(clusters, logic_cells, left_out=None):
+    components = [(f"logic_{index}", "NAND2x1") for index in range(logic_cells)]
+    components += [("tap_0", "TAPCELL")]
+    components += [(f"spare_{cluster}_{kind}", master) for cluster in range(clusters)
+                   for kind, master in SPARE_CLUSTER if (cluster, kind) != left_out]
+    lines = ["VERSION 5.8 ;", "DESIGN blenheim_dpc ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"COMPONENTS {len(components) + 1} ;"]
+    lines += [f"    - {name} {master}_ASAP7_75t_L + PLACED ( {54 * index} 2160 ) N ;"
+              for index, (name, master) in enumerate(components)]
+    lines += ["    - memory fakeram_256x64 + FIXED ( 0 50000 ) N ;", "END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def check_spares(def_file, table):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "speed", "spares.py"), "--name", "spares",
+                             "--def", str(def_file), "--table", str(table)], cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.strip().splitlines()
+    assert len(lines) == 1 and lines[0].startswith(("PASS ", "FAIL ")), result.stdout + result.stderr
+    return result.returncode, lines[0]
+
+
+@pytest.mark.parametrize("clusters, logic_cells, left_out, words", [
+    (4, 4000, None, ""),
+    (4, 4000, (2, "flop_0"), "cluster 2 lacks flop"),
+    (4, 4000, (0, "mux_0"), "cluster 0 lacks mux"),
+    (2, 4000, None, "24 spares are 0.60%"),
+    (6, 4000, None, "72 spares are 1.77%"),
+])
+def test_spares_share_and_kinds(tmp_path, clusters, logic_cells, left_out, words):
+    layout = tmp_path / "layout.def"
+    layout.write_text(spare_def(clusters, logic_cells, left_out))
+    table = tmp_path / "spares.txt"
+    outcome = check_spares(layout, table)
+    if words:
+        assert_fail(outcome, words)
+    else:
+        assert_pass(outcome)
+        rows = table.read_text().splitlines()
+        assert len(rows) == 1 + clusters * len(SPARE_CLUSTER)
+        assert rows[1].split() == ["spare_0_aoi21_0", "AOI21x1_ASAP7_75t_L", f"{54 * 4009 / 1000:.3f}", "2.160", "0"]
+
+
+def test_spares_fail_without_a_layout(tmp_path):
+    assert_fail(check_spares(tmp_path / "absent.def", tmp_path / "spares.txt"), "not run")
