@@ -25,8 +25,9 @@ def recorded_lengths(path):
     return lengths
 
 
+# spare flops for metal-only changes are on no chain
 def scan_flops(netlist):
-    return len(re.findall(r"^\s*SDFH\w+\s", open(netlist).read(), re.M))
+    return len(re.findall(r"^\s*SDFH\w+\s+(?!spare_)", open(netlist).read(), re.M))
 
 
 def measured_shift(inputs, outputs):

@@ -433,7 +433,9 @@ def main():
     spread = (max(core_lengths) - min(core_lengths)) / (sum(core_lengths) / len(core_lengths)) if core_lengths and min(core_lengths) else 1.0
     wrong_domain = [str(chain) for chain, roots in enumerate(domains)
                     if roots != ({"ring_clk"} if chain == chain_count - 1 else {"clk"})]
-    flop_count = sum(1 for master, _, _ in components.values() if master.startswith(("SDF", "DFF")))
+    # spare flops for metal-only changes are on no chain
+    flop_count = sum(1 for name, (master, _, _) in components.items()
+                     if master.startswith(("SDF", "DFF")) and not name.startswith("spare_"))
     check.report("scan_chains", not problems and not wrong_domain and sum(lengths) == flop_count,
                  "%d chains holding %d of %d flops%s%s" % (chain_count, sum(lengths), flop_count,
                                                             "; " + "; ".join(problems) if problems else "",

@@ -822,3 +822,15 @@ def test_spares_share_and_kinds(tmp_path, clusters, logic_cells, left_out, words
 
 def test_spares_fail_without_a_layout(tmp_path):
     assert_fail(check_spares(tmp_path / "absent.def", tmp_path / "spares.txt"), "not run")
+
+
+# spare flops stand on no chain, and any other flop off the chains is still counted
+
+def test_scan_flops_leave_out_the_spares(tmp_path):
+    sys.path.insert(0, os.path.join(ROOT, "checks"))
+    import scan_shift
+    netlist = tmp_path / "spares.v"
+    netlist.write_text(" SDFHx1_ASAP7_75t_L \\core.flop$_DFF_P_ (\n"
+                       " SDFHx1_ASAP7_75t_L spare_3_flop_0 (\n"
+                       " SDFHx2_ASAP7_75t_L other_flop (\n")
+    assert scan_shift.scan_flops(str(netlist)) == 2
