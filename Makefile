@@ -123,6 +123,7 @@ ci-flow: $(FLOW_INPUTS)
 	DB=$(RESULTS)/3_3_place_gp.odb DEF=$(BUILD)/global_placed.def $(call run_layout_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1
 	python3 flow/check_layout.py $(BUILD)/global_placed.def --netlist $(SYNTH_NETLIST)
 	python3 tests/layout/test_pin_north.py $(BUILD)/global_placed.def $(SYNTH_NETLIST) $(BUILD)/tests
+	python3 tests/layout/test_outline_of.py $(BUILD)/global_placed.def $(SYNTH_NETLIST) $(BUILD)/tests
 
 check-placement: place
 	python3 flow/check_layout.py $(BUILD)/placed.def --netlist $(SYNTH_NETLIST)
@@ -202,13 +203,16 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-# release 1.1's layout and then the memory clock gating ECO on it (release 1.2), each with its own configuration
-signoff: views eco-synth eco-views
+# Release 1.1's layout, the memory clock gating ECO on it (release 1.2) and the 1.2 GHz speed grade, each with its
+# own configuration. One sign-off runs at a time, since each can take most of the machine's memory.
+signoff: views eco-synth eco-views speed-synth speed-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(ECO_FINAL_CHECKS) || status=1; \
+	signoff run signoff/$(SPEED_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(SPEED_FINAL_CHECKS) || status=1; \
 	exit $$status
 
 include checks/checks.mk
@@ -221,7 +225,8 @@ include speed/speed.mk
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
-  flow:ci-flow,test-flow-checks equivalence:check-equiv-synth,ci-equiv-placed early:ci-early \
+  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow equivalence:check-equiv-synth,ci-equiv-placed \
+  early:ci-early \
   xprop:check-xprop scan:ci-scan
 
 .PHONY: ci ci-model ci-signoff test-flow-checks ci-equiv-placed ci-early ci-scan

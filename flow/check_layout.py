@@ -115,6 +115,15 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
+def core_box(layout):
+    core = [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[0] + r[2] * r[4] for r in layout.rows), 0]
+    site_height = min(b[1] - a[1] for a, b in zip(sorted(layout.rows, key=lambda r: r[1]),
+                                                     sorted(layout.rows, key=lambda r: r[1])[1:]) if b[1] > a[1])
+    core[3] = max(r[1] for r in layout.rows) + site_height
+    return tuple(core)
+
+
 class Checker:
     def __init__(self):
         self.passed, self.failed = 0, 0
@@ -132,6 +141,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--outline-of", help="a layout whose die and core this one must keep")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -147,14 +157,7 @@ def main():
     # outline and utilization
     die = layout.die
     die_width, die_height = um(die[2] - die[0]), um(die[3] - die[1])
-    aspect = float(settings["FLOORPLAN_ASPECT"])
-    check.report("outline", abs(die_width / die_height - aspect) <= 0.005 * aspect,
-                 "die %.3f x %.3f um, aspect %.4f (target %.2f)" % (die_width, die_height, die_width / die_height, aspect))
-    core = [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
-            max(r[0] + r[2] * r[4] for r in layout.rows), 0]
-    site_height = min(b[1] - a[1] for a, b in zip(sorted(layout.rows, key=lambda r: r[1]),
-                                                     sorted(layout.rows, key=lambda r: r[1])[1:]) if b[1] > a[1])
-    core[3] = max(r[1] for r in layout.rows) + site_height
+    core = core_box(layout)
     core_area = um(core[2] - core[0]) * um(core[3] - core[1])
     netlist_area = 0.0
     with open(arguments.netlist) as netlist:
@@ -164,9 +167,21 @@ def main():
                 width, height = sizes[match.group(1)]
                 netlist_area += width * height
     utilization = netlist_area / core_area
-    target = float(settings["FLOORPLAN_UTILIZATION"])
-    check.report("utilization", abs(utilization - target) <= 0.01,
-                 "%.2f%% of the core at the floorplan (target %.0f%% +-1 point)" % (100 * utilization, 100 * target))
+    if arguments.outline_of:
+        # a second part in the outline of the first: the die and core are given, so the utilization has no target
+        reference = Def(arguments.outline_of)
+        kept = die == reference.die and core == core_box(reference)
+        check.report("outline", kept, "die %.3f x %.3f um, core %s um, %s those of %s"
+                     % (die_width, die_height, " ".join("%.3f" % um(v) for v in core),
+                        "equal to" if kept else "unlike", arguments.outline_of))
+        print("      %-14s %.2f%% of the given core at the floorplan" % ("utilization", 100 * utilization))
+    else:
+        aspect = float(settings["FLOORPLAN_ASPECT"])
+        check.report("outline", abs(die_width / die_height - aspect) <= 0.005 * aspect,
+                     "die %.3f x %.3f um, aspect %.4f (target %.2f)" % (die_width, die_height, die_width / die_height, aspect))
+        target = float(settings["FLOORPLAN_UTILIZATION"])
+        check.report("utilization", abs(utilization - target) <= 0.01,
+                     "%.2f%% of the core at the floorplan (target %.0f%% +-1 point)" % (100 * utilization, 100 * target))
 
     # components
     components = {}

@@ -95,7 +95,98 @@ $(SPEED_DEF): $(SPEED_RESULTS)/6_final.odb flow/write_def.tcl
 	DB=$(SPEED_RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(SPEED_LOGS)/write_def.log 2>&1
 
 SPEED_PLACED_DEF = $(BUILD)/speed_global_placed.def
-.PHONY: speed-placed-def
-speed-placed-def:
+
+# hand-off views, with the spare cells' table
+SPEED_VIEWS = $(SPEED_DIR)/views
+.PHONY: speed-views
+speed-views: speed-final
+	$(call write_views,$(SPEED_RESULTS),$(SPEED_DEF),$(SPEED_VIEWS),$(SPEED_DIR)/views_logs,_1200)
+	python3 speed/spares.py --name spare_cells --def $(SPEED_DEF) --table $(SPEED_VIEWS)/$(DESIGN)_spares.txt
+
+# the project's checks on the speed grade's layout
+SPEED_CHECKS_BUILD = build/checks_speed
+SPEED_CHECK_VARS = FINAL_NETLIST=$(SPEED_RESULTS)/6_final.v FINAL_DB=$(SPEED_RESULTS)/6_final.odb \
+  FINAL_SPEF=$(SPEED_RESULTS)/6_final.spef CHECKS_BUILD=$(SPEED_CHECKS_BUILD) VIEWS=$(SPEED_VIEWS) \
+  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log
+SPEED_POWER_FLAGS = --memories counted --period-ns $(SPEED_PERIOD_NS) --sdc $(SPEED_FUNC_SDC) \
+  --idle-unclocked tracker.memory.memory/clk
+
+.PHONY: speed-check-layout speed-check-equiv speed-check-scan speed-check-xprop speed-check-power speed-views-power \
+  speed-check-vt speed-check-gating speed-clock-report speed-abstract-trial speed-abstract-compare speed-check-spares \
+  speed-check-tracker-clear speed-picture
+
+speed-check-layout:
+	python3 flow/check_layout.py $(SPEED_DEF) --netlist $(SPEED_NETLIST) --outline-of $(BUILD)/final.def
+
+# equivalence with the speed grade's RTL, guided by the stages of its synthesis
+speed-check-equiv:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_1200 --netlist $(SPEED_RESULTS)/6_final.v \
+	  --stages $(SPEED_SYNTH_DIR)/stages --rtl $(SPEED_RTL_FILES) --out $(SPEED_CHECKS_BUILD)/equivalence_final
+
+speed-check-scan:
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) check-scan-final
+
+speed-check-xprop:
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) check-xprop-final
+
+speed-check-vt:
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) check-vt
+
+speed-check-power:
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) POWER_FLAGS="$(SPEED_POWER_FLAGS)" check-power
+
+speed-views-power:
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) views-power
+
+speed-check-gating:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_1200 \
+	  --netlist $(SPEED_RESULTS)/6_final.v --memory-clocks 14
+
+speed-check-spares:
+	python3 speed/spares.py --name spare_cells --def $(SPEED_DEF) --table $(SPEED_CHECKS_BUILD)/spares.txt
+
+# the clear sweep on the speed grade's RTL and on its final netlist
+speed-check-tracker-clear:
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(SPEED_CHECKS_BUILD) TRACKER_CLEAR_RTL="$(SPEED_RTL_FILES)" check-tracker-clear
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) check-tracker-clear-final
+
+speed-clock-report:
+	for mode in func shift; do \
+	  DB=$(SPEED_RESULTS)/6_final.odb SDC=constraints/$${mode}_1200.sdc SPEF=$(SPEED_RESULTS)/6_final.spef MODE=$$mode \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,flow/clock_report.tcl) > $(SPEED_DIR)/clock_report_$$mode.log 2>&1 \
+	    || exit 1; \
+	  sed -n '/^clock report/,$$p' $(SPEED_DIR)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
+	done
+
+speed-abstract-trial:
+	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(SPEED_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(SPEED_DIR)/abstract_trial abstract-trial
+
+# the chip has integrated release 1.1's abstract, and either part must fit it
+speed-abstract-compare:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/abstract_compare.py --name abstract_compare_1200 \
+	  $(VIEWS)/$(DESIGN).lef $(SPEED_VIEWS)/$(DESIGN).lef
+
+SPEED_FINAL_CHECKS = speed-check-layout speed-check-equiv speed-check-scan speed-check-xprop speed-check-power \
+  speed-views-power speed-check-vt speed-check-gating speed-check-spares speed-check-tracker-clear speed-clock-report \
+  speed-abstract-trial speed-abstract-compare
+
+# runs/speed_1200.png is generated here from the speed grade's DEF, with the spare cells marked
+speed-picture: flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(SPEED_DEF) --lef $(PICTURE_LEFS) --image runs/speed_1200.png --width 1000 \
+	  --mark 'spare_*' --mark-label "spare cells" > $(SPEED_DIR)/picture.log
+
+# continuous integration: the speed grade through global placement, held to the floorplan and scan targets in
+# release 1.1's outline
+.PHONY: speed-ci-flow
+speed-ci-flow: $(SPEED_FLOW_INPUTS)
+	$(SPEED_FLOW) 3_3_place_gp
+	for checks in grid placement; do \
+	  DB=$(SPEED_RESULTS)/$$( [ $$checks = grid ] && echo 2_floorplan || echo 3_3_place_gp ).odb CHECKS=$$checks \
+	  SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=flow/flow.sdc FUNC_SDC=$(SPEED_FUNC_SDC) \
+	    $(call run_layout_script,flow/ci_checks.tcl) > $(SPEED_LOGS)/ci_checks_$$checks.log 2>&1; \
+	  status=$$?; grep "^FAIL\|failures" $(SPEED_LOGS)/ci_checks_$$checks.log; [ $$status = 0 ] || exit 1; \
+	done
 	DB=$(SPEED_RESULTS)/3_3_place_gp.odb DEF=$(SPEED_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
 	  > $(SPEED_LOGS)/write_placed_def.log 2>&1
+	python3 flow/check_layout.py $(SPEED_PLACED_DEF) --netlist $(SPEED_NETLIST) --outline-of $(BUILD)/global_placed.def
+	python3 speed/spares.py --name spare_cells_placed --def $(SPEED_PLACED_DEF) --table $(SPEED_DIR)/spares_placed.txt
