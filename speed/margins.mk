@@ -37,7 +37,7 @@ define speed_margin_session
 	mv $@.new $@
 endef
 
-.PRECIOUS: $(SPEED_MARGINS)/%.sum $(SPEED_MARGINS)/%.tsv
+.PRECIOUS: $(foreach kind,func shift reference,$(SPEED_MARGINS)/$(kind)_%.sum $(SPEED_MARGINS)/$(kind)_%.tsv)
 
 $(SPEED_MARGINS)/func_%.sum: FORCE
 	@mkdir -p $(SPEED_MARGINS)
