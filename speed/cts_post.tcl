@@ -106,6 +106,9 @@ foreach entry $::memory_clock_gates {
     set input [trunk_for [[$best findITerm A] getNet]]
   }
   [$gate findITerm CLK] connect $input
+  # Synthesis maps the gate to the smallest ICG, whose 300 ps edge into the memory's 25 fF pin made the memory
+  # clock 100 ps late. ICGx5 is release 1.2's choice from the plan's gate table, and no repair resizes a gate.
+  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
   # beside the pin edge of the memory, and legalized below
   $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $gate setPlacementStatus PLACED

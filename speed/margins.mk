@@ -60,7 +60,9 @@ $(SPEED_MARGINS)/shift_%.tsv: $(SPEED_MARGINS)/shift_%.sum
 $(SPEED_MARGINS)/reference_%.tsv: $(SPEED_MARGINS)/reference_%.sum
 	$(call speed_margin_session,reference,$*)
 
-SPEED_MARGIN_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(SPEED_MARGINS_CORNERS),\
+# func only: see speed/margins.py on the shift sessions
+SPEED_MARGINS_MODES ?= func
+SPEED_MARGIN_SESSIONS = $(foreach mode,$(SPEED_MARGINS_MODES),$(foreach corner,$(SPEED_MARGINS_CORNERS),\
   $(SPEED_MARGINS)/$(mode)_$(corner).tsv))
 SPEED_MARGIN_REFERENCES = $(if $(SPEED_MARGINS_REFERENCE_NETLIST),\
   $(foreach corner,$(SPEED_MARGINS_REFERENCE_CORNERS),$(SPEED_MARGINS)/reference_$(corner).tsv))

@@ -183,8 +183,8 @@ def class_rows(sessions, units, slow, fast):
     add("setup to an output port", "func", slow, "output", "max")
 
     crossings = []
-    for mode in MODES:
-        session = need(sessions, mode, slow)
+    for mode in [mode for mode in MODES if (mode, slow) in sessions]:
+        session = sessions[(mode, slow)]
         for source, target in (("ring_clk", "clk"), ("clk", "ring_clk")):
             path = session["paths"].get((f"crossing_{source}", "max"))
             if path and source in session["bounds"]:
@@ -199,10 +199,13 @@ def class_rows(sessions, units, slow, fast):
 
     add("hold", "func", fast, "hold", "min")
     add("hold on a functional input", "func", fast, "hold_data_input", "min")
-    add("hold", "shift", fast, "hold", "min")
-    add("hold", "shift", slow, "hold", "min")
-    add("setup of the chains", "shift", slow, "setup", "max")
-    add("setup to an output port", "shift", slow, "output", "max")
+    # OpenSTA alone reads the clock gates' Liberty so that shift paths behind them go untimed, so the shift
+    # rows come only from sessions given for them, and otherwise from the sign-off's own reports
+    if ("shift", slow) in sessions:
+        add("hold", "shift", fast, "hold", "min")
+        add("hold", "shift", slow, "hold", "min")
+        add("setup of the chains", "shift", slow, "setup", "max")
+        add("setup to an output port", "shift", slow, "output", "max")
     return rows
 
 
@@ -317,7 +320,7 @@ def report(sessions, references, units, top, period_cut):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("sessions", nargs="+", help="session tables, func and shift at SS and FF at least")
+    parser.add_argument("sessions", nargs="+", help="session tables, func at SS and FF at least")
     parser.add_argument("--top-rtl", default="rtl/blenheim_dpc.v", help="top level RTL, for the unit names")
     parser.add_argument("--reference", nargs="+", action="append", default=[], metavar=("LABEL", "SESSION"),
                         help="another layout's func sessions, whose insertion delay is given beside")

@@ -168,7 +168,7 @@ speed-abstract-compare:
 
 SPEED_FINAL_CHECKS = speed-check-layout speed-check-equiv speed-check-scan speed-check-xprop speed-check-power \
   speed-views-power speed-check-vt speed-check-gating speed-check-spares speed-check-tracker-clear speed-clock-report \
-  speed-abstract-trial speed-abstract-compare
+  speed-abstract-trial speed-abstract-compare speed-margins
 
 # runs/speed_1200.png is generated here from the speed grade's DEF, with the spare cells marked
 speed-picture: flow/layout_picture.py
@@ -190,3 +190,10 @@ speed-ci-flow: $(SPEED_FLOW_INPUTS)
 	  > $(SPEED_LOGS)/write_placed_def.log 2>&1
 	python3 flow/check_layout.py $(SPEED_PLACED_DEF) --netlist $(SPEED_NETLIST) --outline-of $(BUILD)/global_placed.def
 	python3 speed/spares.py --name spare_cells_placed --def $(SPEED_PLACED_DEF) --table $(SPEED_DIR)/spares_placed.txt
+# margins by class at 833 ps, with release 1.2's clock insertion delay beside
+SPEED_MARGINS_REFERENCE_NETLIST = $(ECO_RESULTS)/6_final.v
+SPEED_MARGINS_REFERENCE_SDC = $(FUNC_SDC)
+SPEED_MARGINS_REFERENCE_SPEF_SS = build/signoff/$(ECO_NAME)/parasitics/SS.spef
+SPEED_MARGINS_REFERENCE_SPEF_FF = build/signoff/$(ECO_NAME)/parasitics/FF.spef
+SPEED_MARGINS_REFERENCE_LABEL = release 1.2
+include speed/margins.mk

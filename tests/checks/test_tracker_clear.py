@@ -11,6 +11,9 @@ from test_checks import ROOT, assert_fail, assert_pass, check
 # release 1.2's memory clock gating, then its tracker memory enable gated by the unit's own
 RELEASE_1_2 = os.path.join(ROOT, "eco/memory_gating.patch")
 UNIT_GATED = os.path.join(ROOT, "tests/checks/tracker_enable_gated.patch")
+# the speed grade's patch, then its tracker memory enable gated by the unit's enable without the memory's own term
+SPEED_GRADE = os.path.join(ROOT, "speed/speed_1200.patch")
+UNIT_GATED_1200 = os.path.join(ROOT, "tests/checks/tracker_enable_gated_1200.patch")
 
 
 def patched_rtl(folder, patches):
@@ -29,6 +32,8 @@ def test_tracker_clear_passes_the_rtl(tmp_path):
 @pytest.mark.parametrize("patches, words", [
     ([RELEASE_1_2], ""),
     ([RELEASE_1_2, UNIT_GATED], "1 of 256 words uncleared, first 255 (ffffffff)"),
+    ([RELEASE_1_2, SPEED_GRADE], ""),
+    ([RELEASE_1_2, SPEED_GRADE, UNIT_GATED_1200], "1 of 256 words uncleared, first 255 (ffffffff)"),
 ])
 def test_tracker_clear_tells_a_memory_enable_gated_by_the_unit(tmp_path, patches, words):
     design = patched_rtl(tmp_path / "copy", patches)
