@@ -141,7 +141,7 @@ define write_views
 	rm -rf $(3) $(4)
 	mkdir -p $(3) $(4)
 	for mode in func shift; do \
-	  grep -v set_driving_cell constraints/$$mode$(5).sdc > $(4)/$${mode}_model.sdc; \
+	  grep -v set_driving_cell constraints/$${mode}$(5).sdc > $(4)/$${mode}_model.sdc || exit 1; \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner SDC=$(4)/$${mode}_model.sdc $(VIEW_INPUTS) \
 	      $(call run_layout_script,flow/views.tcl) > $(4)/write_$${mode}_$$corner.log 2>&1 \
@@ -149,7 +149,7 @@ define write_views
 	  done; \
 	done
 	for mode in func shift; do \
-	  MODE=$$mode SDC=constraints/$$mode$(5).sdc SPEF=$(3)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
+	  MODE=$$mode SDC=constraints/$${mode}$(5).sdc SPEF=$(3)/$(DESIGN)_slow.spef $(VIEW_INPUTS) \
 	    $(call run_layout_script,flow/views_sdc.tcl) > $(4)/write_$$mode.log 2>&1 \
 	    || { tail -5 $(4)/write_$$mode.log; exit 1; }; \
 	done
