@@ -7,7 +7,9 @@ ports and corners, the clock and power plans, and the design's own hazards. A
 second review of the plan added cases D1 to D6. The plan's memory clock gating
 of release 1.2 was reviewed the same way, in two passes that had the
 requirements, the plan, the kit's views and the memory wrappers and models,
-and gave R14 to R17. Each finding below was fixed in the plan or kept with a
+and gave R14 to R17. The plan of the 1.2 GHz speed grade (release 1.3) was
+reviewed against the timing of release 1.1's layout at 866 ps and gave R18 to
+R22. Each finding below was fixed in the plan or kept with a
 reason, and each names the testbench run (``+test=``), flow run or check that
 covers it.
 
@@ -157,6 +159,72 @@ covers it.
        Memory clock gating).
      - power check, which prints the clocked cycles of each memory clock pin in
        each run, against the plan's estimate
+   * - R18
+     - The plan gave each path a fixed 726 ps for logic, clock and wire, and
+       called the tracker (``qualified``) and lane (``pair_gradient``) classes
+       about 10 ps short. Release 1.1's layout at 866 ps shows every path
+       losing exactly the period's cut, and the tracker path failing there at
+       -10.2 ps. At 833 ps the three deepest classes are 47, 43 and 41 ps short,
+       and the lane's ``pair_mean`` and ``diagonal_total`` at least 33 ps.
+       Sizing and SLVT alone would need most cells of each path in SLVT.
+     - high
+     - Each class is budgeted as its slack at 909 ps less 76 ps, and the
+       deepest are cut in the RTL: the zone match before the sum, the frame
+       column bound set a stage earlier, the difference's sign registered with
+       its fan-out split, the pair mean split at its carry (plan section 1.2
+       GHz speed grade).
+     - ``make speed-release-at-833`` (release 1.2's layout at 833 ps by class);
+       ``make speed-stage-report`` at each placement run; sign-off ``slack``
+       under ``blenheim_dpc_1200``; ``make speed-margins`` by class (runs 22 to
+       24)
+   * - R19
+     - Gating the tracker memory's enable with the unit's enable drops the
+       clear sweep's last write: ``clear_slot`` for word 255 sets
+       ``memory_enable`` and ``memory_write`` on the edge at which
+       ``clear_busy`` falls, and in the next cycle the unit gate is closed, so
+       word 255 keeps its power-up contents (a phantom defect entry or a lost
+       free slot).
+     - medium
+     - The memory's enable register joins the unit gate's enable, so the unit
+       gets the one edge that clears it, and the memory's enable is never
+       gated by the unit's.
+     - tracker clear check on the speed grade's RTL and final netlist, and its
+       failing case with the memory enable gated; the testbench on the speed
+       grade's RTL and netlists (sign-off ``bench`` and ``gatesim``); the power
+       check's clocked cycles of the tracker pin in ``idle`` (none required)
+   * - R20
+     - Taking ``m_rgb_tready`` into a register at the port, as the plan first
+       proposed for the 17 ps that its path lacks at 833 ps, makes the output
+       head advance on last cycle's ready: a beat is sent twice when the ready
+       rises and lost when it falls.
+     - medium
+     - The head loads only while free, so the ready reaches it only through
+       its clock gate's enable. A registered ready would need a two-beat stage
+       that selects at the port, whose multiplexer would sit on every RGB
+       output (441 ps share).
+     - testbench runs with random output stalls (``+test=backpressure``, on
+       the speed grade's RTL and netlists); port paths of ``m_rgb_*`` both ways
+       at 833 ps in ``make speed-margins``
+   * - R21
+     - The plan claimed the chip could take the speed grade without changing
+       its routing to the block. Port budgets count from the block's mean
+       register clock arrival, and a new clock tree gives another insertion
+       delay (release 1.1: 206 to 268 ps at SS, 122 to 163 ps at FF), which the
+       chip must balance.
+     - medium
+     - The claim covers floorplan and signal routing only. The timing models
+       carry the new latency, and the integration notes give it at SS and FF
+       beside release 1.2's.
+     - views read-back of the speed grade; ``make speed-margins`` (insertion
+       delay beside release 1.2's); the integration notes' latency table
+   * - R22
+     - The draft limits bound every ``set_max_delay`` at 833 ps, while the
+       shift constraints, if reused from the 1.1 GHz part, set 900 ps on both
+       crossings, so the ``sdc`` check fails.
+     - low
+     - The speed grade has its own ``func`` and ``shift`` constraints, with the
+       crossing bound at 833 ps in both.
+     - sign-off ``sdc`` and ``crossings`` under ``blenheim_dpc_1200``
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives

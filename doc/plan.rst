@@ -1161,6 +1161,226 @@ The idle ratio at SS has the least margin, 1.2 points, because of the tracker.
 Closing the tracker's enable with its unit gate would bring idle to about 4.9%
 at TT and 6.3% at SS.
 
+1.2 GHz speed grade
+-------------------
+
+A second speed grade, ``blenheim_dpc_1200``, runs the function of release 1.2
+at 1.2 GHz (833 ps) for the chip's faster part. It is a new layout in release
+1.1's outline, pins, pin order and abstract, so the chip can place either part
+in the same slot without changing its floorplan or its signal routing to the
+block. Release 1.2 stays the 1.1 GHz part. The speed grade's RTL is ``rtl/``
+with release 1.2's patch and the speed grade's own (``speed/speed_1200.patch``)
+applied to a copy under ``build/speed``, and ``make`` still rebuilds releases
+1.1 and 1.2 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz part (release 1.2)
+     - 1.2 GHz part
+   * - ``clk`` in ``func``
+     - 909 ps
+     - 833 ps
+   * - ``ring_clk``, scan shift
+     - 10 ns, 5 ns
+     - unchanged
+   * - uncertainty, derates, corners
+     - 27 ps setup and 8 ps hold, 5% OCV, SS, TT and FF
+     - unchanged
+   * - port delays
+     - raw 410, switch and reset 455, RGB 365 ps, ring 4 ns
+     - unchanged
+   * - bound on a crossing
+     - 900 ps
+     - 833 ps in both modes
+   * - memory powers added for power and IR
+     - 2.2, 1.3, 0.9 and 0.9 mW
+     - 2.4, 1.42, 0.98 and 0.98 mW
+   * - threshold mix
+     - SLVT at most 32% of the cells
+     - unchanged
+   * - configuration
+     - ``blenheim_dpc-memory_gating``
+     - ``blenheim_dpc_1200``
+
+The port delays are the neighbours' and do not shrink with this block's clock,
+so the block's own share of every port path loses the whole 76 ps.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+Release 1.2's layout, timed at 833 ps with its sign-off parasitics at SS
+(``make speed-release-at-833``), fails on about 280 endpoints with a worst
+slack of -46.6 ps. Every path loses
+exactly the 76 ps that the period loses, so each class is budgeted as its slack
+at 909 ps less 76 ps. The worst classes are logic depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - unit
+     - slack at 909 ps
+     - at 833 ps
+     - closed by
+   * - zone match, then the four-lane conditional sum (``zone_addend``)
+     - statistics
+     - +29.4 ps
+     - -46.6 ps
+     - the zone match registered one-hot in the classification stage, one
+       copy for each colour
+   * - stripe and frame column adds, then the width compare (``qualified``)
+     - tracker
+     - +32.8 ps
+     - -43.2 ps
+     - the frame's right edge turned into a bound on the tag column
+       (``column_limit``) when the centre row is latched
+   * - vertical difference, then a select at a fan-out of 29
+       (``pair_gradient``)
+     - pixel lane
+     - +35.3 ps
+     - -40.8 ps
+     - both differences and three copies of their sign registered in the pair
+       stage, the gradient chosen in the selection stage
+   * - ``pair_mean``
+     - pixel lane
+     - +40.1 ps
+     - -35.9 ps
+     - the sums of the lower and upper six bits registered, the carry added in
+       the selection stage
+   * - ``diagonal_total``
+     - pixel lane
+     - +42.7 ps
+     - -33.3 ps
+     - left to sizing and repair, since moving it a stage later made the
+       colour operands slower
+   * - colour flag into the operand selects (``first_negative``)
+     - pixel lane
+     - +43.3 ps
+     - -32.7 ps
+     - one copy of the flag for each of the five operands
+   * - two compares and selects in series (``replacement``,
+       ``neighbour_min``, ``neighbour_max``)
+     - pixel lane
+     - +47.0 ps
+     - -29.0 ps
+     - every pair compared with every other at once, with a one-hot select
+   * - ``m_rgb_tready`` to the output head (``head``)
+     - output stage
+     - +55.1 ps
+     - -20.9 ps
+     - the head loaded only while free (see below)
+   * - ``s_raw_tuser[1]`` through the row increment (``next_row``)
+     - input stage
+     - +59.8 ps
+     - -16.2 ps
+     - the increment and compare on the saved row, the marker only selecting
+   * - zone sums, luminance bin, lookup flags, demosaic output
+     - statistics, lookup, pixel lane
+     - +45.0 to +67.3 ps
+     - -31.0 to -8.7 ps
+     - left to sizing and repair
+
+No cut adds a pipeline stage: each moves logic across a register that the
+stage already had, or adds a register beside one. The port-to-port latency
+stays at 11 cycles, the swap at 273, the band at 8,501, and the output queue
+keeps its 17 credits, so the raw input is paced as before. The input credits
+are held as a thermometer code, so that ``s_raw_tvalid`` only selects a shift
+and no longer runs into a counter's carry chain. The patch adds about 380
+flops. Synthesis at 833 ps gives 40,343 cells (12,306 registers) against
+39,799 for release 1.2's RTL, and a synthesis aimed at speed reaches 673 ps on
+the register paths against 725 ps. The timing cuts of the speed grade
+(``speed/cuts.rst``) give the path and slack of each class before and after
+from synthesis.
+
+RGB ready
+~~~~~~~~~
+
+Release 1.2's worst port path runs from ``m_rgb_tready`` through the output
+head's source select to 151 flops (+55.1 ps at 909 ps, -20.9 ps at 833 ps).
+The speed grade loads the head only while it is free, so the queue's fill
+chooses the source, and the ready reaches the head only through the head's
+clock gate enable. The ready still steers the queue's pointers, fill count and
+slot gates in the same cycle. It is not registered: a head that advanced on
+last cycle's ready would send a beat twice when the ready rises and drop one
+when it falls, and an output stage that holds two beats and selects at the
+port would put a multiplexer on every RGB output. Every other port path within
+76 ps of its budget (``s_raw_tuser``, ``s_raw_tvalid`` into the credits) is
+shortened the same way.
+
+Thresholds
+~~~~~~~~~~
+
+SLVT is about 19% faster at SS (a full adder 26.8 against 33.2 ps) and leaks
+about six times as much (an SLVT NAND2 51.7 against 8.2 nW in the kit's SS
+tables), so 8,000 SLVT cells would add about 0.4 mW to the idle standard-cell
+power at SS. SLVT goes only where synthesis and repair find a path that fails
+without it. The share is read at every placement run and after routing, with
+the idle ratio at SS from the power check, and the limit is 32%.
+
+Tracker enable
+~~~~~~~~~~~~~~
+
+In release 1.2 the tracker memory's enable register keeps its last value when
+the tracker's unit gate closes, so the tracker memory is clocked through idle
+(about 2.9 mW at SS). The speed grade makes the memory's enable register a
+term of the unit gate's enable, so the unit gets the one edge after its last
+access that clears it. The memory's own enable is never gated by the unit's:
+the clear sweep sets its last write (word 255) in the cycle in which
+``clear_busy`` falls and the unit gate closes, so such a gate would leave that
+word at its power-up value. The project's tracker clear check holds this on
+the RTL and the final netlist, and the power check requires the tracker
+memory's clock pin to see no edge in the ``idle`` run.
+
+Layout
+~~~~~~
+
+The flow variant ``speed_1200`` (``speed/config.mk``) takes release 1.1's
+settings with the speed grade's constraints and release 1.1's die and core
+(203.634 x 135.810 um and 2.214 1.890 201.420 133.920 um), so the pins, pin
+order and macro placement come from the same scripts as release 1.1's. No
+macro moved, since no timing or congestion report of the speed grade asked
+for it. The memory clock gates are part of the RTL, so before the tree is
+built each gate's clock input is taken off the clock net, and after it the
+gate is hung where release 1.1 had its memory's leaf buffer, on a trunk buffer
+beside the nearest leaf driver, and sized to ``ICGx5_ASAP7_75t_L`` as in
+release 1.2.
+
+Spare cells for later metal-only changes are added after global placement
+(``speed/spares.tcl``): 1.25% of the cells at that point, which comes to about
+1% after the tree and repair, in clusters on a square grid over the core clear
+of the macros and the keep-out. Each cluster holds two NAND2, two NOR2, three
+inverters, a buffer, an AOI21, an OAI21, an AO22 that with one inverter on the
+select stands in for a 2:1 multiplexer (the library has none), and an
+``SDFHx1`` scan flop, all LVT, with every input on one tie-low cell. The gates
+and ties are kept from repair. The flops stay free for the tree builder and
+are clocked by ``clk``, because a flop with a tied clock is an unclocked
+register to the timing checks. The spares are named ``spare_<cluster>_<kind>``
+and are on no scan chain. The hand-off views list them.
+
+Constraints
+~~~~~~~~~~~
+
+The speed grade's ``func`` and ``shift`` constraints differ from the 1.1 GHz
+part's only in the core period (833 ps) and in the bound on each crossing, one
+core period in both modes, since the locked limits bound the longest
+``set_max_delay`` of every mode.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At 1.2 GHz the switching power grows by 9% and leakage stays. The workload is
+estimated at about 64 mW at TT as the sign-off command reports it, with the
+standard cells at about 25 mW after the extra repair and the memories at about
+39 mW with their added powers (release 1.2: 57.5 and 35.8 mW). The
+configuration holds ``power_mw`` to 67 and ``macro_power_mw`` to 41, the
+estimate plus 5%. The whole-block and standard-cell ratios stay the targets
+(idle at most 15% and one sensor at 25% duty at most 40%, at SS and TT, with
+the memories counted as estimates). With the tracker's memory clock stopped,
+whole-block idle at SS is expected at 6 to 7%. The static drop is expected to
+grow to about 1.6% against 2%.
+
 Test
 ----
 

@@ -45,3 +45,26 @@ blenheim_dpc-memory_gating,setup_slack_ns,0.029385
 blenheim_dpc-memory_gating,synth_cells,39145
 blenheim_dpc-memory_gating,timed_endpoints,50612
 blenheim_dpc-memory_gating,wire_length_um,398795
+blenheim_dpc_1200,bench_band_cycles,8501
+blenheim_dpc_1200,bench_idle_end_ns,16633
+blenheim_dpc_1200,bench_idle_start_ns,11636
+blenheim_dpc_1200,bench_pipeline_latency_cycles,11
+blenheim_dpc_1200,bench_quarter_end_ns,25296
+blenheim_dpc_1200,bench_quarter_start_ns,13342
+blenheim_dpc_1200,bench_stripe_start_cycles,785
+blenheim_dpc_1200,bench_swap_cycles,273
+blenheim_dpc_1200,bench_workload_end_ns,112924
+blenheim_dpc_1200,bench_workload_start_ns,28635
+blenheim_dpc_1200,cell_area_um2,8719.9
+blenheim_dpc_1200,core_area_um2,26301.2
+blenheim_dpc_1200,die_area_um2,27655.5
+blenheim_dpc_1200,excepted_endpoints,324
+blenheim_dpc_1200,exceptions,10
+blenheim_dpc_1200,hold_slack_ns,0.008213
+blenheim_dpc_1200,max_delays_ns,0.833
+blenheim_dpc_1200,period_ns,0.833
+blenheim_dpc_1200,power_mw,64.3311
+blenheim_dpc_1200,setup_slack_ns,0.024086
+blenheim_dpc_1200,synth_cells,40333
+blenheim_dpc_1200,timed_endpoints,52068
+blenheim_dpc_1200,wire_length_um,401846

@@ -12,6 +12,8 @@ parser.add_argument("rtl", help="folder of the patched copy of rtl/")
 parser.add_argument("output")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--period-ns", type=float, required=True)
+parser.add_argument("--flow-config", required=True, help="the speed grade's flow settings")
+parser.add_argument("--flow-sdc", required=True, help="the constraints that the speed grade's flow reads")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -30,6 +32,9 @@ if len(clocks) != 1:
     raise SystemExit(f"the design description has {len(clocks)} clocks on port {args.clock}")
 clocks[0]["period_ns"] = args.period_ns
 clocks[0]["target_ns"] = args.period_ns
+
+design["flow"]["config"] = args.flow_config
+design["flow"]["sdc"] = [args.flow_sdc]
 
 with open(args.output, "w") as output:
     json.dump(design, output, indent=2)

@@ -70,3 +70,11 @@ SPEED_MARGIN_REFERENCES = $(if $(SPEED_MARGINS_REFERENCE_NETLIST),\
 speed-margins: $(SPEED_MARGIN_SESSIONS) $(SPEED_MARGIN_REFERENCES) speed/margins.py
 	python3 speed/margins.py --top-rtl rtl/$(DESIGN).v --out $(SPEED_MARGINS)/margins.rst $(SPEED_MARGIN_SESSIONS) \
 	  $(if $(SPEED_MARGIN_REFERENCES),--reference "$(SPEED_MARGINS_REFERENCE_LABEL)" $(SPEED_MARGIN_REFERENCES))
+
+# release 1.2's layout timed at the speed grade's period, for the classes that the speed grade's RTL cuts
+.PHONY: speed-release-at-833
+speed-release-at-833:
+	$(MAKE) --no-print-directory speed-margins SPEED_MARGINS=build/speed_margins_release12 SPEED_MARGINS_CORNERS="SS FF" \
+	  SPEED_MARGINS_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SPEED_MARGINS_SPEF_SS=build/signoff/$(ECO_NAME)/parasitics/SS.spef \
+	  SPEED_MARGINS_SPEF_FF=build/signoff/$(ECO_NAME)/parasitics/FF.spef SPEED_MARGINS_REFERENCE_NETLIST=

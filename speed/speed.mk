@@ -24,7 +24,8 @@ $(SPEED_DIR)/design.json: $(STAMPS)/speed_rtl.sum
 	mkdir -p $(SPEED_DIR)
 	cp -r rtl $(SPEED_RTL)
 	for patch in $(SPEED_PATCHES); do patch -p1 -d $(SPEED_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 speed/design.py design.json $(SPEED_RTL) $@ --period-ns $(SPEED_PERIOD_NS)
+	python3 speed/design.py design.json $(SPEED_RTL) $@ --period-ns $(SPEED_PERIOD_NS) --flow-config speed/config.mk \
+	  --flow-sdc $(SPEED_FUNC_SDC)
 
 speed-synth: $(SPEED_NETLIST) $(SPEED_SYNTH_DIR)/cells.txt
 
@@ -197,3 +198,13 @@ SPEED_MARGINS_REFERENCE_SPEF_SS = build/signoff/$(ECO_NAME)/parasitics/SS.spef
 SPEED_MARGINS_REFERENCE_SPEF_FF = build/signoff/$(ECO_NAME)/parasitics/FF.spef
 SPEED_MARGINS_REFERENCE_LABEL = release 1.2
 include speed/margins.mk
+
+# timing of a saved stage by endpoint class, e.g. make speed-stage-report STAGE=3_place
+STAGE ?= 3_place
+.PHONY: speed-stage-report
+speed-stage-report:
+	DB=$(SPEED_RESULTS)/$(STAGE).odb SDC=$(SPEED_RESULTS)/$(STAGE).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(filter 4_% 5_%,$(STAGE)),CLOCK_TREE_BUILT=1) $(if $(filter 5_%,$(STAGE)),ROUTED=1) \
+	  $(call run_layout_script,speed/placement_report.tcl) > $(SPEED_LOGS)/report_$(STAGE).log 2>&1 \
+	  || { tail -5 $(SPEED_LOGS)/report_$(STAGE).log; exit 1; }
+	grep "setup wns\|^cells\|^class\|^endpoint classes" $(SPEED_LOGS)/report_$(STAGE).log
