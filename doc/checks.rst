@@ -541,6 +541,44 @@ stages of its synthesis), ``eco-check-scan``, ``eco-check-xprop``,
 ``eco-abstract-trial`` and ``eco-margins``, the margins report of the ECO's
 run record. Their work files go to ``build/checks_eco/`` and ``build/eco/``.
 
+Spare cells and the speed grade's checks
+----------------------------------------
+
+The 1.2 GHz part carries spare cells, and ``speed/spares.py`` lists them from
+a DEF into a table (name, master, position in um, cluster) for the hand-off
+views. It passes only if the spares make up 0.8% to 1.5% of the placed
+standard cells and every cluster holds each kind (NAND2, NOR2, inverter,
+buffer, AOI21, OAI21, AO22, scan flop and its tie cell). Its tests fail a
+cluster without its flop or its multiplexer, 0.60% and 1.77% of spares, and a
+missing DEF. The scan checks leave the spare flops, which are on no
+chain, out of their flop counts by name (``spare_``).
+
+The layout check takes ``--outline-of`` a reference layout, for a part that
+keeps another's outline: the die and core must then equal the reference's,
+and the utilization at the floorplan is only reported. The CI flow step's
+test (``tests/layout/test_outline_of.py``) sees it fail against a reference
+die one row pitch taller.
+
+The power check takes the core period of its bench runs (``--period-ns``) and
+can hold named memory clock pins to no clock edge in the ``idle`` run
+(``--idle-unclocked``). Its tests pass a tracker pin with no edge, and fail one
+with 5,999 edges and a pattern that matches no pin.
+
+The speed grade's targets run every check of release 1.2 on its layout:
+``speed-check-layout`` (with ``--outline-of`` release 1.1's final DEF),
+``speed-check-equiv`` (against the speed grade's RTL, with the stages of its
+synthesis), ``speed-check-scan``, ``speed-check-xprop``, ``speed-check-power``
+(with ``--memories counted``, ``--period-ns 0.833`` and the tracker memory's
+clock pin unclocked in idle), ``speed-check-vt``, ``speed-check-gating``
+(with ``--memory-clocks 14``), ``speed-check-spares``,
+``speed-check-tracker-clear`` (on the speed grade's RTL and final netlist),
+``speed-clock-report``, ``speed-abstract-trial``, ``speed-abstract-compare``
+(against release 1.1's abstract) and ``speed-margins``, the margins report of
+its run record. The tracker clear check's tests also pass the speed grade's
+RTL and fail a copy of it whose tracker memory enable is gated by the unit's
+enable without the memory's own term, with word 255 uncleared. Their work
+files go to ``build/checks_speed/`` and ``build/speed/``.
+
 Results
 -------
 

@@ -7,7 +7,8 @@ serving four sensors, and tells them apart by the ``ring_node_id`` strap.
 These notes describe release 1.2, which is release 1.1 (commit 45a00c2) with
 the memories' clocks gated by an ECO on its routed database (see *Memory clock
 gating*). The outline, pins, abstract and placement are those of release 1.1,
-and so are the figures below unless a release or run is named. Release 1.1's
+and so are the figures below unless a release or run is named. Release 1.3
+adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*). Release 1.1's
 release run, run 19, gave a final database byte for byte that of run 18, the
 release run of release 1.0, and of run 15 (commit 17ac022); its figures come
 from run 18.
@@ -183,6 +184,117 @@ What the chip keeps and what it takes again:
 Inside the block, setup is unchanged (+29.4 ps at SS) and the worst hold at
 FF falls from +8.5 to +6.8 ps, now on the tracker memory's inputs. The margins
 by class are in the ECO's run record.
+
+1.2 GHz speed grade
+-------------------
+
+Release 1.3 adds a second part, ``blenheim_dpc_1200``, with the function of
+release 1.2 at 1.2 GHz for the chip's faster part. It is a new layout in the
+same outline, pin map and abstract, so the chip places either part in the
+same slot with the same floorplan, supply connection and signal routing.
+Its RTL also closes the tracker memory's enable with the tracker's unit gate,
+so the tracker memory is not clocked while the block is idle. ``make
+speed-views`` writes its views into ``build/speed/views`` under the same file
+names as the 1.1 GHz part's, with the spare cells' table beside them. The
+figures below are from run 25 (run 24's layout) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz part against the 1.1 GHz part (release 1.2)
+   * - outline, pins, pin order
+     - equal (sign-off's frozen check against release 1.1's final DEF)
+   * - abstract (``blenheim_dpc.lef``)
+     - equal in size, every pin's shapes and every obstruction (``make
+       speed-abstract-compare``: 275 pins, 330 pin shapes, 30 obstruction
+       shapes, the supply pins and the keep-out among them); the abstract
+       trial passes on it
+   * - port budgets
+     - equal, in picoseconds (see *Clocks and port budgets*)
+   * - ``clk`` in ``func``
+     - 833 ps against 909 ps; ``ring_clk`` 10 ns and scan shift 5 ns unchanged
+   * - clock insertion delay
+     - new, see below; the timing models carry it
+   * - GDS, netlist, DEF, SPEF, timing models, power reports
+     - new
+   * - spare cells
+     - new: 612 cells in 51 clusters (``blenheim_dpc_spares.txt``)
+   * - resets, stream and switch protocol, ring, node straps, scan ports
+     - equal; the 16 chains hold 789 to 809 flops in the core and 342 in the
+       ring domain
+
+Each port budget counts from the block's mean register clock arrival, so the
+chip's tree must deliver ``clk`` to the block's pin that much earlier than to
+the neighbouring registers, as for any hard block. The speed grade's tree is
+a little later than release 1.2's (``make speed-margins``, each layout on its
+own sign-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pins of ``clk``
+     - 1.2 GHz part, min / mean / max
+     - release 1.2, min / mean / max
+   * - SS
+     - registers
+     - 247 / 259 / 278 ps
+     - 226 / 248 / 274 ps
+   * - SS
+     - memory clock pins
+     - 265 / 280 / 290 ps
+     - 267 / 273 / 278 ps
+   * - FF
+     - registers
+     - 143 / 151 / 162 ps
+     - 132 / 146 / 166 ps
+   * - FF
+     - memory clock pins
+     - 152 / 162 / 169 ps
+     - 164 / 170 / 175 ps
+
+A chip that balances its tree to one part and takes the other shifts the
+block's ports by about 11 ps at SS and 5 ps at FF. The worst port paths keep
++26.8 ps of setup at SS (``s_raw_tuser[1]``) and +13.8 ps of hold at FF
+(``ring_rst_n``), so a chip tree balanced to the 1.1 GHz part also serves the
+1.2 GHz part, though the chip's timing with the part's own models is the
+check.
+
+The spare cells are for later metal-only changes. Each cluster holds two
+NAND2, two NOR2, three inverters, a buffer, an AOI21, an OAI21, an AO22 (with
+one of the inverters a 2:1 multiplexer) and an ``SDFHx1`` scan flop, all LVT,
+with every input on one tie-low cell (``spare_<cluster>_tie``). The flops are
+clocked by ``clk`` and are on no scan chain. The table gives each cell's
+name, master, position and cluster.
+
+Power of the 1.2 GHz part, from the project's power check on run 24's layout
+with the memories counted as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+   * - workload, standard cells
+     - 21.38 mW
+     - 25.62 mW
+   * - workload, whole block (estimate)
+     - 44.40 mW
+     - 48.63 mW
+   * - idle, whole block (standard cells)
+     - 6.1% (6.6%)
+     - 4.7% (3.8%)
+   * - one sensor at 25% duty, whole block (standard cells)
+     - 32.5% (35.6%)
+     - 31.8% (33.8%)
+
+The sign-off's workload power at TT is 64.33 mW, of which 38.93 mW is the
+memories' with the specification's SRAM powers scaled to 1.2 GHz (2.4, 1.42,
+0.98 and 0.98 mW) added. The static drop is 0.86% of the supply. SLVT cells
+make up 6.4% of the cells (3.9% in release 1.2), and setup at SS keeps
++24.1 ps and hold at FF +8.2 ps.
 
 Placement, pins and keep-out
 ----------------------------
@@ -514,3 +626,7 @@ Known limits
 - Release 1.2's worst hold, +6.8 ps at FF on the tracker memory's inputs, is
   1.7 ps less than release 1.1's, because the gates' clock inputs load the
   memory trunk more than the buffers did.
+- The 1.2 GHz part's testbench coverage of its RTL is 99.51% of lines and
+  99.26% of branches, against 100% for release 1.2, and 3 of 30 and 1 of 20
+  mutants survive, as in release 1.2. Its spare flops are clocked and ungated, which costs
+  about 0.06 mW at SS in every run.

@@ -694,6 +694,18 @@ opens only on a real write, so the stuck enable never reaches the memory. The
 testbench passes on the patched RTL and on the ECO's netlist (sign-off
 ``bench`` and ``gatesim``) unchanged, with the figures of release 1.1.
 
+The sign-off of the 1.2 GHz part (configuration ``blenheim_dpc_1200``, run
+25) runs the locked testbench, coverage and mutants on the speed grade's RTL
+at 833 ps. Every run passes with the figures of release 1.2 (band 8,501, swap
+273, latency 11 cycles), on the RTL and on the final netlist. Coverage is
+1,016 of 1,021 lines and 400 of 403 branches (99.51% and 99.26%). The three
+branches left are the two of ``config_registers`` described under Coverage
+and one of ``ring_node`` (``read_reset_seen || !core_ready``): all three need
+a core reset that ends at a chosen point of the ring clock, and the reset
+lengths that ``ring_errors`` sweeps reach them at 909 ps but not at 833 ps.
+The testbench and its cases are locked at release 1.1, so the sweep was not
+widened. The mutants give 27 of 30 and 19 of 20, with the same four survivors.
+
 Open items
 ~~~~~~~~~~
 

@@ -233,3 +233,46 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,481 um2
      - Release 1.2
+   * - 22
+     - 346ea9f, with release 1.2's patch alone in place of the speed grade's
+     - GDS at 833 ps, sign-off ``--only timing``: FAIL (hold at FF)
+     - +23.9 ps
+     - 0
+     - -0.07 ps
+     - 0
+     - not read
+     - not kept
+     - The 1.2 GHz speed grade
+   * - 23
+     - 132b5bf with the speed grade's patch (merged in 950536c), memory clock
+       gates as synthesized
+     - GDS at 833 ps, sign-off ``--only timing``: PASS
+     - +23.6 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - not kept
+     - The 1.2 GHz speed grade
+   * - 24
+     - 15aba56, memory clock gates sized to ``ICGx5``
+     - GDS at 833 ps, sign-off ``--only timing``: PASS; every project check
+       passed
+     - +24.1 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 8,720 um2
+     - The 1.2 GHz speed grade
+   * - 25
+     - cc1db3a's record, run 24's layout
+     - whole sign-off of ``blenheim_dpc_1200`` with ``--record``, SIGNOFF
+       PASS
+     - +24.1 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 8,720 um2
+     - The 1.2 GHz speed grade
