@@ -254,6 +254,12 @@ own sign-off parasitics):
      - 152 / 162 / 169 ps
      - 164 / 170 / 175 ps
 
+Release 1.2 keeps release 1.1's tree but for the memories' leaves, so its
+register figures are release 1.1's on release 1.2's extraction. The figures of
+release 1.1 in *Hand-off views* (206 to 268 ps at SS, 122 to 163 ps at FF) were
+read from its timing models at an ideal input edge, while the table above
+starts from the constraints' driving cell on ``clk``, so the two are not
+directly comparable.
 A chip that balances its tree to one part and takes the other shifts the
 block's ports by about 11 ps at SS and 5 ps at FF. The worst port paths keep
 +26.8 ps of setup at SS (``s_raw_tuser[1]``) and +13.8 ps of hold at FF
