@@ -105,3 +105,30 @@ Not measured
 
 Glitch power is not counted, because the simulation has no cell delays. The
 fast corner is not reported, since no target is stated there.
+
+The 1.2 GHz part
+----------------
+
+The power check of the 1.2 GHz part (``make speed-check-power``, with the
+memories counted, the bench at 833 ps and the tracker memory's clock pin held
+to no edge in ``idle``) ran on the layout of run 24. 208,746 of 208,934 pins (99.91%) had activity from
+the simulation in every run. All figures are in mW, and the memories' are
+estimates from their typical views.
+
+=======  ============  ======  ==========  =============  ========  ========  ============
+corner   run           clock   sequential  combinational  memories  standard  whole block
+=======  ============  ======  ==========  =============  ========  ========  ============
+slow     ``workload``  4.931   10.721      5.729          23.015    21.381    44.396
+slow     ``idle``      0.598   0.525       0.297          1.289     1.419     2.708
+slow     ``quarter``   2.337   3.389       1.897          6.800     7.622     14.421
+typical  ``workload``  6.144   12.738      6.734          23.017    25.617    48.634
+typical  ``idle``      0.666   0.279       0.041          1.289     0.986     2.275
+typical  ``quarter``   2.853   3.780       2.017          6.800     8.650     15.450
+=======  ============  ======  ==========  =============  ========  ========  ============
+
+The ratios are 6.6% idle and 35.6% quarter for the standard cells at SS (3.8%
+and 33.8% at TT), and 6.1% and 32.5% for the whole block at SS (4.7% and
+31.8% at TT), against 15% and 40%. In ``idle`` every memory clock pin is
+still, so the memories draw only their leakage (1.289 mW), where release 1.2's
+tracker memory was clocked on every cycle. At SS the standard cells' leakage
+is 0.63 mW of the workload's 21.38 mW and 0.69 mW of the idle run's 1.42 mW.
