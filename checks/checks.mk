@@ -19,7 +19,7 @@ SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
   check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating \
-  check-tracker-clear check-tracker-clear-final test-checks
+  check-tracker-clear check-tracker-clear-final check-rebuild test-checks
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
@@ -86,6 +86,18 @@ check-tracker-clear:
 check-tracker-clear-final:
 	$(CHECK_TOOLS) python3 checks/tracker_clear.py --name tracker_clear_final --netlist $(FINAL_NETLIST) \
 	  --out $(CHECKS_BUILD)/tracker_clear_final
+
+# releases 1.1 and 1.2 of this build against those of an earlier build folder (EARLIER=folder, as build/ is
+# laid out): final databases, netlists, parasitics, DEFs and every hand-off view
+REBUILD_FILES = $(foreach variant,base memory_gating,$(foreach suffix,odb v spef def gds,\
+    flow/results/asap7/$(DESIGN)/$(variant)/6_final.$(suffix))) \
+  flow/final.def flow/eco_final.def \
+  $(foreach views,flow/views eco/views,$(addprefix $(views)/$(DESIGN),.def .gds .lef .v _fast.spef _slow.spef \
+    _func_fast.lib _func_slow.lib _shift_fast.lib _shift_slow.lib) $(views)/func.sdc $(views)/shift.sdc)
+
+check-rebuild:
+	@[ -n "$(EARLIER)" ] || { echo "FAIL rebuild_compare: no earlier build folder (EARLIER) to compare with"; exit 1; }
+	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) build $(REBUILD_FILES)
 
 # each check seen to fail on a bad input
 test-checks:

@@ -579,6 +579,22 @@ RTL and fail a copy of it whose tracker memory enable is gated by the unit's
 enable without the memory's own term, with word 255 uncleared. Their work
 files go to ``build/checks_speed/`` and ``build/speed/``.
 
+Rebuild comparison
+------------------
+
+A release states whether the releases before it rebuilt byte for byte.
+``make check-rebuild EARLIER=folder`` compares this build folder with an
+earlier one laid out alike: the final database, netlist, SPEF, DEF and GDS of
+release 1.1 and release 1.2, both hand-off DEFs, and every hand-off view of
+both (36 files, ``REBUILD_FILES``). Each file must be equal byte for byte, but
+a GDS is compared record by record with the dates in its library and
+structure headers set aside, since the stream writer stamps the time of the
+run. It fails on a file that differs, naming the first byte or record, on a
+file missing on either side, on a GDS stream that is cut off or has a record
+it cannot read, and without ``EARLIER``. Its tests pass equal files with other
+GDS dates and fail a moved shape, a changed byte, a cut-off stream and a
+missing file.
+
 Results
 -------
 
