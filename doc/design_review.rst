@@ -11,7 +11,9 @@ and gave R14 to R17. The plan of the 1.2 GHz speed grade (release 1.3) was
 reviewed against the timing of release 1.1's layout at 866 ps and gave R18 to
 R22. Each finding below was fixed in the plan or kept with a
 reason, and each names the testbench run (``+test=``), flow run or check that
-covers it.
+covers it. Release 1.3's release run (run 26) ran every sign-off group and
+project check that R18 to R22 name on the speed grade's layout, and all
+passed.
 
 .. list-table::
    :header-rows: 1

@@ -196,7 +196,10 @@ Its RTL also closes the tracker memory's enable with the tracker's unit gate,
 so the tracker memory is not clocked while the block is idle. ``make
 speed-views`` writes its views into ``build/speed/views`` under the same file
 names as the 1.1 GHz part's, with the spare cells' table beside them. The
-figures below are from run 25 (run 24's layout) unless another run is named.
+figures below are from run 25 (run 24's layout) unless another run is named;
+release 1.3's release run (run 26) rebuilt the layout from a clean checkout
+and gave the same sign-off figures (the record compared, 25 of 25 items) and
+the same project check results.
 
 .. list-table::
    :header-rows: 1

@@ -1381,6 +1381,18 @@ the memories counted as estimates). With the tracker's memory clock stopped,
 whole-block idle at SS is expected at 6 to 7%. The static drop is expected to
 grow to about 1.6% against 2%.
 
+Result
+~~~~~~
+
+Release 1.3 (commit c568e46, release run 26) signed the speed grade off with
+every group passing at 833 ps: setup +24.1 ps at SS, hold +8.2 ps at FF,
+``power_mw`` 64.33 mW and ``macro_power_mw`` 38.93 mW against the goals of 67
+and 41, whole-block idle 6.1% and quarter 32.5% at SS, SLVT 6.4% of 54,042
+cells, 612 spare cells (1.13%) and a static drop of 0.86%, less than the
+estimate of about 1.6% (release 1.2: 1.49%); why the drop fell was not
+analysed. The runs that closed it are in
+*The 1.2 GHz speed grade* and the release run in *Release 1.3*.
+
 Test
 ----
 

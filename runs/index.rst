@@ -276,3 +276,25 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,720 um2
      - The 1.2 GHz speed grade
+   * - 26
+     - c568e46 (release 1.3)
+     - release sign-off of all three configurations, SIGNOFF PASS, figures
+       equal to the record; every project check passed
+     - +29.4, +29.4 and +24.1 ps (releases 1.1 and 1.2, 1.2 GHz part)
+     - 0
+     - +8.5, +6.8 and +8.2 ps
+     - 0
+     - 0
+     - 8,478, 8,481 and 8,720 um2
+     - Release 1.3
+   * - 27
+     - 5844b8e (release 1.2)
+     - rebuild of releases 1.1 and 1.2 to their views, for the rebuild
+       comparison of run 26: 36 files equal
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not signed off
+     - 8,481 um2
+     - Release 1.3
