@@ -282,6 +282,11 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - RO, RW1C
      - 0
      - bit 0 clear busy, bit 1 streaming, bits 3:2 current context, bit 4 ``marker_error`` (write 1 to clear)
+   * - ``0x0042``
+     - ``BLOCK_ID``
+     - RO
+     - 0xB1DC0C01
+     - bits 31:16 block code 0xB1DC, bits 15:8 core clock in 100 MHz steps (0x0C), bits 7:0 metal revision (1)
    * - ``0x1000`` to ``0x10FF``
      - tracker
      - RW
@@ -292,6 +297,33 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - RO
      - undefined
      - statistics word ``(addr - 0x2000) >> 1``, bits 31:0 at even addresses and 63:32 at odd ones
+
+``BLOCK_ID`` is carried by the 1.2 GHz part from release 1.4 on. The 1.1 GHz
+part and release 1.3 of the 1.2 GHz part have no register at 0x0042 and read 0
+there, as at every unmapped address, so software takes a 0 as one of those
+parts. A write to 0x0042 is ignored on every part. The next metal revision of
+the 1.2 GHz part, again made with spare cells and metal only, will read 2 in
+bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - releases
+     - sign-off configuration
+     - read at 0x0042
+   * - 1.1 GHz
+     - 1.1, 1.2
+     - ``blenheim_dpc``, ``blenheim_dpc-memory_gating``
+     - 0
+   * - 1.2 GHz
+     - 1.3
+     - ``blenheim_dpc_1200``
+     - 0
+   * - 1.2 GHz
+     - 1.4
+     - ``blenheim_dpc_1200-block_id``
+     - 0xB1DC0C01
 
 The zone bounds must leave every zone at most 1,048,832 pixels, so that a colour
 sum stays below 2^32 even with every pixel at 4095. A sum that would pass
