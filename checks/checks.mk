@@ -19,7 +19,7 @@ SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
   check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating \
-  check-tracker-clear check-tracker-clear-final check-rebuild test-checks
+  check-tracker-clear check-tracker-clear-final check-rebuild release-digests check-digests check-eco-start test-checks
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
@@ -98,6 +98,34 @@ REBUILD_FILES = $(foreach variant,base memory_gating,$(foreach suffix,odb v spef
 check-rebuild:
 	@[ -n "$(EARLIER)" ] || { echo "FAIL rebuild_compare: no earlier build folder (EARLIER) to compare with"; exit 1; }
 	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) build $(REBUILD_FILES)
+
+# Digests of every released layout: each release's final DEF and signed-off GDS, and its flow variant's final
+# database and GDS. They are taken from a release build folder (BUILD_FOLDER=folder, as build/ is laid out) and
+# committed, and check-digests holds a build folder to them (DIGEST_RELEASES="1.3" for some releases only).
+RELEASE_DIGESTS = runs/release_digests.txt
+BUILD_FOLDER ?= build
+DIGEST_RELEASES ?=
+
+digest_files = --file $(1) def $(3) --file $(1) gds $(4)/$(DESIGN).gds \
+  --file $(1) flow_gds flow/results/asap7/$(DESIGN)/$(2)/6_final.gds \
+  --file $(1) flow_odb flow/results/asap7/$(DESIGN)/$(2)/6_final.odb
+DIGEST_FILES = $(call digest_files,1.1,base,flow/final.def,flow/views) \
+  $(call digest_files,1.2,memory_gating,flow/eco_final.def,eco/views) \
+  $(call digest_files,1.3,speed_1200,flow/speed_final.def,speed/views)
+
+release-digests:
+	python3 checks/layout_digest.py --write $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) $(DIGEST_FILES)
+
+check-digests:
+	python3 checks/layout_digest.py --check $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) \
+	  $(addprefix --release ,$(DIGEST_RELEASES))
+
+# A metal-only change is built on release 1.3's routed layout, so its ECO stage runs this first and stops unless
+# that layout in build/ is the released one.
+ECO_START_CHECK = python3 checks/layout_digest.py --name eco_start --check $(RELEASE_DIGESTS) --release 1.3 --build build
+
+check-eco-start:
+	$(ECO_START_CHECK)
 
 # each check seen to fail on a bad input
 test-checks:
