@@ -87,17 +87,25 @@ check-tracker-clear-final:
 	$(CHECK_TOOLS) python3 checks/tracker_clear.py --name tracker_clear_final --netlist $(FINAL_NETLIST) \
 	  --out $(CHECKS_BUILD)/tracker_clear_final
 
-# releases 1.1 and 1.2 of this build against those of an earlier build folder (EARLIER=folder, as build/ is
-# laid out): final databases, netlists, parasitics, DEFs and every hand-off view
-REBUILD_FILES = $(foreach variant,base memory_gating,$(foreach suffix,odb v spef def gds,\
-    flow/results/asap7/$(DESIGN)/$(variant)/6_final.$(suffix))) \
-  flow/final.def flow/eco_final.def \
-  $(foreach views,flow/views eco/views,$(addprefix $(views)/$(DESIGN),.def .gds .lef .v _fast.spef _slow.spef \
-    _func_fast.lib _func_slow.lib _shift_fast.lib _shift_slow.lib) $(views)/func.sdc $(views)/shift.sdc)
+# The releases of a build folder (REBUILT, build/ by default) against those of an earlier one (EARLIER=folder, as
+# build/ is laid out): final databases, netlists, parasitics, DEFs and every hand-off view, with the speed grade's
+# spare table. REBUILD_RELEASES="1.3" compares some releases only.
+REBUILT ?= build
+REBUILD_RELEASES ?= 1.1 1.2 1.3
+
+rebuild_views = $(addprefix $(1)/$(DESIGN),.def .gds .lef .v _fast.spef _slow.spef _func_fast.lib _func_slow.lib \
+  _shift_fast.lib _shift_slow.lib) $(1)/func.sdc $(1)/shift.sdc
+rebuild_results = $(foreach suffix,odb v spef def gds,flow/results/asap7/$(DESIGN)/$(1)/6_final.$(suffix))
+REBUILD_FILES_1.1 = $(call rebuild_results,base) flow/final.def $(call rebuild_views,flow/views)
+REBUILD_FILES_1.2 = $(call rebuild_results,memory_gating) flow/eco_final.def $(call rebuild_views,eco/views)
+REBUILD_FILES_1.3 = $(call rebuild_results,speed_1200) flow/speed_final.def $(call rebuild_views,speed/views) \
+  speed/views/$(DESIGN)_spares.txt
+REBUILD_FILES = $(foreach release,$(REBUILD_RELEASES),$(REBUILD_FILES_$(release)))
 
 check-rebuild:
 	@[ -n "$(EARLIER)" ] || { echo "FAIL rebuild_compare: no earlier build folder (EARLIER) to compare with"; exit 1; }
-	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) build $(REBUILD_FILES)
+	@[ -n "$(strip $(REBUILD_FILES))" ] || { echo "FAIL rebuild_compare: no files of releases '$(REBUILD_RELEASES)'"; exit 1; }
+	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) $(REBUILT) $(REBUILD_FILES)
 
 # Digests of every released layout: each release's final DEF and signed-off GDS, and its flow variant's final
 # database and GDS. They are taken from a release build folder (BUILD_FOLDER=folder, as build/ is laid out) and
