@@ -35,10 +35,14 @@ include tools/tools.mk
 # flops outside LVT, and the platform's own list
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
+# The layout stages run on the releases' 8 threads whatever NUM_CORES is, since placement and routing can give
+# another layout on another thread count, and every released database must rebuild to its committed digest.
+LAYOUT_THREADS = 8
+
 # the stock flow, with the synthesized netlist taken as made so that no stage is redone for it
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final views views-power signoff ci-flow early check-placement clean-flow \

@@ -14,7 +14,7 @@ ECO_FLOW_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL FASTROUTE_T
 ECO_FLOW_VALUES = $(shell $(LAYOUT_FLOW) $(addprefix print-,$(ECO_FLOW_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p')
 
 ECO_ENV = BASE_DB=$(RESULTS)/6_final.odb BASE_SDC=$(RESULTS)/6_final.sdc BASE_SPEF=$(RESULTS)/6_final.spef \
-  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_OBJECTS=$(ECO_OBJECTS) NUM_CORES=$(NUM_CORES) \
+  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_OBJECTS=$(ECO_OBJECTS) NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" $(ECO_FLOW_VALUES)
 
 .PHONY: eco-final
