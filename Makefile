@@ -207,9 +207,18 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
+# Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
+# speed grade of release 1.3. A new release adds its own target at the end, and make check-digests compares
+# what is built with the committed digests.
+RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views
+
+.PHONY: all
+.DEFAULT_GOAL := all
+all: $(RELEASE_BUILDS)
+
 # Release 1.1's layout, the memory clock gating ECO on it (release 1.2) and the 1.2 GHz speed grade, each with its
 # own configuration. One sign-off runs at a time, since each can take most of the machine's memory.
-signoff: views eco-synth eco-views speed-synth speed-views
+signoff: $(RELEASE_BUILDS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
