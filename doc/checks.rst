@@ -583,17 +583,76 @@ Rebuild comparison
 ------------------
 
 A release states whether the releases before it rebuilt byte for byte.
-``make check-rebuild EARLIER=folder`` compares this build folder with an
-earlier one laid out alike: the final database, netlist, SPEF, DEF and GDS of
-release 1.1 and release 1.2, both hand-off DEFs, and every hand-off view of
-both (36 files, ``REBUILD_FILES``). Each file must be equal byte for byte, but
-a GDS is compared record by record with the dates in its library and
-structure headers set aside, since the stream writer stamps the time of the
-run. It fails on a file that differs, naming the first byte or record, on a
-file missing on either side, on a GDS stream that is cut off or has a record
-it cannot read, and without ``EARLIER``. Its tests pass equal files with other
-GDS dates and fail a moved shape, a changed byte, a cut-off stream and a
-missing file.
+``make check-rebuild EARLIER=folder`` compares a build folder (``REBUILT``,
+``build/`` by default) with an earlier one laid out alike. For each release it
+compares the final database, netlist, SPEF, DEF and GDS of its flow variant,
+its hand-off DEF and every hand-off view, and for release 1.3 the spare table
+too: 18 files each for releases 1.1 and 1.2 and 19 for release 1.3
+(``REBUILD_FILES_1.1`` and the like). ``REBUILD_RELEASES`` limits the
+comparison to some releases, for a rebuild that built only those. Each file
+must be equal byte for byte, but a GDS is compared record by record with the
+dates in its library and structure headers set aside, since the stream writer
+stamps the time of the run. It fails on a file that differs, naming the first
+byte or record, on a file missing on either side, on a GDS stream that is cut
+off or has a record it cannot read, without ``EARLIER`` and when the releases
+named have no files. Its tests pass equal files with other GDS dates and fail
+a moved shape, a changed byte, a cut-off stream and a missing file.
+
+Release digests
+---------------
+
+A metal-only change is only worth its masks if it starts from exactly the
+database whose base layers were released. ``runs/release_digests.txt`` holds
+a digest of each released layout, written by ``make release-digests
+BUILD_FOLDER=folder`` (``layout_digest.py``) from the build folder of a
+release run. It has one line per file with the release, the kind of file, the
+path under the build folder and the sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - release 1.2
+     - release 1.3
+   * - ``def``, the final DEF
+     - ``flow/final.def``
+     - ``flow/eco_final.def``
+     - ``flow/speed_final.def``
+   * - ``gds``, the GDS that the sign-off reads
+     - ``flow/views/blenheim_dpc.gds``
+     - ``eco/views/blenheim_dpc.gds``
+     - ``speed/views/blenheim_dpc.gds``
+   * - ``flow_gds`` and ``flow_odb``, ``6_final.gds`` and ``6_final.odb`` of
+       the flow variant
+     - ``base``
+     - ``memory_gating``
+     - ``speed_1200``
+
+A DEF's or database's digest is taken over its bytes. A GDS's is taken over
+its records, with the dates of the library and structure headers left out as
+in the rebuild comparison, so a rebuild at another time gives the same digest.
+``make check-digests`` holds a build folder (``BUILD_FOLDER``, ``build/`` by
+default) to the file, and ``DIGEST_RELEASES="1.3"`` to some releases only. It
+prints ``equal``, ``differ``, ``missing`` or ``unreadable`` for each file and
+fails unless every file listed is equal. A digest file line that cannot be
+read, or a release with no digest, fails the check as not run.
+
+The ECO stage of a metal change on release 1.3 first runs the start check
+(``make check-eco-start``, or ``ECO_START_CHECK`` in its own recipe)::
+
+    python3 checks/layout_digest.py --name eco_start --check runs/release_digests.txt --release 1.3 --build build
+
+It stops the stage when release 1.3's final DEF, GDS, flow database or flow
+GDS under ``build/`` is missing, cannot be read or differs from its digest,
+and its ``FAIL`` line names each such file. The layout stages run on 8
+threads whatever ``NUM_CORES`` is (``LAYOUT_THREADS``), as the release runs
+did, so that a plain ``make`` rebuilds the digested files. The tests write
+digests for a small build folder of two DEFs and two GDS streams and pass a
+copy whose GDS carry other dates. They fail a DEF with one component moved by
+a site, a GDS with a shape widened, a GDS cut off, a missing DEF, an unreadable
+digest line and a release without digests, and show that ``--release 1.3``
+leaves a changed release 1.1 file alone.
 
 Results
 -------
@@ -676,3 +735,23 @@ Release 1.2's checks ran in run 21, its release run, on the ECO's layout:
      - sensor net routed with 30.478 um of wire on M5 to M7, no router
        violation
 
+
+The digests were written from run 26, the release run of release 1.3.
+Run 27, a rebuild of release 1.2's commit, and run 28, a rebuild of the speed
+grade at c568e46 (``make speed-views``), give the same digests for the
+releases that each built, and the rebuild comparison finds run 28's files of
+release 1.3 equal to run 26's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build folder
+     - releases
+     - result
+   * - run 27
+     - 1.1 and 1.2
+     - 8 files match their digests; 36 files equal to run 26's
+   * - run 28
+     - 1.3
+     - 4 files match their digests; 19 files equal to run 26's, 17 byte for
+       byte and 2 GDS record by record
