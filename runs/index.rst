@@ -298,3 +298,14 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - not signed off
      - 8,481 um2
      - Release 1.3
+   * - 28
+     - c568e46 (release 1.3)
+     - rebuild of the 1.2 GHz part to its views, for the rebuild comparison
+       and digests of release 1.3: 19 files equal to run 26's
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not signed off
+     - 8,720 um2
+     - Release 1.3

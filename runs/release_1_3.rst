@@ -286,3 +286,23 @@ Nothing was skipped or waived, and ``signoff/pending`` is empty. CI
 (``.ci/run`` in a fresh clone of c568e46 with an empty HOME) passed its 10
 steps in 15 minutes 57 seconds on the same machine while run 26 was signing
 off.
+
+The 1.2 GHz part rebuilt
+------------------------
+
+Run 28 rebuilt the speed grade at c568e46 in another empty folder on the same
+machine and at the same thread count (``make speed-views NUM_CORES=8``, about
+6 minutes from the RTL patch to the spare table). The rebuild comparison with
+run 26 (``make check-rebuild REBUILD_RELEASES=1.3``, run 28's folder as
+``REBUILT`` and run 26's as ``EARLIER``) found the final database, netlist,
+SPEF, DEFs, GDS, every hand-off view and the spare table equal, each GDS but
+for its header dates::
+
+    PASS rebuild_compare: 19 files equal, 17 byte for byte and 2 GDS record by record with the header dates set aside
+
+The digests of every release's final DEF, GDS and flow database were then
+written from run 26's folder into ``runs/release_digests.txt``, and runs 27
+and 28 matched them for the releases that each built::
+
+    PASS release_digests: 8 files of 1.1 1.2 under /var/cache/blenheim_dpc/rebuild12 match runs/release_digests.txt
+    PASS release_digests: 4 files of 1.3 under /var/cache/blenheim_dpc/rebuild13 match runs/release_digests.txt
