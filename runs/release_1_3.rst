@@ -306,3 +306,7 @@ and 28 matched them for the releases that each built::
 
     PASS release_digests: 8 files of 1.1 1.2 under /var/cache/blenheim_dpc/rebuild12 match runs/release_digests.txt
     PASS release_digests: 4 files of 1.3 under /var/cache/blenheim_dpc/rebuild13 match runs/release_digests.txt
+
+Synthesis on 4 threads (``make synth eco-synth speed-synth NUM_CORES=4``)
+gave run 26's three netlists byte for byte, so the thread count is pinned for
+the layout stages only.
