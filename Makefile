@@ -35,10 +35,14 @@ include tools/tools.mk
 # flops outside LVT, and the platform's own list
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
+# The layout stages run on the releases' 8 threads whatever NUM_CORES is, since placement and routing can give
+# another layout on another thread count, and every released database must rebuild to its committed digest.
+LAYOUT_THREADS = 8
+
 # the stock flow, with the synthesized netlist taken as made so that no stage is redone for it
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final views views-power signoff ci-flow early check-placement clean-flow \
@@ -203,9 +207,18 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
+# Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
+# speed grade of release 1.3. A new release adds its own target at the end, and make check-digests compares
+# what is built with the committed digests.
+RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views
+
+.PHONY: all
+.DEFAULT_GOAL := all
+all: $(RELEASE_BUILDS)
+
 # Release 1.1's layout, the memory clock gating ECO on it (release 1.2) and the 1.2 GHz speed grade, each with its
 # own configuration. One sign-off runs at a time, since each can take most of the machine's memory.
-signoff: views eco-synth eco-views speed-synth speed-views
+signoff: $(RELEASE_BUILDS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \

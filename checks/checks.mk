@@ -19,7 +19,7 @@ SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
   check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating \
-  check-tracker-clear check-tracker-clear-final check-rebuild test-checks
+  check-tracker-clear check-tracker-clear-final check-rebuild release-digests check-digests check-eco-start test-checks
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
@@ -87,17 +87,53 @@ check-tracker-clear-final:
 	$(CHECK_TOOLS) python3 checks/tracker_clear.py --name tracker_clear_final --netlist $(FINAL_NETLIST) \
 	  --out $(CHECKS_BUILD)/tracker_clear_final
 
-# releases 1.1 and 1.2 of this build against those of an earlier build folder (EARLIER=folder, as build/ is
-# laid out): final databases, netlists, parasitics, DEFs and every hand-off view
-REBUILD_FILES = $(foreach variant,base memory_gating,$(foreach suffix,odb v spef def gds,\
-    flow/results/asap7/$(DESIGN)/$(variant)/6_final.$(suffix))) \
-  flow/final.def flow/eco_final.def \
-  $(foreach views,flow/views eco/views,$(addprefix $(views)/$(DESIGN),.def .gds .lef .v _fast.spef _slow.spef \
-    _func_fast.lib _func_slow.lib _shift_fast.lib _shift_slow.lib) $(views)/func.sdc $(views)/shift.sdc)
+# The releases of a build folder (REBUILT, build/ by default) against those of an earlier one (EARLIER=folder, as
+# build/ is laid out): final databases, netlists, parasitics, DEFs and every hand-off view, with the speed grade's
+# spare table. REBUILD_RELEASES="1.3" compares some releases only.
+REBUILT ?= build
+REBUILD_RELEASES ?= 1.1 1.2 1.3
+
+rebuild_views = $(addprefix $(1)/$(DESIGN),.def .gds .lef .v _fast.spef _slow.spef _func_fast.lib _func_slow.lib \
+  _shift_fast.lib _shift_slow.lib) $(1)/func.sdc $(1)/shift.sdc
+rebuild_results = $(foreach suffix,odb v spef def gds,flow/results/asap7/$(DESIGN)/$(1)/6_final.$(suffix))
+REBUILD_FILES_1.1 = $(call rebuild_results,base) flow/final.def $(call rebuild_views,flow/views)
+REBUILD_FILES_1.2 = $(call rebuild_results,memory_gating) flow/eco_final.def $(call rebuild_views,eco/views)
+REBUILD_FILES_1.3 = $(call rebuild_results,speed_1200) flow/speed_final.def $(call rebuild_views,speed/views) \
+  speed/views/$(DESIGN)_spares.txt
+REBUILD_FILES = $(foreach release,$(REBUILD_RELEASES),$(REBUILD_FILES_$(release)))
 
 check-rebuild:
 	@[ -n "$(EARLIER)" ] || { echo "FAIL rebuild_compare: no earlier build folder (EARLIER) to compare with"; exit 1; }
-	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) build $(REBUILD_FILES)
+	@[ -n "$(strip $(REBUILD_FILES))" ] || { echo "FAIL rebuild_compare: no files of releases '$(REBUILD_RELEASES)'"; exit 1; }
+	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) $(REBUILT) $(REBUILD_FILES)
+
+# Digests of every released layout: each release's final DEF and signed-off GDS, and its flow variant's final
+# database and GDS. They are taken from a release build folder (BUILD_FOLDER=folder, as build/ is laid out) and
+# committed, and check-digests holds a build folder to them (DIGEST_RELEASES="1.3" for some releases only).
+RELEASE_DIGESTS = runs/release_digests.txt
+BUILD_FOLDER ?= build
+DIGEST_RELEASES ?=
+
+digest_files = --file $(1) def $(3) --file $(1) gds $(4)/$(DESIGN).gds \
+  --file $(1) flow_gds flow/results/asap7/$(DESIGN)/$(2)/6_final.gds \
+  --file $(1) flow_odb flow/results/asap7/$(DESIGN)/$(2)/6_final.odb
+DIGEST_FILES = $(call digest_files,1.1,base,flow/final.def,flow/views) \
+  $(call digest_files,1.2,memory_gating,flow/eco_final.def,eco/views) \
+  $(call digest_files,1.3,speed_1200,flow/speed_final.def,speed/views)
+
+release-digests:
+	python3 checks/layout_digest.py --write $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) $(DIGEST_FILES)
+
+check-digests:
+	python3 checks/layout_digest.py --check $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) \
+	  $(addprefix --release ,$(DIGEST_RELEASES))
+
+# A metal-only change is built on release 1.3's routed layout, so its ECO stage runs this first and stops unless
+# that layout in build/ is the released one.
+ECO_START_CHECK = python3 checks/layout_digest.py --name eco_start --check $(RELEASE_DIGESTS) --release 1.3 --build build
+
+check-eco-start:
+	$(ECO_START_CHECK)
 
 # each check seen to fail on a bad input
 test-checks:
