@@ -208,24 +208,28 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 SIGNOFF_FLAGS ?=
 
 # Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
-# speed grade of release 1.3. A new release adds its own target at the end, and make check-digests compares
-# what is built with the committed digests.
-RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views
+# speed grade of release 1.3, and the metal change of release 1.4. A new release adds its own target at the end,
+# and make check-digests compares what is built with the committed digests.
+RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synth block-id-views
 
 .PHONY: all
 .DEFAULT_GOAL := all
 all: $(RELEASE_BUILDS)
 
-# Release 1.1's layout, the memory clock gating ECO on it (release 1.2) and the 1.2 GHz speed grade, each with its
-# own configuration. One sign-off runs at a time, since each can take most of the machine's memory.
+# Release 1.1's layout, the memory clock gating ECO on it (release 1.2), the 1.2 GHz speed grade and its metal
+# change (release 1.4), each with its own configuration. One sign-off runs at a time, since each can take most of
+# the machine's memory.
 signoff: $(RELEASE_BUILDS)
 	status=0; \
+	$(MAKE) --no-print-directory check-digests || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(ECO_FINAL_CHECKS) || status=1; \
 	signoff run signoff/$(SPEED_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(SPEED_FINAL_CHECKS) || status=1; \
+	signoff run signoff/$(BLOCK_ID_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(BLOCK_ID_FINAL_CHECKS) || status=1; \
 	exit $$status
 
 include checks/checks.mk

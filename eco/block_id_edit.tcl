@@ -94,14 +94,14 @@ proc net_for {signal} {
   return [dict get $::new_nets $signal]
 }
 
-# Spare cells by cluster: 48 by the address decode and bits 0, 10 and 11, 49 and 45 by the flops of bits 20 to 31,
-# 50 for the two bits that those have no room for, and 44 left free. Each line is a spare and its pins; 'low'
-# leaves an input on the tie. The select is (address[15:4] == 0x004) & address[1] & !(address[2] | address[3]) &
-# !address[0], gated with the retimed reset. Each bit takes next | select from a spare beside its flop: AO22 with
-# the inputs of each pair joined, an inverting gate and an inverter, or a NAND of the inverted next state and the
-# inverted select in place of the inverter that drove the flop. The select is made twice from the same decode, by
-# cluster 48 for its own bits and by cluster 49 for the rest, and buffered to clusters 45 and 50, because one
-# spare inverter or NAND gate driving all twelve bits across 70 um missed setup at SS by 26 ps.
+# Spare cells by cluster: 48 by the address decode and the flops of bits 0, 10 and 11, 49 and 45 by the flops of
+# bits 18 to 31, and 44 left free. Each line is a spare and its pins; 'low' leaves an input on the tie. The select
+# is (address[15:4] == 0x004) & address[1] & !(address[2] | address[3]) & !address[0], gated with the retimed
+# reset, and is made twice from the same decode: by cluster 48 for its own bits and by cluster 49 for the rest. A
+# single spare inverter driving all twelve bits across 70 um missed setup at SS by 26 ps. Each bit takes
+# next | select from a spare beside its flop: AO22 with the inputs of each pair joined, an inverting gate and an
+# inverter, or a NAND of the inverted next state and the inverted select. A NAND2 with its inputs joined serves as
+# an inverter where a cluster has none left, and an AOI21 or OAI21 with one input left low as a NAND2.
 set spares {
   spare_48_nand2_0 {A address_upper B address_1 Y decode_n}
   spare_48_nor2_0 {A decode_n B address_2_or_3 Y address}
@@ -109,7 +109,6 @@ set spares {
   spare_49_nor2_0 {A address_0 B in_reset Y running_0}
   spare_49_nand2_0 {A address_right B running_0 Y select_n}
   spare_49_inv_0 {A select_n Y select}
-  spare_49_buf_0 {A select Y select_far}
   spare_45_buf_0 {A select Y select_low}
   spare_48_oai21_0 {A1 address A2 low B running_0 Y select_n_left}
   spare_48_inv_2 {A select_n_left Y select_left}
@@ -123,6 +122,8 @@ set spares {
   spare_49_inv_1 {A bit_29_n Y bit_29}
   spare_49_aoi21_0 {A1 old_23 A2 old_23 B select Y bit_23_n}
   spare_49_inv_2 {A bit_23_n Y bit_23}
+  spare_49_nand2_1 {A old_18 B old_18 Y inverted_18}
+  spare_49_oai21_0 {A1 inverted_18 A2 low B select_n Y bit_18}
 
   spare_45_mux_0 {A1 old_20 A2 old_20 B1 select_low B2 select_low Y bit_20}
   spare_45_nor2_0 {A old_24 B select_low Y bit_24_n}
@@ -131,10 +132,8 @@ set spares {
   spare_45_inv_1 {A bit_28_n Y bit_28}
   spare_45_aoi21_0 {A1 old_22 A2 old_22 B select_low Y bit_22_n}
   spare_45_inv_2 {A bit_22_n Y bit_22}
-
-  spare_50_mux_0 {A1 old_18 A2 old_18 B1 select_far B2 select_far Y bit_18}
-  spare_50_nor2_0 {A old_19 B select_far Y bit_19_n}
-  spare_50_inv_0 {A bit_19_n Y bit_19}
+  spare_45_nand2_1 {A old_19 B old_19 Y inverted_19}
+  spare_45_nand2_0 {A inverted_19 B select_n Y bit_19}
 }
 
 foreach {spare pins} $spares {

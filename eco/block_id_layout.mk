@@ -21,15 +21,13 @@ BLOCK_ID_ENV = $(BLOCK_ID_LEF_VALUES) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_BOTTO
 
 BLOCK_ID_SCRIPTS = eco/block_id_edit.tcl eco/block_id_route.tcl eco/block_id_splice.py eco/block_id_load.tcl
 
-BLOCK_ID_START_CHECK = python3 checks/layout_digest.py --check runs/release_digests.txt --release 1.3 --build build
-
 .PHONY: block-id-final block-id-start
 
 block-id-final: $(BLOCK_ID_DEF)
 
 # the change is made only on the layout whose base layers were released
-block-id-start: speed-final
-	$(BLOCK_ID_START_CHECK)
+block-id-start: speed-views
+	$(ECO_START_CHECK)
 
 $(STAMPS)/block_id_layout.sum: FORCE
 	$(call content_stamp,$(SPEED_DEF) $(SPEED_RESULTS)/6_final.sdc $(BLOCK_ID_SCRIPTS) speed/config.mk flow/final_pre.tcl)
@@ -152,3 +150,10 @@ BLOCK_ID_FINAL_CHECKS = block-id-check-layout block-id-check-equiv block-id-chec
   block-id-check-power block-id-views-power block-id-check-vt block-id-check-gating block-id-check-spares \
   block-id-check-tracker-clear block-id-clock-report block-id-abstract-trial block-id-abstract-compare \
   block-id-margins block-id-timing block-id-check-masks
+
+# the masks that the change leaves alone are those of the configuration's [frozen] layers and every base layer
+BLOCK_ID_HELD_LAYERS = V7 M8 V8 M9 V9 Pad
+.PHONY: block-id-check-masks
+block-id-check-masks:
+	$(PYTHON_EXE) checks/mask_compare.py --name masks_block_id $(SPEED_VIEWS)/$(DESIGN).gds $(BLOCK_ID_VIEWS)/$(DESIGN).gds \
+	  --expect-unchanged "$(BLOCK_ID_HELD_LAYERS)" --threads $(NUM_CORES)

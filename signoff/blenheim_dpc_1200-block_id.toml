@@ -15,8 +15,8 @@ gds = "$block_id/views/blenheim_dpc.gds"
 [frozen]
 start = "$flow/speed_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = []
-reason = "the identification register is built from release 1.3's spare cells and wired in metal; every cell, the fill included, keeps its place and size, and the layers listed carry no change"
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the identification register is built from release 1.3's spare cells and wired in metal; every cell, the fill included, keeps its place and size; the changed nets' old wiring ran up to M7, so the layers above it carry no change"
 
 [[macro]]
 name = "fakeregfile_128x64"
