@@ -1393,6 +1393,371 @@ estimate of about 1.6% (release 1.2: 1.49%); why the drop fell was not
 analysed. The runs that closed it are in
 *The 1.2 GHz speed grade* and the release run in *Release 1.3*.
 
+Release 1.4: identification register, a metal-only change of the 1.2 GHz part
+-----------------------------------------------------------------------------
+
+Release 1.4 gives the 1.2 GHz part a read-only register ``BLOCK_ID`` at
+``0x0042``, which reads 0xB1DC0C01, so that the chip's boot and test software
+can tell the two parts and the metal revisions of the 1.2 GHz part apart. Its
+fields are given in *BLENHEIM-DPC interface*, section Register map. The
+register is made as a metal-only change of release 1.3's routed layout, whose
+base layers are taken as released: every cell keeps its place, size and
+orientation, the fill included, and the logic is built from the spare cells
+that release 1.3 placed for such changes. The 1.1 GHz part (releases 1.1 and
+1.2) has no register at that address, and ``make`` rebuilds releases 1.1, 1.2
+and 1.3 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - register at ``0x0042``
+     - unmapped, reads 0
+     - ``BLOCK_ID``, read only, writes ignored
+   * - every other address, the function, ports and cycle figures
+     - as specified
+     - unchanged
+   * - base layers, placement, fill, clock tree, scan chains, pins, outline,
+       abstract
+     - release 1.3's
+     - unchanged
+   * - start of the layout
+     - \-
+     - release 1.3's final DEF, held to its committed digest
+   * - sign-off configuration and limits
+     - ``blenheim_dpc_1200``, ``blenheim_dpc_1200.limits.toml``
+     - ``blenheim_dpc_1200-block_id``, with the same limits
+
+The figures below come from run 29, the development run of the metal change on
+the build of run 26 (release 1.3). Sign-off figures come with release 1.4's
+release run.
+
+Logic
+~~~~~
+
+The change adds no register, so scan, the resets and the clock tree are left
+as they are. The RTL patch (``eco/block_id.patch``), applied after release
+1.2's and the speed grade's patches to the copy under ``build/block_id``, ORs
+the constant into the next state of ``acknowledge_value`` whenever
+``access_address`` equals ``0x0042``. It does so in both non-reset branches,
+with ``memory_data`` in ``STATE_MEMORY`` and with ``read_value`` otherwise,
+and the reset branch keeps its priority.
+
+The RTL is written in the form that the metal change builds, because
+equivalence is proved register by register from any matching start state, not
+only from the states that occur. The spare cells OR the select into each
+flop's D pin in every state. A term in ``read_value`` behind
+``target_global``, as the other global registers have, would give the
+constant only through ``read_value``, and the proof may pick ``state`` at
+``STATE_MEMORY``, or ``target_global`` set, with that address. The 12 flops of
+the set bits would then differ (R23). In every state that occurs the two forms
+agree: an access to ``0x0042`` finds ``read_value`` at 0, as at any unmapped
+address, and no memory access carries that address.
+
+The reset term matters in operation too. The ring's held address has no reset,
+and ``access_address`` reloads it in every cycle of a core reset, so an OR
+without the reset would load 0xB1DC0C01 where the RTL loads 0. The metal
+change therefore gates the select with the retimed core reset. The decode is
+taken from ``access_address``, which holds still through the whole access. No
+``target_*`` register is added for it, because that would take a spare flop,
+and the spare flops are on no scan chain.
+
+The patched RTL is synthesized at the speed grade's constraints
+(``make block-id-synth``) and is the reference for equivalence. The ECO's
+netlist is release 1.3's final netlist with the spare cells connected.
+
+Spare cells
+~~~~~~~~~~~
+
+The constant has 12 set bits: 0, 10, 11, 18, 19, 20, 22, 23, 24, 28, 29 and 31.
+A 16-bit compare built from spares would take about 15 two-input gates, which
+with the reset term and the 12 ORs is every two-input spare of the four
+clusters by the registers (R25). The select therefore taps the decode that the
+netlist already has for ``0x0040`` and ``0x0041``, which share address bits
+15:2 with ``0x0042``. The ECO stops unless each tapped net has the driver that
+it has in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tapped signal
+     - net in release 1.3
+     - driver
+   * - address bits 15:4 equal to ``0x004``
+     - ``_42449_``
+     - ``_70144_``
+   * - address bit 1
+     - ``net1122``
+     - ``rebuffer1122``
+   * - address bit 2 or bit 3
+     - ``_15724_``
+     - ``_45503_``
+   * - address bit 0
+     - ``_15726_``
+     - ``_45505_``
+   * - retimed core reset, high in reset
+     - ``net2630``
+     - ``rebuffer2630``
+
+The select is made twice from the same decode. Cluster 48 matches the address
+and makes the select for bits 0, 10 and 11 beside it. Cluster 49 makes it for
+bits 18 to 31, and its buffered copy serves cluster 45. A single select
+driving all twelve bits could not meet setup at SS (see *Identification
+register ECO* in the layout runs). Each bit's OR sits in the cluster beside
+its flop, in one of these forms:
+
+- an AO22 with the inputs of each pair joined (bits 0, 20 and 31),
+- a NOR2 and an inverter (bits 24, 28 and 29),
+- an AOI21 with its two AND inputs joined and an inverter (bits 22 and 23),
+- a NAND2 of the inverted next state and the inverted select. Bits 10 and 11
+  take the inverted next state from the input of the inverter that drove
+  their flop in release 1.3, and bits 18 and 19 from a NAND2 with its inputs
+  joined.
+
+Where a cluster has no NAND2 or inverter left, an AOI21 or OAI21 with one
+input left on the tie serves as a NAND2, and a NAND2 with its inputs joined
+as an inverter. With these, clusters 49 and 45 take all nine bits from 18 to
+31. The inverters of release 1.3 that drove the flops of bits 10 and 11 stay
+in place with no load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - position (um)
+     - select
+     - bits
+   * - 48
+     - 93, 125
+     - address match (NAND2, NOR2), its buffer to cluster 49, select with the
+       reset term (OAI21 as NAND2, inverter)
+     - 0 (AO22), 10 (NAND2), 11 (AOI21 as NAND2)
+   * - 49
+     - 126, 125
+     - reset term with address bit 0 (NOR2), select (NAND2, inverter)
+     - 31 (AO22), 29 (NOR2, inverter), 23 (AOI21, inverter), 18 (NAND2 as
+       inverter, OAI21 as NAND2)
+   * - 45
+     - 126, 109
+     - buffer of cluster 49's select
+     - 20 (AO22), 24 and 28 (NOR2, inverter each), 22 (AOI21, inverter), 19
+       (NAND2 as inverter, NAND2)
+   * - 44
+     - 93, 109
+     - left wholly free for a later change by the registers
+     - \-
+   * - 50
+     - 159, 125
+     - free
+     - \-
+
+The count by kind is taken from the allocation table in
+``eco/block_id_edit.tcl`` before any wiring. Each cluster holds two NAND2, two
+NOR2, three inverters, a buffer, an AOI21, an OAI21, an AO22 and a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in a cluster
+     - used in 48
+     - used in 49
+     - used in 45
+     - used in all
+   * - NAND2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 6
+   * - NOR2
+     - 2
+     - 1
+     - 2
+     - 2
+     - 5
+   * - inverter
+     - 3
+     - 1
+     - 3
+     - 3
+     - 7
+   * - buffer
+     - 1
+     - 1
+     - 0
+     - 1
+     - 2
+   * - AOI21
+     - 1
+     - 1
+     - 1
+     - 1
+     - 3
+   * - OAI21
+     - 1
+     - 1
+     - 1
+     - 0
+     - 2
+   * - AO22
+     - 1
+     - 1
+     - 1
+     - 1
+     - 3
+   * - scan flop
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 12
+     - 8
+     - 10
+     - 10
+     - 28
+
+The tie cells stay, holding every input that the change leaves unused. Of
+release 1.3's 612 spare cells, 584 stay free, 1.08% of the 54,042 placed
+cells. Cluster 48 keeps a NOR2, two inverters and its flop, cluster 49 its
+buffer and flop, and cluster 45 its OAI21 and flop.
+
+Layout
+~~~~~~
+
+A metal change is worth its masks only if it starts from exactly the database
+whose base layers were released. The ECO stage (``make block-id-final``)
+therefore first runs the start check (``make check-eco-start``), which holds
+release 1.3's final DEF, hand-off GDS and flow database and GDS under
+``build/`` to the digests taken from its release run (run 26). It stops the
+stage when any of them differs, is missing or cannot be read (see *Project checks*,
+section Release digests). The layout stages of every release run on
+``LAYOUT_THREADS``, pinned at the releases' 8 threads whatever ``NUM_CORES``
+is, because placement and routing can give another layout on another thread
+count (R24). The sign-off's ``[frozen]`` table keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree``
+against the same final DEF, and names under ``layers`` the masks that must not
+change.
+
+The stage then runs four steps:
+
+#. The edit (``eco/block_id_edit.tcl``) reads release 1.3's final DEF, takes
+   each used spare's inputs off its tie cell, connects the spares as tabled
+   above, moves each flop's D pin to its bit's OR and removes the wiring of
+   every changed net. No cell is moved, resized or added, and no buffer is
+   inserted.
+#. The route (``eco/block_id_route.tcl``) turns every other net into special
+   wiring with exactly its shapes, so that the router takes it as fixed metal,
+   and routes only the changed nets, on M2 and M3.
+#. The splice (``eco/block_id_splice.py``) copies the changed nets' wiring
+   into the edited DEF, whose other nets keep release 1.3's wiring as it was
+   read. It fails on a changed net with more than one pin that was left
+   unrouted.
+#. The stock flow's report and GDS steps write the flow variant ``block_id``,
+   and ``make block-id-views`` writes the hand-off views with the spare table,
+   which marks the used cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 29)
+     - value
+   * - spare cells connected
+     - 28, in clusters 48, 49 and 45
+   * - nets added
+     - 28
+   * - changed nets
+     - 50: the 28 new, the five tapped, the 12 old next-state nets, the
+       inverted next state of bits 10 and 11 and the tie nets of the three
+       clusters
+   * - changed nets routed
+     - 48, on M2 and M3 (681 um of wire, 525 vias); the old next-state nets
+       of bits 10 and 11 keep their driver only
+   * - router violations
+     - 0
+   * - nets held as special wiring
+     - 56,414, with 1,087,894 shapes
+   * - route step
+     - about 10 s
+
+Masks
+~~~~~
+
+The edit removes the whole wiring of every changed net, and the route lays
+each one again. The old wiring ran on M1 to M7: the tapped nets
+of address bit 0 (``_15726_``) and of the reset (``net2630``) and the old
+next-state nets of bits 0, 10, 11, 18, 19, 20 and 31 climbed to M4 to M7. The
+new wiring uses M1 (pin access only), V1, M2, V2 and M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.4 against release 1.3
+   * - every layer below M1
+     - unchanged
+   * - M1, V1, M2, V2, M3
+     - changed: old wiring removed, new wiring added
+   * - V3, M4, V4, M5, V5, M6, V6, M7
+     - changed: old wiring removed
+   * - V7, M8, V8, M9, V9, Pad
+     - unchanged
+
+The change thus takes 13 masks. The fewest it could take is five (M1, V1, M2,
+V2, M3): the pins are on M1, and an L-shaped connection needs both M2 and M3.
+That is reached only if the rerouted nets kept their old wiring on the upper
+layers and were cut at the pins, which the held-net route does not do. The
+list is to be confirmed by the layer-by-layer comparison of the two GDS files
+in the release run, which holds the unchanged masks to release 1.3's.
+
+Timing
+~~~~~~
+
+The select's path starts at ``access_address`` and ends at
+``acknowledge_value``, both core registers. It runs through the tapped
+decode, the select's gates in clusters 48 and 49 (and the buffer in 45) and
+the OR beside each flop. The crossing from ``acknowledge_value`` to the
+ring is unchanged. ``eco/block_id_timing.tcl`` times the whole block, the
+select's path and the D pin of each of the 12 flops. In run 29 it ran on the
+flow's own extraction of both layouts, which gives release 1.3 +15.4 ps of
+setup where the sign-off's gives +24.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - run 29
+   * - whole block, setup at SS
+     - +15.4 ps
+     - +15.4 ps
+   * - whole block, hold at FF
+     - +8.4 ps
+     - +8.4 ps
+   * - select path, setup at SS
+     - \-
+     - +121.6 ps (``access_address[8]`` to ``acknowledge_value[20]``)
+   * - select path, hold at FF
+     - \-
+     - +92.9 ps (``access_address[0]`` to ``acknowledge_value[18]``)
+   * - D pins of the 12 flops, setup at SS
+     - 127 to 195 ps (sign-off's parasitics)
+     - 71 to 138 ps
+   * - D pins of the 12 flops, hold at FF
+     - 15 to 87 ps (sign-off's parasitics)
+     - 25 to 97 ps
+
+The 12 D pins lose about 56 ps of setup at both ends of their range, a figure
+that includes the difference between the two extractions, and keep at least
+71 ps. The select's path keeps 121.6 ps, so the change stays well off the
+block's worst paths. The hold of those pins grows by about 10 ps. Power changes by a few gates, and
+the configuration keeps release 1.3's goals (``power_mw`` at most 67,
+``macro_power_mw`` at most 41).
+
 Test
 ----
 
