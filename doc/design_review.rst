@@ -9,11 +9,16 @@ of release 1.2 was reviewed the same way, in two passes that had the
 requirements, the plan, the kit's views and the memory wrappers and models,
 and gave R14 to R17. The plan of the 1.2 GHz speed grade (release 1.3) was
 reviewed against the timing of release 1.1's layout at 866 ps and gave R18 to
-R22. Each finding below was fixed in the plan or kept with a
+R22. The plan's identification register of release 1.4, a metal-only change
+of the 1.2 GHz part, was reviewed in one pass that had the requirements, the
+plan, the built design's RTL, spare cell script, records and layout picture,
+and gave R23 to R25. Each finding below was fixed in the plan or kept with a
 reason, and each names the testbench run (``+test=``), flow run or check that
 covers it. Release 1.3's release run (run 26) ran every sign-off group and
 project check that R18 to R22 name on the speed grade's layout, and all
-passed.
+passed. R24 is covered by runs 28 and 29 and the start check's tests, and
+R25's count by kind by run 29. The rest of R23 and R25 is covered by release
+1.4's release run (run 30), which has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +232,58 @@ passed.
      - The speed grade has its own ``func`` and ``shift`` constraints, with the
        crossing bound at 833 ps in both.
      - sign-off ``sdc`` and ``crossings`` under ``blenheim_dpc_1200``
+   * - R23
+     - The metal change ORs the select (``access_address`` equal to
+       ``0x0042``) into 12 bits of ``acknowledge_value``'s next state in every
+       state, while an RTL term behind ``target_global`` gives the constant
+       only through ``read_value``. Equivalence, proved from any matching
+       register state, can pick ``STATE_MEMORY`` or ``target_global`` set with
+       that address and fail those 12 registers. The ring's held address has
+       no reset and ``access_address`` reloads it in every cycle of a core
+       reset, so an OR without the reset term loads 0xB1DC0C01 where the RTL
+       loads 0.
+     - high
+     - The RTL patch ORs the constant into both non-reset branches, in the
+       metal change's form, and the metal change gates the select with the
+       retimed core reset (plan section Release 1.4, Logic).
+     - release run (run 30, to come): sign-off ``equiv`` and ``rtl`` on the
+       ECO netlist under ``blenheim_dpc_1200-block_id``; the testbench case
+       ``block_id``, which reads ``0x0042`` before, during and after a core
+       reset and across one (sign-off ``bench`` and ``gatesim``)
+   * - R24
+     - The ECO and its ``[frozen]`` table started from the
+       ``speed_final.def`` of the same build, so ``base_layers`` only showed
+       that nothing moved against whatever was just rebuilt. Release 1.3's
+       layout had been compared with its earlier runs by figures only, the
+       rebuild comparison covered the 1.1 GHz part only, and ``make`` laid out
+       on 4 threads where the releases ran on 8. A rebuild that legalizes one
+       cell a site away passes every check, and the new metal masks no longer
+       fit the released base layers.
+     - high
+     - Release 1.3's DEF, GDS and flow database are rebuilt at its commit and
+       compared with its release run's, and their digests are committed. The
+       ECO stage stops on a start that differs. The layout's thread count is
+       pinned at 8 apart from ``NUM_CORES``.
+     - the rebuild comparison extended to the speed grade's 19 files (run 28
+       against run 26, all equal); the start check (``make
+       check-eco-start``), whose tests fail a DEF with one component moved a
+       site, and which ran ahead of run 29's ECO stage; ``LAYOUT_THREADS``
+       pinned at 8
+   * - R25
+     - A 16-bit compare, the reset term and 12 ORs need about 28 two-input
+       spares and 10 inverters, every two-input spare of the four clusters by
+       the registers. The change then reaches the next row of clusters (about
+       17 um further) and leaves no spare logic by the registers for a later
+       fix.
+     - medium
+     - The select taps the netlist's decode of ``0x0040`` and ``0x0041``
+       (address bits 15:2 shared). The change is counted by kind against named
+       clusters before any wiring, and one cluster by the registers is left
+       unused.
+     - the count by kind and cluster from the spare allocation in run 29's
+       record (28 cells in clusters 48, 49 and 45, clusters 44 and 50 wholly
+       free); release run (run 30, to come): the spare table of the ECO's
+       views with the used and free cells by cluster and kind
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives
