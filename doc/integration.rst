@@ -8,7 +8,9 @@ These notes describe release 1.2, which is release 1.1 (commit 45a00c2) with
 the memories' clocks gated by an ECO on its routed database (see *Memory clock
 gating*). The outline, pins, abstract and placement are those of release 1.1,
 and so are the figures below unless a release or run is named. Release 1.3
-adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*). Release 1.1's
+adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*), and release
+1.4 gives that part an identification register by a metal-only change (see
+*Identification register*). Release 1.1's
 release run, run 19, gave a final database byte for byte that of run 18, the
 release run of release 1.0, and of run 15 (commit 17ac022); its figures come
 from run 18.
@@ -304,6 +306,95 @@ memories' with the specification's SRAM powers scaled to 1.2 GHz (2.4, 1.42,
 0.98 and 0.98 mW) added. The static drop is 0.86% of the supply. SLVT cells
 make up 6.4% of the cells (3.9% in release 1.2), and setup at SS keeps
 +24.1 ps and hold at FF +8.2 ps.
+
+Identification register
+-----------------------
+
+Release 1.4 gives the 1.2 GHz part a read-only register ``BLOCK_ID`` at
+``0x0042``, so that boot and test software can tell which part, and which
+metal revision of it, sits in a slot. Software reads it as any other
+register, with a ring read (command 1) to the instance's node number at
+address ``0x0042``, and takes the value from bytes 3 to 6 of the returned
+packet when its status is 0x01. The register is defined in *BLENHEIM-DPC
+interface*, section Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.4
+   * - 31:16
+     - block code
+     - ``0xB1DC``
+   * - 15:8
+     - core clock in 100 MHz steps
+     - ``0x0C`` (1.2 GHz)
+   * - 7:0
+     - metal revision
+     - ``0x01``
+
+A part without the register reads 0 at ``0x0042``, as at every unmapped
+address. A 0 therefore means the 1.1 GHz part (releases 1.1 and 1.2) or
+release 1.3 of the 1.2 GHz part, and the register cannot tell those apart. A
+write to ``0x0042`` is acknowledged and ignored on every part. A read during a
+core reset gets status 0x04 (not ready), as any access does. The next metal
+revision of the 1.2 GHz part will read 2 in bits 7:0.
+
+Release 1.4 is a metal-only change of release 1.3's routed layout, built from
+28 of its spare cells. Every cell, the fill included, keeps its place, size
+and orientation, so the chip takes release 1.4 in release 1.3's slot as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 against release 1.3
+   * - outline, pins, pin order, placement, clock tree
+     - equal (sign-off's frozen check against release 1.3's final DEF)
+   * - abstract (``blenheim_dpc.lef``)
+     - equal to release 1.3's, and so to release 1.1's, in size, every pin's
+       shapes and every obstruction
+   * - timing models
+     - written again from the changed layout, with the same ports
+   * - GDS, netlist, DEF, SPEF, power reports
+     - new
+   * - spare cells
+     - 28 used, in clusters 48, 49 and 45, and marked so in
+       ``blenheim_dpc_spares.txt``; clusters 44 and 50 and 584 cells in all
+       stay free
+   * - sign-off configuration
+     - ``blenheim_dpc_1200-block_id``, with the limits of the 1.2 GHz part
+
+The change rewires the nets that it touches on M2 and M3, and the old wiring
+of those nets, which ran up to M7, is removed. A metal revision hands the
+changed masks over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.4
+   * - every layer below M1
+     - unchanged
+   * - M1, V1, M2, V2, M3
+     - changed: old wiring removed, new wiring added (on M1 for pin access
+       only)
+   * - V3, M4, V4, M5, V5, M6, V6, M7
+     - changed: old wiring removed
+   * - V7, M8, V8, M9, V9, Pad
+     - unchanged
+
+These 13 changed and 6 unchanged metal and via masks follow from the wiring of
+run 29, the development run of the change. They are to be confirmed by the
+layer-by-layer comparison of the two GDS files in release 1.4's release run.
+
+Setup and hold of the block are those of release 1.3: on the flow's own
+extraction run 29 gave +15.4 ps at SS and +8.4 ps at FF for both layouts. The
+new path from ``access_address`` to ``acknowledge_value`` lies between two
+core registers, keeps +121.6 ps of setup at SS, and touches no port. The
+sign-off figures come with the release run.
 
 Placement, pins and keep-out
 ----------------------------
