@@ -309,3 +309,15 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - not signed off
      - 8,720 um2
      - Release 1.3
+   * - 29
+     - edits of 202d06f, release 1.4's metal change on run 26's layout of
+       the 1.2 GHz part
+     - ECO to GDS of ``blenheim_dpc_1200-block_id``: 28 spare cells
+       connected, 48 nets routed on M2 and M3; not signed off
+     - +15.4 ps (flow extraction)
+     - 0
+     - +8.4 ps (flow extraction)
+     - 0 (changed nets only)
+     - 0 router violations
+     - 8,720 um2 (no cell added)
+     - Identification register ECO
