@@ -1508,13 +1508,15 @@ driving all twelve bits could not meet setup at SS (see *Identification
 register ECO* in the layout runs). Each bit's OR sits in the cluster beside
 its flop, in one of these forms:
 
-- an AO22 with the inputs of each pair joined (bits 0, 20 and 31),
-- a NOR2 and an inverter (bits 24, 28 and 29),
-- an AOI21 with its two AND inputs joined and an inverter (bits 22 and 23),
-- a NAND2 of the inverted next state and the inverted select. Bits 10 and 11
-  take the inverted next state from the input of the inverter that drove
-  their flop in release 1.3, and bits 18 and 19 from a NAND2 with its inputs
-  joined.
+- an AO22 with the inputs of each pair joined (bits 0, 20 and 31)
+- a NOR2 and an inverter (bits 24, 28 and 29)
+- an AOI21 with its two AND inputs joined, and an inverter (bits 22 and 23)
+- a NAND2 of the inverted next state and the inverted select (bits 10, 11, 18
+  and 19)
+
+Bits 10 and 11 take the inverted next state from the input of the inverter
+that drove their flop in release 1.3, and bits 18 and 19 from a NAND2 with its
+inputs joined.
 
 Where a cluster has no NAND2 or inverter left, an AOI21 or OAI21 with one
 input left on the tie serves as a NAND2, and a NAND2 with its inputs joined
@@ -1634,8 +1636,8 @@ whose base layers were released. The ECO stage (``make block-id-final``)
 therefore first runs the start check (``make check-eco-start``), which holds
 release 1.3's final DEF, hand-off GDS and flow database and GDS under
 ``build/`` to the digests taken from its release run (run 26). It stops the
-stage when any of them differs, is missing or cannot be read (see *Project checks*,
-section Release digests). The layout stages of every release run on
+stage when any of them differs, is missing or cannot be read (see *Project
+checks*, section Release digests). The layout stages of every release run on
 ``LAYOUT_THREADS``, pinned at the releases' 8 threads whatever ``NUM_CORES``
 is, because placement and routing can give another layout on another thread
 count (R24). The sign-off's ``[frozen]`` table keeps ``ports``, ``pins``,
