@@ -244,7 +244,8 @@ include eco/block_id_layout.mk
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
-  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow equivalence:check-equiv-synth,ci-equiv-placed \
+  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth \
+  equivalence:check-equiv-synth,ci-equiv-placed \
   early:ci-early \
   xprop:check-xprop scan:ci-scan
 
