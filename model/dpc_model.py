@@ -42,8 +42,29 @@ ZONE_ROW_BOUND = 0x7
 STATUS = 0xA
 COMMAND = 0x40
 GLOBAL_STATUS = 0x41
+BLOCK_ID = 0x42
 TRACKER_BASE = 0x1000
 STATISTICS_BASE = 0x2000
+
+
+# parts by sign-off configuration, with the core clock in 100 MHz steps and the metal revision of BLOCK_ID
+BLOCK_CODE = 0xB1DC
+PARTS = {
+    "blenheim_dpc": None,
+    "blenheim_dpc-memory_gating": None,
+    "blenheim_dpc_1200": None,
+    "blenheim_dpc_1200-block_id": (12, 1),
+}
+
+
+def block_identifier(part):
+    """BLOCK_ID of the part, 0 for a part without the register."""
+    if part not in PARTS:
+        raise ValueError(f"unknown part {part}, known are {', '.join(PARTS)}")
+    if PARTS[part] is None:
+        return 0
+    clock, revision = PARTS[part]
+    return BLOCK_CODE << 16 | clock << 8 | revision
 
 
 def context_register(context, offset):
@@ -188,9 +209,11 @@ def luminance_bin(red, green, blue):
 
 
 class DpcModel:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, part="blenheim_dpc"):
         assert STRIPE_COLUMNS % lanes == 0 and OUTPUT_COLUMNS % lanes == 0
         self.lanes = lanes
+        self.part = part
+        self.block_id = block_identifier(part)
         self.tracker = np.full(CONTEXTS * ENTRIES, 0xFFFFFFFF, dtype=np.int64)
         self.statistics = np.full(CONTEXTS * 128, 0xFFFFFFFF, dtype=np.int64)
         self.line_buffers = np.zeros((4, STRIPE_COLUMNS), dtype=np.int64)
@@ -239,6 +262,8 @@ class DpcModel:
         if address == GLOBAL_STATUS:
             streaming = 0 if self.waiting_for_switch else 1
             return streaming << 1 | self.current << 2 | self.marker_error << 4
+        if address == BLOCK_ID:
+            return self.block_id
         if TRACKER_BASE <= address < TRACKER_BASE + CONTEXTS * ENTRIES:
             return int(self.tracker[address - TRACKER_BASE])
         if STATISTICS_BASE <= address < STATISTICS_BASE + CONTEXTS * 128:

@@ -2,8 +2,8 @@ import numpy as np
 import pytest
 
 from dpc_model import (
-    COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
-    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, REPLACED, REQUEST_STATUS, START_BAND,
+    BLOCK_ID, COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
+    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, PARTS, REPLACED, REQUEST_STATUS, START_BAND,
     START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
     DpcModel, context_register, correct_row, demosaic_row, entry_fields, make_entry, statistics_address,
     substitute_known, tracker_address,
@@ -414,6 +414,48 @@ def test_core_reset_keeps_memories_and_restores_registers():
         model.push_row(np.zeros(STRIPE_COLUMNS, dtype=np.int64), 0, start_frame=True)
 
 
+def test_block_id_by_part():
+    assert DpcModel().part == "blenheim_dpc"
+    assert DpcModel().read_register(BLOCK_ID) == 0
+    for part in ("blenheim_dpc", "blenheim_dpc-memory_gating", "blenheim_dpc_1200"):
+        assert DpcModel(part=part).read_register(BLOCK_ID) == 0
+    value = DpcModel(part="blenheim_dpc_1200-block_id").read_register(BLOCK_ID)
+    assert value == 0xB1DC0C01
+    assert (value >> 16, value >> 8 & 0xFF, value & 0xFF) == (0xB1DC, 12, 1)
+    with pytest.raises(ValueError, match="unknown part"):
+        DpcModel(part="blenheim_dpc_1300")
+
+
+def test_block_id_ignores_writes_and_keeps_its_value_through_a_core_reset():
+    model = DpcModel(part="blenheim_dpc_1200-block_id")
+    model.write_register(COMMAND, 1)
+    model.write_register(tracker_address(3, 8), make_entry(123, 45, static=True))
+    for data in (0x4E23F3FE, 0xFFFFFFFF, 0):
+        assert model.ring_packet(0x52, BLOCK_ID, data, REQUEST_STATUS) == (data, STATUS_DONE)
+        assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0C01, STATUS_DONE)
+    assert model.read_register(BLOCK_ID - 1) == 0
+    assert model.read_register(BLOCK_ID + 1) == 0
+    assert model.read_register(tracker_address(3, 8)) == make_entry(123, 45, static=True)
+    model.core_reset()
+    assert model.read_register(BLOCK_ID) == 0xB1DC0C01
+    assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS, core_in_reset=True) == (0, STATUS_NOT_READY)
+
+
+def test_parts_differ_only_at_block_id():
+    addresses = list(range(0x80)) + [tracker_address(2, 17), statistics_address(3, 1, 40), 0x0FFF, 0x3000, 0xFFFF]
+    models = {part: DpcModel(part=part) for part in PARTS}
+    for model in models.values():
+        model.write_register(COMMAND, 1)
+        for address in addresses:
+            model.write_register(address, 0x00C0FFEE)
+    for address in addresses:
+        values = {part: model.read_register(address) for part, model in models.items()}
+        if address == BLOCK_ID:
+            assert values["blenheim_dpc_1200-block_id"] == 0xB1DC0C01
+            del values["blenheim_dpc_1200-block_id"]
+        assert len(set(values.values())) == 1, f"{address:#06x} reads {values}"
+
+
 # committed cases
 
 def test_generator_refuses_an_operation_after_the_last_beat():
@@ -436,3 +478,4 @@ def test_committed_cases_match_the_generator(tmp_path):
         case.write_files(tmp_path / name)
         for path in sorted((tmp_path / name).iterdir()):
             assert path.read_text() == (committed / name / path.name).read_text(), f"{name}/{path.name} is stale"
+
