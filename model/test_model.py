@@ -1,3 +1,5 @@
+import pathlib
+
 import numpy as np
 import pytest
 
@@ -479,3 +481,49 @@ def test_committed_cases_match_the_generator(tmp_path):
         for path in sorted((tmp_path / name).iterdir()):
             assert path.read_text() == (committed / name / path.name).read_text(), f"{name}/{path.name} is stale"
 
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests"
+
+
+def repeat_faults(case_folder, locked_folder):
+    """Files in which a case does not repeat its locked run: equal streams and back-pressure, and the locked
+    run's ring operations ahead of its own."""
+    def lines(folder, name):
+        return (folder / name).read_text().splitlines()[1:]
+
+    faults = [name for name in ("beats.hex", "expect.hex", "control.hex")
+              if lines(case_folder, name) != lines(locked_folder, name)]
+    locked = lines(locked_folder, "ring.hex")[:-1]
+    if lines(case_folder, "ring.hex")[:len(locked)] != locked:
+        faults.append("ring.hex")
+    return faults
+
+
+def test_committed_block_id_cases_match_their_generator(tmp_path):
+    import make_block_id_cases
+
+    for name in make_block_id_cases.RUNS:
+        make_block_id_cases.build(name).write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            assert path.read_text() == (CASES / "block_id" / name / path.name).read_text(), f"{name}/{path.name} is stale"
+
+
+def test_block_id_cases_repeat_their_locked_runs():
+    import make_block_id_cases
+
+    for name, (locked, _) in make_block_id_cases.RUNS.items():
+        assert repeat_faults(CASES / "block_id" / name, CASES / "cases" / locked) == []
+
+
+def test_a_case_that_leaves_out_part_of_its_locked_run_is_found(tmp_path):
+    import shutil
+
+    shutil.copytree(CASES / "block_id" / "block_id", tmp_path / "beats")
+    beats = (tmp_path / "beats" / "beats.hex").read_text().splitlines()
+    (tmp_path / "beats" / "beats.hex").write_text("\n".join(beats[:-2] + beats[-1:]) + "\n")
+    assert repeat_faults(tmp_path / "beats", CASES / "cases" / "ring_errors") == ["beats.hex"]
+
+    shutil.copytree(CASES / "block_id" / "block_id", tmp_path / "ring")
+    ring = (tmp_path / "ring" / "ring.hex").read_text().splitlines()
+    (tmp_path / "ring" / "ring.hex").write_text("\n".join(ring[:40] + ring[41:]) + "\n")
+    assert repeat_faults(tmp_path / "ring", CASES / "cases" / "ring_errors") == ["ring.hex"]
