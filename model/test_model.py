@@ -1,9 +1,11 @@
+import pathlib
+
 import numpy as np
 import pytest
 
 from dpc_model import (
-    COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
-    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, REPLACED, REQUEST_STATUS, START_BAND,
+    BLOCK_ID, COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
+    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, PARTS, REPLACED, REQUEST_STATUS, START_BAND,
     START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
     DpcModel, context_register, correct_row, demosaic_row, entry_fields, make_entry, statistics_address,
     substitute_known, tracker_address,
@@ -414,6 +416,48 @@ def test_core_reset_keeps_memories_and_restores_registers():
         model.push_row(np.zeros(STRIPE_COLUMNS, dtype=np.int64), 0, start_frame=True)
 
 
+def test_block_id_by_part():
+    assert DpcModel().part == "blenheim_dpc"
+    assert DpcModel().read_register(BLOCK_ID) == 0
+    for part in ("blenheim_dpc", "blenheim_dpc-memory_gating", "blenheim_dpc_1200"):
+        assert DpcModel(part=part).read_register(BLOCK_ID) == 0
+    value = DpcModel(part="blenheim_dpc_1200-block_id").read_register(BLOCK_ID)
+    assert value == 0xB1DC0C01
+    assert (value >> 16, value >> 8 & 0xFF, value & 0xFF) == (0xB1DC, 12, 1)
+    with pytest.raises(ValueError, match="unknown part"):
+        DpcModel(part="blenheim_dpc_1300")
+
+
+def test_block_id_ignores_writes_and_keeps_its_value_through_a_core_reset():
+    model = DpcModel(part="blenheim_dpc_1200-block_id")
+    model.write_register(COMMAND, 1)
+    model.write_register(tracker_address(3, 8), make_entry(123, 45, static=True))
+    for data in (0x4E23F3FE, 0xFFFFFFFF, 0):
+        assert model.ring_packet(0x52, BLOCK_ID, data, REQUEST_STATUS) == (data, STATUS_DONE)
+        assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0C01, STATUS_DONE)
+    assert model.read_register(BLOCK_ID - 1) == 0
+    assert model.read_register(BLOCK_ID + 1) == 0
+    assert model.read_register(tracker_address(3, 8)) == make_entry(123, 45, static=True)
+    model.core_reset()
+    assert model.read_register(BLOCK_ID) == 0xB1DC0C01
+    assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS, core_in_reset=True) == (0, STATUS_NOT_READY)
+
+
+def test_parts_differ_only_at_block_id():
+    addresses = list(range(0x80)) + [tracker_address(2, 17), statistics_address(3, 1, 40), 0x0FFF, 0x3000, 0xFFFF]
+    models = {part: DpcModel(part=part) for part in PARTS}
+    for model in models.values():
+        model.write_register(COMMAND, 1)
+        for address in addresses:
+            model.write_register(address, 0x00C0FFEE)
+    for address in addresses:
+        values = {part: model.read_register(address) for part, model in models.items()}
+        if address == BLOCK_ID:
+            assert values["blenheim_dpc_1200-block_id"] == 0xB1DC0C01
+            del values["blenheim_dpc_1200-block_id"]
+        assert len(set(values.values())) == 1, f"{address:#06x} reads {values}"
+
+
 # committed cases
 
 def test_generator_refuses_an_operation_after_the_last_beat():
@@ -436,3 +480,50 @@ def test_committed_cases_match_the_generator(tmp_path):
         case.write_files(tmp_path / name)
         for path in sorted((tmp_path / name).iterdir()):
             assert path.read_text() == (committed / name / path.name).read_text(), f"{name}/{path.name} is stale"
+
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests"
+
+
+def repeat_faults(case_folder, locked_folder):
+    """Files in which a case does not repeat its locked run: equal streams and back-pressure, and the locked
+    run's ring operations ahead of its own."""
+    def lines(folder, name):
+        return (folder / name).read_text().splitlines()[1:]
+
+    faults = [name for name in ("beats.hex", "expect.hex", "control.hex")
+              if lines(case_folder, name) != lines(locked_folder, name)]
+    locked = lines(locked_folder, "ring.hex")[:-1]
+    if lines(case_folder, "ring.hex")[:len(locked)] != locked:
+        faults.append("ring.hex")
+    return faults
+
+
+def test_committed_block_id_cases_match_their_generator(tmp_path):
+    import make_block_id_cases
+
+    for name in make_block_id_cases.RUNS:
+        make_block_id_cases.build(name).write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            assert path.read_text() == (CASES / "block_id" / name / path.name).read_text(), f"{name}/{path.name} is stale"
+
+
+def test_block_id_cases_repeat_their_locked_runs():
+    import make_block_id_cases
+
+    for name, (locked, _) in make_block_id_cases.RUNS.items():
+        assert repeat_faults(CASES / "block_id" / name, CASES / "cases" / locked) == []
+
+
+def test_a_case_that_leaves_out_part_of_its_locked_run_is_found(tmp_path):
+    import shutil
+
+    shutil.copytree(CASES / "block_id" / "block_id", tmp_path / "beats")
+    beats = (tmp_path / "beats" / "beats.hex").read_text().splitlines()
+    (tmp_path / "beats" / "beats.hex").write_text("\n".join(beats[:-2] + beats[-1:]) + "\n")
+    assert repeat_faults(tmp_path / "beats", CASES / "cases" / "ring_errors") == ["beats.hex"]
+
+    shutil.copytree(CASES / "block_id" / "block_id", tmp_path / "ring")
+    ring = (tmp_path / "ring" / "ring.hex").read_text().splitlines()
+    (tmp_path / "ring" / "ring.hex").write_text("\n".join(ring[:40] + ring[41:]) + "\n")
+    assert repeat_faults(tmp_path / "ring", CASES / "cases" / "ring_errors") == ["ring.hex"]
