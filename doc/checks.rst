@@ -546,12 +546,33 @@ Spare cells and the speed grade's checks
 
 The 1.2 GHz part carries spare cells, and ``speed/spares.py`` lists them from
 a DEF into a table (name, master, position in um, cluster) for the hand-off
-views. It passes only if the spares make up 0.8% to 1.5% of the placed
-standard cells and every cluster holds each kind (NAND2, NOR2, inverter,
-buffer, AOI21, OAI21, AO22, scan flop and its tie cell). Its tests fail a
-cluster without its flop or its multiplexer, 0.60% and 1.77% of spares, and a
-missing DEF. The scan checks leave the spare flops, which are on no
-chain, out of their flop counts by name (``spare_``).
+views. It reads the DEF's nets to tell used spares from free ones. A free
+spare has every input on a tie cell's net (the flop's clock on ``clk``) and
+its output open. A used spare drives a net with its output. An input with no
+net, or a spare that has an input off the tie but drives nothing, fails the
+check. The check passes only if the free spares make up 0.8% to 1.5% of the
+placed standard cells, since they are what is left for later metal fixes, and
+every cluster holds each kind (NAND2, NOR2, inverter, buffer, AOI21, OAI21,
+AO22, scan flop and its tie cell).
+
+Once a spare is used, the table gains three columns: the state (``used``,
+``free`` or ``tie``), the net that a used spare drives, and the inputs that
+stay on the tie. An input left on the tie is correct only where the function
+needs it low (an AOI21 with ``B`` held low acts as a NAND2), so it is listed
+for review rather than failed. The used and free spares are then also printed
+by kind and by cluster, with the clusters that are wholly free and the net of
+each used spare. With every spare free, as in release 1.3, the table and the
+result line are as before (``612 spares in 51 clusters, 1.13% of 54042 placed
+standard cells`` on run 26's DEF, with the table equal to that run's view byte
+for byte).
+
+Its tests fail a cluster without its flop or its multiplexer, 0.60% and 1.77%
+of spares, a missing DEF and a DEF without nets. With four spares used in two
+of four clusters they count 4 used and 44 free and list the inputs left on the
+tie. They fail 24 free spares (0.59%) after two clusters are used, a spare
+with an input off the tie and its output open, and an input on no net. The
+scan checks leave the spare flops, which are on no chain, out of their flop
+counts by name (``spare_``).
 
 The layout check takes ``--outline-of`` a reference layout, for a part that
 keeps another's outline: the die and core must then equal the reference's,

@@ -778,7 +778,14 @@ SPARE_CLUSTER = [("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR
                  ("tie", "TIELOx1")]
 
 
-def spare_def(clusters, logic_cells, left_out=None):
+SPARE_INPUTS = {"NAND2x1": "A B", "NOR2x1": "A B", "INVx1": "A", "BUFx2": "A", "AOI21x1": "A1 A2 B",
+                "OAI21x1": "A1 A2 B", "AO22x1": "A1 A2 B1 B2", "SDFHx1": "D SE SI", "TIELOx1": ""}
+
+
+def spare_def(clusters, logic_cells, left_out=None, used=None, nets=True):
+    """A layout of spare clusters. used gives a spare the net that its output drives (None leaves it open) and the
+    inputs taken off the tie."""
+    used = used or {}
     components = [(f"logic_{index}", "NAND2x1") for index in range(logic_cells)]
     components += [("tap_0", "TAPCELL")]
     components += [(f"spare_{cluster}_{kind}", master) for cluster in range(clusters)
@@ -787,7 +794,36 @@ def spare_def(clusters, logic_cells, left_out=None):
              f"COMPONENTS {len(components) + 1} ;"]
     lines += [f"    - {name} {master}_ASAP7_75t_L + PLACED ( {54 * index} 2160 ) N ;"
               for index, (name, master) in enumerate(components)]
-    lines += ["    - memory fakeram_256x64 + FIXED ( 0 50000 ) N ;", "END COMPONENTS", "END DESIGN", ""]
+    lines += ["    - memory fakeram_256x64 + FIXED ( 0 50000 ) N ;", "END COMPONENTS"]
+    if not nets:
+        return "\n".join(lines + ["END DESIGN", ""])
+
+    statements = []
+    clock = ["( PIN clk )"]
+    driver = 0
+    for cluster in range(clusters):
+        tie = [f"( spare_{cluster}_tie L )"] if (cluster, "tie") != left_out else []
+        for kind, master in SPARE_CLUSTER:
+            name = f"spare_{cluster}_{kind}"
+            if (cluster, kind) == left_out or kind == "tie":
+                continue
+            output, moved = used.get(name, (None, ""))
+            for pin in SPARE_INPUTS[master].split():
+                if pin in moved.split():
+                    statements.append(f"- block_id_input_{driver} ( logic_{driver} Y ) ( {name} {pin} ) + USE SIGNAL")
+                    driver += 1
+                else:
+                    tie.append(f"( {name} {pin} )")
+            if master == "SDFHx1":
+                clock.append(f"( {name} CLK )")
+            if output:
+                pin = "QN" if master == "SDFHx1" else "Y"
+                statements.append(f"- {output} ( {name} {pin} ) ( logic_{driver} A ) + USE SIGNAL")
+                driver += 1
+        statements.append(f"- spare_{cluster}_low " + " ".join(tie) + "\n      + USE SIGNAL\n      + ROUTED M2 ( 0 0 ) ( 54 * )")
+    statements.append("- clk " + " ".join(clock) + " + USE CLOCK")
+    lines += [f"NETS {len(statements)} ;"] + [f"    {statement} ;" for statement in statements]
+    lines += ["END NETS", "END DESIGN", ""]
     return "\n".join(lines)
 
 
@@ -795,8 +831,10 @@ def check_spares(def_file, table):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "speed", "spares.py"), "--name", "spares",
                              "--def", str(def_file), "--table", str(table)], cwd=ROOT, capture_output=True, text=True)
     lines = result.stdout.strip().splitlines()
-    assert len(lines) == 1 and lines[0].startswith(("PASS ", "FAIL ")), result.stdout + result.stderr
-    return result.returncode, lines[0]
+    # the used spares' counts come ahead of the result line
+    verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+    assert lines and verdicts == lines[-1:], result.stdout + result.stderr
+    return result.returncode, lines[-1], lines[:-1]
 
 
 @pytest.mark.parametrize("clusters, logic_cells, left_out, words", [
@@ -810,18 +848,72 @@ def test_spares_share_and_kinds(tmp_path, clusters, logic_cells, left_out, words
     layout = tmp_path / "layout.def"
     layout.write_text(spare_def(clusters, logic_cells, left_out))
     table = tmp_path / "spares.txt"
-    outcome = check_spares(layout, table)
+    status, line, counts = check_spares(layout, table)
     if words:
-        assert_fail(outcome, words)
+        assert_fail((status, line), words)
     else:
-        assert_pass(outcome)
+        assert_pass((status, line))
+        assert line == f"PASS spares: {clusters * 12} spares in {clusters} clusters, 1.18% of 4052 placed standard cells"
+        assert not counts
         rows = table.read_text().splitlines()
         assert len(rows) == 1 + clusters * len(SPARE_CLUSTER)
         assert rows[1].split() == ["spare_0_aoi21_0", "AOI21x1_ASAP7_75t_L", f"{54 * 4009 / 1000:.3f}", "2.160", "0"]
 
 
+# an AOI21 with B held low stands in for a NAND2
+USED_SPARES = {"spare_1_nand2_0": ("block_id_select", "A B"), "spare_1_aoi21_0": ("block_id_bit_10", "A1 A2"),
+               "spare_2_inv_0": ("block_id_select_n", "A"), "spare_2_flop_0": ("block_id_hold", "D")}
+
+
+def test_spares_count_the_used_ones(tmp_path):
+    layout = tmp_path / "layout.def"
+    layout.write_text(spare_def(4, 4000, used=USED_SPARES))
+    table = tmp_path / "spares.txt"
+    status, line, counts = check_spares(layout, table)
+    assert_pass((status, line))
+    assert "48 spares in 4 clusters, 4 used and 44 free in 2 wholly free clusters, 1.09% of 4052" in line
+    assert "nand2        1     7" in counts and "inv          1    11" in counts and "flop         1     3" in counts
+    assert "1            2    10  aoi21_0 nand2_0" in counts and "2            2    10  flop_0 inv_0" in counts
+    assert "wholly free clusters (2): 0 3" in counts
+    assert "spare_1_aoi21_0 drives block_id_bit_10, B on the tie" in counts
+    assert "spare_2_flop_0 drives block_id_hold, SE SI on the tie" in counts
+    assert "spare_1_nand2_0 drives block_id_select" in counts
+    rows = {row.split()[0]: row.split()[5:] for row in table.read_text().splitlines()[1:]}
+    assert rows["spare_1_aoi21_0"] == ["used", "block_id_bit_10", "B"]
+    assert rows["spare_1_nand2_0"] == ["used", "block_id_select", "-"]
+    assert rows["spare_1_nand2_1"] == ["free", "-", "-"]
+    assert rows["spare_1_tie"] == ["tie", "-", "-"]
+
+
+@pytest.mark.parametrize("used, words", [
+    ({f"spare_{cluster}_{kind}": (f"block_id_{cluster}_{kind}", "") for cluster in (0, 1)
+      for kind, _ in SPARE_CLUSTER if kind != "tie"}, "24 free spares are 0.59% of 4052 cells"),
+    ({"spare_3_nor2_1": (None, "B")}, "spare_3_nor2_1 drives no net with B off the tie"),
+])
+def test_spares_fail_on_used_ones(tmp_path, used, words):
+    layout = tmp_path / "layout.def"
+    layout.write_text(spare_def(4, 4000, used=used))
+    status, line, _ = check_spares(layout, tmp_path / "spares.txt")
+    assert_fail((status, line), words)
+
+
+def test_spares_fail_on_an_open_input(tmp_path):
+    layout = tmp_path / "layout.def"
+    layout.write_text(spare_def(4, 4000).replace("( spare_2_oai21_0 A2 ) ", ""))
+    status, line, _ = check_spares(layout, tmp_path / "spares.txt")
+    assert_fail((status, line), "spare_2_oai21_0 has A2 on no net")
+
+
+def test_spares_fail_without_nets(tmp_path):
+    layout = tmp_path / "layout.def"
+    layout.write_text(spare_def(4, 4000, nets=False))
+    status, line, _ = check_spares(layout, tmp_path / "spares.txt")
+    assert_fail((status, line), "not run")
+
+
 def test_spares_fail_without_a_layout(tmp_path):
-    assert_fail(check_spares(tmp_path / "absent.def", tmp_path / "spares.txt"), "not run")
+    status, line, _ = check_spares(tmp_path / "absent.def", tmp_path / "spares.txt")
+    assert_fail((status, line), "not run")
 
 
 # spare flops stand on no chain, and any other flop off the chains is still counted
