@@ -33,7 +33,10 @@ rotation, applies the outgoing queue in a learning scan and builds the
 incoming table in a prefetch scan. The registers, the tracker and the
 statistics memory are reached as the ring sees them (``read_register``,
 ``write_register`` and ``ring_packet``). A core reset restores the
-configuration and context state and keeps the memories.
+configuration and context state and keeps the memories. The model answers for
+one part, named by its sign-off configuration (``blenheim_dpc`` by default).
+Only ``BLOCK_ID`` depends on the part: it reads 0xB1DC0C01 under
+``blenheim_dpc_1200-block_id`` and 0 under the three earlier configurations.
 
 The model has no clock. Busy and timeout statuses, the cycle in which a ring
 access lands between scans or row-end updates, and the latency figures are
@@ -78,14 +81,18 @@ which needs numpy and pytest:
    * - band of another context than the current one, ``s_raw_tlast`` off the
        row count
      - ``marker_error`` set, output unchanged
+   * - ``BLOCK_ID`` of each part, writes to it, a core reset
+     - 0xB1DC0C01 on release 1.4 of the 1.2 GHz part and 0 on the others,
+       writes ignored, every other address reads alike on all four parts
 
 Case files
 ----------
 
 ``model/make_cases.py`` writes one folder a run into ``tests/cases`` (about
 8 seconds, 12 MB at four lanes). It takes ``--lanes`` (4 by default, or 2,
-which must match the default ``LANES`` of the RTL), ``--output``, ``--seed``
-and the names of the runs to write; ``--help`` lists them. The files are
+which must match the default ``LANES`` of the RTL), ``--output``, ``--seed``,
+``--part`` and the names of the runs to write; ``--help`` lists them. The
+locked cases are the same for all four parts. The files are
 committed with the generator and are written again after every change of the
 model, and the model's tests fail when a committed file differs from what the
 generator writes. Each file begins with a ``//`` line that names the
@@ -385,6 +392,71 @@ Not covered by the testbench:
   idle and in the middle of the bands of the stripes run.
 - Two lanes. The generator still writes cases for ``--lanes 2``, but they are
   not committed and the testbench is built for four.
+
+Runs of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``blenheim_dpc_1200-block_id`` has two cases of its own in
+``tests/block_id``, written by ``model/make_block_id_cases.py`` from the model
+of the release 1.4 part. Each case repeats a locked run file for file and adds
+ring operations after that run's last one, so it takes the locked run's place
+in the configuration's design description. Sign-off takes at most twelve runs,
+and fourteen failed its design check. The model's tests fail a case that no
+longer repeats its locked run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 42 34
+
+   * - run
+     - repeats
+     - added traffic
+     - checked
+   * - ``block_id``
+     - ``ring_errors``
+     - reads of 0x0042, 0x0043, 0x0041 and 0x0040; writes of 0x4E23F3FE,
+       0xFFFFFFFF and 0 to 0x0042, each read back; a read of 0x0042 before a
+       core reset of 600 cycles, one during it and one after it; a read of
+       0x0042 before a core reset of 40 cycles and one in the first ring
+       cycle after it
+     - 0x0042 reads 0xB1DC0C01 before, between and after the writes and
+       resets, 0x0043, ``GLOBAL_STATUS`` (idle in context 0) and ``COMMAND``
+       read 0, no write reaches ``COMMAND``, ``GLOBAL_STATUS`` or the
+       tracker, the read during the reset is answered 0x04
+   * - ``reset_sweep``
+     - ``ring_reset``
+     - core resets of 37 to 49 cycles, five of each, started as a read's
+       address is sent and followed one ring cycle later by a ring reset of
+       3 ring cycles; core resets of 110 to 230 cycles in steps of 8,
+       started as a read's address is sent
+     - the cut read is not compared, the next read returns the reset value;
+       the reads before the longer resets return 0x01 with the data or 0x04
+
+The first sweep reaches the two branches of ``config_registers`` in which the
+request falls while the access is in decode or in its access cycle. The core
+sees the request for one or two cycles only when the reset ends within about
+one core cycle of a given point, which lies at 43 and 44 cycles at 833 ps and
+at 39 and 40 at 909 ps. The core clock moves by about a sixth of its period
+against the ring clock over each access at 833 ps, so a single pass can step
+over one of these windows. Started at eleven phases a tenth of a period apart,
+a single pass missed one of the two branches at four of them, while five tries
+of each length reached both at least four times at every phase. The second
+sweep reaches the branch of ``ring_node`` that answers a launched read 0x04
+(``read_reset_seen || !core_ready``). Resets of up to 142 cycles end in time
+for the read at 833 ps, and the eleven longer ones reach the branch.
+
+On release 1.3's RTL at 833 ps, ``block_id`` fails at its first read of
+0x0042 and ``reset_sweep`` passes::
+
+   BENCH FAIL ring.hex operation 78 (header 51 address 0042) returned data 00000000, expected b1dc0c01 (mask ffffffff), status 01
+
+Both pass on the patched RTL at 833 and at 909 ps, in Verilator and in the
+simulator. The read of 0x0042 before the long core reset leaves that address
+in the ring node, and the core loads it into ``access_address`` in every reset
+cycle, so ``acknowledge_value`` must stay 0 through the reset. No port shows
+``acknowledge_value`` during a reset, so the testbench also passes on a copy of
+the patched RTL whose reset branch loads 0xB1DC0C01 at that address. The
+equivalence of the metal change with the patched RTL covers that term.
 
 Testbench
 ---------
@@ -706,8 +778,24 @@ lengths that ``ring_errors`` sweeps reach them at 909 ps but not at 833 ps.
 The testbench and its cases are locked at release 1.1, so the sweep was not
 widened. The mutants give 27 of 30 and 19 of 20, with the same four survivors.
 
+Under release 1.4's configuration, with ``reset_sweep`` and ``block_id`` in
+place of ``ring_reset`` and ``ring_errors``, coverage of the patched RTL at
+833 ps is 1,021 of 1,021 lines and 403 of 403 branches. Release 1.3's RTL with
+``reset_sweep`` in place of ``ring_reset`` gives the same, so the sweep alone
+closes the three branches (see Runs of release 1.4). The mutants of the
+patched RTL give 27 of 30 and 19 of 20, with the same four survivors.
+
 Open items
 ~~~~~~~~~~
 
 None of the three checks misses its bar. The testbench does not cover the
 items listed at the end of Runs.
+
+A read whose address is sent one or two ring cycles before a core reset starts
+is answered 0x01 with data 0. This was seen on the RTL of releases 1.1 and 1.2
+at 909 ps and on the 1.2 GHz part's RTL, with and without ``BLOCK_ID``, at
+833 ps. The core
+has raised its acknowledge when the reset clears ``acknowledge_value``, and the
+ring node takes the data only after its synchronizer, two ring cycles later.
+The interface specification allows 0x04 or the access performed after the
+reset, so no case sends such a read.
