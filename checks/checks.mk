@@ -19,7 +19,7 @@ SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 .PHONY: checks check-xprop check-xprop-rtl check-xprop-synth check-xprop-final check-equiv check-equiv-synth \
   check-equiv-placed check-equiv-final check-scan check-scan-final check-power check-vt check-gating \
-  check-tracker-clear check-tracker-clear-final check-rebuild test-checks
+  check-tracker-clear check-tracker-clear-final check-rebuild check-masks test-checks
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
@@ -98,6 +98,14 @@ REBUILD_FILES = $(foreach variant,base memory_gating,$(foreach suffix,odb v spef
 check-rebuild:
 	@[ -n "$(EARLIER)" ] || { echo "FAIL rebuild_compare: no earlier build folder (EARLIER) to compare with"; exit 1; }
 	python3 checks/rebuild_compare.py --name rebuild_compare $(EARLIER) build $(REBUILD_FILES)
+
+# the masks that differ between two GDS files (BEFORE=released.gds AFTER=changed.gds), by the kit's layer names;
+# UNCHANGED="M8 M9 V8" fails a change on any of them
+check-masks:
+	@[ -n "$(BEFORE)" ] && [ -n "$(AFTER)" ] || { echo "FAIL mask_compare: no GDS files (BEFORE, AFTER) to compare"; exit 1; }
+	$(PYTHON_EXE) checks/mask_compare.py --name mask_compare $(BEFORE) $(AFTER) --threads $(NUM_CORES) \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(if $(UNCHANGED),--expect-unchanged "$(UNCHANGED)")
 
 # each check seen to fail on a bad input
 test-checks:

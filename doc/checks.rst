@@ -616,6 +616,32 @@ it cannot read, and without ``EARLIER``. Its tests pass equal files with other
 GDS dates and fail a moved shape, a changed byte, a cut-off stream and a
 missing file.
 
+Mask comparison
+---------------
+
+A metal-only change hands over the list of masks that it changed.
+``make check-masks BEFORE=released.gds AFTER=changed.gds`` runs
+``checks/mask_compare.py``, which flattens the top cell of each GDS and
+compares every layer and datatype of either file by an XOR of its shapes, in
+tiles on ``NUM_CORES`` threads. It prints each layer that differs, named by
+the kit's layer map (``asap7.lyt``, then the names of ``asap7.lyp``, so M1 to
+M9, V0 to V8 and their pin and label layers), with its shape count on both
+sides, the polygons and area of the XOR and the texts that differ (labels are
+compared by string and position). ``UNCHANGED="M8 M9 V8"`` (names, shell
+patterns such as ``V*``, or ``layer/datatype``) fails the check if any of
+those layers changed. It also fails on a missing or unreadable file, a top
+cell that differs or is not unique, other database units, and a name in
+``UNCHANGED`` that the layer map lacks.
+
+On run 26's files with 4 threads, the speed grade's GDS against itself took
+2 min 24 s (no layer differs among 42), and against release 1.2's GDS, a
+layout of its own, 5 min 34 s and 3.2 GB, with 26 layers listed and M8, M9 and
+V8 unchanged. Its tests draw a small cell twice in a top cell with
+``klayout.db``: the same layout passes, an added M2 wire with a V1 cut and an
+M3 wire is listed with the XOR's area, and it fails a changed M1 shape inside
+the cell, the wire against ``M2``, ``V*`` and ``30/0``, a new label against
+``M2.PIN``, a missing file, other database units and an unknown layer name.
+
 Results
 -------
 

@@ -926,3 +926,84 @@ def test_scan_flops_leave_out_the_spares(tmp_path):
                        " SDFHx1_ASAP7_75t_L spare_3_flop_0 (\n"
                        " SDFHx2_ASAP7_75t_L other_flop (\n")
     assert scan_shift.scan_flops(str(netlist)) == 2
+
+
+# mask comparison
+
+def mask_layout(path, change=None, dbu=0.00025):
+    """A top cell with two instances of a small cell, wired on M1, V1 and M2 and labelled on M2.PIN."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = dbu
+    top = layout.create_cell("mask_sample")
+    gate = layout.create_cell("gate")
+    gate.shapes(layout.layer(19, 0)).insert(db.DBox(0, 0, 0.072, 0.54))
+    gate.shapes(layout.layer(18, 0)).insert(db.DBox(0.018, 0.2, 0.054, 0.236))
+    for x in (1, 3):
+        top.insert(db.DCellInstArray(gate.cell_index(), db.DTrans(db.DVector(x, 1))))
+    top.shapes(layout.layer(20, 0)).insert(db.DBox(0.9, 1.2, 3.2, 1.236))
+    top.shapes(layout.layer(21, 0)).insert(db.DBox(1.018, 1.2, 1.054, 1.236))
+    top.shapes(layout.layer(20, 251)).insert(db.DText("select", db.DTrans(db.DVector(2, 1.218))))
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 5, 3))
+    if change == "wire":
+        top.shapes(layout.layer(20, 0)).insert(db.DBox(3.2, 1.2, 4.2, 1.236))
+        top.shapes(layout.layer(21, 0)).insert(db.DBox(4.118, 1.2, 4.154, 1.236))
+        top.shapes(layout.layer(30, 0)).insert(db.DBox(4.118, 1.0, 4.154, 2.0))
+    elif change == "cell":
+        gate.shapes(layout.layer(19, 0)).insert(db.DBox(0.072, 0, 0.144, 0.54))
+    elif change == "label":
+        top.shapes(layout.layer(20, 251)).insert(db.DText("select_n", db.DTrans(db.DVector(4, 1.218))))
+    layout.write(str(path))
+    return str(path)
+
+
+def compare_masks(tmp_path, change, *options, dbu=0.00025):
+    before = mask_layout(tmp_path / "before.gds")
+    after = mask_layout(tmp_path / "after.gds", change, dbu)
+    return check("mask_compare.py", "--name", "mask_compare", before, after, "--threads", "2", *options)
+
+
+def test_mask_compare_passes_the_same_layout(tmp_path):
+    outcome = compare_masks(tmp_path, None, "--expect-unchanged", "M1 M2 V0 V1")
+    assert_pass(outcome)
+    assert outcome[1] == "PASS mask_compare: no layer differs among 6 layers"
+
+
+def test_mask_compare_lists_the_changed_layers(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", "mask_compare.py"), "--name", "mask_compare",
+                             mask_layout(tmp_path / "before.gds"), mask_layout(tmp_path / "after.gds", "wire"),
+                             "--expect-unchanged", "M1,V0"], cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.strip().splitlines()
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert lines[-1] == "PASS mask_compare: 3 of 7 layers differ: M2 V1 M3, none of 2 expected unchanged"
+    rows = {line.split()[0]: line.split()[1:] for line in lines[1:-1]}
+    assert rows["M2"] == ["20/0", "1", "2", "1", "0.036", "0"]
+    assert rows["V1"] == ["21/0", "1", "2", "1", "0.001", "0"]
+    assert rows["M3"] == ["30/0", "0", "1", "1", "0.036", "0"]
+
+
+@pytest.mark.parametrize("change, unchanged, words", [
+    ("cell", "M1 V0", "M1 changed, of 1 changed layers"),
+    ("wire", "M2", "M2 changed, of 3 changed layers"),
+    ("wire", "V*", "V1 changed"),
+    ("wire", "30/0", "M3 changed"),
+    ("label", "M2.PIN", "M2.PIN changed"),
+])
+def test_mask_compare_fails_a_change_expected_unchanged(tmp_path, change, unchanged, words):
+    assert_fail(compare_masks(tmp_path, change, "--expect-unchanged", unchanged), words)
+
+
+@pytest.mark.parametrize("case, words", [
+    ("missing", "not run"),
+    ("dbu", "not run, database units differ"),
+    ("name", "not run, no layer named M10"),
+])
+def test_mask_compare_fails_when_it_cannot_compare(tmp_path, case, words):
+    if case == "missing":
+        outcome = check("mask_compare.py", "--name", "mask_compare", mask_layout(tmp_path / "before.gds"),
+                        str(tmp_path / "absent.gds"))
+    elif case == "dbu":
+        outcome = compare_masks(tmp_path, None, dbu=0.001)
+    else:
+        outcome = compare_masks(tmp_path, None, "--expect-unchanged", "M1 M10")
+    assert_fail(outcome, words)
