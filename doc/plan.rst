@@ -1389,9 +1389,11 @@ every group passing at 833 ps: setup +24.1 ps at SS, hold +8.2 ps at FF,
 ``power_mw`` 64.33 mW and ``macro_power_mw`` 38.93 mW against the goals of 67
 and 41, whole-block idle 6.1% and quarter 32.5% at SS, SLVT 6.4% of 54,042
 cells, 612 spare cells (1.13%) and a static drop of 0.86%, less than the
-estimate of about 1.6% (release 1.2: 1.49%); why the drop fell was not
-analysed. The runs that closed it are in
-*The 1.2 GHz speed grade* and the release run in *Release 1.3*.
+estimate of about 1.6% (release 1.2: 1.49%). Release 1.2's worst drop is a
+VSS rail end beside a context memory under the memory clock trunk, and the
+speed grade's placement puts no such clock buffer there, so its worst drop is
+at the line buffers' supply pins. The runs that closed it and that analysis
+are in *The 1.2 GHz speed grade* and the release run in *Release 1.3*.
 
 Test
 ----

@@ -309,6 +309,105 @@ tracker memory's clock pin sees no edge in the ``idle`` run, against 5,999 of
 5,999 cycles in release 1.2. The sign-off's workload power at TT is 64.33 mW,
 of which 38.93 mW is the memories', and the static drop is 0.86%.
 
+Static drop against release 1.2
+-------------------------------
+
+Run 26 signed off the three configurations on one supply grid. The
+``SPECIALNETS`` sections of release 1.1's, release 1.2's and the speed
+grade's final DEFs are equal, since the speed grade takes ``flow/pdn.tcl`` and
+the strap settings of ``flow/config.mk`` as they are. The ``ir`` group of each
+solved both rails statically at 0.7 V, with ideal sources on the block's M9
+pin shapes (29 of VDD, 28 of VSS) and the same layer resistances. The current
+of each instance is its power from the ``power`` group, the ``workload`` run
+in ``func`` at TT, with ``[power.macro_mw]`` added to each memory's Liberty
+power (0.9 mW to a line buffer at 1.1 GHz, 0.98 mW at 1.2 GHz). The memory
+powers are estimates, and so is every drop below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 26)
+     - release 1.1
+     - release 1.2
+     - 1.2 GHz part
+   * - power of the drop analysis, TT (memories)
+     - 79.34 mW (57.54 mW)
+     - 57.52 mW (35.81 mW)
+     - 64.33 mW (38.93 mW)
+   * - worst drop on VDD
+     - 7.12 mV (1.02%) at line buffer 0's pin (41.896, 33.264)
+     - 6.72 mV (0.96%) at ``_49166_`` (73.386, 24.840)
+     - 6.03 mV (0.86%) at line buffer 0's pin (41.896, 33.264)
+   * - worst drop on VSS
+     - 8.02 mV (1.15%) at ``clkbuf_2_0__f_clk`` (101.763, 102.330)
+     - 10.44 mV (1.49%) at ``clkbuf_2_0__f_clk`` (101.763, 102.330)
+     - 6.00 mV (0.86%) at line buffer 2's pin (115.624, 32.880)
+   * - power on the VSS rail end at x 96.70 to 102.06 um, y 102.33 um
+     - 50.5 uW in 15 instances
+     - 65.4 uW in 15 instances
+     - 0.01 uW in 18 instances
+   * - VSS drop at that rail end
+     - 8.02 mV
+     - 10.44 mV
+     - 0.01 mV
+   * - line buffer 0: power, VDD drop at its pin
+     - 7.00 mW, 7.12 mV
+     - 5.44 mW, 5.54 mV
+     - 5.93 mW, 6.03 mV
+
+The worst drop of releases 1.1 and 1.2 is on VSS under ``clkbuf_2_0__f_clk``,
+in the channel between ``switch_control.memories[1]`` and
+``switch_control.memories[2]``. The M1 and M2 rail at y = 102.33 um ends at
+x = 102.06 um, one halo short of memory 2's west edge, and the VSS strap above
+it at x = 103.72 um lands on the memory's supply bar. The last via stack to
+that rail is therefore at x = 96.70 um, 5.1 um from the buffer::
+
+    NEW M1 18 + SHAPE FOLLOWPIN ( 81378 102330 ) ( 102060 102330 )
+    NEW M2 0 + SHAPE STRIPE ( 96697 102330 ) VIA23_1_4_114_144
+    drop/VSS  1.1461 % (at most 2), 8.02 mV at clkbuf_2_0__f_clk (101.763, 102.33)
+    drop/VSS  1.4913 % (at most 2), 10.4 mV at clkbuf_2_0__f_clk (101.763, 102.33)
+
+Release 1.1's tree has three clock buffers on that rail end: the memory clock
+trunk ``memory_clock_trunk_0`` (a BUFx16f that carries all 14 memory clocks,
+see *Clock tree and port skew*) with 38.4 uW, ``clkbuf_2_0__f_clk`` with
+8.0 uW and ``clkbuf_3_6__f__12826_`` with 4.2 uW. Release 1.2 keeps that
+placement, but its trunk drives the 14 memory clock gates in place of the 14
+leaf buffers, and the trunk's switching power rose from 30.0 to 44.8 uW. The
+power on the rail end grew 1.29 times and its drop 1.30 times, while the
+block's power fell by 21.8 mW. The nearest VDD stack is 1.5 um from these
+buffers (x = 100.21 um), and VDD there dropped only 3.1 and 4.2 mV. Release
+1.2's worst VDD drop is another rail end, beside line buffer 1 under
+``clkbuf_leaf_2__12851_`` (27.4 uW), at the same 6.72 mV as in release 1.1,
+where it came second to line buffer 0's pin.
+
+The speed grade's placement and tree put no clock buffer on that rail end. Its
+18 instances there are fill, decaps, four configuration registers and a few
+gates, and the VSS drop there is 0.01 mV. Its memory clocks hang on five trunk
+buffers of 14 to 23 uW, and the clock buffers that again stand at a rail end
+beside a memory draw less: ``memory_clock_trunk_2`` (19.1 uW) on the same
+channel's rail at y = 68.85 um drops 4.37 mV on VSS, and the tree buffer
+``clkbuf_0__13359_`` (29.4 uW) east of ``switch_control.memories[3]`` 5.60 mV.
+The worst drop is then at the line buffers' supply pins on both rails::
+
+    drop/VDD  0.86171 % (at most 2), 6.03 mV at buffers.buffers[0].memory.memory (41.896, 33.264)
+    drop/VSS  0.85643 % (at most 2), 6 mV at buffers.buffers[2].memory.memory (115.624, 32.88)
+
+That drop follows the line buffer's own power in all three runs, 1.02 mV per
+mW. The fall from 1.49% to 0.86% therefore comes from the speed grade's new
+placement and clock tree, which leave no clock buffer of release 1.1's trunk
+power at the end of a rail segment, and not from its power, which is 6.8 mW
+higher than release 1.2's. Release 1.2's drop grown with the power by 9%
+comes to the plan's estimate of about 1.6%, but the drop does not follow the
+block's power from one placement to another. The grid keeps rail ends
+without a via stack of their own beside every memory, so a later layout can
+again put a clock buffer on one.
+
+The reports do not show why the speed grade's placement left that rail end
+free of clock buffers. The rail's resistance was not extracted apart from the
+solver, so the share of the drop that the rail end adds rests on the ratios
+above only. Only the static drop at TT power and 0.7 V was solved, with the
+memories' powers estimated, and no dynamic drop was analysed.
+
 Spare cells
 -----------
 
