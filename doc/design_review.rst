@@ -247,9 +247,12 @@ R25's count by kind by run 29. The rest of R23 and R25 is covered by release
        metal change's form, and the metal change gates the select with the
        retimed core reset (plan section Release 1.4, Logic).
      - release run (run 30, to come): sign-off ``equiv`` and ``rtl`` on the
-       ECO netlist under ``blenheim_dpc_1200-block_id``; the testbench case
-       ``block_id``, which reads ``0x0042`` before, during and after a core
-       reset and across one (sign-off ``bench`` and ``gatesim``)
+       ECO netlist under ``blenheim_dpc_1200-block_id``, which alone cover the
+       reset term; the testbench case ``block_id`` reads ``0x0042`` before,
+       during and after a core reset and across one (sign-off ``bench`` and
+       ``gatesim``), but no port shows ``acknowledge_value`` during a reset,
+       and a copy of the patch whose reset branch loads the constant passes
+       it
    * - R24
      - The ECO and its ``[frozen]`` table started from the
        ``speed_final.def`` of the same build, so ``base_layers`` only showed
