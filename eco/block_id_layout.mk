@@ -29,10 +29,10 @@ block-id-final: $(BLOCK_ID_DEF)
 block-id-start: speed-views
 	$(ECO_START_CHECK)
 
-$(STAMPS)/block_id_layout.sum: FORCE
+$(STAMPS)/block_id_layout.sum: FORCE | block-id-start
 	$(call content_stamp,$(SPEED_DEF) $(SPEED_RESULTS)/6_final.sdc $(BLOCK_ID_SCRIPTS) speed/config.mk flow/final_pre.tcl)
 
-$(BLOCK_ID_RESULTS)/6_final.gds: $(STAMPS)/block_id_layout.sum | block-id-start
+$(BLOCK_ID_RESULTS)/6_final.gds: $(STAMPS)/block_id_layout.sum
 	rm -rf $(BLOCK_ID_WORK) $(BLOCK_ID_RESULTS) $(BLOCK_ID_LOGS)
 	mkdir -p $(BLOCK_ID_WORK) $(BLOCK_ID_RESULTS) $(BLOCK_ID_LOGS)
 	START_DEF=$(SPEED_DEF) $(BLOCK_ID_ENV) $(call run_layout_script,eco/block_id_edit.tcl) \
@@ -152,7 +152,7 @@ BLOCK_ID_FINAL_CHECKS = block-id-check-layout block-id-check-equiv block-id-chec
   block-id-margins block-id-timing block-id-check-masks
 
 # the masks that the change leaves alone are those of the configuration's [frozen] layers and every base layer
-BLOCK_ID_HELD_LAYERS = V7 M8 V8 M9 V9 Pad
+BLOCK_ID_HELD_LAYERS = M1 V7 M8 V8 M9
 .PHONY: block-id-check-masks
 block-id-check-masks:
 	$(PYTHON_EXE) checks/mask_compare.py --name masks_block_id $(SPEED_VIEWS)/$(DESIGN).gds $(BLOCK_ID_VIEWS)/$(DESIGN).gds \

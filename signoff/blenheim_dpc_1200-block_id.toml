@@ -16,7 +16,7 @@ gds = "$block_id/views/blenheim_dpc.gds"
 start = "$flow/speed_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the identification register is built from release 1.3's spare cells and wired in metal; every cell, the fill included, keeps its place and size; the changed nets' old wiring ran up to M7, so the layers above it carry no change"
+reason = "the identification register is built from release 1.3's spare cells and wired in metal; every cell, the fill included, keeps its place and size; the changed nets' old wiring ran up to M7, so the layers above it carry no change; the M1 mask is unchanged too (make block-id-check-masks), but each new V1 via counts here as a change on M1"
 
 [[macro]]
 name = "fakeregfile_128x64"
