@@ -68,3 +68,26 @@ blenheim_dpc_1200,setup_slack_ns,0.024086
 blenheim_dpc_1200,synth_cells,40333
 blenheim_dpc_1200,timed_endpoints,52068
 blenheim_dpc_1200,wire_length_um,401846
+blenheim_dpc_1200-block_id,bench_band_cycles,8501
+blenheim_dpc_1200-block_id,bench_idle_end_ns,16633
+blenheim_dpc_1200-block_id,bench_idle_start_ns,11636
+blenheim_dpc_1200-block_id,bench_pipeline_latency_cycles,11
+blenheim_dpc_1200-block_id,bench_quarter_end_ns,25296
+blenheim_dpc_1200-block_id,bench_quarter_start_ns,13342
+blenheim_dpc_1200-block_id,bench_stripe_start_cycles,785
+blenheim_dpc_1200-block_id,bench_swap_cycles,273
+blenheim_dpc_1200-block_id,bench_workload_end_ns,112924
+blenheim_dpc_1200-block_id,bench_workload_start_ns,28635
+blenheim_dpc_1200-block_id,cell_area_um2,8719.9
+blenheim_dpc_1200-block_id,core_area_um2,26301.2
+blenheim_dpc_1200-block_id,die_area_um2,27655.5
+blenheim_dpc_1200-block_id,excepted_endpoints,324
+blenheim_dpc_1200-block_id,exceptions,10
+blenheim_dpc_1200-block_id,hold_slack_ns,0.00814
+blenheim_dpc_1200-block_id,max_delays_ns,0.833
+blenheim_dpc_1200-block_id,period_ns,0.833
+blenheim_dpc_1200-block_id,power_mw,64.3308
+blenheim_dpc_1200-block_id,setup_slack_ns,0.024086
+blenheim_dpc_1200-block_id,synth_cells,40601
+blenheim_dpc_1200-block_id,timed_endpoints,52068
+blenheim_dpc_1200-block_id,wire_length_um,402244
