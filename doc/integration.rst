@@ -376,19 +376,18 @@ changed masks over:
 
    * - masks
      - release 1.4
-   * - every layer below M1
+   * - every layer below M1, and M1
      - unchanged
-   * - M1, V1, M2, V2, M3
-     - changed: old wiring removed, new wiring added (on M1 for pin access
-       only)
+   * - V1, M2, V2, M3
+     - changed: old wiring removed, new wiring added
    * - V3, M4, V4, M5, V5, M6, V6, M7
      - changed: old wiring removed
-   * - V7, M8, V8, M9, V9, Pad
+   * - V7, M8, V8, M9
      - unchanged
 
-These 13 changed and 6 unchanged metal and via masks follow from the wiring of
-run 29, the development run of the change. They are to be confirmed by the
-layer-by-layer comparison of the two GDS files in release 1.4's release run.
+These 12 changed masks are those that the layer-by-layer comparison of the
+two GDS files found on run 29, the development run of the change; M1, V7, M8,
+V8, M9 and every base layer are unchanged.
 
 Setup and hold of the block are those of release 1.3: on the flow's own
 extraction run 29 gave +15.4 ps at SS and +8.4 ps at FF for both layouts. The

@@ -1692,31 +1692,35 @@ Masks
 ~~~~~
 
 The edit removes the whole wiring of every changed net, and the route lays
-each one again. The old wiring ran on M1 to M7: the tapped nets
+each one again. The old wiring ran up to M7: the tapped nets
 of address bit 0 (``_15726_``) and of the reset (``net2630``) and the old
 next-state nets of bits 0, 10, 11, 18, 19, 20 and 31 climbed to M4 to M7. The
-new wiring uses M1 (pin access only), V1, M2, V2 and M3.
+new wiring uses V1, M2, V2 and M3, and its V1 vias land on the cells' M1 pins
+within their shapes, so the M1 mask is unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - masks
      - release 1.4 against release 1.3
-   * - every layer below M1
+   * - every layer below M1, and M1
      - unchanged
-   * - M1, V1, M2, V2, M3
+   * - V1, M2, V2, M3
      - changed: old wiring removed, new wiring added
    * - V3, M4, V4, M5, V5, M6, V6, M7
      - changed: old wiring removed
-   * - V7, M8, V8, M9, V9, Pad
+   * - V7, M8, V8, M9
      - unchanged
 
-The change thus takes 13 masks. The fewest it could take is five (M1, V1, M2,
-V2, M3): the pins are on M1, and an L-shaped connection needs both M2 and M3.
-That is reached only if the rerouted nets kept their old wiring on the upper
-layers and were cut at the pins, which the held-net route does not do. The
-list is to be confirmed by the layer-by-layer comparison of the two GDS files
-in the release run, which holds the unchanged masks to release 1.3's.
+The change thus takes 12 masks. The layer-by-layer comparison of the two GDS
+files on run 29's layout (``make block-id-check-masks``) found exactly these
+12 changed, M2 to M7 and V1 to V6, and 30 of the 42 layers in the GDS,
+M1, V7, M8, V8, M9 and every base layer, unchanged. The fewest the change
+could take is four (V1, M2, V2, M3): an L-shaped connection needs both M2 and
+M3, and the pins are reached by V1. That is reached only if the rerouted nets
+kept their old wiring on the upper layers and were cut at the pins, which the
+held-net route does not do. The ``[frozen]`` table holds V7 to Pad but not
+M1, because it counts each new V1 via as a change on M1.
 
 Timing
 ~~~~~~

@@ -144,17 +144,22 @@ No flop or tie cell was used.
      - 15 to 87 ps (sign-off's parasitics)
      - 25 to 97 ps
 
-The changed nets' old wiring ran on M1 to M7. The tapped nets of address bit 0
+The changed nets' old wiring ran up to M7. The tapped nets of address bit 0
 (``_15726_``) and of the reset (``net2630``), and the old next-state nets of
-bits 0, 10, 11, 18, 19, 20 and 31, climbed to M4 to M7. Removing it changes
-M1 to M7 and V1 to V6, and the new wiring uses M1 for pin access, V1, M2, V2
-and M3. V7, M8, V8, M9, V9, Pad and every layer below M1 are left alone. The
-change therefore takes 13 masks where five (M1, V1, M2, V2, M3) would be the
+bits 0, 10, 11, 18, 19, 20 and 31, climbed to M4 to M7. The layer-by-layer
+comparison of the two GDS files (``make block-id-check-masks``, 3 minutes on 4
+threads) gave::
+
+    PASS masks_block_id: 12 of 42 layers differ: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+M1 is unchanged, since the new V1 vias land within the cells' M1 pins. The
+change therefore takes 12 masks where four (V1, M2, V2, M3) would be the
 least, which only a route that kept the rerouted nets' upper wiring and cut
-it at the pins could reach. This list follows from the wiring and is to be
-confirmed by the release run's mask comparison of the two GDS files.
+it at the pins could reach. A trial of the ``[frozen]`` table with M1 under
+``layers`` failed on 50 new V1 vias, which it counts as changes on M1, so the
+table holds V7, M8, V8, M9, V9 and Pad.
 
 Not checked in run 29: sign-off, equivalence with the patched RTL, the
 testbench on the ECO netlist, the hand-off views and spare table of the
-changed layout, and the mask comparison. Release 1.4's release run (run 30)
+changed layout. Release 1.4's release run (run 30)
 covers them.
