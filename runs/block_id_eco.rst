@@ -4,16 +4,18 @@ Identification register ECO
 Run 29 made release 1.4's metal change (``make block-id-final``) on the
 development build folder, which holds release 1.3's build of run 26, from
 commit 202d06f with the spare allocation and the stage's make rules as edited
-during the run. The start check found release 1.3's files equal to their
-digests before the stage began. The stage connects spare cells of release 1.3
+during the run. The stage ran with its start check set aside
+(``ECO_START_CHECK=true``) while it was developed; the check, run afterwards on
+the same build folder, found release 1.3's files equal to their digests
+(``PASS eco_start: 4 files of 1.3 under build match runs/release_digests.txt``). The stage connects spare cells of release 1.3
 to form the select of ``0x0042`` and the OR of each set bit of 0xB1DC0C01,
 routes only the changed nets on M2 and M3 with every other net held as it
 was, and writes the flow variant ``block_id`` through the stock flow's report
 and GDS steps (see *BLENHEIM-DPC specification*, section Release 1.4:
-identification register, a metal-only change of the 1.2 GHz part). No
-sign-off ran on it. The timing below is from ``eco/block_id_timing.tcl`` on
-the flow's own extraction, where release 1.3 has +15.4 ps of setup at SS
-against +24.1 ps on the sign-off's.
+identification register, a metal-only change of the 1.2 GHz part). The timing
+below is from ``eco/block_id_timing.tcl`` on the flow's own extraction, where
+release 1.3 has +15.4 ps of setup at SS against +24.1 ps on the sign-off's.
+The whole sign-off then ran on the kept allocation (below).
 
 Allocations that failed
 -----------------------
@@ -159,7 +161,30 @@ it at the pins could reach. A trial of the ``[frozen]`` table with M1 under
 ``layers`` failed on 50 new V1 vias, which it counts as changes on M1, so the
 table holds V7, M8, V8, M9, V9 and Pad.
 
-Not checked in run 29: sign-off, equivalence with the patched RTL, the
-testbench on the ECO netlist, the hand-off views and spare table of the
-changed layout. Release 1.4's release run (run 30)
-covers them.
+Sign-off
+--------
+
+``signoff run signoff/blenheim_dpc_1200-block_id.toml`` on run 29's layout,
+with the design description then written by the speed grade's script (the
+locked runs only, without the two cases of release 1.4), passed in 29 minutes
+at 8.4 GB::
+
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  frozen       13 of 13 items passed, 338 s
+    PASS  rtl          6 of 6 items passed, 1020 s
+    PASS  gatesim      24 of 24 items passed, 1196 s
+    SIGNOFF PASS blenheim_dpc_1200-block_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its main figures equal release 1.3's but for hold (+8.1 against +8.2 ps at
+FF), the wire length (402,244 against 401,850 um) and the cell count of the
+resynthesized netlist (40,601 against 40,333). A run of the groups that give
+the record's figures, with ``--record``, wrote them to ``runs/signoff.csv``
+for the release run. The project's equivalence check proved the ECO netlist
+equal to the resynthesized patched RTL
+(``PASS equivalence_block_id: EQUIVALENT (exit 0)``), and the spare check
+counted 28 used and 584 free spares in 48 wholly free clusters, 1.08% of the
+placed cells.
+
+Not checked in run 29: the two testbench cases of release 1.4 in sign-off's
+bench, coverage, mutants and gate-level runs, which the release run
+(run 30) covers.
