@@ -18,7 +18,8 @@ puts [format "block id timing: whole block setup %.1f ps, hold %.1f ps" [worst_s
 
 # the select's path, where the layout has it
 set select [get_pins -quiet spare_49_nand2_0/Y]
-if {[llength $select] && [get_property [lindex [get_nets -of_objects $select] 0] name] eq "block_id_select_n"} {
+set select_net [get_nets -quiet block_id_select_n]
+if {[llength $select] && [llength $select_net]} {
   foreach {kind min_max} {setup max hold min} {
     set path [lindex [find_timing_paths -through $select -path_delay $min_max] 0]
     puts [format "block id timing: select path %s %.1f ps, %s to %s" $kind [get_property $path slack] \
