@@ -157,3 +157,9 @@ BLOCK_ID_HELD_LAYERS = M1 V7 M8 V8 M9
 block-id-check-masks:
 	$(PYTHON_EXE) checks/mask_compare.py --name masks_block_id $(SPEED_VIEWS)/$(DESIGN).gds $(BLOCK_ID_VIEWS)/$(DESIGN).gds \
 	  --expect-unchanged "$(BLOCK_ID_HELD_LAYERS)" --threads $(NUM_CORES)
+
+# runs/block_id.png is generated here from release 1.4's DEF, with the three spare clusters that the change uses
+.PHONY: block-id-picture
+block-id-picture: flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(BLOCK_ID_DEF) --lef $(PICTURE_LEFS) --image runs/block_id.png --width 1000 \
+	  --mark 'spare_4[589]_*' --mark-label "spare clusters 45, 48 and 49" > $(BLOCK_ID_DIR)/picture.log
