@@ -600,6 +600,26 @@ RTL and fail a copy of it whose tracker memory enable is gated by the unit's
 enable without the memory's own term, with word 255 uncleared. Their work
 files go to ``build/checks_speed/`` and ``build/speed/``.
 
+Release 1.4's checks
+--------------------
+
+The targets ``block-id-*`` run the speed grade's checks on release 1.4's
+layout: ``block-id-check-layout``, ``block-id-check-equiv`` (against the
+resynthesized patched RTL, with the stages of that synthesis),
+``block-id-check-scan``, ``block-id-check-xprop``, ``block-id-check-power``,
+``block-id-check-vt``, ``block-id-check-gating``, ``block-id-check-spares``,
+``block-id-check-tracker-clear``, ``block-id-clock-report``,
+``block-id-abstract-trial``, ``block-id-abstract-compare`` and
+``block-id-margins``, whose margins by class set release 1.3's beside
+release 1.4's, each on its own sign-off parasitics. Two more are its own.
+``block-id-timing`` times, at SS and FF on the sign-off's parasitics, the
+whole block, the select's path and the D pin of each flop that takes a bit of
+the constant, for release 1.3's layout and for release 1.4's; a layout
+without the select's net reports the path as absent.
+``block-id-check-masks`` compares release 1.3's and release 1.4's hand-off
+GDS layer by layer and fails if any of M1, V7, M8, V8 and M9 changed. Their
+work files go to ``build/checks_block_id/`` and ``build/block_id/``.
+
 Rebuild comparison
 ------------------
 
