@@ -120,7 +120,8 @@ digest_files = --file $(1) def $(3) --file $(1) gds $(4)/$(DESIGN).gds \
   --file $(1) flow_odb flow/results/asap7/$(DESIGN)/$(2)/6_final.odb
 DIGEST_FILES = $(call digest_files,1.1,base,flow/final.def,flow/views) \
   $(call digest_files,1.2,memory_gating,flow/eco_final.def,eco/views) \
-  $(call digest_files,1.3,speed_1200,flow/speed_final.def,speed/views)
+  $(call digest_files,1.3,speed_1200,flow/speed_final.def,speed/views) \
+  $(call digest_files,1.4,block_id,flow/block_id_final.def,block_id/views)
 
 release-digests:
 	python3 checks/layout_digest.py --write $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) $(DIGEST_FILES)
