@@ -313,11 +313,36 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - edits of 202d06f, release 1.4's metal change on run 26's layout of
        the 1.2 GHz part
      - ECO to GDS of ``blenheim_dpc_1200-block_id``: 28 spare cells
-       connected, 48 nets routed on M2 and M3; not signed off
-     - +15.4 ps (flow extraction)
+       connected, 48 nets routed on M2 and M3; ``SIGNOFF PASS`` with the
+       locked runs only
+     - +24.1 ps
      - 0
-     - +8.4 ps (flow extraction)
+     - +8.1 ps
      - 0 (changed nets only)
-     - 0 router violations
+     - 0
      - 8,720 um2 (no cell added)
      - Identification register ECO
+   * - 30
+     - a6bd6cc (release 1.4)
+     - release run from a clean checkout: ``SIGNOFF PASS`` under all four
+       configurations, record compared; every project check passed; releases
+       1.1 to 1.3 equal to their digests
+     - +29.4, +29.4, +24.1 and +24.1 ps (releases 1.1, 1.2, 1.3 and 1.4)
+     - 0
+     - +8.5, +6.8, +8.2 and +8.1 ps
+     - 0
+     - 0
+     - 8,478, 8,481, 8,720 and 8,720 um2
+     - Release 1.4
+   * - 31
+     - 6b82f24
+     - a plain ``make`` from a clean checkout at the default 4 threads, the
+       layout on its pinned 8: all 16 files of releases 1.1 to 1.4 equal to
+       their digests
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not signed off
+     - as run 30
+     - Release 1.4
