@@ -17,8 +17,9 @@ reason, and each names the testbench run (``+test=``), flow run or check that
 covers it. Release 1.3's release run (run 26) ran every sign-off group and
 project check that R18 to R22 name on the speed grade's layout, and all
 passed. R24 is covered by runs 28 and 29 and the start check's tests, and
-R25's count by kind by run 29. The rest of R23 and R25 is covered by release
-1.4's release run (run 30), which has not run yet.
+R25's count by kind by run 29. Release 1.4's release run (run 30) ran every
+sign-off group and project check that R23 to R25 name on the metal change's
+layout, and all passed.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +247,7 @@ R25's count by kind by run 29. The rest of R23 and R25 is covered by release
      - The RTL patch ORs the constant into both non-reset branches, in the
        metal change's form, and the metal change gates the select with the
        retimed core reset (plan section Release 1.4, Logic).
-     - release run (run 30, to come): sign-off ``equiv`` and ``rtl`` on the
+     - release run (run 30): sign-off ``equiv`` and ``rtl`` on the
        ECO netlist under ``blenheim_dpc_1200-block_id``, which alone cover the
        reset term; the testbench case ``block_id`` reads ``0x0042`` before,
        during and after a core reset and across one (sign-off ``bench`` and
@@ -285,7 +286,7 @@ R25's count by kind by run 29. The rest of R23 and R25 is covered by release
        unused.
      - the count by kind and cluster from the spare allocation in run 29's
        record (28 cells in clusters 48, 49 and 45, clusters 44 and 50 wholly
-       free); release run (run 30, to come): the spare table of the ECO's
+       free); release run (run 30): the spare table of the ECO's
        views with the used and free cells by cluster and kind
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic

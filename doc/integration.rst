@@ -386,14 +386,18 @@ changed masks over:
      - unchanged
 
 These 12 changed masks are those that the layer-by-layer comparison of the
-two GDS files found on run 29, the development run of the change; M1, V7, M8,
-V8, M9 and every base layer are unchanged.
+two GDS files found on run 29, the development run of the change, and again on
+release 1.4's release run (run 30); M1, V7, M8, V8, M9 and every base layer
+are unchanged.
 
 Setup and hold of the block are those of release 1.3: on the flow's own
 extraction run 29 gave +15.4 ps at SS and +8.4 ps at FF for both layouts. The
 new path from ``access_address`` to ``acknowledge_value`` lies between two
-core registers, keeps +121.6 ps of setup at SS, and touches no port. The
-sign-off figures come with the release run.
+core registers, keeps +121.6 ps of setup at SS, and touches no port. On the
+sign-off's parasitics of run 30 the block has +24.1 ps of setup at SS and
++8.1 ps of hold at FF, and the select's path +141.9 ps and +86.4 ps. The
+timing models of release 1.4 are new files, with the ports and arcs of release
+1.3's.
 
 Placement, pins and keep-out
 ----------------------------

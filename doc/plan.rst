@@ -1433,8 +1433,8 @@ and 1.3 byte for byte.
      - ``blenheim_dpc_1200-block_id``, with the same limits
 
 The figures below come from run 29, the development run of the metal change on
-the build of run 26 (release 1.3). Sign-off figures come with release 1.4's
-release run.
+the build of run 26 (release 1.3), and the sign-off's from release 1.4's
+release run (run 30), under Result.
 
 Logic
 ~~~~~
@@ -1765,6 +1765,22 @@ that includes the difference between the two extractions, and keep at least
 block's worst paths. The hold of those pins grows by about 10 ps. Power changes by a few gates, and
 the configuration keeps release 1.3's goals (``power_mw`` at most 67,
 ``macro_power_mw`` at most 41).
+
+Result
+~~~~~~
+
+Release 1.4 (commit a6bd6cc, release run 30) signed the metal change off
+under ``blenheim_dpc_1200-block_id`` with the record compared, from a clean
+checkout that first rebuilt releases 1.1 to 1.3 equal to their digests. The
+final DEF equals run 29's. On the sign-off's parasitics the block keeps
+release 1.3's +24.1 ps of setup at SS and has +8.1 ps of hold at FF (release
+1.3: +8.2 ps). The select's path has +141.9 ps of setup at SS and +86.4 ps of
+hold at FF, and the 12 flops' D pins +93.9 to +144.2 ps of setup at SS. Power
+is 64.33 mW with 38.93 mW in the memories, and the static drop 0.86%, as in
+release 1.3. The GDS comparison found the 12 masks above changed and M1, V7,
+M8, V8, M9 and every base layer unchanged. Coverage of the patched RTL is 100%
+of lines and branches, and 28 spares are used and 584 free (1.08% of the
+placed cells). The release run is in *Release 1.4*.
 
 Test
 ----
