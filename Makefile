@@ -240,6 +240,7 @@ include eco/margins.mk
 include speed/speed.mk
 include eco/block_id.mk
 include eco/block_id_layout.mk
+include reset_read/reset_read.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
