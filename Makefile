@@ -208,28 +208,40 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 SIGNOFF_FLAGS ?=
 
 # Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
-# speed grade of release 1.3, and the metal change of release 1.4. A new release adds its own target at the end,
-# and make check-digests compares what is built with the committed digests.
-RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synth block-id-views
+# speed grade of release 1.3, and the metal changes of releases 1.4 and 1.5. A new release adds its own target at
+# the end, and make check-digests compares what is built with the committed digests.
+RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synth block-id-views reset-read-synth \
+  reset-read-views
 
 .PHONY: all
 .DEFAULT_GOAL := all
 all: $(RELEASE_BUILDS)
 
-# Release 1.1's layout, the memory clock gating ECO on it (release 1.2), the 1.2 GHz speed grade and its metal
-# change (release 1.4), each with its own configuration. One sign-off runs at a time, since each can take most of
-# the machine's memory.
+# Each release's sign-off configuration and the project's checks on its layout. SIGNOFF_RELEASES="1.5" signs off
+# some releases only, after every release is built and checked against its digests.
+SIGNOFF_RELEASES ?= 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_CONFIG_1.1 = $(DESIGN)
+SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
+SIGNOFF_CONFIG_1.3 = $(SPEED_NAME)
+SIGNOFF_CONFIG_1.4 = $(BLOCK_ID_NAME)
+SIGNOFF_CONFIG_1.5 = $(RESET_READ_NAME)
+SIGNOFF_CHECKS_1.1 = $(FINAL_CHECKS)
+SIGNOFF_CHECKS_1.2 = $(ECO_FINAL_CHECKS)
+SIGNOFF_CHECKS_1.3 = $(SPEED_FINAL_CHECKS)
+SIGNOFF_CHECKS_1.4 = $(BLOCK_ID_FINAL_CHECKS)
+SIGNOFF_CHECKS_1.5 = $(RESET_READ_FINAL_CHECKS)
+
+# One sign-off runs at a time, since each can take most of the machine's memory.
 signoff: $(RELEASE_BUILDS)
+	@for release in $(SIGNOFF_RELEASES); do \
+	  case " 1.1 1.2 1.3 1.4 1.5 " in *" $$release "*) ;; *) echo "no release $$release to sign off"; exit 1;; esac; \
+	done
 	status=0; \
 	$(MAKE) --no-print-directory check-digests || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) || status=1; \
-	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(ECO_FINAL_CHECKS) || status=1; \
-	signoff run signoff/$(SPEED_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(SPEED_FINAL_CHECKS) || status=1; \
-	signoff run signoff/$(BLOCK_ID_NAME).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(BLOCK_ID_FINAL_CHECKS) || status=1; \
+	$(foreach release,$(SIGNOFF_RELEASES),\
+	signoff run signoff/$(SIGNOFF_CONFIG_$(release)).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_$(release)) || status=1; \
+	) \
 	exit $$status
 
 include checks/checks.mk
@@ -241,11 +253,12 @@ include speed/speed.mk
 include eco/block_id.mk
 include eco/block_id_layout.mk
 include reset_read/reset_read.mk
+include reset_read/layout.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
-  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth \
+  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth reset_read:reset-read-synth \
   equivalence:check-equiv-synth,ci-equiv-placed \
   early:ci-early \
   xprop:check-xprop scan:ci-scan
