@@ -54,7 +54,12 @@ PARTS = {
     "blenheim_dpc-memory_gating": None,
     "blenheim_dpc_1200": None,
     "blenheim_dpc_1200-block_id": (12, 1),
+    "blenheim_dpc_1200-reset_read": (12, 2),
 }
+
+# parts whose read data holds through a core reset; on the others a read acknowledged one or two ring cycles
+# before a core reset is answered 0x01 with data 0
+HOLDING_PARTS = {"blenheim_dpc_1200-reset_read"}
 
 
 def block_identifier(part):
@@ -297,6 +302,18 @@ class DpcModel:
                 self.marker_error = 0
         elif TRACKER_BASE <= address < TRACKER_BASE + CONTEXTS * ENTRIES:
             self.tracker[address - TRACKER_BASE] = data & 0x1FFFFFFF
+
+    def read_across_core_reset(self, address):
+        """Replies that a read acknowledged just before a core reset may get, as (status, data) pairs, with the
+        model left after the reset. The read is answered with its own data, or with the data of the same read
+        performed again after the reset, or not ready."""
+        before = self.read_register(address)
+        self.core_reset()
+        after = self.read_register(address)
+        replies = {(STATUS_DONE, before), (STATUS_DONE, after), (STATUS_NOT_READY, None)}
+        if self.part not in HOLDING_PARTS:
+            replies.add((STATUS_DONE, 0))
+        return replies
 
     def ring_packet(self, header, address, data, status, node=5, core_in_reset=False):
         """Returns the data and status bytes that leave the node (deterministic cases only)."""

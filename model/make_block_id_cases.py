@@ -9,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import make_cases  # noqa: E402
 from dpc_model import (  # noqa: E402
     BLOCK_ID, COMMAND, FRAME_WIDTH, GLOBAL_STATUS, READ, REQUEST_STATUS, STATUS_DONE, STATUS_NOT_READY,
-    context_register, tracker_address,
+    block_identifier, context_register, tracker_address,
 )
 from make_cases import (  # noqa: E402
     CHECKED, COMPARE_DATA, COMPARE_STATUS, CORE_RESET, MAY_BE_LOST, NO_WAIT, NO_WAIT_ADDRESS, NODE,
@@ -37,7 +37,7 @@ SLOT_LENGTHS = range(110, 231, 8)
 def block_id(case):
     """BLOCK_ID and its neighbours, writes that it ignores, and reads of it around two core resets."""
     value = case.model.read_register(BLOCK_ID)
-    assert value == 0xB1DC0C01
+    assert value == block_identifier(case.model.part) and value >> 8 == 0xB1DC0C
     case.read(BLOCK_ID)
     case.read(BLOCK_ID + 1)
     case.read(GLOBAL_STATUS)

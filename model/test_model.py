@@ -453,9 +453,38 @@ def test_parts_differ_only_at_block_id():
     for address in addresses:
         values = {part: model.read_register(address) for part, model in models.items()}
         if address == BLOCK_ID:
-            assert values["blenheim_dpc_1200-block_id"] == 0xB1DC0C01
-            del values["blenheim_dpc_1200-block_id"]
+            assert values.pop("blenheim_dpc_1200-block_id") == 0xB1DC0C01
+            assert values.pop("blenheim_dpc_1200-reset_read") == 0xB1DC0C02
         assert len(set(values.values())) == 1, f"{address:#06x} reads {values}"
+
+
+def test_revision_2_reads_0xb1dc0c02():
+    model = DpcModel(part="blenheim_dpc_1200-reset_read")
+    assert model.read_register(BLOCK_ID) == 0xB1DC0C02
+    model.write_register(BLOCK_ID, 0)
+    model.core_reset()
+    assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0C02, STATUS_DONE)
+
+
+def test_only_release_1_5_holds_a_read_across_a_core_reset():
+    address = context_register(1, FRAME_WIDTH)
+    for part in PARTS:
+        model = DpcModel(part=part)
+        model.write_register(address, 640)
+        replies = model.read_across_core_reset(address)
+        expected = {(STATUS_DONE, 640), (STATUS_DONE, 3840), (STATUS_NOT_READY, None)}
+        if part != "blenheim_dpc_1200-reset_read":
+            expected.add((STATUS_DONE, 0))
+        assert replies == expected, part
+        assert model.read_register(address) == 3840
+
+
+def test_a_read_across_a_core_reset_keeps_memories():
+    model = DpcModel(part="blenheim_dpc_1200-reset_read")
+    model.write_register(tracker_address(2, 5), make_entry(7, 9, static=True))
+    assert model.read_across_core_reset(tracker_address(2, 5)) == {
+        (STATUS_DONE, make_entry(7, 9, static=True)), (STATUS_NOT_READY, None)}
+    assert model.read_across_core_reset(BLOCK_ID) == {(STATUS_DONE, 0xB1DC0C02), (STATUS_NOT_READY, None)}
 
 
 # committed cases
@@ -527,3 +556,77 @@ def test_a_case_that_leaves_out_part_of_its_locked_run_is_found(tmp_path):
     ring = (tmp_path / "ring" / "ring.hex").read_text().splitlines()
     (tmp_path / "ring" / "ring.hex").write_text("\n".join(ring[:40] + ring[41:]) + "\n")
     assert repeat_faults(tmp_path / "ring", CASES / "cases" / "ring_errors") == ["ring.hex"]
+
+
+def test_committed_reset_read_cases_match_their_generator(tmp_path):
+    import make_reset_read_cases
+
+    for name in make_reset_read_cases.RUNS:
+        make_reset_read_cases.build(name).write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            committed = CASES / "reset_read" / name / path.name
+            assert path.read_text() == committed.read_text(), f"{name}/{path.name} is stale"
+
+
+def test_reset_read_cases_repeat_their_locked_runs():
+    import make_reset_read_cases
+
+    for name, (locked, _) in make_reset_read_cases.RUNS.items():
+        assert repeat_faults(CASES / "reset_read" / name, CASES / "cases" / locked) == []
+
+
+def test_release_1_5_repeats_release_1_4s_cases_with_revision_2():
+    def lines(folder, name):
+        return (folder / name).read_text().splitlines()[1:]
+
+    for name in ("block_id", "reset_sweep"):
+        for file in ("beats.hex", "expect.hex", "control.hex"):
+            assert lines(CASES / "reset_read" / name, file) == lines(CASES / "block_id" / name, file)
+    assert lines(CASES / "reset_read" / "reset_sweep", "ring.hex") == lines(CASES / "block_id" / "reset_sweep", "ring.hex")
+    old = "\n".join(lines(CASES / "block_id" / "block_id", "ring.hex"))
+    new = "\n".join(lines(CASES / "reset_read" / "block_id", "ring.hex"))
+    assert "b1dc0c01" not in new and new.count("b1dc0c02") == old.count("b1dc0c01") > 0
+    assert new.replace("b1dc0c02", "b1dc0c01").replace("4e23f3fd", "4e23f3fe") == old
+
+
+def test_reads_across_resets_fail_a_reply_of_0():
+    import make_cases
+    import make_reset_read_cases
+
+    case = make_reset_read_cases.build("reset_read")
+    locked = len(make_cases.build("core_reset", make_cases.LANES, 2024 + make_cases.RUNS.index("core_reset"),
+                                  "blenheim_dpc_1200-reset_read").operations)
+    across = [operation for operation in case.operations[locked:]
+              if operation["kind"] == make_cases.ACCESS and operation["flags"] & make_cases.NO_WAIT_ADDRESS]
+    assert len(across) == case.figures["reads_across_resets"] > 0
+    for operation in across:
+        assert operation["data"] != 0
+        assert operation["flags"] & 0xFF == make_cases.COMPARE_DATA | make_cases.COMPARE_STATUS | make_cases.NO_WAIT_ADDRESS
+        assert operation["flags"] >> 8 == 1 << STATUS_NOT_READY and operation["expected_status"] == STATUS_DONE
+    assert {operation["address"] >> 12 for operation in across} == {0, 1, 2}
+    assert BLOCK_ID in {operation["address"] for operation in across}
+
+
+def test_the_variant_without_block_id_reads_no_block_id():
+    import make_reset_read_cases
+
+    case = make_reset_read_cases.build("reset_read_without_block_id")
+    assert all(operation["address"] != BLOCK_ID for operation in case.operations)
+    assert case.figures["reads_across_resets"] > 0
+
+
+def test_a_read_across_a_reset_is_refused_where_0_or_two_values_can_pass():
+    import make_cases
+    import make_reset_read_cases
+
+    case = make_cases.Case("zero", 4, 1, "blenheim_dpc_1200-reset_read")
+    with pytest.raises(AssertionError, match="can be answered"):
+        make_reset_read_cases.across_reset(case, 0x000B, 1, 32)
+    case.write(context_register(1, FRAME_WIDTH), 640)
+    with pytest.raises(AssertionError, match="can be answered"):
+        make_reset_read_cases.across_reset(case, context_register(1, FRAME_WIDTH), 1, 32)
+
+    # release 1.4's model allows the fault's 0, so the case can't be made for it
+    case = make_cases.Case("fault", 4, 1, "blenheim_dpc_1200-block_id")
+    with pytest.raises(AssertionError, match="can be answered"):
+        make_reset_read_cases.across_reset(case, context_register(2, FRAME_WIDTH), 1, 32)
