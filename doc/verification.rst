@@ -458,6 +458,129 @@ cycle, so ``acknowledge_value`` must stay 0 through the reset. No port shows
 the patched RTL whose reset branch loads 0xB1DC0C01 at that address. The
 equivalence of the metal change with the patched RTL covers that term.
 
+Runs of release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``blenheim_dpc_1200-reset_read`` has three cases of its own
+in ``tests/reset_read``, written by ``model/make_reset_read_cases.py`` from the
+model of the release 1.5 part, whose ``BLOCK_ID`` is 0xB1DC0C02. As in release
+1.4, each case repeats a locked run file for file and takes its place in the
+design description (``REPEATED_RUNS`` in ``reset_read/design.py``), so the
+bench keeps its twelve runs. Release 1.4's configuration keeps its own cases in
+``tests/block_id``, which expect revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 42 34
+
+   * - run
+     - repeats
+     - added traffic
+     - checked
+   * - ``block_id``
+     - ``ring_errors``
+     - release 1.4's ``block_id`` traffic, with 0x4E23F3FD as the complement
+       written to 0x0042
+     - as in release 1.4, with 0x0042 read as 0xB1DC0C02
+   * - ``reset_sweep``
+     - ``ring_reset``
+     - release 1.4's ``reset_sweep``, unchanged
+     - as in release 1.4, so the two branches of ``config_registers`` and the
+       0x04 branch of ``ring_node`` stay covered
+   * - ``reset_read``
+     - ``core_reset``
+     - two tracker entries of context 2 written and read back; 294 reads
+       across a core reset, of 0x0022, 0x0039, 0x0042, 0x1085, 0x10B2, 0x20C0
+       and 0x2049, each at seven timings, with resets of 32 and of 300 cycles,
+       three times; eight reads of 0x0033 with the reset asked for as the
+       address is sent; a last read of 0x0042
+     - each read across a reset is answered 0x04, or 0x01 with its value;
+       a read after each reset returns the value again
+
+The model allows a read acknowledged before a core reset three answers: 0x01
+with the value read before the reset, 0x01 with the value of the same read
+performed after it, and 0x04. The testbench compares a read against one value
+and takes other statuses only as listed alternatives, so every address that
+``reset_read`` reads holds a nonzero value that a core reset leaves as it is:
+registers at their reset values, ``BLOCK_ID``, the two tracker entries and two
+statistics words that ``core_reset`` leaves. Both values are then the same,
+and the reply 0x01 with data 0 fails. The generator refuses an address that
+reads 0 or that a reset changes, and it cannot write the case from release
+1.4's model, which allows that reply.
+
+The timing is the ring cycle in which the core reset is asked for, counted
+from the read's launch. The times below were measured on the case at commit
+a0f9ee7 with a copy of the testbench that prints each acknowledge, reset and
+capture (a measurement aid, not committed). A register read is acknowledged
+3.4 to 4.1 ns after its launch and a memory read 7.5 to 8.3 ns after it, and
+the ring node captures the data 30 ns after the launch. The retimed reset
+started 1.8 to 2.7 ns after the ring clock edge of its ring cycle over the
+tries, a spread of a whole 833 ps core period, so the reads meet the reset at
+every phase of the core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset asked for
+     - reset starts
+     - answer, 32 cycles
+     - answer, 300 cycles
+   * - before the read
+     - four ring cycles before the launch
+     - 0x04, refused by the ring node
+     - 0x04, refused
+   * - at the launch
+     - 0.1 to 0.6 ring cycles before the acknowledge
+     - 0x01, performed again and acknowledged 3.1 to 3.5 ring cycles after
+       the reset's start
+     - 0x04
+   * - 1 and 2 ring cycles later
+     - 0.4 to 1.9 ring cycles after the acknowledge, before the capture
+     - 0x01 with the data of the read
+     - 0x01 with the data of the read
+   * - 3 to 5 ring cycles later
+     - 2.4 to 4.9 ring cycles after the acknowledge
+     - 0x01, captured before the reset
+     - 0x01, captured before the reset
+
+The fault lies in the third row, where release 1.4 answers 0x01 with data 0.
+An acknowledge one or two ring cycles after the reset's start cannot be made
+with the locked testbench. It asks for a core reset only between ring
+operations and launches a read three ring cycles after its operation starts,
+and a read acknowledged up to 0.8 ring cycles after its launch leaves no ring
+cycle between a reset in the acknowledge's own ring cycle and one four ring
+cycles before the launch, where the ring node refuses the read.
+
+A core reset asked for at the launch starts in the access cycle of the read at
+about one phase in five, and ``acknowledge_value``'s load then meets the
+reset's first cycle and takes the reset branch. The measurement counted ten
+such reads in the run, nine in the sweep and one of the eight reads of 0x0033.
+
+Release 1.4's RTL fails the case for the reset alone. ``make
+reset-read-fault`` (``reset_read/cases.mk``) writes the case without its
+``BLOCK_ID`` reads, runs it on ``build/block_id/rtl`` at 833 ps in Verilator,
+and passes only when the run fails at a read of a nonzero value answered 0x01
+with data 0::
+
+   BENCH FAIL ring.hex operation 107 (header 51 address 0022) returned data 00000000, expected 00000f00 (mask ffffffff), status 01
+
+This is the first read of 0x0022 with the reset asked for one ring cycle after
+its launch. ``make test-reset-read-fault`` runs the same check on the patched
+RTL, where the case passes, and passes only when the check fails.
+
+Under ``blenheim_dpc_1200-reset_read`` at commit a0f9ee7, the sign-off
+groups ``lock``, ``design``, ``bench`` and ``coverage`` passed in one run and
+``mutants`` in another. All twelve runs pass on the patched RTL at 833 ps,
+with 31.4 s of simulation for the twelve together. Coverage is 1,021 of 1,021
+lines and 403 of 403 branches, and the mutants give 27 of 30 and 19 of 20 with
+release 1.4's four survivors (14, 21, 24 and 108).
+
+The case cannot show that a reset is too short. The simulator resolves a
+reload that meets the capture to one clean value, so the case would pass with
+a reset of one cycle, and the shortest core reset needs a check that measures
+the time from each capture to the nearest change of ``acknowledge_value``.
+
 Testbench
 ---------
 
