@@ -570,8 +570,8 @@ its launch. ``make test-reset-read-fault`` runs the same check on the patched
 RTL, where the case passes, and passes only when the check fails.
 
 Under ``blenheim_dpc_1200-reset_read`` at commit a0f9ee7, the sign-off
-groups ``lock``, ``design``, ``bench`` and ``coverage`` passed in one run and
-``mutants`` in another. All twelve runs pass on the patched RTL at 833 ps,
+groups ``design``, ``bench`` and ``coverage`` passed in one run, and ``lock``
+and ``mutants`` each in a run of its own. All twelve runs pass on the patched RTL at 833 ps,
 with 31.4 s of simulation for the twelve together. Coverage is 1,021 of 1,021
 lines and 403 of 403 branches, and the mutants give 27 of 30 and 19 of 20 with
 release 1.4's four survivors (14, 21, 24 and 108).
