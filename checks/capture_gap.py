@@ -19,7 +19,7 @@ BENCH = "capture_gap_tb"
 
 EVENT = re.compile(r"^GAP (\w+)((?: \S+)*)$")
 FIELDS = {
-    "periods": 2, "trial": 7, "reference": 2, "reset": 1, "acknowledge": 1, "change": 2, "capture": 2,
+    "periods": 2, "trial": 7, "reference": 2, "reset": 2, "acknowledge": 1, "change": 2, "capture": 2,
     "done": 1, "stuck": 1, "unacknowledged": 1,
 }
 
@@ -34,6 +34,7 @@ class Trial:
         self.phase = phase
         self.start = start
         self.reset = None
+        self.reset_end = None
         self.captures = []
 
 
@@ -60,7 +61,7 @@ def read_log(text):
                 number, length, offset, shift, phase, start = (int(value) for value in [values[0]] + values[2:])
                 trials.append(Trial(number, values[1], length, offset, shift, phase, start))
             elif event == "reset":
-                trials[-1].reset = int(values[0])
+                trials[-1].reset, trials[-1].reset_end = (int(value) for value in values)
             elif event == "acknowledge":
                 acknowledges.append(int(values[0]))
             elif event == "change":
@@ -229,6 +230,11 @@ def main():
     if done != len(trials) or not trials:
         fail(args.name, f"not run, {len(trials)} trials logged of {done}", limit)
     ring_period, period = periods
+    for trial in trials:
+        measured = None if trial.reset is None else (trial.reset_end - trial.reset) / period
+        if (trial.length > 0) != (trial.reset is not None) or (measured is not None and measured != trial.length):
+            fail(args.name, f"not run, trial {trial.number} asked for a reset of {trial.length} cycles and got "
+                 f"{'none' if measured is None else f'{measured:g} cycles'}", limit)
 
     # gaps and words
     rows = measure(trials, acknowledges, changes, ring_period, period)

@@ -118,6 +118,16 @@ module capture_gap_tb;
     if (logging)
       $display("GAP acknowledge %0d", $time);
 
+  // the retimed core reset, as the core's registers take it
+  time reset_fall;
+
+  always @(negedge dut.reset_n)
+    reset_fall = $time;
+
+  always @(posedge dut.reset_n)
+    if (logging)
+      $display("GAP reset %0d %0d", reset_fall, $time);
+
   // the capture register's own clock, so that every capture is seen and nothing else
   always @(posedge dut.ring.read_data_clk)
     if (logging)
@@ -214,8 +224,7 @@ module capture_gap_tb;
           rst_n = 1'b0;
           if (kind == 1)
             dut.tracker.memory.memory.words[MEMORY_ADDRESS[7:0]] = reload_word;
-          $display("GAP reset %0d", reset_edge);
-          #((length - 1) * CORE_PERIOD + 300);
+          #((length - 1) * CORE_PERIOD + 600);
           rst_n = 1'b1;
         end
         for (position = 0; position < 8; position = position + 1) begin

@@ -34,7 +34,7 @@ def run(tmp_path, design, *options):
 def test_capture_gap_passes_release_1_5(tmp_path, release_1_5):
     outcome = run(tmp_path, release_1_5)
     assert_pass(outcome)
-    assert "listed: gaps under 833 ps at 20 to 21 cycles" in outcome[1]
+    assert "listed: gaps under 833 ps at 20 cycles" in outcome[1]
     table = (tmp_path / "capture_gap.txt").read_text()
     assert " 32 " in table and "in specification" in table
 
@@ -49,7 +49,7 @@ def test_capture_gap_expecting_cleared_words(tmp_path, release_1_4, release_1_5)
 
 
 def test_capture_gap_fails_a_shortest_reset_that_the_rtl_misses(tmp_path, release_1_5):
-    assert_fail(run(tmp_path, release_1_5, "--spec-length", "21"), "gaps under 833 ps at 21 cycles")
+    assert_fail(run(tmp_path, release_1_5, "--spec-length", "20"), "gaps under 833 ps at 20 cycles")
 
 
 def test_capture_gap_fails_without_the_simulator(tmp_path, release_1_5):
@@ -65,7 +65,9 @@ def test_capture_gap_fails_a_missing_design_file(tmp_path):
     ("GAP periods 10000 833\nGAP trial 1 register 0 0 0 70\nGAP done 1\n", "unparsed line"),
     ("GAP periods 10000 833\nGAP trial 1 register 0 0 0 70 1000\n", "without a summary"),
     ("GAP periods 10000 833\nGAP trial 1 register 32 0 0 70 1000\nGAP acknowledge 2000\nGAP change 2000 00000005\n"
-     "GAP capture 30000 00000005\nGAP done 1\n", "no capture across a reset of 32 cycles"),
+     "GAP capture 30000 00000005\nGAP reset 40000 66656\nGAP done 1\n", "no capture across a reset of 32 cycles"),
+    ("GAP periods 10000 833\nGAP trial 1 register 32 0 0 70 1000\nGAP reset 3000 4666\nGAP done 1\n",
+     "asked for a reset of 32 cycles and got 2 cycles"),
 ])
 def test_capture_gap_fails_a_log_it_cannot_use(tmp_path, release_1_5, log, words):
     simulator = tmp_path / "simulate.sh"
