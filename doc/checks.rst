@@ -53,6 +53,12 @@ taken from ``tools/checks.mk``. Work files go to ``build/checks/``.
      - ``tracker_clear.py``
      - RTL files (``TRACKER_CLEAR_RTL``, ``rtl/`` by default)
      - no word of the tracker memory left uncleared
+   * - ``check-capture-gap``
+     - ``capture_gap.py``
+     - release 1.5's RTL (``build/reset_read/rtl``)
+     - at core resets of 32 cycles or more, no capture of the ring node's
+       read data within one core period of a change of
+       ``acknowledge_value``, and every captured word its acknowledge's
 
 ``check-xprop-final``, ``check-equiv-final``, ``check-scan-final`` and
 ``check-tracker-clear-final`` run the same checks on the final netlist. Release 1.1 runs ``check-power`` and
@@ -619,6 +625,129 @@ without the select's net reports the path as absent.
 ``block-id-check-masks`` compares release 1.3's and release 1.4's hand-off
 GDS layer by layer and fails if any of M1, V7, M8, V8 and M9 changed. Their
 work files go to ``build/checks_block_id/`` and ``build/block_id/``.
+
+Capture gap across a core reset
+-------------------------------
+
+The ring node takes ``acknowledge_data`` into ``read_data`` one ring cycle
+after its synchronizer shows the acknowledge, so ``acknowledge_value`` must
+not change near that edge. In release 1.5 the register holds through a core
+reset, but a read whose request is still up when the reset ends is performed
+again and reloads it. The simulator resolves a reload that meets the capture
+to one clean value, so a reply can look right while the capture edge and the
+reload are only picoseconds apart. This check therefore measures the time
+instead of judging the reply.
+
+The testbench ``capture_gap_tb`` runs the RTL with the memory models of
+``tb/models/`` and the behavioural clock gate, at a ring period of 10 ns and
+a core period of 833 ps. Each trial is one ring read packet, either a
+register read (0x0002, context 0's frame width, set to a word of the trial)
+or a tracker memory read (0x1037, whose word in the memory model is set to a
+word of the trial). Before each trial the core clock is held low while the
+block is idle, so that its rising edge comes a set phase after a ring edge
+(70 to 765 ps in six steps). Twelve reads without a reset give the time from
+the packet to the acknowledge for each kind and phase. The sweep then places
+the core reset's first edge from four ring cycles before that acknowledge to
+four after it, in steps of one ring cycle plus 0 to 11 core cycles, for each
+reset length from 1 to 40 core cycles, each phase and both kinds (51,840
+trials). When the reset begins, the memory word is changed and the context
+register returns to its reset value, so a read performed again loads another
+word. The testbench logs every change of ``registers.acknowledge_value``,
+every rise of ``registers.acknowledge_hold``, each edge of the ring node's
+``read_data_clk`` with the word that ``ring.read_data`` took, and the fall
+and rise of the retimed reset ``reset_n``.
+
+For each capture the script finds its acknowledge, the last rise before the
+ring edge two cycles earlier, at which the synchronizer's first stage took
+it. The word loaded with that acknowledge is the value of
+``acknowledge_value`` after that time step. The gap is the time from the
+capture edge to the nearest change of ``acknowledge_value``, before or after.
+A captured word is counted as its acknowledge's, as the word of a later
+acknowledge (a read performed again), or as another word (for example a
+word cleared by the reset).
+
+At resets of 32 cycles or more the check fails on a gap under one core period
+and on any word other than its acknowledge's. Below 32 cycles these are listed
+and do not fail. It also fails, as not run, when the simulator is missing or
+stops, when a log line cannot be read, when no capture is found, when a
+trial's retimed reset is not the length asked for, and when some swept length
+has no capture whose acknowledge rose before the reset and whose capture came
+after it. The table of gaps by reset length is written to
+``build/checks/capture_gap/capture_gap.txt`` and every capture to
+``captures.csv`` beside it. ``CAPTURE_GAP_FLAGS`` narrows the sweep
+(``--lengths``, ``--offsets``, ``--shifts``), and ``--spec-length`` moves the
+limit.
+
+``check-capture-gap-block-id`` runs the same sweep on release 1.4's RTL
+(``build/block_id/rtl``) with ``--expect-cleared``. It passes only when the
+check fails and at least one failing word is a 0 written by the reset's
+clear. The targets are in ``reset_read/capture_gap.mk``. The tests in
+``tests/checks/test_capture_gap.py`` patch copies of ``rtl/`` to both releases
+with a shorter sweep (20 to 33 cycles), see release 1.4's RTL fail on cleared
+words, see release 1.5's fail with the limit moved to 20 cycles, and feed
+the script logs that it cannot use.
+
+Both targets were run at commit a26f203, in 28 s together. The result lines
+were::
+
+   PASS capture_gap: smallest gap 20084 ps at 32 cycles or more, every word its acknowledge's;
+   51852 captures in 51852 trials, resets of 1 to 40 cycles; listed: gaps under 833 ps at 1 to 20
+   cycles, words other than their acknowledge's at 1 to 19 cycles; table
+   build/checks/capture_gap/capture_gap.txt
+
+   PASS capture_gap_block_id: fails as it must, 2484 captured words not loaded with an acknowledge
+   (2484 cleared to 0 by the reset) at 32 to 40 cycles, first trial 40790 (memory read, 32 cycles)
+   took 00000000 for a5c39f56; 216 gaps under 833 ps at 32 to 40 cycles, smallest 50 ps in trial
+   41066; 51852 captures in 51852 trials, resets of 1 to 40 cycles; listed: gaps under 833 ps at 1
+   to 31 cycles, words other than their acknowledge's at 1 to 31 cycles; table
+   build/checks/capture_gap_block_id/capture_gap.txt
+
+Every trial gave exactly one capture, 1,296 for each reset length, and 288 of
+them at each length had the acknowledge before the reset and the capture
+after it. On release 1.5's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core reset (cycles)
+     - smallest gap
+     - gaps under 833 ps
+     - words of a read performed again
+     - other words
+   * - 1 to 20
+     - 50 ps
+     - 12 to 36 at each length
+     - 186 at 1 cycle, falling to 0 at 20
+     - 30 at 1 cycle, falling to 0 at 20, each a memory read's 0
+   * - 21
+     - 883 ps
+     - 0
+     - 0
+     - 0
+   * - 22 to 40
+     - 20,080 to 20,084 ps
+     - 0
+     - 0
+     - 0
+
+From 22 cycles on the ring node has always taken the data and dropped its
+request before the core leaves the reset, so no read is performed again and
+the smallest gap is that to the capture's own load. The capture came at most
+20.775 ns after the retimed reset fell (the acknowledge falls one core cycle
+later). 21 cycles is therefore the shortest reset without a gap under one
+core period, as derived in the architecture's section on release 1.5, and 32
+cycles leaves 11 cycles of margin. Below 21 cycles a
+memory read performed again first loads ``read_value``, which is 0 for a
+memory address, in its access cycle, and the ring node can take that 0 with
+status ``0x01``. This is the short reset's mixed word of the integration
+notes. On release 1.4's RTL, the captures that took a word other than their
+acknowledge's rise from 90 at 1 cycle to 276 of 1,296 at every length from
+20 cycles on, and each of the 2,484 at 32 cycles or more is the 0 that the
+reset cleared.
+
+The check runs on the RTL only. The netlists and gate delays are not
+simulated, and the ring period is exactly 10 ns, so the core phase drifts by
+4 ps a ring cycle within a trial and is set again at the next.
 
 Rebuild comparison
 ------------------
