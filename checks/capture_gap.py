@@ -8,7 +8,6 @@ import glob
 import os
 import re
 import shlex
-import sys
 from collections import defaultdict
 
 from result import fail, passed, run_logged
