@@ -27,7 +27,7 @@ Ports
      - 1
      - ``clk``
      - south
-     - core reset, synchronous, active low
+     - core reset, synchronous, active low, shortest length under Core reset
    * - ``s_raw_tvalid``
      - in
      - 1
@@ -285,8 +285,8 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
    * - ``0x0042``
      - ``BLOCK_ID``
      - RO
-     - 0xB1DC0C01
-     - bits 31:16 block code 0xB1DC, bits 15:8 core clock in 100 MHz steps (0x0C), bits 7:0 metal revision (1)
+     - by release, below
+     - bits 31:16 block code 0xB1DC, bits 15:8 core clock in 100 MHz steps (0x0C), bits 7:0 metal revision
    * - ``0x1000`` to ``0x10FF``
      - tracker
      - RW
@@ -298,12 +298,12 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - undefined
      - statistics word ``(addr - 0x2000) >> 1``, bits 31:0 at even addresses and 63:32 at odd ones
 
-``BLOCK_ID`` is carried by the 1.2 GHz part from release 1.4 on. The 1.1 GHz
-part and release 1.3 of the 1.2 GHz part have no register at 0x0042 and read 0
+``BLOCK_ID`` is carried by the 1.2 GHz part from release 1.4 on, and its bits
+7:0 count the metal revisions of that part: 1 on release 1.4 and 2 on release
+1.5, which fixes a read across a core reset (see Core reset). The 1.1 GHz part
+and release 1.3 of the 1.2 GHz part have no register at 0x0042 and read 0
 there, as at every unmapped address, so software takes a 0 as one of those
-parts. A write to 0x0042 is ignored on every part. The next metal revision of
-the 1.2 GHz part, again made with spare cells and metal only, will read 2 in
-bits 7:0.
+parts. A write to 0x0042 is ignored on every part.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,10 @@ bits 7:0.
      - 1.4
      - ``blenheim_dpc_1200-block_id``
      - 0xB1DC0C01
+   * - 1.2 GHz
+     - 1.5
+     - ``blenheim_dpc_1200-reset_read``
+     - 0xB1DC0C02
 
 The zone bounds must leave every zone at most 1,048,832 pixels, so that a colour
 sum stays below 2^32 even with every pixel at 4095. A sum that would pass
@@ -366,11 +370,70 @@ Shared resources and order
      - One access at a time: the read gets status busy.
    * - core reset during a ring access
      - \-
-     - The access is answered not ready (0x04), or, if its request was up
-       when the reset ended, performed once after it; every access is
-       idempotent.
+     - An access that reaches the core is performed before the reset, after
+       it, or both, and no data of one access is returned for another. A read that meets a core
+       reset is answered 0x01 with the value read before the reset, 0x01
+       with the value read after it, or 0x04 (not ready):
+
+       - A read that the core acknowledged before the reset is answered 0x01
+         with the value read before the reset once the ring node has seen
+         the acknowledge. If its request is still up when the reset ends,
+         the core performs it again. The ring node then answers with the
+         first result if it has already taken it, and otherwise with the
+         second.
+       - An access whose request reaches the core during the reset is
+         performed once after it if its request is still up when the reset
+         ends, and a read is then answered 0x01 with the value read after
+         the reset.
+       - A reset whose first cycle meets the cycle in which the core takes a
+         read's result (the load of ``acknowledge_value``) clears that
+         result, and no acknowledge rises. The read is then performed after
+         the reset as above.
+       - A read is answered 0x04 where the ring node sees the core in reset
+         when the read arrives, or before its data is back at the end of
+         its slot. A write that arrives while the node sees the core in
+         reset is answered 0x04 and not posted.
+
+       A write performed twice changes nothing more, because every access is
+       idempotent. These outcomes hold for a core reset no shorter than
+       Core reset specifies. Releases 1.1 to 1.4 answer a read that the core
+       acknowledged one or two ring cycles before the reset 0x01 with data 0
+       (see *Integration notes*, section Read across a core reset).
    * - ring reset during a ring access
      - \-
      - The request falls; the core drops the access if it has not performed
        it yet, else completes the handshake. No data of one access is returned
        for another.
+
+Core reset
+----------
+
+On releases 1.1 to 1.4 ``rst_n`` low for one cycle with the clock running
+resets the core. Release 1.5 needs it low for at least 32 ``clk`` cycles, with
+``ring_clk`` running at 100 MHz, so that a read performed again after the
+reset cannot change the read data while the ring node takes it. The figure is
+counted from the reset's first edge, the first ``clk`` edge at which the
+retimed reset clears the core's registers:
+
+- The core's acknowledge falls at that edge. The ring node's synchronizer can
+  still show it for two more ring cycles, so the node takes the read data at
+  most 20 ns after the edge.
+- A read performed again after a reset of N cycles reloads the read data at
+  the earliest N + 4 core cycles after the same edge: the second stage of the
+  request synchronizer, then the idle, decode and access cycles.
+- At 833 ps the reload follows the latest capture when (N + 4) times 833 ps is
+  at least 20 ns, which 21 cycles just meet (20.8 ns). With 32 cycles the
+  reload comes 30.0 ns after the edge, one ring cycle after the latest
+  capture, and every testbench case, whose core resets are 37 cycles or
+  longer, stays within the rule.
+
+A memory read reloads later than a register read, so register reads set the
+bound. A shorter reset can answer a read that the core acknowledged just
+before it 0x01 with a word that mixes bits of the values read before and
+after the reset, or with a bit taken while it changed (a metastable capture).
+Other accesses are not affected.
+
+On release 1.5 a core reset leaves the read data register
+(``acknowledge_value``) as it is, so after power-up the register is unknown
+until the first access loads it. The ring node takes it only after that
+access's acknowledge, so nothing of it reaches a port before.
