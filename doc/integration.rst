@@ -8,9 +8,11 @@ These notes describe release 1.2, which is release 1.1 (commit 45a00c2) with
 the memories' clocks gated by an ECO on its routed database (see *Memory clock
 gating*). The outline, pins, abstract and placement are those of release 1.1,
 and so are the figures below unless a release or run is named. Release 1.3
-adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*), and release
+adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*), release
 1.4 gives that part an identification register by a metal-only change (see
-*Identification register*). Release 1.1's
+*Identification register*), and release 1.5, a second metal-only change,
+fixes a ring read that meets a core reset (see *Read across a core reset*).
+Release 1.1's
 release run, run 19, gave a final database byte for byte that of run 18, the
 release run of release 1.0, and of run 15 (commit 17ac022); its figures come
 from run 18.
@@ -324,22 +326,27 @@ interface*, section Register map.
    * - bits
      - field
      - release 1.4
+     - release 1.5
    * - 31:16
      - block code
+     - ``0xB1DC``
      - ``0xB1DC``
    * - 15:8
      - core clock in 100 MHz steps
      - ``0x0C`` (1.2 GHz)
+     - ``0x0C`` (1.2 GHz)
    * - 7:0
      - metal revision
      - ``0x01``
+     - ``0x02``
 
 A part without the register reads 0 at ``0x0042``, as at every unmapped
 address. A 0 therefore means the 1.1 GHz part (releases 1.1 and 1.2) or
 release 1.3 of the 1.2 GHz part, and the register cannot tell those apart. A
 write to ``0x0042`` is acknowledged and ignored on every part. A read during a
-core reset gets status 0x04 (not ready), as any access does. The next metal
-revision of the 1.2 GHz part will read 2 in bits 7:0.
+core reset gets status 0x04 (not ready), as any access does. On every part
+but release 1.5 a read of ``0x0042`` that meets the start of a core reset can
+also return 0 (see *Read across a core reset*).
 
 Release 1.4 is a metal-only change of release 1.3's routed layout, built from
 28 of its spare cells. Every cell, the fill included, keeps its place, size
@@ -398,6 +405,124 @@ sign-off's parasitics of run 30 the block has +24.1 ps of setup at SS and
 +8.1 ps of hold at FF, and the select's path +141.9 ps and +86.4 ps. The
 timing models of release 1.4 are new files, with the ports and arcs of release
 1.3's.
+
+Read across a core reset
+------------------------
+
+The ring node takes a read's data from the core one ring cycle after its
+synchronizer shows the core's acknowledge, and relies on the core to hold the
+data until then. In releases 1.1 to 1.4 a core reset clears that data at its
+first edge, so a ring read that the core acknowledged one or two ring cycles
+before a core reset is answered status 0x01 with data 0. *BLENHEIM-DPC
+interface*, section Shared resources and order, allows only 0x04 or the read
+performed after the reset, and software cannot tell this 0 from a true one.
+Release 1.5 of the 1.2 GHz part holds the data through the reset and so
+answers such a read with its own data. The 1.1 GHz part has no spare cells
+for a metal-only change, so releases 1.1 and 1.2 keep the fault as an
+erratum, and so do releases 1.3 and 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - releases
+     - read at ``0x0042``
+     - read across a core reset
+     - shortest core reset
+   * - 1.1 GHz
+     - 1.1, 1.2
+     - 0
+     - erratum
+     - one cycle
+   * - 1.2 GHz
+     - 1.3
+     - 0
+     - erratum
+     - one cycle
+   * - 1.2 GHz
+     - 1.4
+     - ``0xB1DC0C01``
+     - erratum
+     - one cycle
+   * - 1.2 GHz
+     - 1.5
+     - ``0xB1DC0C02``
+     - fixed
+     - 32 core cycles
+
+The erratum affects only a read, of a register or of a memory, of the
+instance whose core is reset, and only when the reset begins while the node
+holds that read: after its address has reached the node and before its data
+has left it. Seen from the host, the core reset was asserted after the read
+was sent and before its reply came back. The reply then carries status 0x01
+and all 32 data bits at 0. Writes, the clear command and reads of other
+instances are not affected, and neither is a read sent after ``rst_n`` has
+fallen, which is answered 0x04 or performed after the reset.
+
+Software on releases 1.1 to 1.4 avoids the erratum in one of two ways:
+
+#. Before it asserts a core reset of an instance, the host stops sending
+   reads to that instance and waits until the reply of every read already
+   sent has come back. No read is then held by the node when the reset
+   begins.
+#. Where a core reset can begin without that wait (a reset from another
+   source in the chip), every read of the instance that is answered 0x01
+   with data 0, and during whose round trip from sending to reply a core
+   reset of the instance was asserted, is taken as suspect. It is read again
+   once the reset has ended, and repeated while it is answered 0x04. A reply
+   with any data bit set is correct, and so is a 0 from a read whose round
+   trip no core reset of its instance overlapped.
+
+The second read returns the value after the reset, which the interface allows
+for a read that meets a reset. Memory contents and ``BLOCK_ID`` are kept
+through a core reset, while the configuration registers are back at their
+reset values.
+
+Software tells a fixed part by ``BLOCK_ID`` (see *Identification register*):
+``0xB1DC0C02`` is release 1.5, ``0xB1DC0C01`` release 1.4, and 0 the 1.1 GHz
+part or release 1.3. Only a part that reads ``0xB1DC0C02`` may skip the
+workaround. On the other parts the read of ``BLOCK_ID`` can itself meet the
+erratum and return 0, which would make release 1.4 look like a part without
+the register, so it is read away from any core reset of the instance, under
+the first rule above.
+
+Release 1.5 adds a requirement: ``rst_n`` must stay low for at least 32 core
+cycles, with ``ring_clk`` running at 100 MHz. For this part it replaces the
+one cycle of *Resets and bring-up*. After a shorter reset the core can
+perform a read again and reload its data while the node is still taking the
+first result, so a read that the core acknowledged just before the reset can
+be answered 0x01 with a word that mixes bits of the values read before and
+after the reset, or with a bit taken while it changed. The figure is derived
+in *BLENHEIM-DPC interface*, section Core reset. Releases 1.1 to 1.4 keep
+the one-cycle rule, since a longer reset does not avoid their erratum. On
+release 1.5 a read that the core acknowledged before the reset is answered
+0x01 with the value read before the reset. If its request is still up when
+the reset ends, the core performs it once more, which a read without side
+effects allows, and the node answers with the first result.
+
+Release 1.5 is a metal-only change of release 1.4's routed layout, built
+from spare and tie cells that release 1.4 left free. Every cell, the fill
+included, keeps its place, size and orientation, so the chip takes release
+1.5 in release 1.4's slot as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 against release 1.4
+   * - outline, pins, pin order, placement, clock tree
+     - held equal by sign-off's frozen check against release 1.4's final DEF
+   * - abstract (``blenheim_dpc.lef``), timing models' ports
+     - those of release 1.4, since the outline and pins are held
+   * - GDS, netlist, DEF, SPEF, timing models, power reports
+     - new
+   * - spare cells
+     - the cells used are marked in ``blenheim_dpc_spares.txt``
+   * - sign-off configuration
+     - ``blenheim_dpc_1200-reset_read``, with the limits of the 1.2 GHz part
+
+The metal change alters the masks listed in *Release 1.5* of the run
+records: @MASKS@.
 
 Placement, pins and keep-out
 ----------------------------
@@ -506,8 +631,10 @@ Resets and bring-up
 
 Both resets are synchronous and active low, each on its own clock, and each is
 retimed by one register at its port, so it acts one cycle after it is seen.
-One cycle low with the clock running is enough. Either can be asserted alone,
-at any time and in any order.
+One cycle low with the clock running is enough, except for the core reset of
+release 1.5, which must stay low for at least 32 core cycles (see *Read
+across a core reset*). Either can be asserted alone, at any time and in any
+order.
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +856,10 @@ Known limits
 - Release 1.2's worst hold, +6.8 ps at FF on the tracker memory's inputs, is
   1.7 ps less than release 1.1's, because the gates' clock inputs load the
   memory trunk more than the buffers did.
+- Releases 1.1 to 1.4 answer a ring read that the core acknowledged one or
+  two ring cycles before a core reset 0x01 with data 0, and software must
+  follow the workaround of *Read across a core reset*. Release 1.5 fixes it
+  and needs a core reset of at least 32 core cycles.
 - The 1.2 GHz part's testbench coverage of its RTL is 99.51% of lines and
   99.26% of branches, against 100% for release 1.2, and 3 of 30 and 1 of 20
   mutants survive, as in release 1.2. Its spare flops are clocked and ungated, which costs
