@@ -388,7 +388,9 @@ Both resets are synchronous, active low, and retimed by one register at their
 port. The handshake outputs (``s_raw_tready``, ``switch_ready``,
 ``m_rgb_tvalid``, ``ring_out_ctrl``) are gated by the retimed reset register
 and fall in the first cycle of a reset. Every clock gate's enable includes the
-retimed reset, so gated registers see the clock edges that reset them.
+retimed reset, so gated registers see the clock edges that reset them. From
+release 1.5 on, the gate of ``acknowledge_value`` is the exception (see
+Release 1.5, Logic).
 
 .. list-table::
    :header-rows: 1
@@ -1781,6 +1783,213 @@ release 1.3. The GDS comparison found the 12 masks above changed and M1, V7,
 M8, V8, M9 and every base layer unchanged. Coverage of the patched RTL is 100%
 of lines and branches, and 28 spares are used and 584 free (1.08% of the
 placed cells). The release run is in *Release 1.4*.
+
+Release 1.5: a read across a core reset, metal revision 2 of the 1.2 GHz part
+-----------------------------------------------------------------------------
+
+In every release up to 1.4 a ring read that the core acknowledges one or two
+ring cycles before a core reset is answered status 0x01 with data 0. The ring
+node takes ``acknowledge_data`` one ring cycle after its synchronizer shows
+the acknowledge, and counts on the core to hold the data that long. A core
+reset breaks that: it opens ``acknowledge_gate``, and the reset branch clears
+``acknowledge_value`` while the synchronizer still carries the acknowledge.
+The interface allows only 0x04 or the read performed after the reset, and
+software cannot tell this 0 from a true one, so a ``BLOCK_ID`` read that
+meets the fault names release 1.4 as a part without the register. Release 1.5
+fixes the fault on the 1.2 GHz part as its second metal revision, a
+metal-only change of release 1.4's routed layout made with the spare and tie
+cells that are left, and sets ``BLOCK_ID``'s revision field to 2. The 1.1 GHz
+part has no spare cells, so it keeps the fault as an erratum with a workaround
+in the integration notes (*Integration notes*, section Read across a core
+reset), and so do releases 1.3 and 1.4. ``make`` rebuilds releases 1.1 to 1.4
+as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - read acknowledged before a core reset
+     - 0x01 with data 0
+     - 0x01 with the value read before the reset
+   * - ``acknowledge_value`` during a core reset
+     - cleared
+     - held, loaded only with an access's result
+   * - shortest core reset
+     - one cycle with the clock running
+     - 32 core cycles with ``ring_clk`` running at 100 MHz
+   * - ``BLOCK_ID``
+     - 0xB1DC0C01
+     - 0xB1DC0C02
+   * - base layers, placement, fill, clock tree, scan chains, pins, outline,
+       abstract
+     - release 1.3's
+     - unchanged
+   * - start of the layout
+     - release 1.3's final DEF, held to its committed digest
+     - release 1.4's final DEF, held to its committed digest
+   * - sign-off configuration and limits
+     - ``blenheim_dpc_1200-block_id``, ``blenheim_dpc_1200.limits.toml``
+     - ``blenheim_dpc_1200-reset_read``, with the same limits
+
+The figures below come from run @RUN_DEV@, the development run of the metal
+change, and the sign-off's from release 1.5's release run (run
+@RUN_RELEASE@), under Result.
+
+Logic
+~~~~~
+
+The fix is made where the fault is, in the source domain of the crossing. The
+data of a four-phase handshake holds until the handshake ends, and a core
+reset is no exception. The RTL patch (``reset_read/reset_read.patch``),
+applied after release 1.4's to the copy under ``build/reset_read``, takes the
+retimed reset out of ``acknowledge_gate``'s enable. ``acknowledge_value`` then
+keeps the last access's result through a core reset and loads only in a
+register read's access cycle or when a memory read is done. Its reset branch
+stays in the RTL and the netlist. It is reached only when a load meets the
+first cycle of a core reset, and ``acknowledge_hold`` clears at the same edge,
+so no acknowledge rises for the cleared value. A read acknowledged before the
+reset is answered 0x01 with its own data. If its request is still up when the
+reset ends, the core performs it again, and the ring node, which has already
+taken the first result, answers with that one. The outcomes for each phase of
+the handshake are in *BLENHEIM-DPC interface*, section Shared resources and
+order, whose row for a core reset is rewritten with them.
+
+``acknowledge_gate`` becomes the one clock gate whose enable leaves out the
+retimed reset (see Reset behaviour). ``acknowledge_value`` drives only
+``acknowledge_data``, which the ring node takes after an acknowledge, so its
+value after power-up, unknown until the first access, reaches no port before
+that access's acknowledge. The four-state check samples ports only (R8).
+
+A fix in the ring node's reply status alone, answering 0x04 for every read
+whose slot saw the core in reset, falls short. The core reset reaches the ring
+node through ``core_reset_sync``, as late as the capture reaches
+``read_data``. A memory read captured near the end of its slot has its reply
+status set before ``core_ready`` falls, so it is still answered 0x01 with its
+cleared data.
+
+The revision field changes from 1 to 2 in the form that the metal change
+builds. Bit 0's OR, the AO22 in cluster 48, loses the constant when its select
+inputs move to a tie, and bit 1 gets an OR with release 1.4's select, which is
+already gated by the retimed reset. The patched RTL is synthesized at the
+speed grade's constraints (``make reset-read-synth``) and is the reference for
+equivalence, which proves the gate's enable as an enable. The synchronous
+reset of ``acknowledge_value``'s data path is unchanged.
+
+Shortest core reset
+~~~~~~~~~~~~~~~~~~~
+
+Holding ``acknowledge_value`` through the reset brings a hazard that the
+earlier releases did not have. A read performed again after a short reset
+reloads ``acknowledge_value`` while the ring node may still be taking the
+earlier data, so release 1.5 specifies a shortest core reset (R26). The
+acknowledge falls at the reset's first edge, and the ring node captures at
+most two ring cycles (20 ns) after it. The reload comes at least the reset's
+length plus four core cycles (the request synchronizer, idle, decode and
+access) after the same edge. At 833 ps, 21 cycles just meet this. The
+interface sets 32 cycles with ``ring_clk`` running at 100 MHz, which leaves
+one ring cycle of margin and keeps every committed case, whose core resets
+are 37 cycles and longer, within it. A memory read reloads later than a
+register read, so register reads set the bound. The rule and what a shorter
+reset gives are in *BLENHEIM-DPC interface*, section Core reset, and the
+integration notes replace their one-cycle sentence for this part.
+
+The simulator resolves a reload that meets the capture to one clean value, so
+no testbench case can show that a reset is too short (R27). The capture-gap
+check (``make reset-read-capture-gap``) sweeps the core reset from one cycle
+to above 32 across ring and core phases on the patched RTL, measures for every
+capture of ``read_data`` the time to the nearest change of
+``acknowledge_value``, and fails on a gap under one core period at 32 cycles
+or more. The gaps that it lists below 32 cycles show that it can fail.
+
+Spare cells
+~~~~~~~~~~~
+
+The change has three parts: the retimed reset's term leaves the cone of
+``acknowledge_gate``'s enable, bit 0's OR loses the select, and bit 1 gains
+an OR beside ``acknowledge_value[1]``. A cell input that leaves a net goes to
+a tie cell. The spare clusters hold tie-low cells only, so where the enable's
+cone needs a tie-high, a free spare inverter with its input on a tie-low
+serves.
+
+Cells are chosen by their distance to the flop or gate that they serve,
+because release 1.4 lost about 180 ps on an OR placed 35 um from its flop
+(*Identification register ECO* in the layout runs) and the ORed bits keep only
+94 to 144 ps of setup at SS. They are counted by kind and cluster before any
+wiring, and clusters 44 and 50, by the registers, stay wholly free unless the
+count shows that nothing nearer serves (R28).
+
+@CELLS@
+
+Layout
+~~~~~~
+
+The stage starts from release 1.4's routed database. The start check holds
+release 1.4's final DEF, hand-off GDS and flow database and GDS under
+``build/`` to the digests of its release run (run 30), as release 1.4's stage
+holds release 1.3's, and stops the stage when any of them differs, is missing
+or cannot be read. Its test feeds it a DEF of release 1.4 with one component
+moved, on which it must fail (see *Project checks*, section Release digests). The
+sign-off's ``[frozen]`` table keeps everything that release 1.4's keeps,
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``base_layers`` and ``clock_tree``, now against release 1.4's final DEF, and
+names under ``layers`` V3 and every layer above it.
+
+A metal revision's cost is its masks. Release 1.4's stage removed the whole
+wiring of every changed net and routed it anew, which changed eight masks
+beyond the four that its new wiring used (see Release 1.4, Masks). This stage
+therefore keeps every existing wire that stays on its net, cuts wiring only
+where a pin leaves a net, and adds wire only for the new connections, as low
+in the stack as the pins and the router allow. The M1 mask is held by the mask
+comparison (``make reset-read-check-masks``) and not by the ``[frozen]``
+table, which counts each new V1 via as a change on M1.
+
+Masks
+~~~~~
+
+The fewest masks that the change could take are V1, M2, V2 and M3, by release
+1.4's count: a new connection with a bend needs both M2 and M3, and the pins
+are reached by V1. A mask beyond those is named with the net that needs it and
+why. The layer-by-layer comparison of release 1.4's and release 1.5's GDS
+gives the masks held and changed:
+
+@MASKS@
+
+Timing
+~~~~~~
+
+The enable of ``acknowledge_gate`` loses a term, so its path only shortens.
+Bit 1's OR is release 1.4's structure on another bit, and bit 0's OR keeps its
+cell with the select's inputs tied. The changed paths, the enable of
+``acknowledge_gate`` and the D pins of ``acknowledge_value`` bits 0 and 1, are
+timed beside release 1.4's.
+
+@TIMING@
+
+Power changes by a few gates, and the configuration keeps release 1.4's goals
+(``power_mw`` at most 67, ``macro_power_mw`` at most 41).
+
+Cases
+~~~~~
+
+The sign-off bench takes at most twelve runs, and release 1.4's configuration
+already uses twelve. Release 1.4's configuration keeps its own cases, which
+expect revision 1, and release 1.5's configuration has its own copies that
+expect revision 2 and stand in for locked runs only by repeating them first
+(R29). The new case ``reset_read`` sends register and memory reads whose
+acknowledge rises at each ring-cycle offset from four before to two after a
+core reset of 32 cycles and of a long one, from several core-clock phases. It
+expects each reply to be 0x04, or 0x01 with the value read before or after
+the reset. It must fail on release 1.4's RTL with the revision byte set
+aside, so that the failure comes from the reset alone. It also resets the
+core in the cycle of a load, which keeps the reset branch of
+``acknowledge_value`` covered (R30).
+
+Result
+~~~~~~
+
+@RESULT@
 
 Test
 ----
