@@ -12,8 +12,12 @@ reviewed against the timing of release 1.1's layout at 866 ps and gave R18 to
 R22. The plan's identification register of release 1.4, a metal-only change
 of the 1.2 GHz part, was reviewed in one pass that had the requirements, the
 plan, the built design's RTL, spare cell script, records and layout picture,
-and gave R23 to R25. Each finding below was fixed in the plan or kept with a
-reason, and each names the testbench run (``+test=``), flow run or check that
+and gave R23 to R25. Release 1.5, a second metal-only change of that part
+that holds the read data through a core reset, was reviewed in one pass that
+had the requirements, the plan, the built design's RTL, the interface and
+integration notes, release 1.4's records and cases, and the sign-off
+command's notes, and gave R26 to R30. Each finding below was fixed in the plan
+or kept with a reason, and each names the testbench run (``+test=``), flow run or check that
 covers it. Release 1.3's release run (run 26) ran every sign-off group and
 project check that R18 to R22 name on the speed grade's layout, and all
 passed. R24 is covered by runs 28 and 29 and the start check's tests, and
@@ -288,6 +292,80 @@ layout, and all passed.
        record (28 cells in clusters 48, 49 and 45, clusters 44 and 50 wholly
        free); release run (run 30): the spare table of the ECO's
        views with the used and free cells by cluster and kind
+   * - R26
+     - The integration notes allow a core reset of one cycle at any time.
+       With the fix, a read acknowledged one ring cycle before an 8-cycle
+       reset is performed again and reloads ``acknowledge_value`` about 10 ns
+       after the reset's first edge, while the ring node may capture up to
+       20 ns after it. The reply is then 0x01 with a mix of the old and new
+       words, or a metastable capture. The plan left the length to the chip
+       without a number, and a bound of 30 ns from the acknowledge would have
+       put the 37-cycle resets of the committed cases out of specification.
+     - high
+     - The shortest core reset is derived and specified. The ring node
+       captures at most two ring cycles after the reset's first edge and the
+       reload comes at least the reset's length plus four core cycles after
+       it, so 21 cycles just meet it at 833 ps, and the interface sets 32
+       with the ring clock at 100 MHz. The integration notes replace the
+       one-cycle sentence for this part and say what a shorter reset gives
+       (plan section Release 1.5, Shortest core reset).
+     - the interface (section Core reset) and the integration notes (section
+       Read across a core reset); the capture-gap check of R27
+   * - R27
+     - The new case accepts 0x01 with the value read before or after the
+       reset, and the simulator resolves a reload that meets the capture to
+       one clean value. The case therefore passes with a one-cycle reset, and
+       nothing would show that the shortest reset is right.
+     - medium
+     - A check of the project's own sweeps the core reset from one cycle to
+       above 32 across ring and core phases, measures for each capture of
+       ``read_data`` the time to the nearest change of ``acknowledge_value``,
+       fails on a gap under one core period at 32 cycles or more, and lists
+       the gaps below 32 cycles.
+     - the capture-gap check (``make reset-read-capture-gap``), with the gaps
+       that it lists below 32 cycles
+   * - R28
+     - Taking the cluster by the registers first could put bit 1's OR far
+       from ``acknowledge_value[1]``. Release 1.4 lost about 180 ps on an OR
+       35 um from its flop, and the ORed bits keep only 94 to 144 ps at SS.
+       Bit 0's OR can be taken out by moving its select inputs to cluster
+       48's tie, and cluster 48 still has cells for bit 1.
+     - medium
+     - Cells are chosen by their distance to what they serve and counted by
+       kind and cluster before any wiring. Clusters 44 and 50 stay wholly
+       free unless nothing nearer serves. A tie-high, if the enable's cone
+       needs one, is a free spare inverter on a tie-low (plan section Release
+       1.5, Spare cells).
+     - the count by kind and cluster in the run record; the spare table of
+       release 1.5's views; setup of ``acknowledge_value`` bits 0 and 1 at SS
+       beside release 1.4's (run @RUN_DEV@, release run @RUN_RELEASE@)
+   * - R29
+     - Release 1.4's ``block_id`` case expects 0xB1DC0C01, and the bench
+       already has twelve runs with two locked runs stood in for, so a new
+       case either breaks release 1.4's configuration or exceeds the bench. A
+       failure on release 1.4's RTL could also come from the revision byte
+       alone and not from the reset.
+     - medium
+     - Release 1.4's configuration keeps its cases. Release 1.5's has its own
+       copies that expect revision 2 and stand in for locked runs only by
+       repeating them. The failure on release 1.4's RTL is shown with the
+       revision byte set aside.
+     - the bench under ``blenheim_dpc_1200-block_id`` and
+       ``blenheim_dpc_1200-reset_read``; the failure of ``reset_read`` on
+       release 1.4's RTL
+   * - R30
+     - The interface row said that an access during a core reset is
+       performed once after it, but a read acknowledged before the reset
+       whose request is still up when the reset ends is performed twice and
+       answered with the first result. ``acknowledge_value``'s reset branch
+       is then reached only where a load meets the reset's first cycle, which
+       no case does, so branch coverage falls from 403 to 402 and a mutant
+       that deletes the branch survives.
+     - low
+     - The interface row is rewritten with each outcome. The new case resets
+       the core in the cycle of a load.
+     - the interface (section Shared resources and order); coverage under
+       ``blenheim_dpc_1200-reset_read``
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives
