@@ -474,9 +474,9 @@ Software on releases 1.1 to 1.4 avoids the erratum in one of two ways:
    trip no core reset of its instance overlapped.
 
 The second read returns the value after the reset, which the interface allows
-for a read that meets a reset. Memory contents and ``BLOCK_ID`` are kept
-through a core reset, while the configuration registers are back at their
-reset values.
+for a read that meets a reset. Memory contents are kept through a core reset
+and ``BLOCK_ID`` is a constant, so for these it returns the value that the
+first read lost, while a configuration register reads its reset value.
 
 Software tells a fixed part by ``BLOCK_ID`` (see *Identification register*):
 ``0xB1DC0C02`` is release 1.5, ``0xB1DC0C01`` release 1.4, and 0 the 1.1 GHz
@@ -497,8 +497,8 @@ in *BLENHEIM-DPC interface*, section Core reset. Releases 1.1 to 1.4 keep
 the one-cycle rule, since a longer reset does not avoid their erratum. On
 release 1.5 a read that the core acknowledged before the reset is answered
 0x01 with the value read before the reset. If its request is still up when
-the reset ends, the core performs it once more, which a read without side
-effects allows, and the node answers with the first result.
+the reset ends, the core performs it once more, which changes nothing because
+reads have no side effects, and the node answers with the first result.
 
 Release 1.5 is a metal-only change of release 1.4's routed layout, built
 from spare and tie cells that release 1.4 left free. Every cell, the fill

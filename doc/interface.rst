@@ -424,8 +424,8 @@ retimed reset clears the core's registers:
 - At 833 ps the reload follows the latest capture when (N + 4) times 833 ps is
   at least 20 ns, which 21 cycles just meet (20.8 ns). With 32 cycles the
   reload comes 30.0 ns after the edge, one ring cycle after the latest
-  capture, and every testbench case, whose core resets are 37 cycles or
-  longer, stays within the rule.
+  capture, and the testbench cases of releases 1.1 to 1.4, whose core
+  resets are 37 cycles or longer, stay within the rule.
 
 A memory read reloads later than a register read, so register reads set the
 bound. A shorter reset can answer a read that the core acknowledged just

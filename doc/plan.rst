@@ -1889,11 +1889,12 @@ most two ring cycles (20 ns) after it. The reload comes at least the reset's
 length plus four core cycles (the request synchronizer, idle, decode and
 access) after the same edge. At 833 ps, 21 cycles just meet this. The
 interface sets 32 cycles with ``ring_clk`` running at 100 MHz, which leaves
-one ring cycle of margin and keeps every committed case, whose core resets
-are 37 cycles and longer, within it. A memory read reloads later than a
-register read, so register reads set the bound. The rule and what a shorter
-reset gives are in *BLENHEIM-DPC interface*, section Core reset, and the
-integration notes replace their one-cycle sentence for this part.
+one ring cycle of margin and keeps the committed cases of releases 1.1 to
+1.4, whose core resets are 37 cycles and longer, within it. A memory read
+reloads later than a register read, so register reads set the bound. The rule
+and what a shorter reset gives are in *BLENHEIM-DPC interface*, section Core
+reset, and the integration notes replace their one-cycle sentence for this
+part.
 
 The simulator resolves a reload that meets the capture to one clean value, so
 no testbench case can show that a reset is too short (R27). The capture-gap
