@@ -217,9 +217,10 @@ RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synt
 .DEFAULT_GOAL := all
 all: $(RELEASE_BUILDS)
 
-# Each release's sign-off configuration and the project's checks on its layout. SIGNOFF_RELEASES="1.5" signs off
-# some releases only, after every release is built and checked against its digests.
-SIGNOFF_RELEASES ?= 1.1 1.2 1.3 1.4 1.5
+# Each release's sign-off configuration and the project's checks on its layout, the newest first, since it is the
+# one that a change can break. SIGNOFF_RELEASES="1.5" signs off some releases only, after every release is built
+# and checked against its digests.
+SIGNOFF_RELEASES ?= 1.5 1.4 1.3 1.2 1.1
 SIGNOFF_CONFIG_1.1 = $(DESIGN)
 SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
 SIGNOFF_CONFIG_1.3 = $(SPEED_NAME)
@@ -254,11 +255,14 @@ include eco/block_id.mk
 include eco/block_id_layout.mk
 include reset_read/reset_read.mk
 include reset_read/layout.mk
+include reset_read/cases.mk
+include reset_read/capture_gap.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
-  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth reset_read:reset-read-synth \
+  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth \
+  reset_read:reset-read-synth,check-capture-gap,check-capture-gap-block-id \
   equivalence:check-equiv-synth,ci-equiv-placed \
   early:ci-early \
   xprop:check-xprop scan:ci-scan

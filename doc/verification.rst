@@ -559,7 +559,7 @@ such reads in the run, nine in the sweep and one of the eight reads of 0x0033.
 
 Release 1.4's RTL fails the case for the reset alone. ``make
 reset-read-fault`` (``reset_read/cases.mk``) writes the case without its
-``BLOCK_ID`` reads, runs it on ``build/block_id/rtl`` at 833 ps in Verilator,
+``BLOCK_ID`` reads, runs it on ``build/block_id/rtl`` at 833 ps in the simulator,
 and passes only when the run fails at a read of a nonzero value answered 0x01
 with data 0::
 

@@ -14,12 +14,9 @@ reset-read-fault:
 	rm -rf $(RESET_READ_FAULT_BENCH)
 	mkdir -p $(RESET_READ_FAULT_BENCH)
 	python3 model/make_reset_read_cases.py --output $(RESET_READ_FAULT_BENCH)/cases $(RESET_READ_FAULT_RUN)
-	sed 's#^rtl/#$(RESET_READ_FAULT_RTL)/#' tb/bench.f > $(RESET_READ_FAULT_BENCH)/bench.f
-	verilator --binary --timing -Wno-fatal --top-module blenheim_dpc_tb -j $(NUM_CORES) --Mdir $(RESET_READ_FAULT_BENCH) \
-	  -f $(RESET_READ_FAULT_BENCH)/bench.f -o Vbench > $(RESET_READ_FAULT_BENCH)/build.log 2>&1 \
-	  || { tail -20 $(RESET_READ_FAULT_BENCH)/build.log; exit 1; }
-	$(RESET_READ_FAULT_BENCH)/Vbench +test=$(RESET_READ_FAULT_RUN) +cases=$(RESET_READ_FAULT_BENCH)/cases \
-	  +period_ns=$(SPEED_PERIOD_NS) > $(RESET_READ_FAULT_BENCH)/run.log 2>&1 || true
+	grep -v '^-' tb/bench.f | sed 's#^rtl/#$(RESET_READ_FAULT_RTL)/#' > $(RESET_READ_FAULT_BENCH)/bench.f
+	$(CHECK_SIMULATE) $(RESET_READ_FAULT_BENCH)/bench.f blenheim_dpc_tb $(RESET_READ_FAULT_BENCH)/run.log \
+	  +test=$(RESET_READ_FAULT_RUN) +cases=$(RESET_READ_FAULT_BENCH)/cases +period_ns=$(SPEED_PERIOD_NS) || true
 	@grep -E '^BENCH (PASS|FAIL)' $(RESET_READ_FAULT_BENCH)/run.log | tee $(RESET_READ_FAULT_BENCH)/result.txt
 	@grep -Eq '^BENCH FAIL ring\.hex operation [0-9]+ \(header 51 address ([0-9a-f]{4})\) returned data 00000000, expected [0-9a-f]{8} \(mask ffffffff\), status 01$$' \
 	  $(RESET_READ_FAULT_BENCH)/result.txt \
@@ -27,11 +24,8 @@ reset-read-fault:
 	  && echo "reset-read-fault: $(RESET_READ_FAULT_RUN) fails on $(RESET_READ_FAULT_RTL) at a read of a nonzero value answered 0x01 with data 0" \
 	  || { echo "reset-read-fault: $(RESET_READ_FAULT_RUN) does not fail on $(RESET_READ_FAULT_RTL) at a read answered 0x01 with data 0"; exit 1; }
 
-# the check must fail on the patched RTL, on which the run passes; this file is named to the inner make until the
-# Makefile includes it
-RESET_READ_MAKEFILES = -f Makefile $(if $(filter reset_read/cases.mk,$(shell sed -n 's/^include //p' Makefile)),,-f reset_read/cases.mk)
-
+# the check must fail on the patched RTL, on which the run passes
 test-reset-read-fault: $(RESET_READ_DIR)/rtl.done
-	@if $(MAKE) --no-print-directory $(RESET_READ_MAKEFILES) reset-read-fault RESET_READ_FAULT_RTL=$(RESET_READ_RTL); then \
+	@if $(MAKE) --no-print-directory reset-read-fault RESET_READ_FAULT_RTL=$(RESET_READ_RTL); then \
 	  echo "test-reset-read-fault: the check passed on the patched RTL"; exit 1; \
 	else echo "test-reset-read-fault: the check fails on the patched RTL, as it must"; fi

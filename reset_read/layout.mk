@@ -156,7 +156,8 @@ reset-read-picture: flow/layout_picture.py
 RESET_READ_FINAL_CHECKS = reset-read-check-layout reset-read-check-equiv reset-read-check-scan reset-read-check-xprop \
   reset-read-check-power reset-read-views-power reset-read-check-vt reset-read-check-gating reset-read-check-spares \
   reset-read-check-tracker-clear reset-read-clock-report reset-read-abstract-trial reset-read-abstract-compare \
-  reset-read-timing reset-read-check-masks test-reset-read-start
+  reset-read-timing reset-read-check-masks test-reset-read-start check-capture-gap check-capture-gap-block-id \
+  reset-read-fault test-reset-read-fault
 
 # the start check is seen to fail on release 1.4's final DEF with one spare cell moved by a site
 RESET_READ_START_TEST = $(RESET_READ_DIR)/start_test
