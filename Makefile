@@ -217,10 +217,10 @@ RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synt
 .DEFAULT_GOAL := all
 all: $(RELEASE_BUILDS)
 
-# Each release's sign-off configuration and the project's checks on its layout, the newest first, since it is the
-# one that a change can break. SIGNOFF_RELEASES="1.5" signs off some releases only, after every release is built
-# and checked against its digests.
-SIGNOFF_RELEASES ?= 1.5 1.4 1.3 1.2 1.1
+# Each release's sign-off configuration and the project's checks on its layout, in release order, since each
+# release's margins are compared with the sign-off parasitics of the one before. SIGNOFF_RELEASES="1.4 1.5" signs
+# off some releases only, after every release is built and checked against its digests.
+SIGNOFF_RELEASES ?= 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_CONFIG_1.1 = $(DESIGN)
 SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
 SIGNOFF_CONFIG_1.3 = $(SPEED_NAME)
