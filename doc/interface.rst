@@ -427,11 +427,15 @@ retimed reset clears the core's registers:
   capture, and the testbench cases of releases 1.1 to 1.4, whose core
   resets are 37 cycles or longer, stay within the rule.
 
-A memory read reloads later than a register read, so register reads set the
+A memory read performed again changes the read data at the same point as a
+register read, because the core loads the register in the access cycle of
+every read and a memory read's data follows later, so both kinds set the
 bound. A shorter reset can answer a read that the core acknowledged just
 before it 0x01 with a word that mixes bits of the values read before and
-after the reset, or with a bit taken while it changed (a metastable capture).
-Other accesses are not affected.
+after the reset, with a bit taken while it changed (a metastable capture), or,
+for a memory read, with the 0 loaded in the access cycle. Other accesses are
+not affected. The capture-gap check (*Checks*, section Capture gap across a
+core reset) measures this margin on the RTL.
 
 On release 1.5 a core reset leaves the read data register
 (``acknowledge_value``) as it is, so after power-up the register is unknown
