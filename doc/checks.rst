@@ -626,6 +626,62 @@ without the select's net reports the path as absent.
 GDS layer by layer and fails if any of M1, V7, M8, V8 and M9 changed. Their
 work files go to ``build/checks_block_id/`` and ``build/block_id/``.
 
+Release 1.5's checks
+--------------------
+
+The targets ``reset-read-*`` run the checks of release 1.4's layout, all but
+its margins report, on release 1.5's: ``reset-read-check-layout``, ``reset-read-check-equiv`` (against the
+resynthesized patched RTL, with the stages of that synthesis),
+``reset-read-check-scan``, ``reset-read-check-xprop``,
+``reset-read-check-power``, ``reset-read-check-vt``,
+``reset-read-check-gating``, ``reset-read-check-spares``,
+``reset-read-check-tracker-clear``, ``reset-read-clock-report``,
+``reset-read-abstract-trial`` and ``reset-read-abstract-compare``. Their work
+files go to ``build/checks_reset_read/`` and ``build/reset_read/``. ``make
+signoff`` runs them after release 1.5's sign-off, with the start check's test,
+the mask comparison, the timing report, both capture-gap targets and the
+reset case's failure on release 1.4's RTL (``reset-read-fault`` and its test,
+see *Verification*).
+
+The stage starts only from release 1.4's released layout. ``make
+reset-read-start`` holds release 1.4's final DEF, hand-off GDS and flow
+database and GDS under ``build/`` to their digests from run 30, in the way
+that release 1.4's stage holds release 1.3's (see Release digests), and the
+stage does not run when it fails. ``make test-reset-read-start`` copies
+release 1.4's final DEF with ``spare_50_tie`` moved by one site (54 nm), links
+the other three files, and passes only if the start check fails on that copy.
+
+``make reset-read-check-masks`` compares release 1.4's and release 1.5's
+hand-off GDS layer by layer (see Mask comparison) and fails if any of the 13
+held layers changed: M1, V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9.
+The ``[frozen]`` table of the sign-off holds V3 to Pad but not M1, which it
+would fail on every new V1 via, so M1 is held here only.
+
+``make reset-read-timing`` reports setup at SS and hold at FF of the whole
+block, of the enable of ``acknowledge_gate`` and of the D pins of
+``acknowledge_value`` bits 0 and 1, for release 1.4's layout and release
+1.5's, each on its own sign-off parasitics in the ``func`` mode
+(``reset_read/timing.tcl``). It judges nothing, since the sign-off's slack
+groups hold the limits, and it needs both sign-offs' parasitics, which is why
+``make signoff`` signs the releases off in release order.
+
+``make reset-read-check-spares`` lists the spare cells of release 1.5's DEF
+with the check of *Spare cells and the speed grade's checks*, which holds the
+free spares to 0.8% to 1.5% of the placed cells.
+
+The result lines of run 32, the development run, were::
+
+    PASS reset_read_start: 4 files of 1.4 under build match runs/release_digests.txt
+    FAIL reset_read_start: 1 of 4 files of 1.4 do not match: flow/block_id_final.def differs (every file must match runs/release_digests.txt)
+    PASS test_reset_read_start: the start check fails on release 1.4's DEF with spare_50_tie moved
+    PASS masks_reset_read: 4 of 42 layers differ: M2 V1 V2 M3, none of 13 expected unchanged
+    PASS spare_cells: 612 spares in 51 clusters, 30 used and 582 free in 48 wholly free clusters, 1.08% of 54042 placed standard cells free
+    PASS equivalence_reset_read: EQUIVALENT (exit 0)
+
+The second line is the start check inside its test. The timing report of
+the same run is in *Read across a core reset ECO* of the layout runs and in
+*BLENHEIM-DPC specification*, section Release 1.5.
+
 Capture gap across a core reset
 -------------------------------
 
@@ -735,15 +791,15 @@ request before the core leaves the reset, so no read is performed again and
 the smallest gap is that to the capture's own load. The capture came at most
 20.775 ns after the retimed reset fell (the acknowledge falls one core cycle
 later). 21 cycles is therefore the shortest reset without a gap under one
-core period, as derived in the architecture's section on release 1.5, and 32
-cycles leaves 11 cycles of margin. Below 21 cycles a
-memory read performed again first loads ``read_value``, which is 0 for a
-memory address, in its access cycle, and the ring node can take that 0 with
-status ``0x01``. This is the short reset's mixed word of the integration
-notes. On release 1.4's RTL, the captures that took a word other than their
-acknowledge's rise from 90 at 1 cycle to 276 of 1,296 at every length from
-20 cycles on, and each of the 2,484 at 32 cycles or more is the 0 that the
-reset cleared.
+core period, as derived in *BLENHEIM-DPC specification*, section Release 1.5,
+and 32 cycles leaves 11 cycles of margin. Below 20 cycles a memory read
+performed again first loads ``read_value``, which is 0 for a memory address,
+in its access cycle, and the ring node can take that 0 with status ``0x01``.
+The integration notes give this reply for a core reset under 20 cycles. On
+release 1.4's RTL, the captures that took a word other than their
+acknowledge's rise from 90 at 1 cycle to 276 of 1,296 at every length from 20
+cycles on, and each of the 2,484 at 32 cycles or more is the 0 that the reset
+cleared.
 
 The check runs on the RTL only. The netlists and gate delays are not
 simulated, and the ring period is exactly 10 ns, so the core phase drifts by

@@ -322,7 +322,7 @@ layout, and all passed.
        ``read_data`` the time to the nearest change of ``acknowledge_value``,
        fails on a gap under one core period at 32 cycles or more, and lists
        the gaps below 32 cycles.
-     - the capture-gap check (``make reset-read-capture-gap``), with the gaps
+     - the capture-gap check (``make check-capture-gap``), with the gaps
        that it lists below 32 cycles
    * - R28
      - Taking the cluster by the registers first could put bit 1's OR far
@@ -338,7 +338,7 @@ layout, and all passed.
        1.5, Spare cells).
      - the count by kind and cluster in the run record; the spare table of
        release 1.5's views; setup of ``acknowledge_value`` bits 0 and 1 at SS
-       beside release 1.4's (run @RUN_DEV@, release run @RUN_RELEASE@)
+       beside release 1.4's (run 32, release run 33)
    * - R29
      - Release 1.4's ``block_id`` case expects 0xB1DC0C01, and the bench
        already has twelve runs with two locked runs stood in for, so a new

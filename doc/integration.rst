@@ -492,8 +492,12 @@ one cycle of *Resets and bring-up*. After a shorter reset the core can
 perform a read again and reload its data while the node is still taking the
 first result, so a read that the core acknowledged just before the reset can
 be answered 0x01 with a word that mixes bits of the values read before and
-after the reset, or with a bit taken while it changed. The figure is derived
-in *BLENHEIM-DPC interface*, section Core reset. Releases 1.1 to 1.4 keep
+after the reset, or with a bit taken while it changed. After a reset of fewer
+than 20 cycles a memory read performed again can also be answered 0x01 with
+data 0, as on the earlier releases, because the core first loads 0 for it in
+its access cycle and the node can take that word (*Project checks*, section
+Capture gap across a core reset). The figure of 32 cycles is derived in
+*BLENHEIM-DPC interface*, section Core reset. Releases 1.1 to 1.4 keep
 the one-cycle rule, since a longer reset does not avoid their erratum. On
 release 1.5 a read that the core acknowledged before the reset is answered
 0x01 with the value read before the reset. If its request is still up when
@@ -522,7 +526,8 @@ included, keeps its place, size and orientation, so the chip takes release
      - ``blenheim_dpc_1200-reset_read``, with the limits of the 1.2 GHz part
 
 The metal change alters the masks listed in *Release 1.5* of the run
-records: @MASKS@.
+records: V1, M2, V2 and M3 against release 1.4. M1 and every layer from V3 up
+are unchanged.
 
 Placement, pins and keep-out
 ----------------------------

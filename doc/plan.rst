@@ -1833,9 +1833,9 @@ as released.
      - ``blenheim_dpc_1200-block_id``, ``blenheim_dpc_1200.limits.toml``
      - ``blenheim_dpc_1200-reset_read``, with the same limits
 
-The figures below come from run @RUN_DEV@, the development run of the metal
+The figures below come from run 32, the development run of the metal
 change, and the sign-off's from release 1.5's release run (run
-@RUN_RELEASE@), under Result.
+33), under Result.
 
 Logic
 ~~~~~
@@ -1898,7 +1898,7 @@ part.
 
 The simulator resolves a reload that meets the capture to one clean value, so
 no testbench case can show that a reset is too short (R27). The capture-gap
-check (``make reset-read-capture-gap``) sweeps the core reset from one cycle
+check (``make check-capture-gap``) sweeps the core reset from one cycle
 to above 32 across ring and core phases on the patched RTL, measures for every
 capture of ``read_data`` the time to the nearest change of
 ``acknowledge_value``, and fails on a gap under one core period at 32 cycles
@@ -1921,7 +1921,67 @@ because release 1.4 lost about 180 ps on an OR placed 35 um from its flop
 wiring, and clusters 44 and 50, by the registers, stay wholly free unless the
 count shows that nothing nearer serves (R28).
 
-@CELLS@
+The change takes two spare cells, both in cluster 48, and moves three pins to
+the cluster's tie-low (``spare_48_low``). Cluster 48 is 7.0 um from the flops
+of bits 0 and 1 (at 98.82, 124.20 and 98.82, 126.36 um) and 10.4 um from the
+enable's AO221 ``_45500_`` (at 98.17, 130.41 um). The next clusters are 44, 21
+to 27 um away, and 49, 28 to 33 um away, so cluster 48 serves all three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cell
+     - change
+   * - reset term of the enable
+     - ``_45500_``, AO221 with output A1&A2 | B1&B2 | C and both A inputs on
+       the retimed reset ``net3771``
+     - A2 to the tie, which removes the term
+   * - bit 0's OR
+     - ``spare_48_mux_0``, the AO22 of release 1.4
+     - B1 and B2, the select's inputs, to the tie
+   * - bit 1's OR
+     - ``spare_48_nor2_1`` (NOR2, at 92.02, 124.74 um) and ``spare_48_inv_1``
+       (inverter, at 94.45, 125.55 um)
+     - NOR of the next state ``_28265_`` and release 1.4's select
+       ``block_id_select_left``, inverted into the D pin of
+       ``acknowledge_value[1]``
+
+A2 is moved rather than A1 because its pin has free M1 on its right. Moving
+A1 left end-of-line violations on M2 next to the net of the C input (see
+*Read across a core reset ECO* in the layout runs). Before the change cluster
+48 had two inverters, a NOR2, its flop and its tie free. The NOR2 was the only
+two-input gate left there, and ``spare_48_inv_1`` is the free inverter nearest
+the flop. No tie-high is needed, since every moved input goes low. Cluster 48
+keeps one inverter and its flop free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in a cluster
+     - used in 48 by release 1.4
+     - used in 48 by release 1.5
+     - left free in 48
+   * - NOR2
+     - 2
+     - 1
+     - 1
+     - 0
+   * - inverter
+     - 3
+     - 1
+     - 1
+     - 1
+   * - scan flop
+     - 1
+     - 0
+     - 0
+     - 1
+
+Of the 612 spare cells, 30 are used and 582 stay free, 1.08% of the 54,042
+placed cells, and 48 clusters, 44 and 50 among them, stay wholly free (spare
+check of run 32).
 
 Layout
 ~~~~~~
@@ -1931,8 +1991,8 @@ release 1.4's final DEF, hand-off GDS and flow database and GDS under
 ``build/`` to the digests of its release run (run 30), as release 1.4's stage
 holds release 1.3's, and stops the stage when any of them differs, is missing
 or cannot be read. Its test feeds it a DEF of release 1.4 with one component
-moved, on which it must fail (see *Project checks*, section Release digests). The
-sign-off's ``[frozen]`` table keeps everything that release 1.4's keeps,
+moved, on which it must fail (see *Project checks*, section Release 1.5's
+checks). The sign-off's ``[frozen]`` table keeps everything that release 1.4's keeps,
 ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
 ``base_layers`` and ``clock_tree``, now against release 1.4's final DEF, and
 names under ``layers`` V3 and every layer above it.
@@ -1955,7 +2015,55 @@ are reached by V1. A mask beyond those is named with the net that needs it and
 why. The layer-by-layer comparison of release 1.4's and release 1.5's GDS
 gives the masks held and changed:
 
-@MASKS@
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.5 against release 1.4
+   * - every layer below M1, and M1
+     - unchanged
+   * - V1, M2, V2, M3
+     - changed: wiring cut where a pin leaves its net, new branches added
+   * - V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+     - unchanged
+
+The comparison on run 32's layout (``make reset-read-check-masks``), with M1
+and V3 to M9 expected unchanged, found exactly the four fewest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes, release 1.4
+     - shapes, release 1.5
+     - XOR polygons
+     - XOR area
+   * - V1 (21/0)
+     - 2,149,352
+     - 2,149,357
+     - 9
+     - 0.003 um2
+   * - M2 (20/0)
+     - 706,117
+     - 706,174
+     - 31
+     - 0.384 um2
+   * - V2 (25/0)
+     - 251,296
+     - 251,327
+     - 47
+     - 0.015 um2
+   * - M3 (30/0)
+     - 486,585
+     - 486,634
+     - 23
+     - 0.370 um2
+
+Release 1.4 changed 12 masks, because it routed each changed net whole. The
+wiring of bit 1's old next state (``_28265_``) above the cut, its V3 vias and
+an M4 jog, stays as a short unused stub, because removing it would change V3
+and M4. The cut keeps every wire under a via from V3 up for the same reason,
+so that the via keeps its landing. The ``[frozen]`` table holds V3 to Pad.
 
 Timing
 ~~~~~~
@@ -1966,7 +2074,73 @@ cell with the select's inputs tied. The changed paths, the enable of
 ``acknowledge_gate`` and the D pins of ``acknowledge_value`` bits 0 and 1, are
 timed beside release 1.4's.
 
-@TIMING@
+``make reset-read-timing`` times these paths with ``reset_read/timing.tcl``
+in the ``func`` mode at 833 ps, on each release's own sign-off parasitics
+(run 32 for release 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - setup, release 1.4
+     - setup, release 1.5
+     - hold, release 1.4
+     - hold, release 1.5
+   * - whole block
+     - SS
+     - 21.0 ps
+     - 21.0 ps
+     - 19.3 ps
+     - 19.3 ps
+   * - enable of ``acknowledge_gate``
+     - SS
+     - 172.9 ps
+     - 331.3 ps
+     - 225.1 ps
+     - 225.2 ps
+   * - D of ``acknowledge_value[0]``
+     - SS
+     - 97.1 ps
+     - 96.9 ps
+     - 161.2 ps
+     - 162.3 ps
+   * - D of ``acknowledge_value[1]``
+     - SS
+     - 148.8 ps
+     - 102.2 ps
+     - 116.5 ps
+     - 155.0 ps
+   * - whole block
+     - FF
+     - 173.4 ps
+     - 173.4 ps
+     - 8.1 ps
+     - 8.1 ps
+   * - enable of ``acknowledge_gate``
+     - FF
+     - 492.4 ps
+     - 563.1 ps
+     - 112.4 ps
+     - 112.5 ps
+   * - D of ``acknowledge_value[0]``
+     - FF
+     - 445.8 ps
+     - 445.7 ps
+     - 75.3 ps
+     - 75.9 ps
+   * - D of ``acknowledge_value[1]``
+     - FF
+     - 472.9 ps
+     - 449.1 ps
+     - 53.8 ps
+     - 73.7 ps
+
+The enable gains 158 ps of setup at SS. Bit 1's OR costs it 46.6 ps at SS, and
+it keeps 102.2 ps, more than bit 0, which is unchanged within about a
+picosecond. The script's whole-block setup at SS is below the sign-off's own
++24.1 ps for both releases, and the sign-off of run 32 gives the block release
+1.4's +24.1 ps of setup at SS and +8.1 ps of hold at FF.
 
 Power changes by a few gates, and the configuration keeps release 1.4's goals
 (``power_mw`` at most 67, ``macro_power_mw`` at most 41).
@@ -1990,7 +2164,25 @@ core in the cycle of a load, which keeps the reset branch of
 Result
 ~~~~~~
 
-@RESULT@
+Run 32, the development run on release 1.4's layout, connected two spare
+cells of cluster 48 with 16 pin changes and two new nets and changed the four
+masks V1, M2, V2 and M3. The final netlist was proved equivalent to the
+resynthesized patched RTL. Every layout group of
+``blenheim_dpc_1200-reset_read``, run by ``--only``, passed, the frozen check
+with 21 of 21 items against release 1.4's final DEF, and so did bench (16 of
+16 runs), coverage (1,021 of 1,021 lines and 403 of 403 branches) and
+gate-level simulation (24 of 24, without delays). The block has +24.1 ps of setup at SS and +8.1 ps of
+hold at FF, as release 1.4, 64.33 mW of power against at most 67, and
+402,280 um of wire. Mutants give 27 of 30 and 19 of 20, with the same four
+survivors. The capture-gap check passed on the patched RTL with a smallest gap
+of 20,084 ps at 32 cycles or more, and below 20 cycles a memory read performed
+again can still be answered 0x01 with data 0, because it first loads 0 in its
+access cycle. The new case fails on release 1.4's RTL at a read of 0x0022
+answered 0x01 with data 0. The acknowledges one or two ring cycles after the
+reset's start were not reached, since the locked testbench cannot place them.
+The record of the run is *Read across a core reset ECO* in the layout runs.
+The release runs, run 33 from a clean clone and run 34 from a second clean
+clone of the same commit for releases 1.1 to 1.4, gave @RELEASE_RESULT@.
 
 Test
 ----
