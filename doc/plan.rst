@@ -1890,8 +1890,9 @@ length plus four core cycles (the request synchronizer, idle, decode and
 access) after the same edge. At 833 ps, 21 cycles just meet this. The
 interface sets 32 cycles with ``ring_clk`` running at 100 MHz, which leaves
 one ring cycle of margin and keeps the committed cases of releases 1.1 to
-1.4, whose core resets are 37 cycles and longer, within it. A memory read
-reloads later than a register read, so register reads set the bound. The rule
+1.4, whose core resets are 37 cycles and longer, within it. Every read,
+a memory read included, loads the read data in its access cycle, so both
+kinds set the bound (the capture-gap check found the memory read's 0). The rule
 and what a shorter reset gives are in *BLENHEIM-DPC interface*, section Core
 reset, and the integration notes replace their one-cycle sentence for this
 part.
