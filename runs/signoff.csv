@@ -91,3 +91,26 @@ blenheim_dpc_1200-block_id,setup_slack_ns,0.024086
 blenheim_dpc_1200-block_id,synth_cells,40601
 blenheim_dpc_1200-block_id,timed_endpoints,52068
 blenheim_dpc_1200-block_id,wire_length_um,402244
+blenheim_dpc_1200-reset_read,bench_band_cycles,8501
+blenheim_dpc_1200-reset_read,bench_idle_end_ns,16633
+blenheim_dpc_1200-reset_read,bench_idle_start_ns,11636
+blenheim_dpc_1200-reset_read,bench_pipeline_latency_cycles,11
+blenheim_dpc_1200-reset_read,bench_quarter_end_ns,25296
+blenheim_dpc_1200-reset_read,bench_quarter_start_ns,13342
+blenheim_dpc_1200-reset_read,bench_stripe_start_cycles,785
+blenheim_dpc_1200-reset_read,bench_swap_cycles,273
+blenheim_dpc_1200-reset_read,bench_workload_end_ns,112924
+blenheim_dpc_1200-reset_read,bench_workload_start_ns,28635
+blenheim_dpc_1200-reset_read,cell_area_um2,8719.9
+blenheim_dpc_1200-reset_read,core_area_um2,26301.2
+blenheim_dpc_1200-reset_read,die_area_um2,27655.5
+blenheim_dpc_1200-reset_read,excepted_endpoints,324
+blenheim_dpc_1200-reset_read,exceptions,10
+blenheim_dpc_1200-reset_read,hold_slack_ns,0.00814
+blenheim_dpc_1200-reset_read,max_delays_ns,0.833
+blenheim_dpc_1200-reset_read,period_ns,0.833
+blenheim_dpc_1200-reset_read,power_mw,64.3308
+blenheim_dpc_1200-reset_read,setup_slack_ns,0.024086
+blenheim_dpc_1200-reset_read,synth_cells,40599
+blenheim_dpc_1200-reset_read,timed_endpoints,52068
+blenheim_dpc_1200-reset_read,wire_length_um,402279
