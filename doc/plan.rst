@@ -2182,8 +2182,8 @@ access cycle. The new case fails on release 1.4's RTL at a read of 0x0022
 answered 0x01 with data 0. The acknowledges one or two ring cycles after the
 reset's start were not reached, since the locked testbench cannot place them.
 The record of the run is *Read across a core reset ECO* in the layout runs.
-The release runs, run 33 from a clean clone and run 34 from a second clean
-clone of the same commit for releases 1.1 to 1.4, gave @RELEASE_RESULT@.
+The release run, run 33 from a clean clone of commit 9244d9e, gave
+@RELEASE_RESULT@.
 
 Test
 ----

@@ -347,16 +347,16 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - as run 30
      - Release 1.4
    * - 32
-     - @RUN32_COMMIT@, release 1.5's metal change on release 1.4's layout
+     - d8dc23f to 9244d9e, release 1.5's metal change on release 1.4's layout
        of the 1.2 GHz part
      - ECO to GDS of ``blenheim_dpc_1200-reset_read``: 2 spare cells and 16
        pin changes, 3 branches and 2 new nets routed on M2 and M3, masks V1,
        M2, V2 and M3 changed; every layout group passed; whole sign-off
-       @RUN32_SIGNOFF@
+       ``SIGNOFF PASS``, 29 passed, figures recorded
      - +24.1 ps
      - 0
      - +8.1 ps
-     - @RUN32_OVERFLOW@
+     - 0
      - 0
      - 8,720 um2 (no cell added)
      - Read across a core reset ECO

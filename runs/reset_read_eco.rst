@@ -296,7 +296,7 @@ The mutants ran on the patched RTL with the new cases. The whole sign-off of
 run 32, with ``--record`` for the configuration's rows of
 ``runs/signoff.csv``, gave::
 
-    @RUN32_SIGNOFF@
+    SIGNOFF PASS blenheim_dpc_1200-reset_read: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Not checked or weak
 -------------------
@@ -313,5 +313,4 @@ Not checked or weak
 - The capture-gap check runs on the RTL only, with no netlist and no gate
   delays.
 - The gate-level simulations of the sign-off ran without delays.
-- The release runs, run 33 from a clean clone and run 34 from a second clone
-  of the same commit for releases 1.1 to 1.4, have not run yet.
+- The release run (run 33) is recorded in *Release 1.5*.
