@@ -33,8 +33,9 @@ $(RESET_READ_DIR)/design.json: $(STAMPS)/reset_read_design.sum $(RESET_READ_DIR)
 	python3 reset_read/design.py design.json $(RESET_READ_RTL) $@ --period-ns $(SPEED_PERIOD_NS) \
 	  --flow-config speed/config.mk --flow-sdc $(SPEED_FUNC_SDC)
 
-# synthesized as the speed grade is, with stages for the equivalence check
-reset-read-synth: $(RESET_READ_NETLIST) $(RESET_READ_SYNTH_DIR)/cells.txt
+# synthesized as the speed grade is, with stages for the equivalence check; the design description that the
+# sign-off reads is made with it, since nothing else of a plain make asks for it
+reset-read-synth: $(RESET_READ_NETLIST) $(RESET_READ_SYNTH_DIR)/cells.txt $(RESET_READ_DIR)/design.json
 
 $(STAMPS)/reset_read_synth.sum: FORCE
 	$(call content_stamp,$(RTL_FILES) $(RESET_READ_PATCHES) tools/synth.tcl $(SPEED_FUNC_SDC))
