@@ -2182,8 +2182,12 @@ access cycle. The new case fails on release 1.4's RTL at a read of 0x0022
 answered 0x01 with data 0. The acknowledges one or two ring cycles after the
 reset's start were not reached, since the locked testbench cannot place them.
 The record of the run is *Read across a core reset ECO* in the layout runs.
-The release run, run 33 from a clean clone of commit 9244d9e, gave
-@RELEASE_RESULT@.
+The release run, run 33 from a clean clone of commit 9244d9e, signed off
+releases 1.1 to 1.4 and stopped at release 1.5's sign-off for a design
+description that a plain ``make`` did not write. Signed off in the same build
+folder after ``make reset-read-rtl``, release 1.5 gave ``SIGNOFF PASS`` with
+the record compared, the four masks and every project check. Commit e9ea38c
+writes the file with the synthesis (*Release 1.5* in the layout runs).
 
 Test
 ----

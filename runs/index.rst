@@ -360,3 +360,29 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,720 um2 (no cell added)
      - Read across a core reset ECO
+   * - 33
+     - 9244d9e (release 1.5)
+     - release run from a clean checkout: ``SIGNOFF PASS`` under the four
+       configurations of releases 1.1 to 1.4, record compared, and their
+       project checks passed; releases 1.1 to 1.4 equal to their digests;
+       release 1.5's sign-off failed at its first step for a design
+       description that a plain ``make`` did not write; in the same build folder after ``make reset-read-rtl``, ``SIGNOFF PASS`` under ``blenheim_dpc_1200-reset_read``, record compared, and every project check passed
+     - +29.4, +29.4, +24.1 and +24.1 ps (releases 1.1 to 1.4)
+     - 0
+     - +8.5, +6.8, +8.2 and +8.1 ps
+     - 0
+     - 0
+     - 8,478, 8,481, 8,720 and 8,720 um2
+     - Release 1.5
+   * - 34
+     - e9ea38c
+     - release run of releases 1.4 and 1.5 from a clean checkout: all 20
+       files of releases 1.1 to 1.5 equal to their digests; sign-offs not
+       ended when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 8,720 and 8,720 um2
+     - Release 1.5
