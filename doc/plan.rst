@@ -2187,7 +2187,9 @@ releases 1.1 to 1.4 and stopped at release 1.5's sign-off for a design
 description that a plain ``make`` did not write. Signed off in the same build
 folder after ``make reset-read-rtl``, release 1.5 gave ``SIGNOFF PASS`` with
 the record compared, the four masks and every project check. Commit e9ea38c
-writes the file with the synthesis (*Release 1.5* in the layout runs).
+writes the file with the synthesis, and its clean run (run 34) gave
+``SIGNOFF PASS`` for releases 1.4 and 1.5 with the record compared and every
+project check of release 1.5 passing (*Release 1.5* in the layout runs).
 
 Test
 ----

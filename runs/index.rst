@@ -377,11 +377,13 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
    * - 34
      - e9ea38c
      - release run of releases 1.4 and 1.5 from a clean checkout: all 20
-       files of releases 1.1 to 1.5 equal to their digests; sign-offs not
-       ended when recorded
-     - not recorded
-     - not recorded
-     - not recorded
+       files of releases 1.1 to 1.5 equal to their digests; ``SIGNOFF PASS``
+       under both configurations, record compared; every project check of
+       release 1.5 passed, and two of release 1.4 lacked release 1.3's
+       parasitics
+     - +24.1 and +24.1 ps
+     - 0
+     - +8.1 and +8.1 ps
      - 0
      - 0
      - 8,720 and 8,720 um2

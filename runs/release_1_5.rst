@@ -21,9 +21,11 @@ folder and ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 SIGNOFF_RELEASES="1.4 1.5"``. It builds every release as run 33 did, checks
 releases 1.1 to 1.4 against their digests, and signs off release 1.4, whose
 sign-off parasitics release 1.5's timing comparison reads, and release 1.5.
-At the time of this record run 34 had rebuilt every release equal to the 20
-committed digests and was signing off release 1.4, so its sign-offs are not
-part of this record.
+It took 109 minutes and gave ``SIGNOFF PASS`` for both, with the record
+compared, and every project check of release 1.5. It ended with exit status
+2 because two checks of release 1.4, its margins and its timing beside release
+1.3, read release 1.3's sign-off parasitics, which a run that does not sign
+off release 1.3 does not write. Both passed in run 33.
 
 Log folders are shortened to ``build/`` below, and the sign-off's notes are
 left out.
@@ -201,8 +203,20 @@ passed::
     PASS reset_read_start: 4 files of 1.4 under build match runs/release_digests.txt
     PASS release_digests: 20 files of every release under build match runs/release_digests.txt
 
-Its sign-offs of releases 1.4 and 1.5 had not ended when this record was
-written.
+Its sign-offs, with the record compared::
+
+    SIGNOFF PASS blenheim_dpc_1200-block_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS blenheim_dpc_1200-reset_read: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.5's sign-off passed every group as in run 33's completion (frozen 21
+of 21, bench 16 of 16, coverage, gate simulation 24 of 24, mutants, goals 5 of
+5, record 25 of 25), with setup +24.1 ps at SS, hold +8.1 ps at FF and 64.33
+mW. Every project check of release 1.5 passed with the lines given above, the
+timing comparison and the four masks among them. Of release 1.4's project
+checks, all passed but ``block-id-margins`` and ``block-id-timing``, which
+stopped at the missing parasitics of release 1.3::
+
+    [ERROR STA-1640] cannot read build/signoff/blenheim_dpc_1200/parasitics/SS.spef: No such file or directory (os error 2)
 
 Masks
 -----
@@ -219,6 +233,8 @@ Not checked
 
 The items of *Read across a core reset ECO* under Not checked or weak hold for
 these runs too. Releases 1.1 to 1.3 were signed off in run 33 only, from
-commit 9244d9e. Commit e9ea38c differs from it in release 1.5's make
-prerequisite and in documents, and run 34 rebuilt releases 1.1 to 1.4 from it
-equal to their digests.
+commit 9244d9e, and release 1.5 from a clean checkout in run 34 only, from
+commit e9ea38c, so no single commit has all five sign-offs from clean
+checkouts. The two commits differ in release 1.5's make prerequisite and in
+documents, and run 34 rebuilt releases 1.1 to 1.4 from e9ea38c equal to their
+digests.
