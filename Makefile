@@ -19,12 +19,13 @@ VIEWS = $(BUILD)/views
 PYTHON_EXE ?= python3
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so that a step is redone
-# for new content and never for a newer date alone.
+# for new content and never for a newer date alone. Its new copy has a name of its own in each make process, since
+# the release run makes several releases at once.
 STAMPS = $(BUILD)/stamps
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 include tools/tools.mk
@@ -38,6 +39,11 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_
 # The layout stages run on the releases' 8 threads whatever NUM_CORES is, since placement and routing can give
 # another layout on another thread count, and every released database must rebuild to its committed digest.
 LAYOUT_THREADS = 8
+
+# What the checks of a final layout read is made by their prerequisite: release 1.1's build when they run on its
+# layout. Another release's checks call them with FINAL_INPUTS= and have that release's build as a prerequisite of
+# their own.
+FINAL_INPUTS ?= release-build-1.1
 
 # the stock flow, with the synthesized netlist taken as made so that no stage is redone for it
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -109,8 +115,16 @@ route: $(FLOW_INPUTS)
 final: $(FLOW_INPUTS)
 	$(LAYOUT_FLOW) finish
 
+# The stock flow merges the GDS again at every call, even with nothing changed, so what reads the final layout
+# calls it through this stamp, only when an input of the flow has changed: a release built beside another then
+# never rewrites a file that the other reads.
+LAYOUT_DONE = $(STAMPS)/layout_base.done
+$(LAYOUT_DONE): $(FLOW_INPUTS)
+	$(LAYOUT_FLOW) finish
+	touch $@
+
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(BUILD)/placed.def
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(BUILD)/placed.def $(LAYOUT_DONE)
 
 # checks of the flow after global placement, for every landing
 SLOW_LIBS = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_SS_nldm_*.lib*))) \
@@ -164,11 +178,25 @@ define write_views
 	$(CHECK_TOOLS) python3 checks/views.py --name views --views $(3) --design $(DESIGN) --out $(4)/read
 endef
 
-views: final $(BUILD)/final.def
-	$(call write_views,$(RESULTS),$(BUILD)/final.def,$(VIEWS),$(VIEW_LOGS))
+# The views of a release are written once for each content of their inputs, and a stamp marks them complete, so
+# that a later release's make reads them and never rewrites them under a reader beside it.
+VIEW_SCRIPTS = flow/views.tcl flow/views_sdc.tcl flow/handoff_gds.py checks/views.py
+view_inputs = $(addprefix $(1)/6_final.,odb gds v spef) $(2) $(VIEW_SCRIPTS) constraints/func$(3).sdc constraints/shift$(3).sdc
+VIEWS_DONE = $(STAMPS)/views_base.done
 
-# power reports of the power check, at the slow and typical corners
-views-power:
+$(STAMPS)/views_base.sum: FORCE | $(LAYOUT_DONE) $(BUILD)/final.def
+	$(call content_stamp,$(call view_inputs,$(RESULTS),$(BUILD)/final.def))
+
+$(VIEWS_DONE): $(STAMPS)/views_base.sum
+	$(call write_views,$(RESULTS),$(BUILD)/final.def,$(VIEWS),$(VIEW_LOGS))
+	touch $@
+
+views: $(VIEWS_DONE)
+
+# power reports of the power check, at the slow and typical corners; another release's target makes its own power
+# check first and gives VIEWS_POWER_FROM=
+VIEWS_POWER_FROM ?= check-power
+views-power: $(VIEWS_POWER_FROM)
 	mkdir -p $(VIEWS)
 	for run in workload idle quarter; do \
 	  cp $(CHECKS_BUILD)/power/slow/$$run.report $(VIEWS)/$${run}_ss.power || exit 1; \
@@ -181,7 +209,7 @@ $(BUILD)/final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
 	DB=$(RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) > $(BUILD)/write_final_def.log 2>&1
 
 # insertion delay and skew of each clock, by mode
-clock-report: $(BUILD)/final.def
+clock-report: $(BUILD)/final.def $(FINAL_INPUTS)
 	for mode in func shift; do \
 	  DB=$(RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(RESULTS)/6_final.spef MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call run_layout_script,flow/clock_report.tcl) > $(BUILD)/clock_report_$$mode.log 2>&1 || exit 1; \
@@ -197,7 +225,7 @@ picture: $(BUILD)/final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.def --lef $(PICTURE_LEFS) --image runs/layout.png --width 1000 \
 	  > $(BUILD)/picture.log
 
-check-layout-final: $(BUILD)/final.def
+check-layout-final: $(BUILD)/final.def $(FINAL_INPUTS)
 	python3 flow/check_layout.py $(BUILD)/final.def --netlist $(SYNTH_NETLIST)
 
 # sign-off, then the project's own checks on the final layout; every check runs whatever the others give
@@ -217,10 +245,22 @@ RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synt
 .DEFAULT_GOAL := all
 all: $(RELEASE_BUILDS)
 
-# Each release's sign-off configuration and the project's checks on its layout, in release order, since each
-# release's margins are compared with the sign-off parasitics of the one before. SIGNOFF_RELEASES="1.4 1.5" signs
-# off some releases only, after every release is built and checked against its digests.
-SIGNOFF_RELEASES ?= 1.1 1.2 1.3 1.4 1.5
+# The release run: every release's layout, its sign-off and the project's checks on it. Each release R has four
+# targets, and each makes what it reads through its own prerequisites, so that any one release can be signed off
+# alone from a clean checkout:
+#   release-build-R    its layout and hand-off views, after those of the release that it is built on, and all that
+#                      its sign-off configuration names
+#   release-extract-R  its sign-off parasitics, extracted by the sign-off's parasitics group into a folder of their
+#                      own (build/extract/CONFIG), which the timing comparisons of later releases read, since a
+#                      sign-off empties its own folder when it starts
+#   release-signoff-R  its sign-off configuration
+#   release-checks-R   the project's checks on its layout, after the extractions that they compare
+# make signoff runs them through flow/release_run.py: release 1.1's layout first, then the chains built on it and
+# the sign-offs side by side in slots of 7 threads (NUM_CORES=14 gives two), within SIGNOFF_MEMORY_LIMIT GiB, by
+# the peak memory measured for each kind of job (runs/release_run.rst). SIGNOFF_RELEASES="1.5" signs off release
+# 1.5 alone, with the releases that it is built on and compared with built and checked against their digests.
+RELEASES = 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_RELEASES ?= $(RELEASES)
 SIGNOFF_CONFIG_1.1 = $(DESIGN)
 SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
 SIGNOFF_CONFIG_1.3 = $(SPEED_NAME)
@@ -232,18 +272,48 @@ SIGNOFF_CHECKS_1.3 = $(SPEED_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.4 = $(BLOCK_ID_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.5 = $(RESET_READ_FINAL_CHECKS)
 
-# One sign-off runs at a time, since each can take most of the machine's memory.
-signoff: $(RELEASE_BUILDS)
-	@for release in $(SIGNOFF_RELEASES); do \
-	  case " 1.1 1.2 1.3 1.4 1.5 " in *" $$release "*) ;; *) echo "no release $$release to sign off"; exit 1;; esac; \
-	done
-	status=0; \
-	$(MAKE) --no-print-directory check-digests || status=1; \
-	$(foreach release,$(SIGNOFF_RELEASES),\
-	signoff run signoff/$(SIGNOFF_CONFIG_$(release)).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_$(release)) || status=1; \
-	) \
-	exit $$status
+# the release that each is built on, and the releases whose extracted parasitics its checks read
+RELEASE_PARENT_1.2 = 1.1
+RELEASE_PARENT_1.3 = 1.1
+RELEASE_PARENT_1.4 = 1.3
+RELEASE_PARENT_1.5 = 1.4
+RELEASE_EXTRACTS_1.2 = 1.1 1.2
+RELEASE_EXTRACTS_1.3 = 1.2 1.3
+RELEASE_EXTRACTS_1.4 = 1.3 1.4
+RELEASE_EXTRACTS_1.5 = 1.4 1.5
+
+# what each release's sign-off reads: its synthesized netlist and design description, its final DEF and GDS, and
+# the DEF of the layout that its [frozen] table starts from (release 1.1's for releases 1.2 and 1.3, the parent's
+# for the metal changes)
+RELEASE_BUILD_1.1 = synth views
+RELEASE_BUILD_1.2 = release-build-1.1 eco-synth eco-views
+RELEASE_BUILD_1.3 = release-build-1.1 speed-synth speed-views
+RELEASE_BUILD_1.4 = release-build-1.3 block-id-synth block-id-views
+RELEASE_BUILD_1.5 = release-build-1.4 reset-read-synth reset-read-views
+RELEASE_VIEWS_DONE_1.1 = $(VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.2 = $(ECO_VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.3 = $(SPEED_VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.4 = $(BLOCK_ID_VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.5 = $(RESET_READ_VIEWS_DONE)
+
+# the extracted parasitics of a configuration at a corner: $(call extracted_spef,CONFIG,CORNER)
+EXTRACT = build/extract
+extracted_spef = $(EXTRACT)/$(1)/parasitics/$(2).spef
+extract_done = $(EXTRACT)/$(1).done
+
+# peak resident memory in GiB of each kind of job, measured on this design (runs/release_run.rst), and what the
+# jobs that run at once may take together on the 47 GiB machine
+SIGNOFF_MEMORY = build=4,extract=10,signoff=16,checks=8,digests=1
+SIGNOFF_MEMORY_LIMIT = 44
+
+comma = ,
+empty =
+space = $(empty) $(empty)
+signoff:
+	python3 flow/release_run.py run --make "$(MAKE)" --cores $(NUM_CORES) --releases "$(SIGNOFF_RELEASES)" \
+	  $(foreach release,$(RELEASES),--release $(release):$(RELEASE_PARENT_$(release)):$(subst $(space),$(comma),$(strip \
+	    $(RELEASE_EXTRACTS_$(release))))) \
+	  --memory $(SIGNOFF_MEMORY) --memory-limit $(SIGNOFF_MEMORY_LIMIT) --out build/release_run
 
 include checks/checks.mk
 include flow/trial.mk
@@ -257,6 +327,33 @@ include reset_read/reset_read.mk
 include reset_read/layout.mk
 include reset_read/cases.mk
 include reset_read/capture_gap.mk
+
+# each release's targets of the release run, once every release's variables are known
+define release_targets
+.PHONY: release-build-$(1) release-extract-$(1) release-signoff-$(1) release-checks-$(1)
+release-build-$(1): $(RELEASE_BUILD_$(1))
+
+release-extract-$(1): $(call extract_done,$(SIGNOFF_CONFIG_$(1)))
+
+$(call extract_done,$(SIGNOFF_CONFIG_$(1))): $(RELEASE_VIEWS_DONE_$(1)) | release-build-$(1)
+	@mkdir -p $(EXTRACT)
+	rm -f $$@
+	signoff run signoff/$(SIGNOFF_CONFIG_$(1)).toml --only parasitics --out $(EXTRACT)/$(SIGNOFF_CONFIG_$(1)) \
+	  -j $$(NUM_CORES) > $(EXTRACT)/$(SIGNOFF_CONFIG_$(1)).log 2>&1 || { tail -5 $(EXTRACT)/$(SIGNOFF_CONFIG_$(1)).log; exit 1; }
+	tail -1 $(EXTRACT)/$(SIGNOFF_CONFIG_$(1)).log
+	for corner in SS TT FF; do \
+	  test -s $(call extracted_spef,$(SIGNOFF_CONFIG_$(1)),$$$$corner) \
+	    || { echo "no $$$$corner parasitics of $(SIGNOFF_CONFIG_$(1)) extracted"; exit 1; }; \
+	done
+	touch $$@
+
+release-signoff-$(1): release-build-$(1)
+	signoff run signoff/$(SIGNOFF_CONFIG_$(1)).toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS)
+
+release-checks-$(1): release-build-$(1) $(foreach release,$(RELEASE_EXTRACTS_$(1)),release-extract-$(release))
+	$$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_$(1))
+endef
+$(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb

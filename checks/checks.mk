@@ -24,6 +24,10 @@ SCAN_RECORD = $(LOGS)/3_3_place_gp.log
 
 checks: check-xprop check-equiv check-scan check-power check-vt check-gating
 
+# FINAL_INPUTS, the build that the checks of a final layout read, is set in the Makefile
+check-xprop-final check-equiv-final check-scan-final check-power check-vt check-gating check-tracker-clear-final: \
+  $(FINAL_INPUTS)
+
 # four-state reset
 check-xprop: check-xprop-rtl check-xprop-synth
 

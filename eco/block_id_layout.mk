@@ -26,7 +26,7 @@ BLOCK_ID_SCRIPTS = eco/block_id_edit.tcl eco/block_id_route.tcl eco/block_id_spl
 block-id-final: $(BLOCK_ID_DEF)
 
 # the change is made only on the layout whose base layers were released
-block-id-start: speed-views
+block-id-start: $(SPEED_VIEWS_DONE)
 	$(ECO_START_CHECK)
 
 $(STAMPS)/block_id_layout.sum: FORCE | block-id-start
@@ -58,15 +58,23 @@ $(BLOCK_ID_DEF): $(BLOCK_ID_RESULTS)/6_final.gds flow/write_def.tcl
 # hand-off views, with the spare cells' table marking the used ones
 BLOCK_ID_VIEWS = $(BLOCK_ID_DIR)/views
 .PHONY: block-id-views
-block-id-views: block-id-final
+BLOCK_ID_VIEWS_DONE = $(STAMPS)/views_block_id.done
+
+$(STAMPS)/views_block_id.sum: FORCE | block-id-final
+	$(call content_stamp,$(call view_inputs,$(BLOCK_ID_RESULTS),$(BLOCK_ID_DEF),_1200) speed/spares.py)
+
+$(BLOCK_ID_VIEWS_DONE): $(STAMPS)/views_block_id.sum
 	$(call write_views,$(BLOCK_ID_RESULTS),$(BLOCK_ID_DEF),$(BLOCK_ID_VIEWS),$(BLOCK_ID_DIR)/views_logs,_1200)
 	python3 speed/spares.py --name spare_cells --def $(BLOCK_ID_DEF) --table $(BLOCK_ID_VIEWS)/$(DESIGN)_spares.txt
+	touch $@
+
+block-id-views: $(BLOCK_ID_VIEWS_DONE)
 
 # the project's checks on release 1.4's layout, as on release 1.3's
 BLOCK_ID_CHECKS_BUILD = build/checks_block_id
 BLOCK_ID_CHECK_VARS = FINAL_NETLIST=$(BLOCK_ID_RESULTS)/6_final.v FINAL_DB=$(BLOCK_ID_RESULTS)/6_final.odb \
   FINAL_SPEF=$(BLOCK_ID_RESULTS)/6_final.spef CHECKS_BUILD=$(BLOCK_ID_CHECKS_BUILD) VIEWS=$(BLOCK_ID_VIEWS) \
-  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log
+  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log FINAL_INPUTS=
 
 .PHONY: block-id-check-layout block-id-check-equiv block-id-check-scan block-id-check-xprop block-id-check-power \
   block-id-views-power block-id-check-vt block-id-check-gating block-id-check-spares block-id-check-tracker-clear \
@@ -92,8 +100,8 @@ block-id-check-vt:
 block-id-check-power:
 	$(MAKE) --no-print-directory $(BLOCK_ID_CHECK_VARS) POWER_FLAGS="$(SPEED_POWER_FLAGS)" check-power
 
-block-id-views-power:
-	$(MAKE) --no-print-directory $(BLOCK_ID_CHECK_VARS) views-power
+block-id-views-power: block-id-check-power
+	$(MAKE) --no-print-directory $(BLOCK_ID_CHECK_VARS) VIEWS_POWER_FROM= views-power
 
 block-id-check-gating:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_block_id \
@@ -116,31 +124,32 @@ block-id-clock-report:
 	done
 
 block-id-abstract-trial:
-	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(BLOCK_ID_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(BLOCK_ID_DIR)/abstract_trial \
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(BLOCK_ID_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(BLOCK_ID_DIR)/abstract_trial \
 	  abstract-trial
 
 block-id-abstract-compare:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/abstract_compare.py --name abstract_compare_block_id \
 	  $(VIEWS)/$(DESIGN).lef $(BLOCK_ID_VIEWS)/$(DESIGN).lef
 
-# margins by class beside release 1.3's, both on their own sign-off parasitics
-block-id-margins:
+# margins by class beside release 1.3's, both on their own sign-off parasitics, each extracted into a folder of its own
+BLOCK_ID_TIMING_EXTRACTS = $(call extract_done,$(SPEED_NAME)) $(call extract_done,$(BLOCK_ID_NAME))
+block-id-margins: $(BLOCK_ID_TIMING_EXTRACTS)
 	$(MAKE) --no-print-directory speed-margins SPEED_MARGINS=build/block_id_margins SPEED_MARGINS_CORNERS="SS FF" \
 	  SPEED_MARGINS_NETLIST=$(BLOCK_ID_RESULTS)/6_final.v \
-	  SPEED_MARGINS_SPEF_SS=build/signoff/$(BLOCK_ID_NAME)/parasitics/SS.spef \
-	  SPEED_MARGINS_SPEF_FF=build/signoff/$(BLOCK_ID_NAME)/parasitics/FF.spef \
+	  SPEED_MARGINS_SPEF_SS=$(call extracted_spef,$(BLOCK_ID_NAME),SS) \
+	  SPEED_MARGINS_SPEF_FF=$(call extracted_spef,$(BLOCK_ID_NAME),FF) \
 	  SPEED_MARGINS_REFERENCE_NETLIST=$(SPEED_RESULTS)/6_final.v SPEED_MARGINS_REFERENCE_SDC=$(SPEED_FUNC_SDC) \
-	  SPEED_MARGINS_REFERENCE_SPEF_SS=build/signoff/$(SPEED_NAME)/parasitics/SS.spef \
-	  SPEED_MARGINS_REFERENCE_SPEF_FF=build/signoff/$(SPEED_NAME)/parasitics/FF.spef \
-	  SPEED_MARGINS_REFERENCE_LABEL="release 1.3"
+	  SPEED_MARGINS_REFERENCE_SPEF_SS=$(call extracted_spef,$(SPEED_NAME),SS) \
+	  SPEED_MARGINS_REFERENCE_SPEF_FF=$(call extracted_spef,$(SPEED_NAME),FF) \
+	  SPEED_MARGINS_REFERENCE_LABEL="release 1.3" SPEED_MARGINS_EXTRACTS="$(BLOCK_ID_TIMING_EXTRACTS)"
 
 # setup at SS and hold at FF of the select's path and of each flop that it reaches, release 1.3 beside release 1.4
-block-id-timing:
+block-id-timing: $(BLOCK_ID_TIMING_EXTRACTS)
 	for release in speed_1200:$(SPEED_NAME) $(BLOCK_ID_VARIANT):$(BLOCK_ID_NAME); do \
 	  for corner in SS FF; do \
 	    variant=$${release%%:*}; name=$${release#*:}; log=$(BLOCK_ID_DIR)/timing_$${variant}_$$corner.log; \
 	    CORNER=$$corner DB=$(BUILD)/results/asap7/$(DESIGN)/$$variant/6_final.odb \
-	      SPEF=build/signoff/$$name/parasitics/$$corner.spef SDC=$(SPEED_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SPEF=$(call extracted_spef,$$name,$$corner) SDC=$(SPEED_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(call run_layout_script,eco/block_id_timing.tcl) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    grep "^block id timing" $$log | sed "s/^block id timing/$$variant $$corner/"; \
 	  done; \
@@ -150,6 +159,7 @@ BLOCK_ID_FINAL_CHECKS = block-id-check-layout block-id-check-equiv block-id-chec
   block-id-check-power block-id-views-power block-id-check-vt block-id-check-gating block-id-check-spares \
   block-id-check-tracker-clear block-id-clock-report block-id-abstract-trial block-id-abstract-compare \
   block-id-margins block-id-timing block-id-check-masks
+$(BLOCK_ID_FINAL_CHECKS): release-build-1.4
 
 # the masks that the change leaves alone are those of the configuration's [frozen] layers and every base layer
 BLOCK_ID_HELD_LAYERS = M1 V7 M8 V8 M9

@@ -40,13 +40,21 @@ ECO_DEF = $(BUILD)/eco_final.def
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_CHECKS_BUILD = build/checks_eco
 ECO_CHECK_VARS = FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DB=$(ECO_RESULTS)/6_final.odb \
-  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_BUILD=$(ECO_CHECKS_BUILD) VIEWS=$(ECO_VIEWS)
+  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_BUILD=$(ECO_CHECKS_BUILD) VIEWS=$(ECO_VIEWS) FINAL_INPUTS=
 
 .PHONY: eco-picture eco-views eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
   eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare
 
-eco-views: eco-final
+ECO_VIEWS_DONE = $(STAMPS)/views_memory_gating.done
+
+$(STAMPS)/views_memory_gating.sum: FORCE | eco-final
+	$(call content_stamp,$(call view_inputs,$(ECO_RESULTS),$(ECO_DEF)))
+
+$(ECO_VIEWS_DONE): $(STAMPS)/views_memory_gating.sum
 	$(call write_views,$(ECO_RESULTS),$(ECO_DEF),$(ECO_VIEWS),$(ECO_DIR)/views_logs)
+	touch $@
+
+eco-views: $(ECO_VIEWS_DONE)
 
 eco-check-layout:
 	python3 flow/check_layout.py $(ECO_DEF) --netlist $(ECO_NETLIST)
@@ -68,8 +76,8 @@ eco-check-vt:
 eco-check-power:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) POWER_FLAGS="--memories counted" check-power
 
-eco-views-power:
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) views-power
+eco-views-power: eco-check-power
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) VIEWS_POWER_FROM= views-power
 
 eco-check-gating:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_memory_gating \
@@ -84,7 +92,7 @@ eco-clock-report:
 	done
 
 eco-abstract-trial:
-	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(ECO_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(ECO_DIR)/abstract_trial abstract-trial
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(ECO_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(ECO_DIR)/abstract_trial abstract-trial
 
 # the chip has integrated release 1.1's abstract, so release 1.2's must have the same pins and obstructions
 eco-abstract-compare:
@@ -93,6 +101,7 @@ eco-abstract-compare:
 
 ECO_FINAL_CHECKS = eco-check-layout eco-check-equiv eco-check-scan eco-check-xprop eco-check-power eco-views-power \
   eco-check-vt eco-check-gating eco-clock-report eco-abstract-trial eco-abstract-compare eco-margins
+$(ECO_FINAL_CHECKS): release-build-1.2
 
 # runs/memory_gating.png is generated here from the ECO's DEF, with the 14 memory clock gates framed
 eco-picture: flow/layout_picture.py

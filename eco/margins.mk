@@ -8,14 +8,16 @@ MARGINS_VARIANTS ?= release eco
 MARGINS_HOLD_WATCH_PS ?= 20
 
 # OpenSTA reads the final netlist, so that no database of the layout's own schema is needed. Each corner takes the
-# parasitics that the sign-off extracted for it, so the margins are those that the sign-off judged.
+# parasitics that the sign-off's parasitics group extracts for it into a folder of its own (release-extract-R), so
+# the margins are those that the sign-off judges.
 STA ?= sta
 RELEASE_NETLIST ?= $(RESULTS)/6_final.v
 RELEASE_SPEF ?= $(RESULTS)/6_final.spef
 GATED_NETLIST ?= $(ECO_RESULTS)/6_final.v
 GATED_SPEF ?= $(ECO_RESULTS)/6_final.spef
-$(foreach corner,SS TT FF,$(eval RELEASE_SPEF_$(corner) ?= build/signoff/$(DESIGN)/parasitics/$(corner).spef))
-$(foreach corner,SS TT FF,$(eval GATED_SPEF_$(corner) ?= build/signoff/$(ECO_NAME)/parasitics/$(corner).spef))
+$(foreach corner,SS TT FF,$(eval RELEASE_SPEF_$(corner) ?= $(call extracted_spef,$(DESIGN),$(corner))))
+$(foreach corner,SS TT FF,$(eval GATED_SPEF_$(corner) ?= $(call extracted_spef,$(ECO_NAME),$(corner))))
+MARGINS_EXTRACTS ?= $(call extract_done,$(DESIGN)) $(call extract_done,$(ECO_NAME))
 
 margin_inputs = $($(1)_NETLIST) $(or $($(1)_SPEF_$(2)),$($(1)_SPEF)) $(FUNC_SDC) eco/margins.tcl
 
@@ -29,11 +31,11 @@ endef
 
 .PRECIOUS: $(MARGINS)/release_%.sum $(MARGINS)/eco_%.sum $(MARGINS)/release_%.tsv $(MARGINS)/eco_%.tsv
 
-$(MARGINS)/release_%.sum: FORCE
+$(MARGINS)/release_%.sum: FORCE | $(MARGINS_EXTRACTS)
 	@mkdir -p $(MARGINS)
 	$(call content_stamp,$(call margin_inputs,RELEASE,$*))
 
-$(MARGINS)/eco_%.sum: FORCE
+$(MARGINS)/eco_%.sum: FORCE | $(MARGINS_EXTRACTS)
 	@mkdir -p $(MARGINS)
 	$(call content_stamp,$(call margin_inputs,GATED,$*))
 

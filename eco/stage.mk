@@ -23,7 +23,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds $(BUILD)/eco_final.def
 
 # release 1.1's final views, from the flow where they are missing
 $(ECO_INPUTS) &:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(LAYOUT_DONE)
 
 $(STAMPS)/eco_final.sum: FORCE | $(ECO_INPUTS)
 	$(call content_stamp,$(ECO_INPUTS) eco/memory_gating.tcl flow/config.mk flow/final_pre.tcl)

@@ -11,7 +11,7 @@ TRIAL_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 .PHONY: abstract-trial
 
-abstract-trial:
+abstract-trial: $(FINAL_INPUTS)
 	@rm -rf $(TRIAL_DIR)
 	@mkdir -p $(TRIAL_DIR)
 	@$(TRIAL_INPUTS) $(call run_layout_script,flow/abstract_trial.tcl) > $(TRIAL_DIR)/trial.log 2>&1; \

@@ -9,7 +9,7 @@ RESET_READ_FAULT_BENCH = $(RESET_READ_FAULT_DIR)/$(notdir $(RESET_READ_FAULT_RTL
 
 .PHONY: reset-read-fault test-reset-read-fault
 
-reset-read-fault:
+reset-read-fault: $(BLOCK_ID_DIR)/design.json $(RESET_READ_DIR)/rtl.done
 	@test -d $(RESET_READ_FAULT_RTL) || { echo "reset-read-fault: $(RESET_READ_FAULT_RTL) is missing, run make block-id-rtl"; exit 1; }
 	rm -rf $(RESET_READ_FAULT_BENCH)
 	mkdir -p $(RESET_READ_FAULT_BENCH)

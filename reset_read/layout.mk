@@ -28,7 +28,7 @@ reset-read-final: $(RESET_READ_DEF)
 RESET_READ_START_CHECK = python3 checks/layout_digest.py --name reset_read_start --check $(RELEASE_DIGESTS) \
   --release 1.4 --build build
 
-reset-read-start: block-id-views
+reset-read-start: $(BLOCK_ID_VIEWS_DONE)
 	$(RESET_READ_START_CHECK)
 
 $(STAMPS)/reset_read_layout.sum: FORCE | reset-read-start
@@ -63,15 +63,23 @@ $(RESET_READ_DEF): $(RESET_READ_RESULTS)/6_final.gds flow/write_def.tcl
 # hand-off views, with the spare cells' table marking the used ones
 RESET_READ_VIEWS = $(RESET_READ_DIR)/views
 .PHONY: reset-read-views
-reset-read-views: reset-read-final
+RESET_READ_VIEWS_DONE = $(STAMPS)/views_reset_read.done
+
+$(STAMPS)/views_reset_read.sum: FORCE | reset-read-final
+	$(call content_stamp,$(call view_inputs,$(RESET_READ_RESULTS),$(RESET_READ_DEF),_1200) speed/spares.py)
+
+$(RESET_READ_VIEWS_DONE): $(STAMPS)/views_reset_read.sum
 	$(call write_views,$(RESET_READ_RESULTS),$(RESET_READ_DEF),$(RESET_READ_VIEWS),$(RESET_READ_DIR)/views_logs,_1200)
 	python3 speed/spares.py --name spare_cells --def $(RESET_READ_DEF) --table $(RESET_READ_VIEWS)/$(DESIGN)_spares.txt
+	touch $@
+
+reset-read-views: $(RESET_READ_VIEWS_DONE)
 
 # the project's checks on release 1.5's layout, as on release 1.4's
 RESET_READ_CHECKS_BUILD = build/checks_reset_read
 RESET_READ_CHECK_VARS = FINAL_NETLIST=$(RESET_READ_RESULTS)/6_final.v FINAL_DB=$(RESET_READ_RESULTS)/6_final.odb \
   FINAL_SPEF=$(RESET_READ_RESULTS)/6_final.spef CHECKS_BUILD=$(RESET_READ_CHECKS_BUILD) VIEWS=$(RESET_READ_VIEWS) \
-  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log
+  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log FINAL_INPUTS=
 
 .PHONY: reset-read-check-layout reset-read-check-equiv reset-read-check-scan reset-read-check-xprop \
   reset-read-check-power reset-read-views-power reset-read-check-vt reset-read-check-gating reset-read-check-spares \
@@ -98,8 +106,8 @@ reset-read-check-vt:
 reset-read-check-power:
 	$(MAKE) --no-print-directory $(RESET_READ_CHECK_VARS) POWER_FLAGS="$(SPEED_POWER_FLAGS)" check-power
 
-reset-read-views-power:
-	$(MAKE) --no-print-directory $(RESET_READ_CHECK_VARS) views-power
+reset-read-views-power: reset-read-check-power
+	$(MAKE) --no-print-directory $(RESET_READ_CHECK_VARS) VIEWS_POWER_FROM= views-power
 
 reset-read-check-gating:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_reset_read \
@@ -122,7 +130,7 @@ reset-read-clock-report:
 	done
 
 reset-read-abstract-trial:
-	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(RESET_READ_VIEWS)/$(DESIGN).lef \
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(RESET_READ_VIEWS)/$(DESIGN).lef \
 	  TRIAL_DIR=$(RESET_READ_DIR)/abstract_trial abstract-trial
 
 reset-read-abstract-compare:
@@ -130,13 +138,13 @@ reset-read-abstract-compare:
 	  $(VIEWS)/$(DESIGN).lef $(RESET_READ_VIEWS)/$(DESIGN).lef
 
 # setup at SS and hold at FF of the gate's enable and of bits 0 and 1, release 1.4 beside release 1.5, each on its
-# own sign-off parasitics
-reset-read-timing:
+# own sign-off parasitics, extracted into a folder of its own
+reset-read-timing: $(call extract_done,$(BLOCK_ID_NAME)) $(call extract_done,$(RESET_READ_NAME))
 	for release in $(BLOCK_ID_VARIANT):$(BLOCK_ID_NAME) $(RESET_READ_VARIANT):$(RESET_READ_NAME); do \
 	  for corner in SS FF; do \
 	    variant=$${release%%:*}; name=$${release#*:}; log=$(RESET_READ_DIR)/timing_$${variant}_$$corner.log; \
 	    CORNER=$$corner DB=$(BUILD)/results/asap7/$(DESIGN)/$$variant/6_final.odb \
-	      SPEF=build/signoff/$$name/parasitics/$$corner.spef SDC=$(SPEED_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SPEF=$(call extracted_spef,$$name,$$corner) SDC=$(SPEED_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(call run_layout_script,reset_read/timing.tcl) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    grep "^reset read timing" $$log | sed "s/^reset read timing/$$variant $$corner/"; \
 	  done; \
@@ -158,6 +166,8 @@ RESET_READ_FINAL_CHECKS = reset-read-check-layout reset-read-check-equiv reset-r
   reset-read-check-tracker-clear reset-read-clock-report reset-read-abstract-trial reset-read-abstract-compare \
   reset-read-timing reset-read-check-masks test-reset-read-start check-capture-gap check-capture-gap-block-id \
   reset-read-fault test-reset-read-fault
+$(filter reset-read-check-% reset-read-views-power reset-read-clock-report reset-read-abstract-% reset-read-timing \
+  test-reset-read-start,$(RESET_READ_FINAL_CHECKS)): release-build-1.5
 
 # the start check is seen to fail on release 1.4's final DEF with one spare cell moved by a site
 RESET_READ_START_TEST = $(RESET_READ_DIR)/start_test

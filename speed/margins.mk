@@ -1,5 +1,6 @@
 # timing margins of the speed grade's final layout by class, endpoint class and port group, with its clock
-# insertion delay; one OpenSTA session per mode and corner on the sign-off's parasitics
+# insertion delay; one OpenSTA session per mode and corner on the sign-off's parasitics, extracted into a folder of
+# their own (release-extract-R); SPEED_MARGINS_EXTRACTS are the extractions that the sessions read
 
 .PHONY: speed-margins
 
@@ -8,7 +9,7 @@ SPEED_MARGINS_CORNERS ?= SS TT FF
 SPEED_MARGINS_NETLIST ?= $(SPEED_RESULTS)/6_final.v
 SPEED_MARGINS_FUNC_SDC ?= constraints/func_1200.sdc
 SPEED_MARGINS_SHIFT_SDC ?= constraints/shift_1200.sdc
-$(foreach corner,SS TT FF,$(eval SPEED_MARGINS_SPEF_$(corner) ?= build/signoff/$(SPEED_NAME)/parasitics/$(corner).spef))
+$(foreach corner,SS TT FF,$(eval SPEED_MARGINS_SPEF_$(corner) ?= $(call extracted_spef,$(SPEED_NAME),$(corner))))
 
 # Another layout's func sessions give its insertion delay beside the speed grade's, e.g. release 1.2 with
 # SPEED_MARGINS_REFERENCE_NETLIST=$(ECO_RESULTS)/6_final.v, SPEED_MARGINS_REFERENCE_SDC=constraints/func.sdc and
@@ -17,6 +18,7 @@ SPEED_MARGINS_REFERENCE_NETLIST ?=
 SPEED_MARGINS_REFERENCE_SDC ?= $(FUNC_SDC)
 SPEED_MARGINS_REFERENCE_CORNERS ?= SS FF
 SPEED_MARGINS_REFERENCE_LABEL ?= reference
+SPEED_MARGINS_EXTRACTS ?= $(call extract_done,$(SPEED_NAME))
 STA ?= sta
 
 speed_margin_netlist = $(if $(filter reference,$(1)),$(SPEED_MARGINS_REFERENCE_NETLIST),$(SPEED_MARGINS_NETLIST))
@@ -39,15 +41,15 @@ endef
 
 .PRECIOUS: $(foreach kind,func shift reference,$(SPEED_MARGINS)/$(kind)_%.sum $(SPEED_MARGINS)/$(kind)_%.tsv)
 
-$(SPEED_MARGINS)/func_%.sum: FORCE
+$(SPEED_MARGINS)/func_%.sum: FORCE | $(SPEED_MARGINS_EXTRACTS)
 	@mkdir -p $(SPEED_MARGINS)
 	$(call content_stamp,$(call speed_margin_inputs,func,$*))
 
-$(SPEED_MARGINS)/shift_%.sum: FORCE
+$(SPEED_MARGINS)/shift_%.sum: FORCE | $(SPEED_MARGINS_EXTRACTS)
 	@mkdir -p $(SPEED_MARGINS)
 	$(call content_stamp,$(call speed_margin_inputs,shift,$*))
 
-$(SPEED_MARGINS)/reference_%.sum: FORCE
+$(SPEED_MARGINS)/reference_%.sum: FORCE | $(SPEED_MARGINS_EXTRACTS)
 	@mkdir -p $(SPEED_MARGINS)
 	$(call content_stamp,$(call speed_margin_inputs,reference,$*))
 
@@ -76,5 +78,6 @@ speed-margins: $(SPEED_MARGIN_SESSIONS) $(SPEED_MARGIN_REFERENCES) speed/margins
 speed-release-at-833:
 	$(MAKE) --no-print-directory speed-margins SPEED_MARGINS=build/speed_margins_release12 SPEED_MARGINS_CORNERS="SS FF" \
 	  SPEED_MARGINS_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  SPEED_MARGINS_SPEF_SS=build/signoff/$(ECO_NAME)/parasitics/SS.spef \
-	  SPEED_MARGINS_SPEF_FF=build/signoff/$(ECO_NAME)/parasitics/FF.spef SPEED_MARGINS_REFERENCE_NETLIST=
+	  SPEED_MARGINS_SPEF_SS=$(call extracted_spef,$(ECO_NAME),SS) \
+	  SPEED_MARGINS_SPEF_FF=$(call extracted_spef,$(ECO_NAME),FF) SPEED_MARGINS_REFERENCE_NETLIST= \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(ECO_NAME))"

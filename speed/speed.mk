@@ -90,6 +90,12 @@ speed-final: $(SPEED_FLOW_INPUTS)
 	$(SPEED_FLOW) finish
 	$(MAKE) --no-print-directory $(SPEED_DEF)
 
+# the stock flow called only when an input of the speed grade's flow has changed, as for release 1.1's layout
+SPEED_LAYOUT_DONE = $(STAMPS)/layout_speed_1200.done
+$(SPEED_LAYOUT_DONE): $(SPEED_FLOW_INPUTS)
+	$(SPEED_FLOW) finish
+	touch $@
+
 # the DEF keeps the routing obstructions that the final report drops
 SPEED_DEF = $(BUILD)/speed_final.def
 $(SPEED_DEF): $(SPEED_RESULTS)/6_final.odb flow/write_def.tcl
@@ -100,15 +106,23 @@ SPEED_PLACED_DEF = $(BUILD)/speed_global_placed.def
 # hand-off views, with the spare cells' table
 SPEED_VIEWS = $(SPEED_DIR)/views
 .PHONY: speed-views
-speed-views: speed-final
+SPEED_VIEWS_DONE = $(STAMPS)/views_speed_1200.done
+
+$(STAMPS)/views_speed_1200.sum: FORCE | $(SPEED_LAYOUT_DONE) $(SPEED_DEF)
+	$(call content_stamp,$(call view_inputs,$(SPEED_RESULTS),$(SPEED_DEF),_1200) speed/spares.py)
+
+$(SPEED_VIEWS_DONE): $(STAMPS)/views_speed_1200.sum
 	$(call write_views,$(SPEED_RESULTS),$(SPEED_DEF),$(SPEED_VIEWS),$(SPEED_DIR)/views_logs,_1200)
 	python3 speed/spares.py --name spare_cells --def $(SPEED_DEF) --table $(SPEED_VIEWS)/$(DESIGN)_spares.txt
+	touch $@
+
+speed-views: $(SPEED_VIEWS_DONE)
 
 # the project's checks on the speed grade's layout
 SPEED_CHECKS_BUILD = build/checks_speed
 SPEED_CHECK_VARS = FINAL_NETLIST=$(SPEED_RESULTS)/6_final.v FINAL_DB=$(SPEED_RESULTS)/6_final.odb \
   FINAL_SPEF=$(SPEED_RESULTS)/6_final.spef CHECKS_BUILD=$(SPEED_CHECKS_BUILD) VIEWS=$(SPEED_VIEWS) \
-  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log
+  SCAN_RECORD=$(SPEED_LOGS)/3_3_place_gp.log FINAL_INPUTS=
 SPEED_POWER_FLAGS = --memories counted --period-ns $(SPEED_PERIOD_NS) --sdc $(SPEED_FUNC_SDC) \
   --idle-unclocked tracker.memory.memory/clk
 
@@ -136,8 +150,8 @@ speed-check-vt:
 speed-check-power:
 	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) POWER_FLAGS="$(SPEED_POWER_FLAGS)" check-power
 
-speed-views-power:
-	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) views-power
+speed-views-power: speed-check-power
+	$(MAKE) --no-print-directory $(SPEED_CHECK_VARS) VIEWS_POWER_FROM= views-power
 
 speed-check-gating:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_1200 \
@@ -160,7 +174,7 @@ speed-clock-report:
 	done
 
 speed-abstract-trial:
-	$(MAKE) --no-print-directory TRIAL_ABSTRACT=$(SPEED_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(SPEED_DIR)/abstract_trial abstract-trial
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(SPEED_VIEWS)/$(DESIGN).lef TRIAL_DIR=$(SPEED_DIR)/abstract_trial abstract-trial
 
 # the chip has integrated release 1.1's abstract, and either part must fit it
 speed-abstract-compare:
@@ -170,6 +184,7 @@ speed-abstract-compare:
 SPEED_FINAL_CHECKS = speed-check-layout speed-check-equiv speed-check-scan speed-check-xprop speed-check-power \
   speed-views-power speed-check-vt speed-check-gating speed-check-spares speed-check-tracker-clear speed-clock-report \
   speed-abstract-trial speed-abstract-compare speed-margins
+$(SPEED_FINAL_CHECKS): release-build-1.3
 
 # runs/speed_1200.png is generated here from the speed grade's DEF, with the spare cells marked
 speed-picture: flow/layout_picture.py
@@ -194,8 +209,9 @@ speed-ci-flow: $(SPEED_FLOW_INPUTS)
 # margins by class at 833 ps, with release 1.2's clock insertion delay beside
 SPEED_MARGINS_REFERENCE_NETLIST = $(ECO_RESULTS)/6_final.v
 SPEED_MARGINS_REFERENCE_SDC = $(FUNC_SDC)
-SPEED_MARGINS_REFERENCE_SPEF_SS = build/signoff/$(ECO_NAME)/parasitics/SS.spef
-SPEED_MARGINS_REFERENCE_SPEF_FF = build/signoff/$(ECO_NAME)/parasitics/FF.spef
+SPEED_MARGINS_REFERENCE_SPEF_SS = $(call extracted_spef,$(ECO_NAME),SS)
+SPEED_MARGINS_REFERENCE_SPEF_FF = $(call extracted_spef,$(ECO_NAME),FF)
+SPEED_MARGINS_EXTRACTS ?= $(call extract_done,$(SPEED_NAME)) $(call extract_done,$(ECO_NAME))
 SPEED_MARGINS_REFERENCE_LABEL = release 1.2
 include speed/margins.mk
 
