@@ -16,7 +16,9 @@ and gave R23 to R25. Release 1.5, a second metal-only change of that part
 that holds the read data through a core reset, was reviewed in one pass that
 had the requirements, the plan, the built design's RTL, the interface and
 integration notes, release 1.4's records and cases, and the sign-off
-command's notes, and gave R26 to R30. Each finding below was fixed in the plan
+command's notes, and gave R26 to R30. The release runs themselves were
+reviewed after release 1.5's, with the records of runs 33 and 34 and the
+build's make files, and gave R32 and R33. Each finding below was fixed in the plan
 or kept with a reason, and each names the testbench run (``+test=``), flow run or check that
 covers it. Release 1.3's release run (run 26) ran every sign-off group and
 project check that R18 to R22 name on the speed grade's layout, and all
@@ -366,6 +368,37 @@ layout, and all passed.
        the core in the cycle of a load.
      - the interface (section Shared resources and order); coverage under
        ``blenheim_dpc_1200-reset_read``
+   * - R32
+     - Six sign-offs of about 42 minutes with their checks, and about 25
+       minutes of builds, take nearly five hours in series. Two sign-offs on
+       half the cores at ``NUM_CORES=8`` would still give 8 threads in all.
+       The chains are not independent, since release 1.2's ECO and margins,
+       the 1.2 GHz part's frozen table and abstract comparison all read
+       release 1.1's layout. Three layouts at once could pass the machine's
+       memory.
+     - medium
+     - Release 1.1's layout comes first, and the chains built on it then run
+       side by side with the sign-offs. The release run is started with 14
+       cores, two sign-offs at 7 threads each. The peak memory of one sign-off
+       and of one layout stage is measured first, and what runs at once is
+       kept under the machine's memory. The run must end within four hours,
+       and its record gives the wall time, peak memory and what ran side by
+       side (plan section Releases from one commit).
+     - the record of the release run (*Release run* in the layout runs), and
+       the digests checked after the side-by-side builds
+   * - R33
+     - Making another release's sign-off a prerequisite of a timing
+       comparison reruns that sign-off, which empties its folder when it
+       starts, while the other release's checks or a run beside it read its
+       parasitics. A release signed off alone would also repeat the other's
+       sign-off and fail with it.
+     - medium
+     - A comparing check depends on a file target in a folder of its own: the
+       other layout's parasitics, extracted for it by the sign-off command's
+       parasitics group into ``build/extract``.
+     - ``make signoff SIGNOFF_RELEASES=1.5`` and ``SIGNOFF_RELEASES=1.4``,
+       each alone from a clean checkout, ending with status 0 (*Release
+       run* in the layout runs)
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives

@@ -2191,6 +2191,68 @@ writes the file with the synthesis, and its clean run (run 34) gave
 ``SIGNOFF PASS`` for releases 1.4 and 1.5 with the record compared and every
 project check of release 1.5 passing (*Release 1.5* in the layout runs).
 
+Releases from one commit
+------------------------
+
+A release is the commit whose clean release run rebuilds every release equal
+to its digests, signs off every configuration with the record compared and
+ends with status 0. Runs 33 and 34 did not release release 1.5, and both for
+one cause: a target read a file that none of its prerequisites made, and the
+development build folder, where the file was left by an earlier command, hid
+it. Run 33 lacked release 1.5's design description, and run 34 ran release
+1.4's timing comparisons without release 1.3's sign-off parasitics.
+
+Every file that a sign-off configuration names and every file that a project
+check reads is therefore made by a prerequisite of the target that reads it.
+Each release R has four targets of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it makes
+   * - ``release-build-R``
+     - the release's synthesis, layout and hand-off views, after those of the
+       release that it is built on (release 1.1 for releases 1.2 and 1.3,
+       the parent for each metal change), and all that its configuration
+       names
+   * - ``release-extract-R``
+     - the release's parasitics at SS, TT and FF, extracted by the sign-off
+       command's parasitics group into ``build/extract`` under the
+       configuration's name
+   * - ``release-signoff-R``
+     - the sign-off of the release's configuration
+   * - ``release-checks-R``
+     - the project's checks on the release's layout, after the extractions
+       that its timing comparisons read
+
+A check that compares two releases' timing reads the extraction of the other
+layout and never its sign-off folder, because a sign-off empties its folder
+when it starts, so a second sign-off would remove the parasitics that a check
+beside it reads, and a release signed off alone would repeat the other's
+sign-off. Release 1.2's margins read releases 1.1 and 1.2, the speed grade's
+margins releases 1.2 and 1.3, release 1.4's margins and timing releases 1.3
+and 1.4, and release 1.5's timing releases 1.4 and 1.5. Each release's hand-off
+views are written once for each content of their inputs and marked complete
+by a stamp, and the stock flow is called only when one of its inputs has
+changed, since it merges the GDS again at every call. A release built beside
+another then never rewrites a file that the other is reading.
+
+The release run starts these targets side by side. Release 1.1's layout comes
+first, and the chains built on it (release 1.2, and the 1.2 GHz part with its
+two metal revisions) follow, beside the sign-offs of what is already built.
+Jobs take slots of 7 threads, so a run with 14 cores signs off two
+configurations at once, and the layout stages keep their 8 threads, so every
+database is the same whatever runs beside it. A job starts only while the
+peak memory measured for each kind of running job stays under 44 GiB of the
+machine's 47. The measured figures, the run's wall time, its peak memory and
+what ran beside each job are in the record of each release run
+(*Release run* in the layout runs). ``make signoff SIGNOFF_RELEASES=1.5``
+signs off one release alone, with the releases that it is built on or
+compared with built, extracted where they are compared, and held to their
+digests.
+
 Test
 ----
 
