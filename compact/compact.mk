@@ -1,0 +1,41 @@
+# Release 1.6, the compact part: release 1.5's RTL with the compact part's BLOCK_ID, synthesized at the 1.1 GHz
+# part's constraints and laid out anew in a smaller outline.
+
+COMPACT_NAME = $(DESIGN)_compact
+COMPACT_DIR = build/compact
+COMPACT_PERIOD_NS = 0.909
+COMPACT_FUNC_SDC = constraints/func.sdc
+COMPACT_RTL = $(COMPACT_DIR)/rtl
+COMPACT_RTL_FILES = $(patsubst rtl/%,$(COMPACT_RTL)/%,$(RTL_FILES))
+COMPACT_SYNTH_DIR = $(COMPACT_DIR)/synth
+COMPACT_NETLIST = $(COMPACT_SYNTH_DIR)/$(DESIGN).v
+COMPACT_PATCHES = $(RESET_READ_PATCHES) compact/compact.patch
+
+.PHONY: compact-rtl compact-synth
+
+# the patches name their files as rtl/NAME, so they apply to the copy from the copy's parent folder
+compact-rtl: $(COMPACT_DIR)/rtl.done
+
+$(STAMPS)/compact_rtl.sum: FORCE
+	$(call content_stamp,$(RTL_FILES) $(COMPACT_PATCHES))
+
+$(COMPACT_DIR)/rtl.done: $(STAMPS)/compact_rtl.sum
+	rm -rf $(COMPACT_RTL) $@
+	mkdir -p $(COMPACT_DIR)
+	cp -r rtl $(COMPACT_RTL)
+	for patch in $(COMPACT_PATCHES); do patch -p1 -d $(COMPACT_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# synthesized at the 1.1 GHz part's constraints, with stages for the equivalence check
+compact-synth: $(COMPACT_NETLIST) $(COMPACT_SYNTH_DIR)/cells.txt
+
+$(STAMPS)/compact_synth.sum: FORCE
+	$(call content_stamp,$(RTL_FILES) $(COMPACT_PATCHES) tools/synth.tcl $(COMPACT_FUNC_SDC))
+
+$(COMPACT_NETLIST): FUNC_SDC = $(COMPACT_FUNC_SDC)
+$(COMPACT_NETLIST): $(STAMPS)/compact_synth.sum $(COMPACT_DIR)/rtl.done
+	mkdir -p $(COMPACT_SYNTH_DIR)
+	$(call synthesize,$(COMPACT_SYNTH_DIR),$(COMPACT_RTL_FILES))
+
+$(COMPACT_SYNTH_DIR)/cells.txt: $(COMPACT_NETLIST) flow/cell_counts.py
+	python3 flow/cell_counts.py $(COMPACT_NETLIST) | tee $@
