@@ -258,6 +258,7 @@ include reset_read/layout.mk
 include reset_read/cases.mk
 include reset_read/capture_gap.mk
 include compact/compact.mk
+include compact/layout.mk
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb

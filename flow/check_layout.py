@@ -15,9 +15,13 @@ KEEPOUT_LAYERS = ["M%d" % n for n in range(1, 10)]
 
 
 def read_config(path):
+    """Exported settings of a flow configuration, with those of the configuration it includes first."""
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+.*?([^)\s]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.normpath(os.path.join(os.path.dirname(path), included.group(1)))))
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -224,8 +228,10 @@ def main():
         return (share_x and (box[1] == other[3] or box[3] == other[1])) or \
                (share_y and (box[0] == other[2] or box[2] == other[0]))
 
+    # a memory on an edge off the 0.048 um track grid of its M4 pins stands up to one track inside it
+    track = round(0.048 * layout.units)
     flush = {name for name, box in macros.items()
-             if box[0] == core[0] or box[2] == core[2] or box[1] == core[1] or box[3] == core[3]}
+             if box[0] - core[0] < track or core[2] - box[2] < track or box[1] - core[1] < track or core[3] - box[3] < track}
     grown = True
     while grown:
         grown = False

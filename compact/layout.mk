@@ -1,0 +1,98 @@
+# The compact part's layout: the stock flow in a flow variant of its own, with the compact part's die, memory
+# arrangement and pins, and the speed grade's hooks for the memory clock gates and the spare cells.
+# COMPACT_ARRANGEMENT=split and COMPACT_ROWS=441 select the other arrangement and the smaller core; a trial of
+# either goes to a variant of its own (e.g. COMPACT_VARIANT=compact_split), so that it leaves the part's alone.
+
+COMPACT_ARRANGEMENT ?= paired
+COMPACT_ROWS ?= 449
+COMPACT_VARIANT ?= compact
+COMPACT_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(COMPACT_VARIANT)
+COMPACT_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(COMPACT_VARIANT)
+COMPACT_REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/$(COMPACT_VARIANT)
+COMPACT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/compact/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(COMPACT_VARIANT) \
+  COMPACT_ARRANGEMENT=$(COMPACT_ARRANGEMENT) COMPACT_ROWS=$(COMPACT_ROWS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(COMPACT_NETLIST) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  $(LAYOUT_FLOW_TOOLS) -o $(CURDIR)/$(COMPACT_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(COMPACT_RESULTS)/1_2_yosys.sdc
+
+$(COMPACT_RESULTS):
+	mkdir -p $@
+
+$(COMPACT_RESULTS)/1_2_yosys.v: $(COMPACT_NETLIST) | $(COMPACT_RESULTS)
+	if ! cmp -s $< $@; then cp $< $@; rm -f $(COMPACT_RESULTS)/1_synth.odb; fi
+
+$(STAMPS)/$(COMPACT_VARIANT)_flow_sdc.sum: FORCE
+	$(call content_stamp,flow/flow.sdc $(COMPACT_FUNC_SDC))
+
+$(COMPACT_RESULTS)/1_2_yosys.sdc: $(STAMPS)/$(COMPACT_VARIANT)_flow_sdc.sum | $(COMPACT_RESULTS)
+	cp flow/flow.sdc $@
+	rm -f $(COMPACT_RESULTS)/1_synth.odb
+
+# the arrangement and the core's rows are settings of the make call, kept in a file so that a change of either
+# restarts the variant at its floorplan
+COMPACT_SETTINGS = $(STAMPS)/$(COMPACT_VARIANT)_settings.txt
+$(COMPACT_SETTINGS): FORCE
+	@mkdir -p $(STAMPS)
+	@echo "arrangement $(COMPACT_ARRANGEMENT) rows $(COMPACT_ROWS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum
+COMPACT_HOOKS_2_1_floorplan = compact/config.mk flow/config.mk compact/floorplan.tcl compact/footprint.tcl \
+  flow/footprint.tcl compact/arrangement.tcl flow/scan_swap.tcl $(COMPACT_SETTINGS)
+COMPACT_HOOKS_2_2_floorplan_macro = compact/macros.tcl compact/arrangement.tcl compact/macro_rules.tcl
+COMPACT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
+COMPACT_HOOKS_3_3_place_gp = speed/place_post.tcl flow/place_post.tcl flow/scan_stitch.tcl speed/spares.tcl
+COMPACT_HOOKS_4_1_cts = speed/cts_pre.tcl speed/cts_post.tcl
+COMPACT_HOOKS_6_report = flow/final_pre.tcl
+
+$(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum: FORCE
+	$(call content_stamp,$(COMPACT_HOOKS_$*))
+
+$(STAMPS)/$(COMPACT_VARIANT)_hooks_2_1_floorplan.sum: $(COMPACT_SETTINGS)
+
+$(COMPACT_RESULTS)/.hooks_%: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum | $(COMPACT_RESULTS)
+	rm -f $(COMPACT_RESULTS)/$*.odb $(COMPACT_LOGS)/$*.log
+	touch $@
+
+COMPACT_FLOW_INPUTS = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.sdc \
+  $(foreach stage,$(STAGES),$(COMPACT_RESULTS)/.hooks_$(stage))
+
+# any target of the stock flow, e.g. make compact-flow-place
+.PHONY: compact-flow-%
+compact-flow-%: $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) $*
+
+# settings that the scripts outside the flow read from the flow's configuration
+COMPACT_SETTING = $(lastword $(shell sed -n 's/^export $(1) *?*= *//p' flow/config.mk compact/config.mk))
+COMPACT_RULE_VARS = STRAP_PITCH=$(call COMPACT_SETTING,STRAP_PITCH) STRAP_OFFSET=$(call COMPACT_SETTING,STRAP_OFFSET) \
+  STRAP_WIDTH=$(call COMPACT_SETTING,STRAP_WIDTH) KEEPOUT_SIZE=$(call COMPACT_SETTING,KEEPOUT_SIZE)
+
+# Continuous integration: synthesis and the flow through placement, held to the memories' rules, the flow's
+# checks after global placement, the floorplan and scan targets, and the spare cells. The layout check reads the
+# legalized placement, because global placement still lets a few cells overlap the keep-out beside the memory
+# next to it.
+COMPACT_PLACED_DEF = $(BUILD)/$(COMPACT_VARIANT)_placed.def
+.PHONY: compact-ci-flow
+compact-ci-flow: $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) place
+	DB=$(COMPACT_RESULTS)/2_floorplan.odb $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) \
+	  > $(COMPACT_LOGS)/check_macros.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
+	for checks in grid placement; do \
+	  DB=$(COMPACT_RESULTS)/$$( [ $$checks = grid ] && echo 2_floorplan || echo 3_3_place_gp ).odb CHECKS=$$checks \
+	  SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=flow/flow.sdc FUNC_SDC=$(COMPACT_FUNC_SDC) \
+	    $(call run_layout_script,flow/ci_checks.tcl) > $(COMPACT_LOGS)/ci_checks_$$checks.log 2>&1; \
+	  status=$$?; grep "^FAIL\|failures" $(COMPACT_LOGS)/ci_checks_$$checks.log; [ $$status = 0 ] || exit 1; \
+	done
+	DB=$(COMPACT_RESULTS)/3_place.odb DEF=$(COMPACT_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
+	  > $(COMPACT_LOGS)/write_placed_def.log 2>&1
+	python3 flow/check_layout.py $(COMPACT_PLACED_DEF) --netlist $(COMPACT_NETLIST) --config compact/config.mk
+	python3 speed/spares.py --name spare_cells_placed --def $(COMPACT_PLACED_DEF) \
+	  --table $(COMPACT_DIR)/$(COMPACT_VARIANT)_spares_placed.txt
+
+# the memories' rules on the floorplan, also on a database given as MACRO_DB
+MACRO_DB ?= $(COMPACT_RESULTS)/2_floorplan.odb
+.PHONY: compact-check-macros
+compact-check-macros:
+	DB=$(MACRO_DB) $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) > $(COMPACT_LOGS)/check_macros.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
