@@ -89,6 +89,8 @@ compact-ci-flow: $(COMPACT_FLOW_INPUTS)
 	python3 flow/check_layout.py $(COMPACT_PLACED_DEF) --netlist $(COMPACT_NETLIST) --config compact/config.mk
 	python3 speed/spares.py --name spare_cells_placed --def $(COMPACT_PLACED_DEF) \
 	  --table $(COMPACT_DIR)/$(COMPACT_VARIANT)_spares_placed.txt
+	$(MAKE) --no-print-directory compact-test-macro-rules
+	$(MAKE) --no-print-directory compact-test-macro-rules
 
 # the memories' rules on the floorplan, also on a database given as MACRO_DB
 MACRO_DB ?= $(COMPACT_RESULTS)/2_floorplan.odb
@@ -96,3 +98,9 @@ MACRO_DB ?= $(COMPACT_RESULTS)/2_floorplan.odb
 compact-check-macros:
 	DB=$(MACRO_DB) $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) > $(COMPACT_LOGS)/check_macros.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
+
+# the memories' rules seen to fail on copies of the floorplan with one memory moved
+.PHONY: compact-test-macro-rules
+compact-test-macro-rules:
+	$(COMPACT_RULE_VARS) python3 tests/layout/test_macro_rules.py --floorplan $(COMPACT_RESULTS)/2_floorplan.odb \
+	  --arrangement $(COMPACT_ARRANGEMENT) --layout "$(CHECK_LAYOUT)" --work $(BUILD)/tests/$(COMPACT_VARIANT)_macros

@@ -45,6 +45,13 @@ switch $::env(FAULT) {
     set y [expr {([$core yMin] + [$core yMax]) / 2}]
     odb::dbSBox_create $swire $layer $x $y [expr {$x + 2000}] [expr {$y + 24}] STRIPE
   }
+  macro_moved {
+    # the memory named MACRO moved by MOVE_X and MOVE_Y um
+    set inst [$block findInst $::env(MACRO)]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    change_macro $inst setLocation [expr {$x + round($::env(MOVE_X) * $dbu)}] [expr {$y + round($::env(MOVE_Y) * $dbu)}]
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
