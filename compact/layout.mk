@@ -99,6 +99,14 @@ compact-check-macros:
 	DB=$(MACRO_DB) $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) > $(COMPACT_LOGS)/check_macros.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
 
+# the pins against release 1.1's by edge and order, on the placed layout, since the pins do not move after the
+# floorplan
+.PHONY: compact-check-pins
+compact-check-pins: final $(BUILD)/final.def compact-flow-place
+	DB=$(COMPACT_RESULTS)/3_place.odb DEF=$(COMPACT_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
+	  > $(COMPACT_LOGS)/write_placed_def.log 2>&1
+	python3 checks/pin_compare.py --name compact_pins $(BUILD)/final.def $(COMPACT_PLACED_DEF)
+
 # the memories' rules seen to fail on copies of the floorplan with one memory moved
 .PHONY: compact-test-macro-rules
 compact-test-macro-rules:
