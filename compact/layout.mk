@@ -90,7 +90,6 @@ compact-ci-flow: $(COMPACT_FLOW_INPUTS)
 	python3 speed/spares.py --name spare_cells_placed --def $(COMPACT_PLACED_DEF) \
 	  --table $(COMPACT_DIR)/$(COMPACT_VARIANT)_spares_placed.txt
 	$(MAKE) --no-print-directory compact-test-macro-rules
-	$(MAKE) --no-print-directory compact-test-macro-rules
 
 # the memories' rules on the floorplan, also on a database given as MACRO_DB
 MACRO_DB ?= $(COMPACT_RESULTS)/2_floorplan.odb
