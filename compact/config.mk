@@ -30,8 +30,8 @@ export MACRO_PLACEMENT_TCL = $(COMPACT_FLOW_DIR)macros.tcl
 export LINE_BUFFER_CHANNEL = 7.02
 
 # Supply grid: release 1.1's, whose rails, straps and via stacks count from the core's lower left corner as the
-# memories' pin edges do. Its M8 straps keep their 44-row pitch on the rails of their own net, and pdngen cuts
-# the straps that reach the keep-out.
+# memories' pin edges do. Its M8 straps keep their 44-row pitch on the rails of their own net, and the straps
+# that reach the keep-out stop at its edge.
 
 # placement: spare cells after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/speed/place_post.tcl

@@ -111,3 +111,42 @@ compact-check-pins: final $(BUILD)/final.def compact-flow-place
 compact-test-macro-rules:
 	$(COMPACT_RULE_VARS) python3 tests/layout/test_macro_rules.py --floorplan $(COMPACT_RESULTS)/2_floorplan.odb \
 	  --arrangement $(COMPACT_ARRANGEMENT) --layout "$(CHECK_LAYOUT)" --work $(BUILD)/tests/$(COMPACT_VARIANT)_macros
+
+# Global route of the placed design, before the clock tree, with the platform's layer adjustment as the flow's
+# own global route has it. The arrangements and core sizes are compared on it.
+COMPACT_ROUTED_DB = $(COMPACT_RESULTS)/3_global_route.odb
+COMPACT_ROUTE_VARS = LAYOUT_THREADS=$(LAYOUT_THREADS) ROUTING_ADJUSTMENT=0.25 \
+  MIN_ROUTING_LAYER=$(call COMPACT_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call COMPACT_SETTING,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call COMPACT_SETTING,MIN_CLK_ROUTING_LAYER)
+.PHONY: compact-global-route
+compact-global-route: compact-flow-place
+	$(MAKE) --no-print-directory $(COMPACT_ROUTED_DB)
+
+$(COMPACT_ROUTED_DB): $(COMPACT_RESULTS)/3_place.odb compact/global_route.tcl
+	DB=$< ROUTED_DB=$@ CONGESTION_REPORT=$(COMPACT_REPORTS)/global_route_congestion.rpt $(COMPACT_ROUTE_VARS) \
+	  $(call run_layout_script,compact/global_route.tcl) > $(COMPACT_LOGS)/global_route.log 2>&1 \
+	  || { tail -20 $(COMPACT_LOGS)/global_route.log; exit 1; }
+	grep "GRT-0018\|GRT-0096\|GRT-0101" $(COMPACT_LOGS)/global_route.log
+
+# timing of a saved stage by class, setup at the slow corner and hold at the fast one, e.g.
+# make compact-stage-report STAGE=3_global_route
+.PHONY: compact-stage-report
+compact-stage-report:
+	for corner in slow fast; do \
+	  DB=$(COMPACT_RESULTS)/$(STAGE).odb SDC=flow/flow.sdc FUNC_SDC=$(COMPACT_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	    PERIOD_CUT_PS=76 $(if $(filter 3_global_route,$(STAGE)),ROUTED=1) \
+	    $(call run_layout_script,compact/stage_report.tcl) > $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log 2>&1 \
+	    || { tail -5 $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log; exit 1; }; \
+	  grep "setup wns\|hold wns\|^cells\|^class\|^endpoint classes\|^hold classes\|^memory paths\|^  " \
+	    $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log; \
+	done
+
+# runs/compact_paired.png or runs/compact_split.png, generated here from the placed DEF of the arrangement, with
+# the cells that its global route left over capacity
+.PHONY: compact-picture
+compact-picture: flow/layout_picture.py compact-global-route
+	DB=$(COMPACT_RESULTS)/3_place.odb DEF=$(COMPACT_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
+	  > $(COMPACT_LOGS)/write_placed_def.log 2>&1
+	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_PLACED_DEF) --lef $(PICTURE_LEFS) \
+	  --image runs/compact_$(COMPACT_ARRANGEMENT).png --width 1000 \
+	  --congestion $(COMPACT_REPORTS)/global_route_congestion.rpt > $(COMPACT_DIR)/$(COMPACT_VARIANT)_picture.log
