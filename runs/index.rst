@@ -5,8 +5,12 @@ Each run is one pass of the flow from the synthesized netlist. Runs 1 to 3
 were trial layouts of the two-lane RTL, whose figures beyond routing were not
 kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
 every mode and corner), and otherwise the flow's own final report at the slow
-corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
-(runs 4 on). Global routing ended without overflow in every run from run 4.
+corner, marked (flow). Area is the standard-cell area, in a die of
+27,656 um2 from run 4 to run 34 and in the compact part's die of 23,438 um2
+from run 35. Global routing ended without overflow in every run from run 4
+to run 34. Runs 35 and 36 were routed globally before any clock tree, and
+their column gives the tracks over the router's adjusted capacity; no
+routing edge was short of its physical tracks.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +392,36 @@ corner, marked (flow). Area is the standard-cell area in a die of 27,656 um2
      - 0
      - 8,720 and 8,720 um2
      - Release 1.5
+   * - 35
+     - 7161f41
+     - the compact part in paired columns, placement and a global route
+       before the clock tree, on 2 threads
+     - +0.5 ps (global route, ideal clocks)
+     - 0
+     - -12.6 ps at FF (memory inputs, before hold repair)
+     - 157
+     - not routed
+     - 7,940 um2
+     - The compact part's floorplan
+   * - 36
+     - 7161f41
+     - the compact part in split rows, placement and a global route before
+       the clock tree, on 2 threads
+     - -40.3 ps (global route, ideal clocks)
+     - -82.5 ps
+     - -12.3 ps at FF (memory inputs, before hold repair)
+     - 1,693
+     - not routed
+     - 7,960 um2
+     - The compact part's floorplan
+   * - 37
+     - 7161f41
+     - the compact part in paired columns on 441 rows: stopped at the
+       macro placement, the statistics memory in the keep-out
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - The compact part's floorplan
