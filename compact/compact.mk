@@ -10,11 +10,13 @@ COMPACT_RTL_FILES = $(patsubst rtl/%,$(COMPACT_RTL)/%,$(RTL_FILES))
 COMPACT_SYNTH_DIR = $(COMPACT_DIR)/synth
 COMPACT_NETLIST = $(COMPACT_SYNTH_DIR)/$(DESIGN).v
 COMPACT_PATCHES = $(RESET_READ_PATCHES) compact/compact.patch
+COMPACT_CASES = tests/compact
+COMPACT_FLOW_CONFIG = compact/config.mk
 
 .PHONY: compact-rtl compact-synth
 
 # the patches name their files as rtl/NAME, so they apply to the copy from the copy's parent folder
-compact-rtl: $(COMPACT_DIR)/rtl.done
+compact-rtl: $(COMPACT_DIR)/design.json
 
 $(STAMPS)/compact_rtl.sum: FORCE
 	$(call content_stamp,$(RTL_FILES) $(COMPACT_PATCHES))
@@ -26,8 +28,17 @@ $(COMPACT_DIR)/rtl.done: $(STAMPS)/compact_rtl.sum
 	for patch in $(COMPACT_PATCHES); do patch -p1 -d $(COMPACT_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-# synthesized at the 1.1 GHz part's constraints, with stages for the equivalence check
-compact-synth: $(COMPACT_NETLIST) $(COMPACT_SYNTH_DIR)/cells.txt
+# the design description names the cases, and is written apart so that the synthesis waits for no case
+$(STAMPS)/compact_design.sum: FORCE
+	$(call content_stamp,compact/design.py design.json $(sort $(wildcard $(COMPACT_CASES)/*/*)))
+
+$(COMPACT_DIR)/design.json: $(STAMPS)/compact_design.sum $(COMPACT_DIR)/rtl.done
+	python3 compact/design.py design.json $(COMPACT_RTL) $@ --period-ns $(COMPACT_PERIOD_NS) \
+	  --flow-config $(COMPACT_FLOW_CONFIG) --flow-sdc $(COMPACT_FUNC_SDC)
+
+# synthesized at the 1.1 GHz part's constraints, with stages for the equivalence check; the design description
+# that the sign-off reads is made with it
+compact-synth: $(COMPACT_NETLIST) $(COMPACT_SYNTH_DIR)/cells.txt $(COMPACT_DIR)/design.json
 
 $(STAMPS)/compact_synth.sum: FORCE
 	$(call content_stamp,$(RTL_FILES) $(COMPACT_PATCHES) tools/synth.tcl $(COMPACT_FUNC_SDC))
@@ -39,3 +50,12 @@ $(COMPACT_NETLIST): $(STAMPS)/compact_synth.sum $(COMPACT_DIR)/rtl.done
 
 $(COMPACT_SYNTH_DIR)/cells.txt: $(COMPACT_NETLIST) flow/cell_counts.py
 	python3 flow/cell_counts.py $(COMPACT_NETLIST) | tee $@
+
+# The reset case, without its BLOCK_ID reads, must fail on release 1.4's RTL at the compact part's period as it does
+# at 833 ps, since the clocks drift by 1 ps a ring cycle at 909 ps against 4 ps at 833 ps and could leave the fault
+# unreached.
+.PHONY: compact-reset-read-fault
+
+compact-reset-read-fault: $(BLOCK_ID_DIR)/design.json
+	$(MAKE) --no-print-directory reset-read-fault SPEED_PERIOD_NS=$(COMPACT_PERIOD_NS) \
+	  RESET_READ_FAULT_DIR=$(COMPACT_DIR)/fault

@@ -55,11 +55,22 @@ PARTS = {
     "blenheim_dpc_1200": None,
     "blenheim_dpc_1200-block_id": (12, 1),
     "blenheim_dpc_1200-reset_read": (12, 2),
+    "blenheim_dpc_compact": (11, 1),
+}
+
+# core clock period of each part in the functional mode, in ps
+PERIODS_PS = {
+    "blenheim_dpc": 909,
+    "blenheim_dpc-memory_gating": 909,
+    "blenheim_dpc_1200": 833,
+    "blenheim_dpc_1200-block_id": 833,
+    "blenheim_dpc_1200-reset_read": 833,
+    "blenheim_dpc_compact": 909,
 }
 
 # parts whose read data holds through a core reset; on the others a read acknowledged one or two ring cycles
 # before a core reset is answered 0x01 with data 0
-HOLDING_PARTS = {"blenheim_dpc_1200-reset_read"}
+HOLDING_PARTS = {"blenheim_dpc_1200-reset_read", "blenheim_dpc_compact"}
 
 
 def block_identifier(part):
@@ -70,6 +81,12 @@ def block_identifier(part):
         return 0
     clock, revision = PARTS[part]
     return BLOCK_CODE << 16 | clock << 8 | revision
+
+
+def core_period_ps(part):
+    if part not in PERIODS_PS:
+        raise ValueError(f"unknown part {part}, known are {', '.join(PERIODS_PS)}")
+    return PERIODS_PS[part]
 
 
 def context_register(context, offset):

@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
 from dpc_model import (  # noqa: E402
-    BLOCK_ID, COMMAND, FRAME_WIDTH, GLOBAL_STATUS, READ, REQUEST_STATUS, STATUS_DONE, STATUS_NOT_READY,
+    BLOCK_CODE, BLOCK_ID, COMMAND, FRAME_WIDTH, GLOBAL_STATUS, READ, REQUEST_STATUS, STATUS_DONE, STATUS_NOT_READY,
     block_identifier, context_register, tracker_address,
 )
 from make_cases import (  # noqa: E402
@@ -37,7 +37,7 @@ SLOT_LENGTHS = range(110, 231, 8)
 def block_id(case):
     """BLOCK_ID and its neighbours, writes that it ignores, and reads of it around two core resets."""
     value = case.model.read_register(BLOCK_ID)
-    assert value == block_identifier(case.model.part) and value >> 8 == 0xB1DC0C
+    assert value == block_identifier(case.model.part) and value >> 16 == BLOCK_CODE
     case.read(BLOCK_ID)
     case.read(BLOCK_ID + 1)
     case.read(GLOBAL_STATUS)

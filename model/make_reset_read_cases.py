@@ -109,9 +109,9 @@ VARIANTS = {
 }
 
 
-def build(name, lanes=make_cases.LANES, seed=2024):
+def build(name, lanes=make_cases.LANES, seed=2024, part=PART, generator=GENERATOR):
     base, extend = {**RUNS, **VARIANTS}[name]
-    case = make_cases.Case(name, lanes, seed + make_cases.RUNS.index(base), PART, GENERATOR)
+    case = make_cases.Case(name, lanes, seed + make_cases.RUNS.index(base), part, generator)
     make_cases.BUILDERS[base](case)
     extend(case)
     case.check_reachable()

@@ -5,9 +5,9 @@ import pytest
 
 from dpc_model import (
     BLOCK_ID, COMMAND, DEFECT_THRESHOLD, DYNAMIC, END_BAND, FRAME_HEIGHT, FRAME_WIDTH,
-    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, PARTS, REPLACED, REQUEST_STATUS, START_BAND,
-    START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
-    DpcModel, context_register, correct_row, demosaic_row, entry_fields, make_entry, statistics_address,
+    GLOBAL_STATUS, LEARN_THRESHOLD, LEARNED_HIT, OUTPUT_COLUMNS, PARTS, PERIODS_PS, REPLACED, REQUEST_STATUS,
+    START_BAND, START_FRAME, START_STRIPE, STATIC_HIT, STATUS, STATUS_DONE, STATUS_NOT_READY, STRIPE_COLUMNS,
+    DpcModel, context_register, core_period_ps, correct_row, demosaic_row, entry_fields, make_entry, statistics_address,
     substitute_known, tracker_address,
 )
 
@@ -424,8 +424,21 @@ def test_block_id_by_part():
     value = DpcModel(part="blenheim_dpc_1200-block_id").read_register(BLOCK_ID)
     assert value == 0xB1DC0C01
     assert (value >> 16, value >> 8 & 0xFF, value & 0xFF) == (0xB1DC, 12, 1)
+    value = DpcModel(part="blenheim_dpc_compact").read_register(BLOCK_ID)
+    assert value == 0xB1DC0B01
+    assert (value >> 16, value >> 8 & 0xFF, value & 0xFF) == (0xB1DC, 11, 1)
     with pytest.raises(ValueError, match="unknown part"):
         DpcModel(part="blenheim_dpc_1300")
+
+
+def test_each_part_field_is_its_core_clock_in_100_mhz_steps():
+    assert set(PERIODS_PS) == set(PARTS)
+    assert core_period_ps("blenheim_dpc_compact") == 909
+    for part, field in PARTS.items():
+        if field is not None:
+            assert field[0] == round(10000 / core_period_ps(part)), part
+    with pytest.raises(ValueError, match="unknown part"):
+        core_period_ps("blenheim_dpc_1300")
 
 
 def test_block_id_ignores_writes_and_keeps_its_value_through_a_core_reset():
@@ -455,6 +468,7 @@ def test_parts_differ_only_at_block_id():
         if address == BLOCK_ID:
             assert values.pop("blenheim_dpc_1200-block_id") == 0xB1DC0C01
             assert values.pop("blenheim_dpc_1200-reset_read") == 0xB1DC0C02
+            assert values.pop("blenheim_dpc_compact") == 0xB1DC0B01
         assert len(set(values.values())) == 1, f"{address:#06x} reads {values}"
 
 
@@ -466,14 +480,14 @@ def test_revision_2_reads_0xb1dc0c02():
     assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0C02, STATUS_DONE)
 
 
-def test_only_release_1_5_holds_a_read_across_a_core_reset():
+def test_only_release_1_5_and_the_compact_part_hold_a_read_across_a_core_reset():
     address = context_register(1, FRAME_WIDTH)
     for part in PARTS:
         model = DpcModel(part=part)
         model.write_register(address, 640)
         replies = model.read_across_core_reset(address)
         expected = {(STATUS_DONE, 640), (STATUS_DONE, 3840), (STATUS_NOT_READY, None)}
-        if part != "blenheim_dpc_1200-reset_read":
+        if part not in ("blenheim_dpc_1200-reset_read", "blenheim_dpc_compact"):
             expected.add((STATUS_DONE, 0))
         assert replies == expected, part
         assert model.read_register(address) == 3840
@@ -630,3 +644,55 @@ def test_a_read_across_a_reset_is_refused_where_0_or_two_values_can_pass():
     case = make_cases.Case("fault", 4, 1, "blenheim_dpc_1200-block_id")
     with pytest.raises(AssertionError, match="can be answered"):
         make_reset_read_cases.across_reset(case, context_register(2, FRAME_WIDTH), 1, 32)
+
+
+def test_the_compact_part_reads_0xb1dc0b01_and_holds_it_across_a_core_reset():
+    model = DpcModel(part="blenheim_dpc_compact")
+    model.write_register(BLOCK_ID, 0)
+    assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0B01, STATUS_DONE)
+    assert model.read_across_core_reset(BLOCK_ID) == {(STATUS_DONE, 0xB1DC0B01), (STATUS_NOT_READY, None)}
+
+
+def test_committed_compact_cases_match_their_generator(tmp_path):
+    import make_compact_cases
+
+    for name in make_compact_cases.RUNS:
+        make_compact_cases.build(name).write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            committed = CASES / "compact" / name / path.name
+            assert path.read_text() == committed.read_text(), f"{name}/{path.name} is stale"
+
+
+def test_compact_cases_repeat_their_locked_runs():
+    import make_compact_cases
+
+    for name, (locked, _) in make_compact_cases.RUNS.items():
+        assert repeat_faults(CASES / "compact" / name, CASES / "cases" / locked) == []
+
+
+def test_the_compact_part_repeats_release_1_5s_cases_with_its_own_block_id():
+    def lines(folder, name):
+        return (folder / name).read_text().splitlines()[1:]
+
+    for name in ("block_id", "reset_sweep", "reset_read"):
+        for file in ("beats.hex", "expect.hex", "control.hex"):
+            assert lines(CASES / "compact" / name, file) == lines(CASES / "reset_read" / name, file)
+        old = "\n".join(lines(CASES / "reset_read" / name, "ring.hex"))
+        new = "\n".join(lines(CASES / "compact" / name, "ring.hex"))
+        assert "b1dc0c02" not in new and new.count("b1dc0b01") == old.count("b1dc0c02")
+        assert new.replace("b1dc0b01", "b1dc0c02").replace("4e23f4fe", "4e23f3fd") == old
+    assert "b1dc0b01" in (CASES / "compact" / "block_id" / "ring.hex").read_text()
+
+
+def test_compact_reads_across_resets_fail_a_reply_of_0():
+    import make_cases
+    import make_compact_cases
+
+    case = make_compact_cases.build("reset_read")
+    locked = len(make_cases.build("core_reset", make_cases.LANES, 2024 + make_cases.RUNS.index("core_reset"),
+                                  "blenheim_dpc_compact").operations)
+    across = [operation for operation in case.operations[locked:]
+              if operation["kind"] == make_cases.ACCESS and operation["flags"] & make_cases.NO_WAIT_ADDRESS]
+    assert len(across) == case.figures["reads_across_resets"] > 0
+    assert all(operation["data"] != 0 for operation in across)
+    assert 0xB1DC0B01 in {operation["data"] for operation in across if operation["address"] == BLOCK_ID}
