@@ -187,6 +187,7 @@ def main():
     parser.add_argument("--design", nargs="+", required=True, help="RTL files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", default=os.environ.get("CHECK_SIMULATE", ""))
+    parser.add_argument("--period-ps", type=int, default=833, help="core clock period of the part")
     parser.add_argument("--spec-length", type=int, default=32, help="shortest core reset, in core cycles")
     parser.add_argument("--lengths", type=int, nargs=2, default=[1, 40], metavar=("FIRST", "LAST"))
     parser.add_argument("--offsets", type=int, nargs=2, default=[-4, 4], metavar=("FIRST", "LAST"),
@@ -216,7 +217,7 @@ def main():
 
     # simulation
     log = os.path.join(args.out, "simulation.log")
-    plusargs = [f"+first_length={args.lengths[0]}", f"+last_length={args.lengths[1]}",
+    plusargs = [f"+core_period={args.period_ps}", f"+first_length={args.lengths[0]}", f"+last_length={args.lengths[1]}",
                 f"+first_offset={args.offsets[0]}", f"+last_offset={args.offsets[1]}", f"+shifts={args.shifts}"]
     status = run_logged(shlex.split(args.simulate) + [file_list, BENCH, log] + plusargs,
                         os.path.join(args.out, "command.log"))
@@ -229,6 +230,8 @@ def main():
     if done != len(trials) or not trials:
         fail(args.name, f"not run, {len(trials)} trials logged of {done}", limit)
     ring_period, period = periods
+    if period != args.period_ps:
+        fail(args.name, f"not run, the bench ran the core clock at {period} ps for {args.period_ps} ps", limit)
     for trial in trials:
         measured = None if trial.reset is None else (trial.reset_end - trial.reset) / period
         if (trial.length > 0) != (trial.reset is not None) or (measured is not None and measured != trial.length):

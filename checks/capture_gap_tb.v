@@ -13,11 +13,11 @@ module capture_gap_tb;
   localparam KINDS = 2;
   localparam PHASES = 6;
 
-  // ring and core periods in ps
+  // ring and core periods in ps; the core period is the part's, +core_period=909 for example
   localparam RING_PERIOD = 10000;
-  localparam CORE_HIGH = 417;
-  localparam CORE_LOW = 416;
-  localparam CORE_PERIOD = CORE_HIGH + CORE_LOW;
+  integer core_period = 833;
+  integer core_high;
+  integer core_low;
 
   // sweep, narrowed by plusargs
   integer first_length = 1;
@@ -27,13 +27,9 @@ module capture_gap_tb;
   integer shift_step = 1;
   integer shifts = 12;
 
-  // core clock phases against the ring clock's rising edge, in ps
+  // core clock phases against the ring clock's rising edge, in ps, spread over one core period
   integer phase_ps [0:PHASES-1];
   integer phase_index;
-
-  initial
-    for (phase_index = 0; phase_index < PHASES; phase_index = phase_index + 1)
-      phase_ps[phase_index] = 70 + 139 * phase_index;
 
   // ring clock, never moved
   reg ring_clk = 1'b0;
@@ -54,15 +50,23 @@ module capture_gap_tb;
   reg realign = 1'b0;
   time realign_at;
 
-  always begin
-    if (realign) begin
-      #((realign_at - $time));
-      realign = 1'b0;
+  initial begin
+    if ($value$plusargs("core_period=%d", core_period)) ;
+    core_high = (core_period + 1) / 2;
+    core_low = core_period - core_high;
+    for (phase_index = 0; phase_index < PHASES; phase_index = phase_index + 1)
+      phase_ps[phase_index] = 70 + (core_period + PHASES - 1) / PHASES * phase_index;
+
+    forever begin
+      if (realign) begin
+        #((realign_at - $time));
+        realign = 1'b0;
+      end
+      clk = 1'b1;
+      #(core_high);
+      clk = 1'b0;
+      #(core_low);
     end
-    clk = 1'b1;
-    #(CORE_HIGH);
-    clk = 1'b0;
-    #(CORE_LOW);
   end
 
   reg rst_n = 1'b0;
@@ -215,16 +219,16 @@ module capture_gap_tb;
       // reset's first edge, the first core edge at or after the target, beside the packet
       fork
         if (length > 0) begin
-          target = $signed(start + expected) + offset * RING_PERIOD + shift * CORE_PERIOD;
-          if (target < $signed(core_start + 2 * CORE_PERIOD))
-            target = core_start + 2 * CORE_PERIOD;
-          edges = (target - $signed(core_start) + CORE_PERIOD - 1) / CORE_PERIOD;
-          reset_edge = core_start + edges * CORE_PERIOD;
+          target = $signed(start + expected) + offset * RING_PERIOD + shift * core_period;
+          if (target < $signed(core_start + 2 * core_period))
+            target = core_start + 2 * core_period;
+          edges = (target - $signed(core_start) + core_period - 1) / core_period;
+          reset_edge = core_start + edges * core_period;
           #(reset_edge - 300 - $time);
           rst_n = 1'b0;
           if (kind == 1)
             dut.tracker.memory.memory.words[MEMORY_ADDRESS[7:0]] = reload_word;
-          #((length - 1) * CORE_PERIOD + 600);
+          #((length - 1) * core_period + 600);
           rst_n = 1'b1;
         end
         for (position = 0; position < 8; position = position + 1) begin
@@ -267,7 +271,7 @@ module capture_gap_tb;
     repeat (RING_RESET_CYCLES)
       @(negedge ring_clk);
     logging = 1'b1;
-    $display("GAP periods %0d %0d", RING_PERIOD, CORE_PERIOD);
+    $display("GAP periods %0d %0d", RING_PERIOD, core_period);
 
     // reference reads, which also give each phase's acknowledge time
     for (kind = 0; kind < KINDS; kind = kind + 1)

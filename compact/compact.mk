@@ -4,6 +4,7 @@
 COMPACT_NAME = $(DESIGN)_compact
 COMPACT_DIR = build/compact
 COMPACT_PERIOD_NS = 0.909
+COMPACT_PERIOD_PS = 909
 COMPACT_FUNC_SDC = constraints/func.sdc
 COMPACT_RTL = $(COMPACT_DIR)/rtl
 COMPACT_RTL_FILES = $(patsubst rtl/%,$(COMPACT_RTL)/%,$(RTL_FILES))
@@ -59,3 +60,14 @@ $(COMPACT_SYNTH_DIR)/cells.txt: $(COMPACT_NETLIST) flow/cell_counts.py
 compact-reset-read-fault: $(BLOCK_ID_DIR)/design.json
 	$(MAKE) --no-print-directory reset-read-fault SPEED_PERIOD_NS=$(COMPACT_PERIOD_NS) \
 	  RESET_READ_FAULT_DIR=$(COMPACT_DIR)/fault
+
+# checks on the compact RTL: the capture gap at the part's own period, and the tracker clear sweep
+.PHONY: check-capture-gap-compact check-tracker-clear-compact
+
+check-capture-gap-compact: $(COMPACT_DIR)/rtl.done
+	$(CHECK_TOOLS) python3 checks/capture_gap.py --name capture_gap_compact --design $(COMPACT_RTL_FILES) \
+	  --period-ps $(COMPACT_PERIOD_PS) --out $(CHECKS_BUILD)/capture_gap_compact $(CAPTURE_GAP_FLAGS)
+
+check-tracker-clear-compact: $(COMPACT_DIR)/rtl.done
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(CHECKS_BUILD)/compact TRACKER_CLEAR_RTL="$(COMPACT_RTL_FILES)" \
+	  check-tracker-clear
