@@ -420,6 +420,9 @@ when the memory would take the write. The tests pass ``rtl/`` and release
 1.2's patched RTL, and fail the patched RTL with
 ``tests/checks/tracker_enable_gated.patch`` applied, which ANDs the enable of
 the ``sram_tracker`` instance with ``unit_active``, with word 255 uncleared.
+``check-tracker-clear-compact`` runs the check on the compact part's RTL, where
+at commit f4b6672 it left 0 of 256 words uncleared. The compact RTL adds no
+way to fail, so the same tests serve it.
 
 Hand-off views
 --------------
@@ -696,12 +699,14 @@ instead of judging the reply.
 
 The testbench ``capture_gap_tb`` runs the RTL with the memory models of
 ``tb/models/`` and the behavioural clock gate, at a ring period of 10 ns and
-a core period of 833 ps. Each trial is one ring read packet, either a
+the part's core period (``--period-ps``, 833 ps unless given). Each trial is
+one ring read packet, either a
 register read (0x0002, context 0's frame width, set to a word of the trial)
 or a tracker memory read (0x1037, whose word in the memory model is set to a
 word of the trial). Before each trial the core clock is held low while the
 block is idle, so that its rising edge comes a set phase after a ring edge
-(70 to 765 ps in six steps). Twelve reads without a reset give the time from
+(six steps of a sixth of the core period from 70 ps, 70 to 765 ps at 833 ps
+and 70 to 830 ps at 909 ps). Twelve reads without a reset give the time from
 the packet to the acknowledge for each kind and phase. The sweep then places
 the core reset's first edge from four ring cycles before that acknowledge to
 four after it, in steps of one ring cycle plus 0 to 11 core cycles, for each
@@ -725,8 +730,9 @@ word cleared by the reset).
 At resets of 32 cycles or more the check fails on a gap under one core period
 and on any word other than its acknowledge's. Below 32 cycles these are listed
 and do not fail. It also fails, as not run, when the simulator is missing or
-stops, when a log line cannot be read, when no capture is found, when a
-trial's retimed reset is not the length asked for, and when some swept length
+stops, when a log line cannot be read, when no capture is found, when the
+bench ran another core period than the one asked for, when a trial's retimed
+reset is not the length asked for, and when some swept length
 has no capture whose acknowledge rose before the reset and whose capture came
 after it. The table of gaps by reset length is written to
 ``build/checks/capture_gap/capture_gap.txt`` and every capture to
@@ -742,6 +748,17 @@ clear. The targets are in ``reset_read/capture_gap.mk``. The tests in
 with a shorter sweep (20 to 33 cycles), see release 1.4's RTL fail on cleared
 words, see release 1.5's fail with the limit moved to 20 cycles, and feed
 the script logs that it cannot use.
+
+``check-capture-gap-compact`` (``compact/compact.mk``) runs the whole sweep on
+the compact part's RTL (``build/compact/rtl``) at 909 ps. At commit f4b6672 it
+passed with 51,852 captures in 51,852 trials and a smallest gap of 20,083 ps
+at 32 cycles or more. It listed gaps under 909 ps at 1 to 18 cycles and words
+other than their acknowledge's at 1 to 17 cycles (450 memory reads answered
+with 0), so 19 cycles are the shortest reset that the compact part meets, as
+*BLENHEIM-DPC interface*, section Core reset, derives. Its tests patch a copy
+of ``rtl/`` to the compact part, sweep 18 to 33 cycles at 909 ps, and see it
+pass with the gaps at 18 cycles listed and fail with the limit moved to 18
+cycles.
 
 Both targets were run at commit a26f203, in 28 s together. The result lines
 were::

@@ -16,14 +16,21 @@ and gave R23 to R25. Release 1.5, a second metal-only change of that part
 that holds the read data through a core reset, was reviewed in one pass that
 had the requirements, the plan, the built design's RTL, the interface and
 integration notes, release 1.4's records and cases, and the sign-off
-command's notes, and gave R26 to R30. Each finding below was fixed in the plan
+command's notes, and gave R26 to R30. The plan's sections on building every
+release from one commit and on the compact part of release 1.6 were reviewed
+in one pass that had the requirements, the plan, the compact part's draft
+limits, the built design's floorplan and macro scripts, configurations,
+Makefile and run records, the memories' abstracts and the sign-off command's
+notes, and gave R31 to R35. Each finding below was fixed in the plan
 or kept with a reason, and each names the testbench run (``+test=``), flow run or check that
 covers it. Release 1.3's release run (run 26) ran every sign-off group and
 project check that R18 to R22 name on the speed grade's layout, and all
 passed. R24 is covered by runs 28 and 29 and the start check's tests, and
 R25's count by kind by run 29. Release 1.4's release run (run 30) ran every
 sign-off group and project check that R23 to R25 name on the metal change's
-layout, and all passed.
+layout, and all passed. Of R31 to R35 only the swap figure of R35 is covered
+so far, by the bench on the compact part's RTL; the rest waits for the
+compact part's layout and for a release run that includes it.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +373,92 @@ layout, and all passed.
        the core in the cycle of a load.
      - the interface (section Shared resources and order); coverage under
        ``blenheim_dpc_1200-reset_read``
+   * - R31
+     - Release 1.1's floorplan script sizes the die from the utilization,
+       then rounds the margin below the core up by as many as seven rows to
+       put the core's top on the memories' 2.16 um grid, and widens the die
+       to keep 1.5:1. At 65% with the speed grade's 6,452 um2 of cells it
+       gives 188.73 x 125.82 um (23,746 um2), over the locked 23,500 um2, and
+       between 65% and 66% the die moves from 23,845 to 22,430 um2 on the
+       rounding alone.
+     - high
+     - The die and core are fixed in the compact part's flow settings:
+       release 1.1's margins and a core of 449 rows (121.23 um), a die of
+       about 187.5 x 125.0 um (about 23,440 um2) and 64% at the floorplan.
+       The next step down, 441 rows (22,640 um2), is taken only where global
+       route shows room (plan section Release 1.6, Floorplan).
+     - the ``die_area_um2`` goal of the compact part's locked limits and the
+       ``size`` check under ``blenheim_dpc_compact``; the die and utilization
+       that the floorplan prints. Open: both wait for the compact part's
+       layout.
+   * - R32
+     - Six sign-offs of about 42 minutes each with their checks, and about 25
+       minutes of builds, take nearly five hours in series. Two sign-offs
+       side by side at ``NUM_CORES=8`` still give 8 threads in all, and the
+       chains of releases are not independent: release 1.2's ECO and margins,
+       the 1.2 GHz part's frozen table and abstract comparison and the
+       compact part's pin comparison all read release 1.1's layout. One
+       sign-off took 8.4 GB, so three layouts at once could exceed the
+       machine's memory.
+     - medium
+     - Release 1.1's layout is built first, then three chains side by side:
+       release 1.2; the 1.2 GHz part and its two metal revisions; the compact
+       part. The release run is started with 14 cores, so two sign-offs run
+       at 7 threads each. The peak memory of one sign-off and of one layout
+       stage is measured first and their sum kept under 47 GB. A release run
+       of every configuration must end within four hours, and its record
+       gives the wall time, the peak memory and what ran side by side.
+     - the release run's record; ``make check-digests`` after the builds that
+       ran side by side. Open: no release run includes the compact part yet.
+   * - R33
+     - A timing comparison that depends on another release's sign-off reruns
+       that sign-off, which empties its folder as it starts while the other
+       release's checks, or a run beside it, read its parasitics. A release
+       signed off alone would also repeat the other's 40 minutes and fail
+       with it.
+     - medium
+     - A check that compares two releases depends on a file target in a
+       folder of its own: an extraction of the other layout made for it, by
+       the project's scripts or by the sign-off's parasitics group with an
+       output folder of its own.
+     - ``make signoff SIGNOFF_RELEASES=1.5`` alone from a clean checkout,
+       ending with status 0. Open: waits for the release run.
+   * - R34
+     - Neither arrangement of the memories was checked against their sizes.
+       A line buffer below its context memory makes a column of 117.6 um in a
+       core of 121 um, the wall that release 1.1's arrangement avoids, and a
+       row of line buffers below fits only as scattered buffers in bays of
+       12.5 to 14.8 um. A line buffer beside its context memory faces it
+       across one channel, which the 3.51 um pin grid midway between M9
+       straps makes 7.02 um, so the swap logic loses its 17.55 um channels.
+     - medium
+     - Two arrangements are given with positions, channels and widths on the
+       north edge: paired columns (about 175 of the core's 183 um, the logic
+       moved to the strip below) and split rows (the context memories on the
+       north edge as before, the line buffers in two mirrored pairs on the
+       south edge by the lanes). The macro script's gap check covers the new
+       positions (plan section Release 1.6, Floorplan).
+     - the comparison of both arrangements at global placement and global
+       route, with congestion maps, worst paths by class, wire length and
+       pictures; the macro gap check. Open: both wait for the compact part's
+       floorplan.
+   * - R35
+     - The plan let the context memories move away from their line buffers
+       because the swap has 47 cycles of margin, but each transfer is a
+       single-cycle path bounded only by its slack (release 1.1 keeps at
+       least 217 ps out of a memory and 287 ps into one, and a path of 142 um
+       spent 198 ps in wire and repeaters). It also gave the speed grade's RTL
+       about 100 ps more at 909 ps, where the period adds 76 ps and a flow at
+       909 ps repairs less and uses less SLVT than one at 833 ps.
+     - low
+     - A memory's distance is bounded by the slack of its swap paths, and a
+       path that cannot close gets a register stage at its far end, which
+       takes one of the 47 spare cycles. The margin is stated as release
+       1.3's layout timed at 909 ps and read again at the first placement.
+     - the swap figure on the compact RTL (``swap_cycles`` 273, bound 320, in
+       the bench under ``blenheim_dpc_compact``), covered now; the timing of
+       the swap paths by class at placement and at sign-off, which waits for
+       the compact part's layout.
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives

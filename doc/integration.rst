@@ -12,6 +12,8 @@ adds the 1.2 GHz part in the same slot (see *1.2 GHz speed grade*), release
 1.4 gives that part an identification register by a metal-only change (see
 *Identification register*), and release 1.5, a second metal-only change,
 fixes a ring read that meets a core reset (see *Read across a core reset*).
+Release 1.6 is the compact part, release 1.5's function at 1.1 GHz in a new,
+smaller layout (see *Compact part*).
 Release 1.1's
 release run, run 19, gave a final database byte for byte that of run 18, the
 release run of release 1.0, and of run 15 (commit 17ac022); its figures come
@@ -327,26 +329,30 @@ interface*, section Register map.
      - field
      - release 1.4
      - release 1.5
+     - compact part (release 1.6)
    * - 31:16
      - block code
+     - ``0xB1DC``
      - ``0xB1DC``
      - ``0xB1DC``
    * - 15:8
      - core clock in 100 MHz steps
      - ``0x0C`` (1.2 GHz)
      - ``0x0C`` (1.2 GHz)
+     - ``0x0B`` (1.1 GHz)
    * - 7:0
-     - metal revision
+     - revision
      - ``0x01``
      - ``0x02``
+     - ``0x01``
 
 A part without the register reads 0 at ``0x0042``, as at every unmapped
 address. A 0 therefore means the 1.1 GHz part (releases 1.1 and 1.2) or
 release 1.3 of the 1.2 GHz part, and the register cannot tell those apart. A
 write to ``0x0042`` is acknowledged and ignored on every part. A read during a
 core reset gets status 0x04 (not ready), as any access does. On every part
-but release 1.5 a read of ``0x0042`` that meets the start of a core reset can
-also return 0 (see *Read across a core reset*).
+but release 1.5 and the compact part a read of ``0x0042`` that meets the start
+of a core reset can also return 0 (see *Read across a core reset*).
 
 Release 1.4 is a metal-only change of release 1.3's routed layout, built from
 28 of its spare cells. Every cell, the fill included, keeps its place, size
@@ -449,6 +455,11 @@ erratum, and so do releases 1.3 and 1.4.
      - ``0xB1DC0C02``
      - fixed
      - 32 core cycles
+   * - compact, 1.1 GHz
+     - 1.6
+     - ``0xB1DC0B01``
+     - fixed
+     - 32 core cycles
 
 The erratum affects only a read, of a register or of a memory, of the
 instance whose core is reset, and only when the reset begins while the node
@@ -479,9 +490,9 @@ and ``BLOCK_ID`` is a constant, so for these it returns the value that the
 first read lost, while a configuration register reads its reset value.
 
 Software tells a fixed part by ``BLOCK_ID`` (see *Identification register*):
-``0xB1DC0C02`` is release 1.5, ``0xB1DC0C01`` release 1.4, and 0 the 1.1 GHz
-part or release 1.3. Only a part that reads ``0xB1DC0C02`` may skip the
-workaround. On the other parts the read of ``BLOCK_ID`` can itself meet the
+``0xB1DC0B01`` is the compact part, ``0xB1DC0C02`` release 1.5, ``0xB1DC0C01``
+release 1.4, and 0 the 1.1 GHz part or release 1.3. Only a part that reads
+``0xB1DC0C02`` or ``0xB1DC0B01`` may skip the workaround. On the other parts the read of ``BLOCK_ID`` can itself meet the
 erratum and return 0, which would make release 1.4 look like a part without
 the register, so it is read away from any core reset of the instance, under
 the first rule above.
@@ -503,6 +514,9 @@ release 1.5 a read that the core acknowledged before the reset is answered
 0x01 with the value read before the reset. If its request is still up when
 the reset ends, the core performs it once more, which changes nothing because
 reads have no side effects, and the node answers with the first result.
+The compact part has the same rule and gives the same answers. At its 909 ps
+a reset of 19 cycles would meet the bound, and below 18 cycles a memory read
+performed again can be answered 0x01 with data 0.
 
 Release 1.5 is a metal-only change of release 1.4's routed layout, built
 from spare and tie cells that release 1.4 left free. Every cell, the fill
@@ -528,6 +542,50 @@ included, keeps its place, size and orientation, so the chip takes release
 The metal change alters the masks listed in *Release 1.5* of the run
 records: V1, M2, V2 and M3 against release 1.4. M1 and every layer from V3 up
 are unchanged.
+
+Compact part
+------------
+
+Release 1.6, ``blenheim_dpc_compact``, is a new layout of release 1.5's
+function at 1.1 GHz, in an outline of at most 23,500 um2 against the 27,656
+um2 of the 1.1 GHz part, for the chip's next tape-out. Its ports, port
+budgets, clocks, resets, stream and switch protocols, ring and node straps
+are those of the 1.1 GHz part, and its ring behaves as release 1.5's: a read
+across a core reset is answered with its own data, so the erratum's
+workaround is not needed, and ``rst_n`` must stay low for at least 32 core
+cycles (see *Read across a core reset*). Software tells it by ``BLOCK_ID``
+0xB1DC0B01. The outline differs from the 1.1 GHz part's, so the chip gives
+the compact part a slot of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact part against the 1.1 GHz part (release 1.2)
+   * - function, register map
+     - release 1.5's, with ``BLOCK_ID`` reading 0xB1DC0B01
+   * - ports, port budgets, ``clk`` 909 ps, ``ring_clk`` 10 ns, scan shift
+       5 ns
+     - equal
+   * - shortest core reset
+     - 32 core cycles, against one cycle
+   * - outline
+     - new, 1.5:1 and at most 23,500 um2; its size is given with the layout
+   * - pins
+     - the same edges and order along the shorter edges; their positions
+       are given with the layout
+   * - keep-out
+     - 14 by 14 um at the north-east corner of the die, every layer
+   * - abstract (``blenheim_dpc.lef``)
+     - new, given with the layout
+   * - clock insertion delay at SS and FF
+     - new, given with the layout; the timing models carry it
+   * - GDS, netlist, DEF, SPEF, timing models, power reports
+     - new, given with the layout
+   * - spare cells
+     - about 1% of the cells in clusters over the core, listed with the views
+   * - sign-off configuration
+     - ``blenheim_dpc_compact``, with limits of its own
 
 Placement, pins and keep-out
 ----------------------------
@@ -637,8 +695,8 @@ Resets and bring-up
 Both resets are synchronous and active low, each on its own clock, and each is
 retimed by one register at its port, so it acts one cycle after it is seen.
 One cycle low with the clock running is enough, except for the core reset of
-release 1.5, which must stay low for at least 32 core cycles (see *Read
-across a core reset*). Either can be asserted alone, at any time and in any
+release 1.5 and of the compact part, which must stay low for at least 32 core
+cycles (see *Read across a core reset*). Either can be asserted alone, at any time and in any
 order.
 
 .. list-table::

@@ -2191,6 +2191,197 @@ writes the file with the synthesis, and its clean run (run 34) gave
 ``SIGNOFF PASS`` for releases 1.4 and 1.5 with the record compared and every
 project check of release 1.5 passing (*Release 1.5* in the layout runs).
 
+Release 1.6: the compact part
+-----------------------------
+
+The chip carries three instances of the block, so it pays for the block's
+area three times. Release 1.6 is a compact part for the chip's next
+tape-out, ``blenheim_dpc_compact``: release 1.5's function at the mission
+clock of 1.1 GHz (909 ps), laid out anew in an outline about 15% smaller than
+release 1.1's. It is a new set of base layers, so it takes the fixes of
+releases 1.3 to 1.5 from the RTL and leaves behind the 1.1 GHz part's erratum
+(a ring read across a core reset) and its tracker memory clocked through
+idle. Releases 1.1 to 1.5 stay as they are, and ``make`` rebuilds them equal
+to their digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz part (release 1.2)
+     - compact part
+   * - function
+     - release 1.1 with the memory clocks gated
+     - release 1.5: tracker enable closed in idle, ``BLOCK_ID``, a read
+       across a core reset answered with its own data
+   * - ``BLOCK_ID``
+     - none, reads 0
+     - 0xB1DC0B01 (1.1 GHz, first revision)
+   * - shortest core reset
+     - one cycle
+     - 32 core cycles with ``ring_clk`` running at 100 MHz
+   * - ``clk`` in ``func``, ``ring_clk``, scan shift
+     - 909 ps, 10 ns, 5 ns
+     - unchanged
+   * - uncertainty, derates, corners, port delays, bound on a crossing
+     - 27 ps setup and 8 ps hold, 5% OCV, SS, TT and FF, raw 410, switch and
+       reset 455, RGB 365 ps, ring 4 ns, 900 ps
+     - unchanged
+   * - power ratios, threshold mix, clock gating, full scan, static drop
+     - idle at most 15% and one sensor at most 40% of full load, SLVT at most
+       32% of the cells, drop at most 2%
+     - unchanged, measured the same way
+   * - starting utilization, outline
+     - 54%, 203.634 x 135.810 um (27,656 um2)
+     - about 64%, 1.5:1, die about 187.5 x 125.0 um, at most 23,500 um2
+   * - keep-out
+     - 14 x 14 um at the north-east corner, every layer
+     - unchanged
+   * - pins
+     - raw west, RGB east, the rest south, by lane and bit
+     - the same edges and order over shorter edges, with a new abstract
+   * - spare cells
+     - none
+     - about 1% of the cells in clusters over the core, as in release 1.3
+   * - sign-off configuration and limits
+     - ``blenheim_dpc-memory_gating``, ``blenheim_dpc.limits.toml``
+     - ``blenheim_dpc_compact``, ``blenheim_dpc_compact.limits.toml``
+
+Logic
+~~~~~
+
+The compact part's RTL is release 1.5's patched RTL with one more patch
+(``compact/compact.patch``), applied after release 1.5's patches to a copy
+under ``build/compact`` (``make compact-rtl``). It sets ``BLOCK_ID`` to
+0xB1DC0B01: the part field is 0x0B, the core clock of 1.1 GHz in 100 MHz
+steps, and the revision is 1, the first of this part. Only the constant
+changes. It is still ORed into ``acknowledge_value``'s next state when
+``access_address`` equals 0x0042, as in releases 1.4 and 1.5, and ``rtl/`` and
+the earlier patches are unchanged.
+
+The speed grade's register cuts stay, although 909 ps does not need them.
+They keep the logic depth at which release 1.3 closed 833 ps, so the longer
+wires of a denser layout can use the margin, and they change no cycle figure
+(a swap of 273 cycles, a pipeline latency of 11 and a band of 8,501). The
+constraints are the 1.1 GHz part's ``func`` and ``shift`` files, which differ
+from the speed grade's only in the core period and in the 900 ps bound on the
+crossings that the compact part's limits also set.
+
+``make compact-synth`` synthesizes the copy at 909 ps into
+``build/compact/synth``, with the stages for the equivalence check, and writes
+the design description beside it. At commit d000297 it gave 40,472 cells, of
+them 12,306 registers and 327 clock gates, with 3.8% SLVT, against 40,599
+cells and 6.4% SLVT for release 1.5's RTL at 833 ps.
+
+The shortest core reset stays 32 cycles, as in release 1.5, so that one rule
+serves both parts that hold the read data. At 909 ps, 19 cycles would be
+enough (*BLENHEIM-DPC interface*, section Core reset).
+``make check-capture-gap-compact`` runs the capture-gap check on the compact
+RTL at the part's own period of 909 ps.
+
+Cases
+~~~~~
+
+The compact part's configuration has its own copies of release 1.5's three
+cases (``block_id``, ``reset_sweep`` and ``reset_read``), which the model
+writes for the compact part. They send release 1.5's traffic, expect
+``BLOCK_ID`` as 0xB1DC0B01, and stand in for locked runs only by repeating
+them first, so the bench keeps its twelve runs. Earlier parts' cases are
+unchanged.
+
+At 909 ps the ring and core clocks drift by 1 ps a ring cycle, against 4 ps
+at 833 ps, so the reads across a reset meet fewer core-clock phases than on
+release 1.5. ``make compact-reset-read-fault`` therefore runs the reset case
+without its ``BLOCK_ID`` reads on release 1.4's RTL at 909 ps, and passes
+only when that run fails at a read answered 0x01 with data 0, as release
+1.5's does at 833 ps.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.1's floorplan script rounds the margin below the core up by as many
+as seven rows to put the core's top on the memories' 2.16 um grid, and then
+widens the die to keep 1.5:1, so near 65% its die lands anywhere from 22,430
+to 23,850 um2 on the rounding alone (R31). The compact part's die and core
+are therefore fixed in its own flow settings. With release 1.1's margins
+(2.214 um at the sides and seven rows of 0.27 um above and below the core), a
+core of 449 rows is 121.23 um tall and about 183.1 um wide, and puts its top
+on that grid. The die is then about 187.5 x 125.0 um (about 23,440 um2, 15.2%
+below release 1.1's). The speed grade's 6,452 um2 of cells and the 7,795 um2
+of memories fill 64% of that core at the floorplan, and about 74% after scan,
+taps, the clock tree, repair and the spare cells. The next step down, 441
+rows (about 184.3 x 122.9 um, 22,640 um2), is taken only where global route
+shows room. The locked limits bound the die at 23,500 um2.
+
+Release 1.1's arrangement of the memories does not fit a core of 121 um: a
+context memory above its line buffer is 117.6 um tall and leaves no strip
+below the columns for the lanes and the line buffers' logic. Two arrangements
+are placed and compared at global placement and global route, each with its
+congestion map, wire length, worst paths by class and picture, and the one
+that is kept is chosen for a reason read from them (R34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - memories
+     - width on the north edge
+   * - paired columns
+     - each line buffer faces its context memory across a 7.02 um channel,
+       four such columns along the north edge, the tracker memory in the west;
+       the swap, tracker and statistics logic moves into the 37 um strip
+       below the columns with the lanes
+     - about 175 of the core's 183 um
+   * - split rows
+     - the context memories in two mirrored pairs on the north edge with
+       their swap channels, as in release 1.1; the line buffers in two
+       mirrored pairs on the south edge by the lanes, with the south pins
+       between and beside them
+     - 102 um for the context memories; the swap data travels about 40 to
+       80 um between a context memory and its line buffer
+
+Pin edges of the memories lie on the 3.51 um grid midway between M9 straps, so
+a channel between two facing pin edges is a multiple of 7.02 um. Each swap
+transfer is a single-cycle path between a memory and a register, so the
+distance of a memory from its line buffer is bounded by the slack of those
+paths (release 1.1 keeps at least 217 ps out of a memory and 287 ps into
+one). Where one cannot close, a register stage at the far end takes one of the
+swap's 47 spare cycles, and the swap stays within 320 cycles (R35). The
+tracker memory stays by the raw input in the west. Macros keep release 1.1's
+rules: R0, MX, MY or R180, flush with a core edge or with a channel of at
+least 5 um at their pin edges, and pin edges on the M5 track phase and midway
+between M9 straps. The macro script's gap check covers the new positions.
+
+The supply grid is release 1.1's, fitted to the new outline. The clock tree is
+new, and its insertion delay and skew at the port registers go to the
+integration notes. Spare cells are placed as in release 1.3, about 1% of the
+cells in clusters over the core, one of them by the ring registers.
+
+Timing, power and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout, timed at 909 ps, would keep about 100 ps of setup (its
++24 ps at 833 ps and the 76 ps of period), but a flow at 909 ps repairs less
+and uses less SLVT, and a denser placement adds wire, so the margin left by
+class is read at the first placement. Hold at FF is the tighter side in every
+release (+6.8 to +8.5 ps), and the shorter clock tree of a smaller die changes
+it, so it is read at every stage. The workload is estimated at about 59 mW at
+TT, the speed grade's 64.3 mW with its switching scaled to 1.1 GHz and less
+wire, of which the memories take about 35.7 mW with the specification's SRAM
+powers. The configuration holds ``power_mw`` to 62 and ``macro_power_mw`` to
+37.5, the estimates plus 5%, and its locked limits hold ``die_area_um2`` to
+23,500. The idle and one-sensor ratios, the SLVT share, clock gating, the
+static drop, the keep-out, the abstract and its trial, the views, scan and the
+spare table are checked as for the 1.2 GHz part. Nothing of an earlier
+release is frozen, so the configuration has no ``[frozen]`` table, and the
+project's own check compares the compact part's pins with release 1.1's by
+edge and order.
+
+The compact part is signed off under ``blenheim_dpc_compact`` once every group
+passes with the record compared. So far only the design and bench groups have
+run, on the RTL (*Verification*, section Runs of the compact part), and the
+layout's groups wait for the layout.
+
 Test
 ----
 

@@ -35,8 +35,14 @@ statistics memory are reached as the ring sees them (``read_register``,
 ``write_register`` and ``ring_packet``). A core reset restores the
 configuration and context state and keeps the memories. The model answers for
 one part, named by its sign-off configuration (``blenheim_dpc`` by default).
-Only ``BLOCK_ID`` depends on the part: it reads 0xB1DC0C01 under
-``blenheim_dpc_1200-block_id`` and 0 under the three earlier configurations.
+Only ``BLOCK_ID`` and a read across a core reset depend on the part.
+``BLOCK_ID`` reads 0xB1DC0C01 under ``blenheim_dpc_1200-block_id``,
+0xB1DC0C02 under ``blenheim_dpc_1200-reset_read``, 0xB1DC0B01 under
+``blenheim_dpc_compact`` and 0 under the three earlier configurations.
+Release 1.5 and the compact part answer a read acknowledged before a core
+reset with its own data, and the earlier parts can answer it with 0. The model also gives each part's core period
+(``core_period_ps``), whose 100 MHz steps its tests hold to the part field of
+``BLOCK_ID``.
 
 The model has no clock. Busy and timeout statuses, the cycle in which a ring
 access lands between scans or row-end updates, and the latency figures are
@@ -580,6 +586,71 @@ The case cannot show that a reset is too short. The simulator resolves a
 reload that meets the capture to one clean value, so the case would pass with
 a reset of one cycle, and the shortest core reset needs a check that measures
 the time from each capture to the nearest change of ``acknowledge_value``.
+
+Runs of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration ``blenheim_dpc_compact`` has its own copies of release 1.5's
+three cases in ``tests/compact``, written by ``model/make_compact_cases.py``,
+which builds release 1.5's runs from the model of the compact part, whose
+``BLOCK_ID`` is 0xB1DC0B01. Each case repeats the same locked run as release
+1.5's and takes its place in the design description (``REPEATED_RUNS`` in
+``compact/design.py``), so the bench keeps its twelve runs. The traffic is
+release 1.5's, and the files differ from release 1.5's only where a value
+depends on ``BLOCK_ID``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - run
+     - repeats
+     - differs from release 1.5's
+   * - ``block_id``
+     - ``ring_errors``
+     - the eight reads of 0x0042 expect 0xB1DC0B01, and 0x4E23F4FE is written
+       to it as the complement
+   * - ``reset_sweep``
+     - ``ring_reset``
+     - nothing but the generator's name in the first line
+   * - ``reset_read``
+     - ``core_reset``
+     - the 42 reads of 0x0042 across a reset, the 42 reads after those
+       resets and the last read expect 0xB1DC0B01
+
+The model's tests hold the committed files to the generator's output, check
+that each repeats its locked run, and compare them line by line with release
+1.5's with only these values changed. The cases of the earlier parts
+regenerate byte for byte.
+
+At 909 ps the core clock moves against the ring clock by 1 ps a ring cycle,
+against 4 ps at 833 ps, so the reads of ``reset_read`` meet the reset at fewer
+phases of the core clock than on release 1.5. Two runs show that the case
+still reaches what it was written for. ``make compact-reset-read-fault`` runs
+the case without its ``BLOCK_ID`` reads on release 1.4's RTL at 909 ps, and
+it fails at the same read as at 833 ps::
+
+   BENCH FAIL ring.hex operation 107 (header 51 address 0022) returned data 00000000, expected 00000f00 (mask ffffffff), status 01
+
+A wrapper around the testbench that counts the edges of ``acknowledge_clk``
+with the retimed reset low (a measurement aid, not committed) counted 7 loads
+of ``acknowledge_value`` in a reset's first cycle in ``reset_read`` on the
+compact RTL at 909 ps, and 11 on release 1.5's RTL at 833 ps, so the reset
+branch of R30 is still reached.
+
+At commit b01a030, ``signoff run signoff/blenheim_dpc_compact.toml --only
+lock,design,bench -j 2`` passed the bench with 16 of 16 items: all twelve
+runs pass on the compact RTL at 909 ps, with ``band_cycles`` 8,501,
+``swap_cycles`` 273, ``stripe_start_cycles`` 785 and a pipeline latency of 11
+cycles. The design group passed 13 of 14 items and failed only because the
+part's flow settings (``compact/config.mk``), which come with its floorplan,
+did not yet exist. The lock group found no locked files beside that checkout
+and judged nothing, and the compact part's limits file was compared with its
+locked copy apart and found equal. The three cases also pass in the simulator
+on the synthesized netlist of commit d000297 at 909 ps, with the kit's cell
+models and no delays (``tools/check_simulate.sh --netlist``), which is not the
+sign-off's gate-level check from random starts. Coverage, mutants and the
+gate-level check have not been run under ``blenheim_dpc_compact``.
 
 Testbench
 ---------
