@@ -3,7 +3,8 @@
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../flow/config.mk
 COMPACT_FLOW_DIR := $(PROJECT_DIR)/compact/
 
-# paired (each line buffer beside its context memory) or split (line buffers on the south edge)
+# paired (each line buffer beside its context memory, the part's arrangement) or split (line buffers on the
+# south edge, kept for comparison)
 export COMPACT_ARRANGEMENT ?= paired
 
 # The die is fixed here, since release 1.1's floorplan script rounds the margin below the core up by as many as
@@ -27,6 +28,7 @@ export FLOORPLAN_UTILIZATION = 0.65
 export PRE_FLOORPLAN_TCL = $(COMPACT_FLOW_DIR)floorplan.tcl
 export FOOTPRINT_TCL = $(COMPACT_FLOW_DIR)footprint.tcl
 export MACRO_PLACEMENT_TCL = $(COMPACT_FLOW_DIR)macros.tcl
+# between a line buffer and its context memory in paired columns
 export LINE_BUFFER_CHANNEL = 7.02
 
 # Supply grid: release 1.1's, whose rails, straps and via stacks count from the core's lower left corner as the

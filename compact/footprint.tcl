@@ -29,8 +29,11 @@ proc south_stretches {from to blocked} {
   set stretches {}
   foreach span [lsort -real -index 0 $blocked] {
     lassign $span left right
+    if {$left >= $to} {
+      break
+    }
     if {$left > $from} {
-      lappend stretches [list $from [expr {min($left, $to)}]]
+      lappend stretches [list $from $left]
     }
     set from [expr {max($from, $right)}]
   }
