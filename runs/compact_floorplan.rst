@@ -101,58 +101,58 @@ typical-only views with the 10% derate and are estimates.
      - split rows (run 36)
    * - cells after placement, SLVT share
      - 43,948, 4.1%
-     - 43,820, 4.3%
+     - 43,900, 4.5%
    * - standard-cell area after placement
      - 7,940 um2 (core 70.9% full)
-     - 7,960 um2 (71.0%)
+     - 7,964 um2 (71.0%)
    * - spare cells
      - 612 in 51 clusters, one 4 um from the centroid of the ring and
        register flops
-     - 540 in 45 clusters, the nearest 29 um from it
+     - 540 in 45 clusters, the nearest 31 um from it
    * - tracks over the adjusted capacity at global route, on M2, M3, M4,
        M5, M6, M7
      - 157 on 133 edges: 2, 2, 0, 1, 149, 3
-     - 1,693 on 1,323 edges: 123, 2, 87, 2, 1,479, 0
+     - 1,548 on 1,242 edges: 79, 1, 80, 1, 1,385, 2
    * - gcell edges short of physical tracks
      - 0
      - 0
    * - wire length at global route
      - 479,280 um
-     - 488,086 um (+1.8%)
+     - 496,656 um (+3.6%)
    * - setup at SS after placement, WNS and TNS
      - -0.4 ps, -0.4 ps
-     - +17.0 ps, 0
+     - +3.1 ps, 0
    * - setup at SS at global route, WNS and TNS
      - +0.5 ps, 0
-     - -40.3 ps, -82.5 ps
+     - -21.4 ps, -21.4 ps
    * - worst classes at global route
      - ``first_positive`` +0.5 ps, ``rgb`` +10.8 ps
-     - ``pair_low`` -40.3 ps, ``pair_high`` -34.9 ps
+     - ``pair_low`` -21.4 ps, ``zone_addend`` +14.6 ps
    * - hold at FF at global route (memory inputs, before hold repair)
      - -12.6 ps
-     - -12.3 ps
+     - -12.4 ps
    * - swap, context read to line-buffer port register (setup, hold)
      - +207.8 ps, +235.7 ps
-     - +270.5 ps, +231.1 ps
+     - +194.0 ps, +235.7 ps
    * - swap, line-buffer read to save register
      - +455.7 ps, +201.1 ps
-     - +444.9 ps, +202.0 ps
+     - +518.6 ps, +202.4 ps
    * - swap, save register to context write
      - +546.2 ps, +3.9 ps
-     - +499.3 ps, +19.7 ps
+     - +510.1 ps, +20.3 ps
    * - swap, port register to line-buffer write
      - +599.8 ps, -10.4 ps
-     - +560.7 ps, -8.2 ps
+     - +505.9 ps, -7.2 ps
 
 The global routes, per layer (``make compact-global-route``)::
 
    paired   M2   310681   64452   20.75%   1 /  0 /  2
             M6   373717  137953   36.91%   2 /  0 / 149
             Total 2424217 658907  27.18%   3 /  3 / 157
-   split    M2   309065   62108   20.10%   2 /  0 / 123
-            M4   383307  133367   34.79%   2 /  0 / 87
-            M6   375423  134900   35.93%   2 /  0 / 1479
-            Total 2430861 670673  27.59%   6 /  2 / 1693
+   split    M2   309282   62182   20.11%   2 /  0 / 79
+            M4   383307  133124   34.73%   2 /  0 / 80
+            M6   375423  135556   36.11%   2 /  0 / 1385
+            Total 2431078 684231  28.15%   6 /  3 / 1548
 
 Release 1.1's own global route, after its clock tree and at the same
 adjustment, left 1,201 tracks over the adjusted capacity (1,176 on M6) in the
@@ -168,9 +168,9 @@ STAGE=3_global_route``)::
            memory paths into context (max): 4 classes
              switch_control.save_data[]         worst    546.2 ps  paths 512
    split   memory paths out of context (max): 1 classes
-             buffers.ports[].data[]             worst    270.5 ps  paths 256
+             buffers.ports[].data[]             worst    194.0 ps  paths 256
            memory paths into context (max): 4 classes
-             switch_control.save_data[]         worst    499.3 ps  paths 512
+             switch_control.save_data[]         worst    510.1 ps  paths 512
 
 Cause and choice
 ----------------
@@ -182,24 +182,24 @@ the memories block M1 to M4 and M5 and M7 run north to south. The lanes, which
 run from the raw input in the west to the RGB output in the east, are split
 among the channels and gaps, and their wires cross the columns on M6. The
 overflow stands in two upright bands over line buffers 1 and 2 and the context
-memories above them (``runs/compact_split.png``), and the router took 16 extra
-passes against 6. The detours cost split rows 57 ps of setup from placement to
-global route. Its worst path starts at the window register
-``buffers.current_bottom[29]`` in the gap below context 2, runs through lane
-2's adders in the swap channel between contexts 2 and 3, and ends at
-``lanes[2].pixel.pair_low[2][9]`` back in that gap, at -40.3 ps.
+memories above them (``runs/compact_split.png``), and the router took 20 extra
+passes against 6. The detours cost split rows 24.5 ps of setup from placement
+to global route. Its worst path starts at the window register
+``buffers.current_top[31]`` beside line buffer 2, runs through lane 2's adders
+in the swap channel east of context 2, and ends at
+``lanes[2].pixel.pair_low[3][4]`` in the bay west of it, crossing context 2
+twice, at -21.4 ps.
 
 Paired columns leave the whole strip below the context memories to the lanes,
 where every layer runs east to west. Their overflow is a tenth of split rows',
-137 of its 157 tracks on M6 over line buffers 1 and 2, their wire is 1.8%
+137 of its 157 tracks on M6 over line buffers 1 and 2, their wire is 3.5%
 shorter, and setup is met at global route. The swap paths keep +207.8 ps out
-of a context memory and +546.2 ps into one at SS, 63 ps less than split rows
-out of a memory and 47 ps more into one, and well inside the period, so no
-register stage is needed at their far end. Paired columns are kept, and they
+of a context memory and +546.2 ps into one at SS, more than in split rows and
+well inside the period, so no register stage is needed at their far end. Paired columns are kept, and they
 are the default of ``COMPACT_ARRANGEMENT``. Hold into the memories is 10 to
 13 ps short in both arrangements at ideal clocks, which the flow's hold repair
 after the tree must close. The save register keeps only +3.9 ps of hold at FF
-into a context memory in paired columns, against +19.7 ps in split rows,
+into a context memory in paired columns, against +20.3 ps in split rows,
 because the registers stand beside the memory.
 
 .. figure:: compact_paired.png

@@ -404,15 +404,15 @@ routing edge was short of its physical tracks.
      - 7,940 um2
      - The compact part's floorplan
    * - 36
-     - 7161f41
+     - 1af3831
      - the compact part in split rows, placement and a global route before
        the clock tree, on 2 threads
-     - -40.3 ps (global route, ideal clocks)
-     - -82.5 ps
-     - -12.3 ps at FF (memory inputs, before hold repair)
-     - 1,693
+     - -21.4 ps (global route, ideal clocks)
+     - -21.4 ps
+     - -12.4 ps at FF (memory inputs, before hold repair)
+     - 1,548
      - not routed
-     - 7,960 um2
+     - 7,964 um2
      - The compact part's floorplan
    * - 37
      - 7161f41
