@@ -327,6 +327,8 @@ include reset_read/reset_read.mk
 include reset_read/layout.mk
 include reset_read/cases.mk
 include reset_read/capture_gap.mk
+include compact/compact.mk
+include compact/layout.mk
 
 # each release's targets of the release run, once every release's variables are known
 define release_targets
