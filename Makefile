@@ -362,6 +362,7 @@ GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
   flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth \
   reset_read:reset-read-synth,check-capture-gap,check-capture-gap-block-id \
+  compact:compact-synth,compact-ci-flow,check-capture-gap-compact \
   equivalence:check-equiv-synth,ci-equiv-placed \
   early:ci-early \
   xprop:check-xprop scan:ci-scan
