@@ -1,10 +1,18 @@
 Release 1.5
 ===========
 
-Release 1.5 was signed off in two clean runs, because the first one found a
-missing make prerequisite only when it reached release 1.5's sign-off, 3 hours
-into the run, and a second run of all five configurations would not have
-ended within the time left.
+Release 1.5 is commit 67e2da3. Its clean release run, run 38, rebuilt
+releases 1.1 to 1.5 equal to all 20 digests, signed off all five
+configurations with the record compared, passed every project check and ended
+with status 0 after 156 minutes, with two sign-offs at a time at 7 threads
+each. Its report lines, wall time, memory and what ran side by side are in
+*Release run*. Runs 33 and 34, below, did not release it: run 33 stopped at
+release 1.5's sign-off for a design description that no target of a plain
+``make`` wrote, and run 34 ended with status 2 because two checks of release
+1.4 read release 1.3's sign-off parasitics, which only release 1.3's sign-off
+wrote. Both faults had one cause, a file read by a target that none of its
+prerequisites made, and commit 819aa55 removed it for every sign-off
+configuration and project check.
 
 Run 33 cloned the repository at commit 9244d9e into an empty folder, with an
 empty build folder, and ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``.
