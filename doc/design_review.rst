@@ -408,7 +408,9 @@ compact part's layout and for a release run that includes it.
        and its record gives the wall time, peak memory and what ran side by
        side (plan section Releases from one commit).
      - the record of the release run (*Release run* in the layout runs), and
-       the digests checked after the side-by-side builds
+       the digests checked after the side-by-side builds: run 38 ended with
+       status 0 in 156 minutes, two sign-offs at a time, peak 29.0 GiB, all
+       20 digests equal. Open: no release run includes the compact part yet.
    * - R33
      - Making another release's sign-off a prerequisite of a timing
        comparison reruns that sign-off, which empties its folder when it
@@ -420,8 +422,8 @@ compact part's layout and for a release run that includes it.
        other layout's parasitics, extracted for it by the sign-off command's
        parasitics group into ``build/extract``.
      - ``make signoff SIGNOFF_RELEASES=1.5`` and ``SIGNOFF_RELEASES=1.4``,
-       each alone from a clean checkout, ending with status 0 (*Release
-       run* in the layout runs)
+       each alone from a clean checkout, ending with status 0: runs 39 and
+       40 (*Release run* in the layout runs)
    * - R34
      - Neither arrangement of the memories was checked against their sizes.
        A line buffer below its context memory makes a column of 117.6 um in a

@@ -2253,6 +2253,12 @@ signs off one release alone, with the releases that it is built on or
 compared with built, extracted where they are compared, and held to their
 digests.
 
+Run 38, a clean checkout of 67e2da3 with ``NUM_CORES=14``, released release
+1.5: all five configurations gave ``SIGNOFF PASS`` with the record compared,
+every project check passed, all 20 digests were equal, and it ended with
+status 0 after 156 minutes at a peak of 29.0 GiB. Runs 39 and 40 signed off
+releases 1.5 and 1.4 alone from clean checkouts, and both ended with status 0.
+
 Release 1.6: the compact part
 -----------------------------
 

@@ -438,3 +438,29 @@ routing edge was short of its physical tracks.
      - 0
      - 8,478, 8,481, 8,720, 8,720 and 8,720 um2
      - Release run
+   * - 39
+     - c054fee
+     - release 1.5 alone from a clean checkout at 8 cores: 16 files of
+       releases 1.1, 1.3, 1.4 and 1.5 equal to their digests; ``SIGNOFF
+       PASS`` under ``blenheim_dpc_1200-reset_read``, record compared; every
+       project check passed; 75 minutes
+     - +24.1 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 8,720 um2
+     - Release run
+   * - 40
+     - c054fee
+     - release 1.4 alone from a clean checkout at 7 cores: 12 files of
+       releases 1.1, 1.3 and 1.4 equal to their digests; ``SIGNOFF PASS``
+       under ``blenheim_dpc_1200-block_id``, record compared; every project
+       check passed; 74 minutes
+     - +24.1 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 8,720 um2
+     - Release run

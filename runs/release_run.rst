@@ -178,3 +178,43 @@ with setup at SS of +29.4, +29.4, +24.1, +24.1 and +24.1 ps, hold at FF of
 spare cell of its own test, which then passes. Release 1.2's margins, the
 speed grade's, release 1.4's margins and timing and release 1.5's timing all
 read the extractions, and gave the figures of run 33.
+
+Runs 39 and 40, one release alone
+---------------------------------
+
+Runs 39 and 40 cloned commit c054fee, which adds the compact part's work but
+changes none of releases 1.1 to 1.5, into empty folders of their own and ran
+``make signoff SIGNOFF_FLAGS=--release`` with ``SIGNOFF_RELEASES=1.5
+NUM_CORES=8`` and ``SIGNOFF_RELEASES=1.4 NUM_CORES=7``, partly side by side.
+Each built only the chain that its release is built on and the releases that
+its checks compare with, and extracted those::
+
+    release run of releases 1.5: 9 of 9 jobs passed
+    cores 8: 1 slot(s) of 8 threads; memory limit 44.0 GiB
+    started 07:29:31, ended 08:45:03, wall time 75.5 min
+    peak memory of the whole run 18.2 GiB (resident, all jobs together)
+    PASS release_digests: 16 files of 1.1 1.3 1.4 1.5 under build match runs/release_digests.txt
+    SIGNOFF PASS blenheim_dpc_1200-reset_read: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    release run of releases 1.4: 8 of 8 jobs passed
+    cores 7: 1 slot(s) of 7 threads; memory limit 44.0 GiB
+    started 08:01:28, ended 09:15:04, wall time 73.6 min
+    peak memory of the whole run 14.1 GiB (resident, all jobs together)
+    PASS release_digests: 12 files of 1.1 1.3 1.4 under build match runs/release_digests.txt
+    SIGNOFF PASS blenheim_dpc_1200-block_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both sign-offs matched the record (25 of 25 items), and every project check of
+the release passed (32 and 28 ``PASS`` lines, the one ``FAIL`` line of run 39
+being the start check's own test). Both runs ended with status 0. Releases
+1.1 to 1.3 and 1.2 were not signed off alone.
+
+Open
+----
+
+The scheduler puts the extractions before the first sign-off, so release
+1.1's sign-off waited 18 minutes after its layout for the five extractions,
+and the checks ran after the last sign-off had started. Starting each
+sign-off as soon as its layout is built would shorten the run by about a
+quarter of an hour; the four-hour bound holds either way. The memory figures
+are sums of resident memory sampled every two seconds, so a peak shorter than
+that can be missed.
