@@ -699,7 +699,7 @@ ABSTRACT = os.environ.get("TRIAL_ABSTRACT", os.path.join(CASES, "abstract/blenhe
 
 def abstract_trial(abstract, work):
     environment = {name: value for name, value in os.environ.items() if not name.startswith("MAKE")}
-    result = subprocess.run(["make", "-s", "--no-print-directory", "abstract-trial", f"TRIAL_ABSTRACT={abstract}",
+    result = subprocess.run(["make", "-s", "--no-print-directory", "abstract-trial", "FINAL_INPUTS=", f"TRIAL_ABSTRACT={abstract}",
                              f"TRIAL_DIR={work}"], cwd=ROOT, capture_output=True, text=True, env=environment)
     lines = result.stdout.strip().splitlines()
     verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
