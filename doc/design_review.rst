@@ -392,37 +392,36 @@ compact part's layout and for a release run that includes it.
        that the floorplan prints. Open: both wait for the compact part's
        layout.
    * - R32
-     - Six sign-offs of about 42 minutes each with their checks, and about 25
-       minutes of builds, take nearly five hours in series. Two sign-offs
-       side by side at ``NUM_CORES=8`` still give 8 threads in all, and the
-       chains of releases are not independent: release 1.2's ECO and margins,
-       the 1.2 GHz part's frozen table and abstract comparison and the
-       compact part's pin comparison all read release 1.1's layout. One
-       sign-off took 8.4 GB, so three layouts at once could exceed the
-       machine's memory.
+     - Six sign-offs of about 42 minutes with their checks, and about 25
+       minutes of builds, take nearly five hours in series. Two sign-offs on
+       half the cores at ``NUM_CORES=8`` would still give 8 threads in all.
+       The chains are not independent, since release 1.2's ECO and margins,
+       the 1.2 GHz part's frozen table and abstract comparison all read
+       release 1.1's layout. Three layouts at once could pass the machine's
+       memory.
      - medium
-     - Release 1.1's layout is built first, then three chains side by side:
-       release 1.2; the 1.2 GHz part and its two metal revisions; the compact
-       part. The release run is started with 14 cores, so two sign-offs run
-       at 7 threads each. The peak memory of one sign-off and of one layout
-       stage is measured first and their sum kept under 47 GB. A release run
-       of every configuration must end within four hours, and its record
-       gives the wall time, the peak memory and what ran side by side.
-     - the release run's record; ``make check-digests`` after the builds that
-       ran side by side. Open: no release run includes the compact part yet.
+     - Release 1.1's layout comes first, and the chains built on it then run
+       side by side with the sign-offs. The release run is started with 14
+       cores, two sign-offs at 7 threads each. The peak memory of one sign-off
+       and of one layout stage is measured first, and what runs at once is
+       kept under the machine's memory. The run must end within four hours,
+       and its record gives the wall time, peak memory and what ran side by
+       side (plan section Releases from one commit).
+     - the record of the release run (*Release run* in the layout runs), and
+       the digests checked after the side-by-side builds
    * - R33
-     - A timing comparison that depends on another release's sign-off reruns
-       that sign-off, which empties its folder as it starts while the other
-       release's checks, or a run beside it, read its parasitics. A release
-       signed off alone would also repeat the other's 40 minutes and fail
-       with it.
+     - Making another release's sign-off a prerequisite of a timing
+       comparison reruns that sign-off, which empties its folder when it
+       starts, while the other release's checks or a run beside it read its
+       parasitics. A release signed off alone would also repeat the other's
+       sign-off and fail with it.
      - medium
-     - A check that compares two releases depends on a file target in a
-       folder of its own: an extraction of the other layout made for it, by
-       the project's scripts or by the sign-off's parasitics group with an
-       output folder of its own.
-     - ``make signoff SIGNOFF_RELEASES=1.5`` alone from a clean checkout,
-       ending with status 0. Open: waits for the release run.
+     - A comparing check depends on a file target in a folder of its own: the
+       other layout's parasitics, extracted for it by the sign-off command's
+       parasitics group into ``build/extract``.
+     - ``make signoff SIGNOFF_RELEASES=1.5`` and ``SIGNOFF_RELEASES=1.4``,
+       each alone from a clean checkout, ending with status 0 (*Release
+       run* in the layout runs)
    * - R34
      - Neither arrangement of the memories was checked against their sizes.
        A line buffer below its context memory makes a column of 117.6 um in a
