@@ -31,12 +31,19 @@ export MACRO_PLACEMENT_TCL = $(COMPACT_FLOW_DIR)macros.tcl
 # between a line buffer and its context memory in paired columns
 export LINE_BUFFER_CHANNEL = 7.02
 
+# rows too short for the supply grid
+export POST_TAPCELL_TCL = $(COMPACT_FLOW_DIR)tapcell_post.tcl
+
 # Supply grid: release 1.1's, whose rails, straps and via stacks count from the core's lower left corner as the
 # memories' pin edges do. Its M8 straps keep their 44-row pitch on the rails of their own net, and the straps
 # that reach the keep-out stop at its edge.
+export POST_PDN_TCL = $(COMPACT_FLOW_DIR)pdn_post.tcl
 
 # placement: spare cells after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/speed/place_post.tcl
+
+# routing: the blockages over the line buffers' pin edges go once the layout is routed
+export POST_DETAIL_ROUTE_TCL = $(COMPACT_FLOW_DIR)route_post.tcl
 
 # the memory clock gates stand where release 1.1 had the memories' leaf buffers
 export PRE_CTS_TCL = $(PROJECT_DIR)/speed/cts_pre.tcl

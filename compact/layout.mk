@@ -39,11 +39,13 @@ $(COMPACT_SETTINGS): FORCE
 .PRECIOUS: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum
 COMPACT_HOOKS_2_1_floorplan = compact/config.mk flow/config.mk compact/floorplan.tcl compact/footprint.tcl \
   flow/footprint.tcl compact/arrangement.tcl flow/scan_swap.tcl $(COMPACT_SETTINGS)
-COMPACT_HOOKS_2_2_floorplan_macro = compact/macros.tcl compact/arrangement.tcl compact/macro_rules.tcl
-COMPACT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
+COMPACT_HOOKS_2_2_floorplan_macro = compact/macros.tcl compact/arrangement.tcl compact/macro_rules.tcl compact/tapcell_post.tcl
+COMPACT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl compact/pdn_post.tcl
 COMPACT_HOOKS_3_3_place_gp = speed/place_post.tcl flow/place_post.tcl flow/scan_stitch.tcl speed/spares.tcl
 COMPACT_HOOKS_4_1_cts = speed/cts_pre.tcl speed/cts_post.tcl
+COMPACT_HOOKS_5_2_route = compact/route_post.tcl
 COMPACT_HOOKS_6_report = flow/final_pre.tcl
+COMPACT_STAGES = $(STAGES) 5_2_route
 
 $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum: FORCE
 	$(call content_stamp,$(COMPACT_HOOKS_$*))
@@ -55,7 +57,7 @@ $(COMPACT_RESULTS)/.hooks_%: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum | $(COMPAC
 	touch $@
 
 COMPACT_FLOW_INPUTS = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.sdc \
-  $(foreach stage,$(STAGES),$(COMPACT_RESULTS)/.hooks_$(stage))
+  $(foreach stage,$(COMPACT_STAGES),$(COMPACT_RESULTS)/.hooks_$(stage))
 
 # any target of the stock flow, e.g. make compact-flow-place
 .PHONY: compact-flow-%
@@ -129,12 +131,14 @@ $(COMPACT_ROUTED_DB): $(COMPACT_RESULTS)/3_place.odb compact/global_route.tcl
 	grep "GRT-0018\|GRT-0096\|GRT-0101" $(COMPACT_LOGS)/global_route.log
 
 # timing of a saved stage by class, setup at the slow corner and hold at the fast one, e.g.
-# make compact-stage-report STAGE=3_global_route
+# make compact-stage-report STAGE=3_global_route; from the tree on (4_1_cts, 5_1_grt) the clocks are propagated
+# and the port budgets count from the registers' mean arrival
 .PHONY: compact-stage-report
 compact-stage-report:
 	for corner in slow fast; do \
 	  DB=$(COMPACT_RESULTS)/$(STAGE).odb SDC=flow/flow.sdc FUNC_SDC=$(COMPACT_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
-	    PERIOD_CUT_PS=76 $(if $(filter 3_global_route,$(STAGE)),ROUTED=1) \
+	    PERIOD_CUT_PS=76 $(if $(filter 3_global_route 5_%,$(STAGE)),ROUTED=1) \
+	    $(if $(filter 4_% 5_%,$(STAGE)),CLOCK_TREE_BUILT=1) \
 	    $(call run_layout_script,compact/stage_report.tcl) > $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log 2>&1 \
 	    || { tail -5 $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log; exit 1; }; \
 	  grep "setup wns\|hold wns\|^cells\|^class\|^endpoint classes\|^hold classes\|^memory paths\|^  " \
@@ -150,3 +154,42 @@ compact-picture: flow/layout_picture.py compact-global-route
 	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_PLACED_DEF) --lef $(PICTURE_LEFS) \
 	  --image runs/compact_$(COMPACT_ARRANGEMENT).png --width 1000 \
 	  --congestion $(COMPACT_REPORTS)/global_route_congestion.rpt > $(COMPACT_DIR)/$(COMPACT_VARIANT)_picture.log
+
+# The part's layout to GDS. As for the other releases, the stock flow is called only when one of its inputs has
+# changed, since it merges the GDS again at every call.
+.PHONY: compact-final compact-views
+compact-final: $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) finish
+	$(MAKE) --no-print-directory $(COMPACT_DEF)
+
+COMPACT_LAYOUT_DONE = $(STAMPS)/layout_$(COMPACT_VARIANT).done
+$(COMPACT_LAYOUT_DONE): $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) finish
+	touch $@
+
+# the DEF keeps the routing obstructions that the final report drops
+COMPACT_DEF = $(BUILD)/$(COMPACT_VARIANT)_final.def
+$(COMPACT_DEF): $(COMPACT_RESULTS)/6_final.odb flow/write_def.tcl
+	DB=$(COMPACT_RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) \
+	  > $(COMPACT_LOGS)/write_def.log 2>&1
+
+# hand-off views with the 1.1 GHz part's constraints, and the spare cells' table
+COMPACT_VIEWS = $(COMPACT_DIR)/views
+COMPACT_VIEWS_DONE = $(STAMPS)/views_$(COMPACT_VARIANT).done
+
+$(STAMPS)/views_$(COMPACT_VARIANT).sum: FORCE | $(COMPACT_LAYOUT_DONE) $(COMPACT_DEF)
+	$(call content_stamp,$(call view_inputs,$(COMPACT_RESULTS),$(COMPACT_DEF)) speed/spares.py)
+
+$(COMPACT_VIEWS_DONE): $(STAMPS)/views_$(COMPACT_VARIANT).sum
+	$(call write_views,$(COMPACT_RESULTS),$(COMPACT_DEF),$(COMPACT_VIEWS),$(COMPACT_DIR)/views_logs)
+	python3 speed/spares.py --name spare_cells --def $(COMPACT_DEF) --table $(COMPACT_VIEWS)/$(DESIGN)_spares.txt
+	touch $@
+
+compact-views: $(COMPACT_VIEWS_DONE)
+
+# runs/compact.png, generated here from the part's final DEF with the spare cells marked
+.PHONY: compact-picture-final
+compact-picture-final: flow/layout_picture.py $(COMPACT_DEF)
+	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_DEF) --lef $(PICTURE_LEFS) --image runs/compact.png --width 1000 \
+	  --mark 'spare_*' --mark-label "spare cells" > $(COMPACT_DIR)/picture.log
+

@@ -38,6 +38,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The line buffers' M4 obstruction stops 0.1 um short of their pin edge. The router put vias to M5 over that
+# strip, and the M4 patches that they needed fell within spacing of the obstruction (70 faults at line buffer 0
+# in the first route), while the other memories' obstructions cover their pins and routed clean. M5 over the
+# strip is therefore blocked, so that every pin is entered from beside the memory.
+set pin_strip [expr {round(0.1 * $dbu)}]
+foreach name [dict get $roles line_buffer] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set strip_left [expr {[$box xMax] - $pin_strip}]
+  } else {
+    set strip_left [$box xMin]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $strip_left [$box yMin] \
+    [expr {$strip_left + $pin_strip}] [$box yMax]
+}
+
 set faults [compact_macro_faults]
 foreach fault $faults {
   puts "macro rule: $fault"

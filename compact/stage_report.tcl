@@ -15,6 +15,9 @@ if {$::env(CORNER) eq "slow"} {
   }
   read_db $::env(DB)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC)
   if {[info exists ::env(ROUTED)]} {
     estimate_parasitics -global_routing
