@@ -271,16 +271,20 @@ SIGNOFF_CHECKS_1.2 = $(ECO_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.3 = $(SPEED_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.4 = $(BLOCK_ID_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.5 = $(RESET_READ_FINAL_CHECKS)
+SIGNOFF_CONFIG_1.6 = $(COMPACT_NAME)
+SIGNOFF_CHECKS_1.6 = $(COMPACT_FINAL_CHECKS)
 
 # the release that each is built on, and the releases whose extracted parasitics its checks read
 RELEASE_PARENT_1.2 = 1.1
 RELEASE_PARENT_1.3 = 1.1
 RELEASE_PARENT_1.4 = 1.3
 RELEASE_PARENT_1.5 = 1.4
+RELEASE_PARENT_1.6 = 1.1
 RELEASE_EXTRACTS_1.2 = 1.1 1.2
 RELEASE_EXTRACTS_1.3 = 1.2 1.3
 RELEASE_EXTRACTS_1.4 = 1.3 1.4
 RELEASE_EXTRACTS_1.5 = 1.4 1.5
+RELEASE_EXTRACTS_1.6 =
 
 # what each release's sign-off reads: its synthesized netlist and design description, its final DEF and GDS, and
 # the DEF of the layout that its [frozen] table starts from (release 1.1's for releases 1.2 and 1.3, the parent's
@@ -290,11 +294,13 @@ RELEASE_BUILD_1.2 = release-build-1.1 eco-synth eco-views
 RELEASE_BUILD_1.3 = release-build-1.1 speed-synth speed-views
 RELEASE_BUILD_1.4 = release-build-1.3 block-id-synth block-id-views
 RELEASE_BUILD_1.5 = release-build-1.4 reset-read-synth reset-read-views
+RELEASE_BUILD_1.6 = release-build-1.1 compact-synth compact-views
 RELEASE_VIEWS_DONE_1.1 = $(VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.2 = $(ECO_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.3 = $(SPEED_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.4 = $(BLOCK_ID_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.5 = $(RESET_READ_VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.6 = $(COMPACT_VIEWS_DONE)
 
 # the extracted parasitics of a configuration at a corner: $(call extracted_spef,CONFIG,CORNER)
 EXTRACT = build/extract
@@ -355,7 +361,8 @@ release-signoff-$(1): release-build-$(1)
 release-checks-$(1): release-build-$(1) $(foreach release,$(RELEASE_EXTRACTS_$(1)),release-extract-$(release))
 	$$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_$(1))
 endef
-$(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
+# release 1.6, the compact part, has its targets before it joins the release run
+$(foreach release,$(sort $(RELEASES) 1.6),$(eval $(call release_targets,$(release))))
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb

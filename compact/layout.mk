@@ -100,10 +100,10 @@ compact-check-macros:
 	DB=$(MACRO_DB) $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) > $(COMPACT_LOGS)/check_macros.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
 
-# the pins against release 1.1's by edge and order, on the placed layout, since the pins do not move after the
-# floorplan
-.PHONY: compact-check-pins
-compact-check-pins: final $(BUILD)/final.def compact-flow-place
+# the pins of a placed arrangement against release 1.1's by edge and order, since the pins do not move after the
+# floorplan; compact-check-pins compares the part's final layout
+.PHONY: compact-check-pins-placed
+compact-check-pins-placed: final $(BUILD)/final.def compact-flow-place
 	DB=$(COMPACT_RESULTS)/3_place.odb DEF=$(COMPACT_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
 	  > $(COMPACT_LOGS)/write_placed_def.log 2>&1
 	python3 checks/pin_compare.py --name compact_pins $(BUILD)/final.def $(COMPACT_PLACED_DEF)
@@ -193,3 +193,77 @@ compact-picture-final: flow/layout_picture.py $(COMPACT_DEF)
 	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_DEF) --lef $(PICTURE_LEFS) --image runs/compact.png --width 1000 \
 	  --mark 'spare_*' --mark-label "spare cells" > $(COMPACT_DIR)/picture.log
 
+# the project's checks on the part's final layout, as on the speed grade's, with the memories counted in the
+# power ratios as in releases 1.2 to 1.5
+COMPACT_CHECKS_BUILD = build/checks_compact
+COMPACT_CHECK_VARS = FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v FINAL_DB=$(COMPACT_RESULTS)/6_final.odb \
+  FINAL_SPEF=$(COMPACT_RESULTS)/6_final.spef CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) VIEWS=$(COMPACT_VIEWS) \
+  SCAN_RECORD=$(COMPACT_LOGS)/3_3_place_gp.log FINAL_INPUTS=
+COMPACT_POWER_FLAGS = --memories counted --period-ns $(COMPACT_PERIOD_NS) --sdc $(COMPACT_FUNC_SDC) \
+  --idle-unclocked tracker.memory.memory/clk
+
+.PHONY: compact-check-layout compact-check-equiv compact-check-scan compact-check-xprop compact-check-power \
+  compact-views-power compact-check-vt compact-check-gating compact-check-spares compact-check-tracker-clear \
+  compact-clock-report compact-abstract-trial compact-check-pins compact-check-macros-final
+
+compact-check-layout:
+	python3 flow/check_layout.py $(COMPACT_DEF) --netlist $(COMPACT_NETLIST) --config $(COMPACT_FLOW_CONFIG)
+
+# equivalence with the compact RTL, guided by the stages of its synthesis
+compact-check-equiv:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_compact --netlist $(COMPACT_RESULTS)/6_final.v \
+	  --stages $(COMPACT_SYNTH_DIR)/stages --rtl $(COMPACT_RTL_FILES) --out $(COMPACT_CHECKS_BUILD)/equivalence_final
+
+compact-check-scan:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-scan-final
+
+compact-check-xprop:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-xprop-final
+
+compact-check-vt:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-vt
+
+compact-check-power:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) POWER_FLAGS="$(COMPACT_POWER_FLAGS)" check-power
+
+compact-views-power: compact-check-power
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) VIEWS_POWER_FROM= views-power
+
+compact-check-gating:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_compact \
+	  --netlist $(COMPACT_RESULTS)/6_final.v --memory-clocks 14
+
+compact-check-spares:
+	python3 speed/spares.py --name spare_cells --def $(COMPACT_DEF) --table $(COMPACT_CHECKS_BUILD)/spares.txt
+
+# the clear sweep on the compact RTL and on the final netlist
+compact-check-tracker-clear:
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) TRACKER_CLEAR_RTL="$(COMPACT_RTL_FILES)" \
+	  check-tracker-clear
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-tracker-clear-final
+
+compact-clock-report:
+	for mode in func shift; do \
+	  DB=$(COMPACT_RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(COMPACT_RESULTS)/6_final.spef MODE=$$mode \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,flow/clock_report.tcl) \
+	    > $(COMPACT_DIR)/clock_report_$$mode.log 2>&1 || exit 1; \
+	  sed -n '/^clock report/,$$p' $(COMPACT_DIR)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
+	done
+
+compact-abstract-trial:
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(COMPACT_VIEWS)/$(DESIGN).lef \
+	  TRIAL_DIR=$(COMPACT_DIR)/abstract_trial abstract-trial
+
+# the part's pins against release 1.1's by edge and order
+compact-check-pins:
+	python3 checks/pin_compare.py --name compact_pins $(BUILD)/final.def $(COMPACT_DEF)
+
+# the memories' rules on the final layout
+compact-check-macros-final:
+	$(MAKE) --no-print-directory MACRO_DB=$(COMPACT_RESULTS)/6_final.odb compact-check-macros
+
+COMPACT_FINAL_CHECKS = compact-check-layout compact-check-equiv compact-check-scan compact-check-xprop \
+  compact-check-power compact-views-power compact-check-vt compact-check-gating compact-check-spares \
+  compact-check-tracker-clear compact-clock-report compact-abstract-trial compact-check-pins \
+  check-capture-gap-compact compact-check-macros-final
+$(COMPACT_FINAL_CHECKS): release-build-1.6
