@@ -267,3 +267,16 @@ COMPACT_FINAL_CHECKS = compact-check-layout compact-check-equiv compact-check-sc
   compact-check-tracker-clear compact-clock-report compact-abstract-trial compact-check-pins \
   check-capture-gap-compact compact-check-macros-final
 $(COMPACT_FINAL_CHECKS): release-build-1.6
+
+# timing margins of the part's final layout by class, endpoint class and port group, with its clock insertion
+# delay, on its own sign-off parasitics, extracted into a folder of their own; the speed grade's sessions are made
+# directly, since its margins target waits for the speed grade's build
+COMPACT_MARGINS = build/compact_margins
+COMPACT_MARGIN_SESSIONS = $(foreach corner,SS TT FF,$(COMPACT_MARGINS)/func_$(corner).tsv)
+.PHONY: compact-margins
+compact-margins: release-build-1.6 $(call extract_done,$(COMPACT_NAME))
+	$(MAKE) --no-print-directory $(COMPACT_MARGIN_SESSIONS) SPEED_MARGINS=$(COMPACT_MARGINS) \
+	  SPEED_MARGINS_NETLIST=$(COMPACT_RESULTS)/6_final.v SPEED_MARGINS_FUNC_SDC=$(COMPACT_FUNC_SDC) \
+	  $(foreach corner,SS TT FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(COMPACT_NAME),$(corner))) \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(COMPACT_NAME))"
+	python3 speed/margins.py --top-rtl rtl/$(DESIGN).v --out $(COMPACT_MARGINS)/margins.rst $(COMPACT_MARGIN_SESSIONS)
