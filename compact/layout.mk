@@ -39,11 +39,13 @@ $(COMPACT_SETTINGS): FORCE
 .PRECIOUS: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum
 COMPACT_HOOKS_2_1_floorplan = compact/config.mk flow/config.mk compact/floorplan.tcl compact/footprint.tcl \
   flow/footprint.tcl compact/arrangement.tcl flow/scan_swap.tcl $(COMPACT_SETTINGS)
-COMPACT_HOOKS_2_2_floorplan_macro = compact/macros.tcl compact/arrangement.tcl compact/macro_rules.tcl
-COMPACT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
+COMPACT_HOOKS_2_2_floorplan_macro = compact/macros.tcl compact/arrangement.tcl compact/macro_rules.tcl compact/tapcell_post.tcl
+COMPACT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl compact/pdn_post.tcl
 COMPACT_HOOKS_3_3_place_gp = speed/place_post.tcl flow/place_post.tcl flow/scan_stitch.tcl speed/spares.tcl
 COMPACT_HOOKS_4_1_cts = speed/cts_pre.tcl speed/cts_post.tcl
+COMPACT_HOOKS_5_2_route = compact/route_post.tcl
 COMPACT_HOOKS_6_report = flow/final_pre.tcl
+COMPACT_STAGES = $(STAGES) 5_2_route
 
 $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum: FORCE
 	$(call content_stamp,$(COMPACT_HOOKS_$*))
@@ -55,7 +57,7 @@ $(COMPACT_RESULTS)/.hooks_%: $(STAMPS)/$(COMPACT_VARIANT)_hooks_%.sum | $(COMPAC
 	touch $@
 
 COMPACT_FLOW_INPUTS = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.sdc \
-  $(foreach stage,$(STAGES),$(COMPACT_RESULTS)/.hooks_$(stage))
+  $(foreach stage,$(COMPACT_STAGES),$(COMPACT_RESULTS)/.hooks_$(stage))
 
 # any target of the stock flow, e.g. make compact-flow-place
 .PHONY: compact-flow-%
@@ -98,10 +100,10 @@ compact-check-macros:
 	DB=$(MACRO_DB) $(COMPACT_RULE_VARS) $(call run_layout_script,compact/check_macros.tcl) > $(COMPACT_LOGS)/check_macros.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^macro rules" $(COMPACT_LOGS)/check_macros.log; [ $$status = 0 ]
 
-# the pins against release 1.1's by edge and order, on the placed layout, since the pins do not move after the
-# floorplan
-.PHONY: compact-check-pins
-compact-check-pins: final $(BUILD)/final.def compact-flow-place
+# the pins of a placed arrangement against release 1.1's by edge and order, since the pins do not move after the
+# floorplan; compact-check-pins compares the part's final layout
+.PHONY: compact-check-pins-placed
+compact-check-pins-placed: final $(BUILD)/final.def compact-flow-place
 	DB=$(COMPACT_RESULTS)/3_place.odb DEF=$(COMPACT_PLACED_DEF) $(call run_layout_script,flow/write_def.tcl) \
 	  > $(COMPACT_LOGS)/write_placed_def.log 2>&1
 	python3 checks/pin_compare.py --name compact_pins $(BUILD)/final.def $(COMPACT_PLACED_DEF)
@@ -129,12 +131,14 @@ $(COMPACT_ROUTED_DB): $(COMPACT_RESULTS)/3_place.odb compact/global_route.tcl
 	grep "GRT-0018\|GRT-0096\|GRT-0101" $(COMPACT_LOGS)/global_route.log
 
 # timing of a saved stage by class, setup at the slow corner and hold at the fast one, e.g.
-# make compact-stage-report STAGE=3_global_route
+# make compact-stage-report STAGE=3_global_route; from the tree on (4_1_cts, 5_1_grt) the clocks are propagated
+# and the port budgets count from the registers' mean arrival
 .PHONY: compact-stage-report
 compact-stage-report:
 	for corner in slow fast; do \
 	  DB=$(COMPACT_RESULTS)/$(STAGE).odb SDC=flow/flow.sdc FUNC_SDC=$(COMPACT_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
-	    PERIOD_CUT_PS=76 $(if $(filter 3_global_route,$(STAGE)),ROUTED=1) \
+	    PERIOD_CUT_PS=76 $(if $(filter 3_global_route 5_%,$(STAGE)),ROUTED=1) \
+	    $(if $(filter 4_% 5_%,$(STAGE)),CLOCK_TREE_BUILT=1) \
 	    $(call run_layout_script,compact/stage_report.tcl) > $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log 2>&1 \
 	    || { tail -5 $(COMPACT_LOGS)/report_$(STAGE)_$$corner.log; exit 1; }; \
 	  grep "setup wns\|hold wns\|^cells\|^class\|^endpoint classes\|^hold classes\|^memory paths\|^  " \
@@ -150,3 +154,129 @@ compact-picture: flow/layout_picture.py compact-global-route
 	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_PLACED_DEF) --lef $(PICTURE_LEFS) \
 	  --image runs/compact_$(COMPACT_ARRANGEMENT).png --width 1000 \
 	  --congestion $(COMPACT_REPORTS)/global_route_congestion.rpt > $(COMPACT_DIR)/$(COMPACT_VARIANT)_picture.log
+
+# The part's layout to GDS. As for the other releases, the stock flow is called only when one of its inputs has
+# changed, since it merges the GDS again at every call.
+.PHONY: compact-final compact-views
+compact-final: $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) finish
+	$(MAKE) --no-print-directory $(COMPACT_DEF)
+
+COMPACT_LAYOUT_DONE = $(STAMPS)/layout_$(COMPACT_VARIANT).done
+$(COMPACT_LAYOUT_DONE): $(COMPACT_FLOW_INPUTS)
+	$(COMPACT_FLOW) finish
+	touch $@
+
+# the DEF keeps the routing obstructions that the final report drops
+COMPACT_DEF = $(BUILD)/$(COMPACT_VARIANT)_final.def
+$(COMPACT_DEF): $(COMPACT_RESULTS)/6_final.odb flow/write_def.tcl
+	DB=$(COMPACT_RESULTS)/6_final.odb DEF=$@ $(call run_layout_script,flow/write_def.tcl) \
+	  > $(COMPACT_LOGS)/write_def.log 2>&1
+
+# hand-off views with the 1.1 GHz part's constraints, and the spare cells' table
+COMPACT_VIEWS = $(COMPACT_DIR)/views
+COMPACT_VIEWS_DONE = $(STAMPS)/views_$(COMPACT_VARIANT).done
+
+$(STAMPS)/views_$(COMPACT_VARIANT).sum: FORCE | $(COMPACT_LAYOUT_DONE) $(COMPACT_DEF)
+	$(call content_stamp,$(call view_inputs,$(COMPACT_RESULTS),$(COMPACT_DEF)) speed/spares.py)
+
+$(COMPACT_VIEWS_DONE): $(STAMPS)/views_$(COMPACT_VARIANT).sum
+	$(call write_views,$(COMPACT_RESULTS),$(COMPACT_DEF),$(COMPACT_VIEWS),$(COMPACT_DIR)/views_logs)
+	python3 speed/spares.py --name spare_cells --def $(COMPACT_DEF) --table $(COMPACT_VIEWS)/$(DESIGN)_spares.txt
+	touch $@
+
+compact-views: $(COMPACT_VIEWS_DONE)
+
+# runs/compact.png, generated here from the part's final DEF with the spare cells marked
+.PHONY: compact-picture-final
+compact-picture-final: flow/layout_picture.py $(COMPACT_DEF)
+	$(PYTHON_EXE) flow/layout_picture.py $(COMPACT_DEF) --lef $(PICTURE_LEFS) --image runs/compact.png --width 1000 \
+	  --mark 'spare_*' --mark-label "spare cells" > $(COMPACT_DIR)/picture.log
+
+# the project's checks on the part's final layout, as on the speed grade's, with the memories counted in the
+# power ratios as in releases 1.2 to 1.5
+COMPACT_CHECKS_BUILD = build/checks_compact
+COMPACT_CHECK_VARS = FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v FINAL_DB=$(COMPACT_RESULTS)/6_final.odb \
+  FINAL_SPEF=$(COMPACT_RESULTS)/6_final.spef CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) VIEWS=$(COMPACT_VIEWS) \
+  SCAN_RECORD=$(COMPACT_LOGS)/3_3_place_gp.log FINAL_INPUTS=
+COMPACT_POWER_FLAGS = --memories counted --period-ns $(COMPACT_PERIOD_NS) --sdc $(COMPACT_FUNC_SDC) \
+  --idle-unclocked tracker.memory.memory/clk
+
+.PHONY: compact-check-layout compact-check-equiv compact-check-scan compact-check-xprop compact-check-power \
+  compact-views-power compact-check-vt compact-check-gating compact-check-spares compact-check-tracker-clear \
+  compact-clock-report compact-abstract-trial compact-check-pins compact-check-macros-final
+
+compact-check-layout:
+	python3 flow/check_layout.py $(COMPACT_DEF) --netlist $(COMPACT_NETLIST) --config $(COMPACT_FLOW_CONFIG)
+
+# equivalence with the compact RTL, guided by the stages of its synthesis
+compact-check-equiv:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_compact --netlist $(COMPACT_RESULTS)/6_final.v \
+	  --stages $(COMPACT_SYNTH_DIR)/stages --rtl $(COMPACT_RTL_FILES) --out $(COMPACT_CHECKS_BUILD)/equivalence_final
+
+compact-check-scan:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-scan-final
+
+compact-check-xprop:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-xprop-final
+
+compact-check-vt:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-vt
+
+compact-check-power:
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) POWER_FLAGS="$(COMPACT_POWER_FLAGS)" check-power
+
+compact-views-power: compact-check-power
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) VIEWS_POWER_FROM= views-power
+
+compact-check-gating:
+	PYTHONDONTWRITEBYTECODE=1 python3 checks/clock_gating.py --name clock_gating_compact \
+	  --netlist $(COMPACT_RESULTS)/6_final.v --memory-clocks 14
+
+compact-check-spares:
+	python3 speed/spares.py --name spare_cells --def $(COMPACT_DEF) --table $(COMPACT_CHECKS_BUILD)/spares.txt
+
+# the clear sweep on the compact RTL and on the final netlist
+compact-check-tracker-clear:
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(COMPACT_CHECKS_BUILD) TRACKER_CLEAR_RTL="$(COMPACT_RTL_FILES)" \
+	  check-tracker-clear
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_VARS) check-tracker-clear-final
+
+compact-clock-report:
+	for mode in func shift; do \
+	  DB=$(COMPACT_RESULTS)/6_final.odb SDC=constraints/$$mode.sdc SPEF=$(COMPACT_RESULTS)/6_final.spef MODE=$$mode \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,flow/clock_report.tcl) \
+	    > $(COMPACT_DIR)/clock_report_$$mode.log 2>&1 || exit 1; \
+	  sed -n '/^clock report/,$$p' $(COMPACT_DIR)/clock_report_$$mode.log | grep -v '^\[\|^$$'; \
+	done
+
+compact-abstract-trial:
+	$(MAKE) --no-print-directory FINAL_INPUTS= TRIAL_ABSTRACT=$(COMPACT_VIEWS)/$(DESIGN).lef \
+	  TRIAL_DIR=$(COMPACT_DIR)/abstract_trial abstract-trial
+
+# the part's pins against release 1.1's by edge and order
+compact-check-pins:
+	python3 checks/pin_compare.py --name compact_pins $(BUILD)/final.def $(COMPACT_DEF)
+
+# the memories' rules on the final layout
+compact-check-macros-final:
+	$(MAKE) --no-print-directory MACRO_DB=$(COMPACT_RESULTS)/6_final.odb compact-check-macros
+
+COMPACT_FINAL_CHECKS = compact-check-layout compact-check-equiv compact-check-scan compact-check-xprop \
+  compact-check-power compact-views-power compact-check-vt compact-check-gating compact-check-spares \
+  compact-check-tracker-clear compact-clock-report compact-abstract-trial compact-check-pins \
+  check-capture-gap-compact compact-check-macros-final
+$(COMPACT_FINAL_CHECKS): release-build-1.6
+
+# timing margins of the part's final layout by class, endpoint class and port group, with its clock insertion
+# delay, on its own sign-off parasitics, extracted into a folder of their own; the speed grade's sessions are made
+# directly, since its margins target waits for the speed grade's build
+COMPACT_MARGINS = build/compact_margins
+COMPACT_MARGIN_SESSIONS = $(foreach corner,SS TT FF,$(COMPACT_MARGINS)/func_$(corner).tsv)
+.PHONY: compact-margins
+compact-margins: release-build-1.6 $(call extract_done,$(COMPACT_NAME))
+	$(MAKE) --no-print-directory $(COMPACT_MARGIN_SESSIONS) SPEED_MARGINS=$(COMPACT_MARGINS) \
+	  SPEED_MARGINS_NETLIST=$(COMPACT_RESULTS)/6_final.v SPEED_MARGINS_FUNC_SDC=$(COMPACT_FUNC_SDC) \
+	  $(foreach corner,SS TT FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(COMPACT_NAME),$(corner))) \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(COMPACT_NAME))"
+	python3 speed/margins.py --top-rtl rtl/$(DESIGN).v --out $(COMPACT_MARGINS)/margins.rst $(COMPACT_MARGIN_SESSIONS)
