@@ -236,10 +236,10 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 SIGNOFF_FLAGS ?=
 
 # Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
-# speed grade of release 1.3, and the metal changes of releases 1.4 and 1.5. A new release adds its own target at
-# the end, and make check-digests compares what is built with the committed digests.
+# speed grade of release 1.3, the metal changes of releases 1.4 and 1.5, and the compact part of release 1.6. A new
+# release adds its own target at the end, and make check-digests compares what is built with the committed digests.
 RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synth block-id-views reset-read-synth \
-  reset-read-views
+  reset-read-views compact-synth compact-views
 
 .PHONY: all
 .DEFAULT_GOAL := all
@@ -259,7 +259,7 @@ all: $(RELEASE_BUILDS)
 # the sign-offs side by side in slots of 7 threads (NUM_CORES=14 gives two), within SIGNOFF_MEMORY_LIMIT GiB, by
 # the peak memory measured for each kind of job (runs/release_run.rst). SIGNOFF_RELEASES="1.5" signs off release
 # 1.5 alone, with the releases that it is built on and compared with built and checked against their digests.
-RELEASES = 1.1 1.2 1.3 1.4 1.5
+RELEASES = 1.1 1.2 1.3 1.4 1.5 1.6
 SIGNOFF_RELEASES ?= $(RELEASES)
 SIGNOFF_CONFIG_1.1 = $(DESIGN)
 SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
@@ -361,8 +361,7 @@ release-signoff-$(1): release-build-$(1)
 release-checks-$(1): release-build-$(1) $(foreach release,$(RELEASE_EXTRACTS_$(1)),release-extract-$(release))
 	$$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_$(1))
 endef
-# release 1.6, the compact part, has its targets before it joins the release run
-$(foreach release,$(sort $(RELEASES) 1.6),$(eval $(call release_targets,$(release))))
+$(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
 
 # continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
