@@ -132,16 +132,18 @@ def plan(releases, order, selected):
     built.sort(key=order.index)
     extracted.sort(key=order.index)
     jobs = []
-    # builds first, since every other job waits for one; then extractions, sign-offs and checks in release order
+    # builds first, since every other job waits for one; then the sign-offs, the longest jobs, and only then the
+    # extractions, which no sign-off waits for, so that the first sign-off starts as soon as its layout is built;
+    # the checks last, each after its sign-off and the extractions that it reads, all in release order
     for name in built:
         parent = releases[name][0]
         jobs.append(Job(f"build {name}", "build", f"release-build-{name}", [f"build {parent}"] if parent else []))
     jobs.append(Job("digests", "digests", "check-digests", [f"build {name}" for name in built],
                     [f"DIGEST_RELEASES={' '.join(built)}"]))
-    for name in extracted:
-        jobs.append(Job(f"extract {name}", "extract", f"release-extract-{name}", [f"build {name}"]))
     for name in sorted(selected, key=order.index):
         jobs.append(Job(f"signoff {name}", "signoff", f"release-signoff-{name}", [f"build {name}"]))
+    for name in extracted:
+        jobs.append(Job(f"extract {name}", "extract", f"release-extract-{name}", [f"build {name}"]))
     for name in sorted(selected, key=order.index):
         after = [f"signoff {name}"] + [f"extract {other}" for other in releases[name][1]]
         jobs.append(Job(f"checks {name}", "checks", f"release-checks-{name}", after))

@@ -9,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SCRIPT = os.path.join(ROOT, "flow", "release_run.py")
 
 # the project's releases: name, the release built on, the releases whose extractions the checks read
-RELEASES = ["1.1::", "1.2:1.1:1.1,1.2", "1.3:1.1:1.2,1.3", "1.4:1.3:1.3,1.4", "1.5:1.4:1.4,1.5"]
+RELEASES = ["1.1::", "1.2:1.1:1.1,1.2", "1.3:1.1:1.2,1.3", "1.4:1.3:1.3,1.4", "1.5:1.4:1.4,1.5", "1.6:1.1:"]
 
 # a stand-in for make: it notes each target with its start and end, sleeps a little and fails on FAIL_TARGET
 FAKE_MAKE = """
@@ -70,18 +70,29 @@ def test_one_release_builds_its_chain_and_extracts_what_it_compares(tmp_path):
     assert most_at_once(events) == 1
     assert all("NUM_CORES=8" in line for line in events if line.startswith("start "))
     assert targets.index("release-checks-1.5") > targets.index("release-extract-1.4")
+    # the sign-off, which no extraction waits for, starts before the extractions
+    assert targets.index("release-signoff-1.5") < targets.index("release-extract-1.4")
+
+
+def test_compact_part_is_built_on_release_one_one_and_extracts_nothing(tmp_path):
+    outcome, events = release_run(tmp_path, "1.6", cores=8)
+    assert outcome.returncode == 0, outcome.stdout + outcome.stderr
+    targets = started(events)
+    assert [t for t in targets if t.startswith("release-build-")] == ["release-build-1.1", "release-build-1.6"]
+    assert not [t for t in targets if t.startswith("release-extract-")]
+    assert any("DIGEST_RELEASES=1.1 1.6" in line for line in events)
 
 
 def test_every_release_runs_two_at_once_at_seven_threads(tmp_path):
-    outcome, events = release_run(tmp_path, "1.1 1.2 1.3 1.4 1.5", cores=14)
+    outcome, events = release_run(tmp_path, "1.1 1.2 1.3 1.4 1.5 1.6", cores=14)
     assert outcome.returncode == 0, outcome.stdout + outcome.stderr
     assert most_at_once(events) == 2
     assert all("NUM_CORES=7" in line for line in events if line.startswith("start "))
     targets = started(events)
     assert targets[0] == "release-build-1.1"
-    assert len([t for t in targets if t.startswith("release-signoff-")]) == 5
+    assert len([t for t in targets if t.startswith("release-signoff-")]) == 6
     summary = (tmp_path / "out" / "summary.md").read_text()
-    assert "21 of 21 jobs passed" in summary and "wall time" in summary and "peak memory" in summary
+    assert "24 of 24 jobs passed" in summary and "wall time" in summary and "peak memory" in summary
 
 
 def test_memory_limit_keeps_jobs_apart(tmp_path):
