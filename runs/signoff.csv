@@ -114,3 +114,26 @@ blenheim_dpc_1200-reset_read,setup_slack_ns,0.024086
 blenheim_dpc_1200-reset_read,synth_cells,40599
 blenheim_dpc_1200-reset_read,timed_endpoints,52068
 blenheim_dpc_1200-reset_read,wire_length_um,402279
+blenheim_dpc_compact,bench_band_cycles,8501
+blenheim_dpc_compact,bench_idle_end_ns,17169
+blenheim_dpc_compact,bench_idle_start_ns,11716
+blenheim_dpc_compact,bench_pipeline_latency_cycles,11
+blenheim_dpc_compact,bench_quarter_end_ns,26622
+blenheim_dpc_compact,bench_quarter_start_ns,13578
+blenheim_dpc_compact,bench_stripe_start_cycles,785
+blenheim_dpc_compact,bench_swap_cycles,273
+blenheim_dpc_compact,bench_workload_end_ns,120734
+blenheim_dpc_compact,bench_workload_start_ns,28755
+blenheim_dpc_compact,cell_area_um2,8928.56
+blenheim_dpc_compact,core_area_um2,22192.4
+blenheim_dpc_compact,die_area_um2,23437.9
+blenheim_dpc_compact,excepted_endpoints,324
+blenheim_dpc_compact,exceptions,10
+blenheim_dpc_compact,hold_slack_ns,0.006556
+blenheim_dpc_compact,max_delays_ns,0.9
+blenheim_dpc_compact,period_ns,0.909
+blenheim_dpc_compact,power_mw,59.5651
+blenheim_dpc_compact,setup_slack_ns,0.035821
+blenheim_dpc_compact,synth_cells,40472
+blenheim_dpc_compact,timed_endpoints,52068
+blenheim_dpc_compact,wire_length_um,431601
