@@ -280,3 +280,32 @@ compact-margins: release-build-1.6 $(call extract_done,$(COMPACT_NAME))
 	  $(foreach corner,SS TT FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(COMPACT_NAME),$(corner))) \
 	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(COMPACT_NAME))"
 	python3 speed/margins.py --top-rtl rtl/$(DESIGN).v --out $(COMPACT_MARGINS)/margins.rst $(COMPACT_MARGIN_SESSIONS)
+
+# the part's margins by class beside release 1.2's (the 1.1 GHz part at the same period) and release 1.5's (the
+# 1.2 GHz part at 833 ps), setup at SS and hold at FF, each layout on its own sign-off parasitics, extracted into a
+# folder of its own; a record, not a release check, since it reads the extractions of three configurations
+COMPACT_BESIDE = build/compact_beside
+COMPACT_BESIDE_EXTRACTS = $(call extract_done,$(ECO_NAME)) $(call extract_done,$(RESET_READ_NAME)) \
+  $(call extract_done,$(COMPACT_NAME))
+compact_beside_sessions = $(foreach corner,SS FF,$(COMPACT_BESIDE)/$(1)/func_$(corner).tsv)
+.PHONY: compact-margins-beside
+compact-margins-beside: release-build-1.2 release-build-1.5 release-build-1.6 $(COMPACT_BESIDE_EXTRACTS)
+	$(MAKE) --no-print-directory $(call compact_beside_sessions,release_1_6) \
+	  SPEED_MARGINS=$(COMPACT_BESIDE)/release_1_6 SPEED_MARGINS_NETLIST=$(COMPACT_RESULTS)/6_final.v \
+	  SPEED_MARGINS_FUNC_SDC=$(COMPACT_FUNC_SDC) \
+	  $(foreach corner,SS FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(COMPACT_NAME),$(corner))) \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(COMPACT_NAME))"
+	$(MAKE) --no-print-directory $(call compact_beside_sessions,release_1_2) \
+	  SPEED_MARGINS=$(COMPACT_BESIDE)/release_1_2 SPEED_MARGINS_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SPEED_MARGINS_FUNC_SDC=$(FUNC_SDC) \
+	  $(foreach corner,SS FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(ECO_NAME),$(corner))) \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(ECO_NAME))"
+	$(MAKE) --no-print-directory $(call compact_beside_sessions,release_1_5) \
+	  SPEED_MARGINS=$(COMPACT_BESIDE)/release_1_5 SPEED_MARGINS_NETLIST=$(RESET_READ_RESULTS)/6_final.v \
+	  SPEED_MARGINS_FUNC_SDC=$(SPEED_FUNC_SDC) \
+	  $(foreach corner,SS FF,SPEED_MARGINS_SPEF_$(corner)=$(call extracted_spef,$(RESET_READ_NAME),$(corner))) \
+	  SPEED_MARGINS_EXTRACTS="$(call extract_done,$(RESET_READ_NAME))"
+	python3 speed/margins.py --top-rtl rtl/$(DESIGN).v --out $(COMPACT_BESIDE)/margins.rst \
+	  --label "release 1.6" $(call compact_beside_sessions,release_1_6) \
+	  --beside "release 1.2" $(call compact_beside_sessions,release_1_2) \
+	  --beside "release 1.5" $(call compact_beside_sessions,release_1_5)

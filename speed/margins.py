@@ -296,13 +296,43 @@ def latency_rows(layouts, corners):
     return rows
 
 
-def report(sessions, references, units, top, period_cut):
+def beside_rows(label, sessions, besides, units, slow, fast):
+    """The margins by class of this layout and of other layouts, a column pair each, matched by class."""
+    layouts = [(label, sessions)] + list(besides.items())
+    columns = [class_rows(layout, units, slow, fast) for _, layout in layouts]
+    def split(text):
+        # the crossing's class names its bound, which is the layout's own
+        found = re.fullmatch(r"(.*) \((.*)\)", text)
+        return (found.group(1), found.group(2)) if found else (text, None)
+
+    rows = []
+    for index, first in enumerate(columns[0]):
+        name_first, _ = split(first[0])
+        cells = [name_first, first[1]]
+        for (name, _), column in zip(layouts, columns):
+            if len(column) != len(columns[0]):
+                raise MarginError(f"{name}: its classes differ from those of {label}")
+            class_name, bound = split(column[index][0])
+            if (class_name, column[index][1]) != (name_first, first[1]):
+                raise MarginError(f"{name}: its classes differ from those of {label}")
+            cells += [column[index][2] + (f" ({bound})" if bound else ""), column[index][3]]
+        rows.append(cells)
+    return rows
+
+
+def report(sessions, references, units, top, period_cut, besides=None, label="this layout"):
     slow, fast = "SS", "FF"
     func_slow = need(sessions, "func", slow)
     parts = []
     parts.append("Margins by class\n----------------\n")
     parts.append(table(["class", "mode and corner", "worst slack", "path", "unit"],
                        class_rows(sessions, units, slow, fast)))
+    if besides:
+        parts.append("\nMargins by class beside other layouts\n-------------------------------------\n")
+        header = ["class", "mode and corner"]
+        for name in [label] + list(besides):
+            header += [f"{name}, worst slack", f"{name}, path"]
+        parts.append(table(header, beside_rows(label, sessions, besides, units, slow, fast)))
     parts.append("\nWorst slack of each session\n---------------------------\n")
     parts.append(table(["mode", "corner", "setup", "hold"], worst_rows(sessions)))
     parts.append(f"\nSetup by endpoint class\n-----------------------\n")
@@ -324,6 +354,9 @@ def main():
     parser.add_argument("--top-rtl", default="rtl/blenheim_dpc.v", help="top level RTL, for the unit names")
     parser.add_argument("--reference", nargs="+", action="append", default=[], metavar=("LABEL", "SESSION"),
                         help="another layout's func sessions, whose insertion delay is given beside")
+    parser.add_argument("--beside", nargs="+", action="append", default=[], metavar=("LABEL", "SESSION"),
+                        help="another layout's func sessions at SS and FF, whose margins by class are given beside")
+    parser.add_argument("--label", default="this layout", help="this layout's name in the table of --beside")
     parser.add_argument("--endpoint-classes", type=int, default=25)
     parser.add_argument("--period-cut", type=float, default=76, help="ps, for the count of endpoints close to it")
     parser.add_argument("--out", help="RST file, else standard output")
@@ -336,7 +369,13 @@ def main():
             if not paths:
                 raise MarginError(f"reference {label} names no session")
             references[label] = read_sessions(paths)
-        text = report(sessions, references, units, arguments.endpoint_classes, arguments.period_cut)
+        besides = {}
+        for label, *paths in arguments.beside:
+            if not paths:
+                raise MarginError(f"layout {label} names no session")
+            besides[label] = read_sessions(paths)
+        text = report(sessions, references, units, arguments.endpoint_classes, arguments.period_cut, besides,
+                      arguments.label)
     except MarginError as error:
         print(f"margins: {error}", file=sys.stderr)
         return 1
