@@ -81,7 +81,7 @@ south edge, and bays of 21 to 32 um stand below the line buffers. In split
 rows the context pairs face release 1.1's swap channels (17.544 um), each line
 buffer pair stands below a pair on the south edge facing the same channel, and
 3.6 um separate a line buffer from the context memory above it. Both keep
-release 1.1's pins in release 1.1's order (``make compact-check-pins``: 57
+release 1.1's pins in release 1.1's order (``make compact-check-pins-placed``: 57
 west, 153 east and 63 south, against release 1.1's final DEF). In split rows
 the south pins keep 2 um clear of the line buffers, with the core clock at
 the middle of the edge.

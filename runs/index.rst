@@ -7,7 +7,7 @@ kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
 every mode and corner), and otherwise the flow's own final report at the slow
 corner, marked (flow). Area is the standard-cell area, in a die of
 27,656 um2 from run 4 to run 34 and from run 38, and in the compact part's
-die of 23,438 um2 in runs 35 to 37. Global routing ended without overflow in every run from run 4
+die of 23,438 um2 in runs 35 to 37, 41 and 42. Global routing ended without overflow in every run from run 4
 to run 34. Runs 35 and 36 were routed globally before any clock tree, and
 their column gives the tracks over the router's adjusted capacity; no
 routing edge was short of its physical tracks.
@@ -464,3 +464,29 @@ routing edge was short of its physical tracks.
      - 0
      - 8,720 um2
      - Release run
+   * - 41
+     - dd00c69 (release 1.6)
+     - the compact part's development build at 8 threads, paired columns on
+       449 rows, to GDS and hand-off views; whole sign-off ``SIGNOFF PASS``
+       under ``blenheim_dpc_compact`` (28 passed), record written; every
+       project check of release 1.6 passed
+     - +35.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 8,929 um2
+     - Release 1.6, the compact part
+   * - 42
+     - dd00c69
+     - release 1.6 alone from a clean checkout at 14 cores: 8 files of
+       releases 1.1 and 1.6 equal to their digests; ``SIGNOFF PASS`` under
+       ``blenheim_dpc_compact``, record compared; every project check passed;
+       51 minutes, peak 14.8 GiB
+     - +35.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 8,929 um2
+     - Release 1.6, the compact part
