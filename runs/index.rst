@@ -6,9 +6,10 @@ were trial layouts of the two-lane RTL, whose figures beyond routing were not
 kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
 every mode and corner), and otherwise the flow's own final report at the slow
 corner, marked (flow). Area is the standard-cell area, in a die of
-27,656 um2 from run 4 to run 34 and from run 38, and in the compact part's
-die of 23,438 um2 in runs 35 to 37, 41 and 42. Global routing ended without overflow in every run from run 4
-to run 34. Runs 35 and 36 were routed globally before any clock tree, and
+27,656 um2 from run 4 to run 34 and from run 38 (releases 1.1 to 1.5 in run
+43), and in the compact part's die of 23,438 um2 in runs 35 to 37, 41 and 42
+(release 1.6 in run 43). Global routing ended without overflow in every run
+from run 4 to run 34. Runs 35 and 36 were routed globally before any clock tree, and
 their column gives the tracks over the router's adjusted capacity; no
 routing edge was short of its physical tracks.
 
@@ -489,4 +490,17 @@ routing edge was short of its physical tracks.
      - 0
      - 0
      - 8,929 um2
+     - Release 1.6, the compact part
+   * - 43
+     - 7ac5972 (release 1.6)
+     - release run of all six configurations from a clean checkout, two
+       sign-offs at a time at 7 threads: all 24 files equal to their digests;
+       ``SIGNOFF PASS`` under every configuration, record compared; every
+       project check passed; 154 minutes, peak 28.2 GiB
+     - +29.4, +29.4, +24.1, +24.1, +24.1 and +35.8 ps (releases 1.1 to 1.6)
+     - 0
+     - +8.5, +6.8, +8.2, +8.1, +8.1 and +6.6 ps
+     - 0
+     - 0
+     - 8,478, 8,481, 8,720, 8,720, 8,720 and 8,929 um2
      - Release 1.6, the compact part

@@ -83,7 +83,10 @@ count, so 14 cores give two slots of 7 threads and 8 cores one slot of 8. The
 layout stages keep their 8 threads whatever runs beside them, so every
 database is the same as in a run one job at a time, and the digests show it.
 Builds come first, since every other job waits for one, then the digest
-check, the extractions, the sign-offs and the checks, each in release order.
+check, the sign-offs, the extractions and the checks, each in release order.
+Until commit fef006f the extractions came before the sign-offs, and in run 38
+release 1.1's sign-off waited 18 minutes behind them; no sign-off reads an
+extraction.
 A job whose predecessor failed is not started, and the run then ends with
 status 1. The tests of the project's checks run the scheduler with a stand-in
 for make, and show one release's chain and extractions planned alone, two
@@ -208,13 +211,21 @@ the release passed (32 and 28 ``PASS`` lines, the one ``FAIL`` line of run 39
 being the start check's own test). Both runs ended with status 0. Releases
 1.1 to 1.3 and 1.2 were not signed off alone.
 
+Run 43, release 1.6
+-------------------
+
+Run 43 cloned commit 7ac5972 into an empty folder and ran ``make signoff
+NUM_CORES=14 SIGNOFF_FLAGS=--release`` for all six configurations. It ended
+with status 0 after 154 minutes (24 of 24 jobs, peak 28.2 GiB), with all 24
+digests equal, ``SIGNOFF PASS`` under every configuration with the record
+compared and every project check passing. Release 1.1's sign-off started 15
+minutes after the start, beside the builds, where run 38's started after 25;
+the sixth sign-off cost about 28 minutes of one slot, and the run ended two
+minutes sooner than run 38's five. Its figures and job table are in
+*Release 1.6, the compact part* in the layout runs.
+
 Open
 ----
 
-The scheduler puts the extractions before the first sign-off, so release
-1.1's sign-off waited 18 minutes after its layout for the five extractions,
-and the checks ran after the last sign-off had started. Starting each
-sign-off as soon as its layout is built would shorten the run by about a
-quarter of an hour; the four-hour bound holds either way. The memory figures
-are sums of resident memory sampled every two seconds, so a peak shorter than
-that can be missed.
+The memory figures are sums of resident memory sampled every two seconds, so a
+peak shorter than that can be missed.
