@@ -28,9 +28,10 @@ project check that R18 to R22 name on the speed grade's layout, and all
 passed. R24 is covered by runs 28 and 29 and the start check's tests, and
 R25's count by kind by run 29. Release 1.4's release run (run 30) ran every
 sign-off group and project check that R23 to R25 name on the metal change's
-layout, and all passed. Of R31 to R35 only the swap figure of R35 is covered
-so far, by the bench on the compact part's RTL; the rest waits for the
-compact part's layout and for a release run that includes it.
+layout, and all passed. R31, R34 and R35 are covered by the compact part's
+floorplan runs (runs 35 to 37) and its sign-off (runs 41 and 42), R32 by the
+release run of all six configurations (run 43), and R33 by the releases
+signed off alone from clean checkouts (runs 39, 40 and 42).
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +390,12 @@ compact part's layout and for a release run that includes it.
        route shows room (plan section Release 1.6, Floorplan).
      - the ``die_area_um2`` goal of the compact part's locked limits and the
        ``size`` check under ``blenheim_dpc_compact``; the die and utilization
-       that the floorplan prints. Open: both wait for the compact part's
-       layout.
+       that the floorplan prints: 187.488 x 125.010 um, 23,437.9 um2, 449
+       rows, 65.0% at the floorplan (runs 35 and 36, *The compact part's
+       floorplan* in the layout runs, section Die and core), and ``SIGNOFF
+       PASS`` with the die at 23,438 um2 in runs 41 and 42 (*Release 1.6, the
+       compact part*). The 441-row step was tried in run 37 and stopped at
+       the macro placement (same record, section The 441-row step).
    * - R32
      - Six sign-offs of about 42 minutes with their checks, and about 25
        minutes of builds, take nearly five hours in series. Two sign-offs on
@@ -410,7 +415,9 @@ compact part's layout and for a release run that includes it.
      - the record of the release run (*Release run* in the layout runs), and
        the digests checked after the side-by-side builds: run 38 ended with
        status 0 in 156 minutes, two sign-offs at a time, peak 29.0 GiB, all
-       20 digests equal. Open: no release run includes the compact part yet.
+       20 digests equal; run 43 signed off all six configurations, the
+       compact part's among them (*Release 1.6, the compact part* in the
+       layout runs).
    * - R33
      - Making another release's sign-off a prerequisite of a timing
        comparison reruns that sign-off, which empties its folder when it
@@ -423,7 +430,8 @@ compact part's layout and for a release run that includes it.
        parasitics group into ``build/extract``.
      - ``make signoff SIGNOFF_RELEASES=1.5`` and ``SIGNOFF_RELEASES=1.4``,
        each alone from a clean checkout, ending with status 0: runs 39 and
-       40 (*Release run* in the layout runs)
+       40 (*Release run* in the layout runs); ``SIGNOFF_RELEASES=1.6``, which
+       compares nothing, alone in run 42 (*Release 1.6, the compact part*)
    * - R34
      - Neither arrangement of the memories was checked against their sizes.
        A line buffer below its context memory makes a column of 117.6 um in a
@@ -441,8 +449,11 @@ compact part's layout and for a release run that includes it.
        positions (plan section Release 1.6, Floorplan).
      - the comparison of both arrangements at global placement and global
        route, with congestion maps, worst paths by class, wire length and
-       pictures; the macro gap check. Open: both wait for the compact part's
-       floorplan.
+       pictures, and the choice of paired columns with its reason: runs 35
+       and 36 (*The compact part's floorplan* in the layout runs, sections
+       Results and Cause and choice); the macro gap check on the new
+       positions, in the memory rules check of release 1.6's project checks
+       (runs 41 and 42).
    * - R35
      - The plan let the context memories move away from their line buffers
        because the swap has 47 cycles of margin, but each transfer is a
@@ -457,9 +468,11 @@ compact part's layout and for a release run that includes it.
        takes one of the 47 spare cycles. The margin is stated as release
        1.3's layout timed at 909 ps and read again at the first placement.
      - the swap figure on the compact RTL (``swap_cycles`` 273, bound 320, in
-       the bench under ``blenheim_dpc_compact``), covered now; the timing of
-       the swap paths by class at placement and at sign-off, which waits for
-       the compact part's layout.
+       the bench under ``blenheim_dpc_compact``); the timing of the swap
+       paths by class at placement and global route (runs 35 and 36) and at
+       sign-off (run 41: +128 ps into a memory and +124 ps out of one, so no
+       register stage was added; *Margins of the compact part by class* in
+       the layout runs).
    * - D1
      - Known defects in the two raw rows below the centre enter the demosaic
        uncorrected. A green pixel stuck at 4095 in a flat field of 1000 gives

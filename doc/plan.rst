@@ -2446,9 +2446,20 @@ project's own check compares the compact part's pins with release 1.1's by
 edge and order.
 
 The compact part is signed off under ``blenheim_dpc_compact`` once every group
-passes with the record compared. So far only the design and bench groups have
-run, on the RTL (*Verification*, section Runs of the compact part), and the
-layout's groups wait for the layout.
+passes with the record compared. The layout kept paired columns on 449 rows
+(*The compact part's floorplan* in the layout runs). Its development build
+(run 41) gave ``SIGNOFF PASS`` with setup +35.8 ps at SS and hold +6.6 ps at
+FF, a workload power of 59.6 mW against the goal of 62, 35.9 mW in the
+memories against 37.5, a static drop of 0.80% and a die of 23,438 um2, and
+every project check passed; run 42 signed it off alone from a clean checkout
+with the record compared. The worst setup path is the statistics unit's
+conditional sum, as in release 1.1, and the swap paths keep +128 ps into a
+memory and +124 ps out of one, so none took a register stage. Run 43, the
+release run of all six configurations from one clean checkout of 7ac5972,
+rebuilt every release equal to its digests, signed off every configuration
+with the record compared and passed every project check in 154 minutes
+(*Release 1.6, the compact part* in the layout runs, which also gives the
+margins by class beside releases 1.2 and 1.5).
 
 Test
 ----
