@@ -685,6 +685,42 @@ The second line is the start check inside its test. The timing report of
 the same run is in *Read across a core reset ECO* of the layout runs and in
 *BLENHEIM-DPC specification*, section Release 1.5.
 
+The compact part's checks
+-------------------------
+
+The targets ``compact-check-*`` (``compact/layout.mk``) run the speed grade's
+checks on the compact part's final layout, with the memories counted in the
+power ratios: ``compact-check-layout`` (against the part's own die, core and
+utilization of 65%), ``compact-check-equiv``, ``compact-check-scan``,
+``compact-check-xprop``, ``compact-check-power``, ``compact-check-vt``,
+``compact-check-gating``, ``compact-check-spares``,
+``compact-check-tracker-clear``, ``compact-clock-report`` and
+``compact-abstract-trial``. Their work files go to ``build/checks_compact/``
+and ``build/compact/``. Two checks are the part's own.
+
+``make compact-check-pins`` compares the signal pins of the part's final DEF
+with release 1.1's by edge and by order along each edge
+(``checks/pin_compare.py``). It fails when a pin is missing or extra, lies on
+another edge or breaks the order, and leaves positions and pitch free, since
+the die is smaller. Its test passes a smaller die with the same edges and
+order, and sees the check fail on a swapped order, a pin on another edge, a
+missing pin and a missing layout.
+
+``make compact-check-macros`` holds the memories of a floorplan to release
+1.1's rules (``compact/check_macros.tcl``): a legal orientation, inside the
+core and clear of the keep-out, flush with a core edge, on no other memory, at
+least 5 um free before the pin edge, and the pin edge midway between two M9
+straps on the M5 track phase of its side. ``compact-check-macros-final`` runs
+it on the final database, and ``compact-test-macro-rules`` moves one memory at
+a time in copies of the floorplan (a narrower channel, off the grid, off the
+core edge, into the keep-out) and passes only if the check fails on each.
+
+The result lines of run 43 for the compact part were::
+
+    PASS compact_pins: 273 signal pins against 273, die 187.488 x 125.010 um against 203.634 x 135.810 um, every pin on its reference edge in the reference order
+    macro rules: 0 faults
+    PASS spare_cells: 612 spares in 51 clusters, 1.09% of 55952 placed standard cells
+
 Capture gap across a core reset
 -------------------------------
 

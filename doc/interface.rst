@@ -21,7 +21,7 @@ Ports
      - 1
      - \-
      - south
-     - core clock, 1.1 GHz
+     - core clock, 1.1 GHz (1.2 GHz in the 1.2 GHz part)
    * - ``rst_n``
      - in
      - 1

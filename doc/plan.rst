@@ -498,8 +498,8 @@ M4 supply bars. Signals are routed on M2 to M7.
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The placement below is that of run 15 (commit 17ac022), which the layout
-picture of the README shows. ``make picture`` gives every standard cell the unit in its
+The placement below is that of run 15 (commit 17ac022), which release 1.1's
+layout picture (``runs/layout.png``) shows. ``make picture`` gives every standard cell the unit in its
 name, and a gate without one the unit of the registers, memories or ports
 that it feeds, and prints the table. The memory columns reach from 16.3 um
 above the core's lower edge to its top, so they divide the core into five
