@@ -1,5 +1,5 @@
 #!/bin/bash
-# check_simulate.sh [--netlist] [--activity FILE SCOPE FROM_PS TO_PS] FILELIST TOP LOG [PLUSARG...]
+# check_simulate.sh [--netlist] [--activity FILE SCOPE FROM_PS TO_PS] [--also-top MODULE] FILELIST TOP LOG [PLUSARG...]
 set -u
 
 options=()
@@ -17,6 +17,11 @@ while [ $# -gt 0 ]; do
       options+=(--status "$status_file" --status-ended)
       shift 5
       ;;
+    --also-top)
+      # a probe module beside the bench, e.g. one that dumps chosen nets
+      options+=(--top "$2")
+      shift 2
+      ;;
     *)
       break
       ;;
@@ -24,7 +29,7 @@ while [ $# -gt 0 ]; do
 done
 
 if [ $# -lt 3 ]; then
-  echo "usage: check_simulate.sh [--netlist] [--activity FILE SCOPE FROM_PS TO_PS] FILELIST TOP LOG [PLUSARG...]" >&2
+  echo "usage: check_simulate.sh [--netlist] [--activity FILE SCOPE FROM_PS TO_PS] [--also-top MODULE] FILELIST TOP LOG [PLUSARG...]" >&2
   exit 2
 fi
 file_list=$1
