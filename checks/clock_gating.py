@@ -31,6 +31,25 @@ UNITS = {
 }
 
 
+def clock_drivers(cells):
+    """Return the drivers of clock tree nets as {net: (gates, input net)} and {net: (instance, master, pins)},
+    and the instance and master that drive every net."""
+    drivers = {}
+    sources = {}
+    outputs = {}
+    for instance, (master, pins) in cells.items():
+        if GATE.match(master) and "GCLK" in pins and "CLK" in pins:
+            drivers[pins["GCLK"]] = (1, pins["CLK"])
+            sources[pins["GCLK"]] = (instance, master, pins)
+        elif (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = (0, pins["A"])
+            sources[pins["Y"]] = (instance, master, pins)
+        for pin in OUTPUTS:
+            if pins.get(pin):
+                outputs[pins[pin]] = (instance, master)
+    return drivers, sources, outputs
+
+
 def clock_source(net, inputs, drivers, aliases):
     """Return (clock gates passed, clock port or None, last net) on the way back from a clock pin."""
     gates = 0
@@ -57,8 +76,8 @@ def group_of(register):
     return re.sub(r"\[\d+\]|\$_\w+$", "", register)
 
 
-def memory_gate(net, aliases, sources):
-    """Return (clock gate or None, last net) on the way back from a memory clock pin through buffers and inverters."""
+def nearest_gate(net, aliases, sources):
+    """Return (clock gate or None, last net) on the way back from a clock pin through buffers and inverters."""
     seen = set()
     while net and net not in seen:
         seen.add(net)
@@ -118,20 +137,7 @@ def main():
     except (OSError, ValueError, IndexError, Unparsed) as error:
         fail(args.name, f"not run, {args.netlist}: {error}", limit)
 
-    # drivers of clock tree nets
-    drivers = {}
-    sources = {}
-    outputs = {}
-    for instance, (master, pins) in cells.items():
-        if GATE.match(master) and "GCLK" in pins and "CLK" in pins:
-            drivers[pins["GCLK"]] = (1, pins["CLK"])
-            sources[pins["GCLK"]] = (instance, master, pins)
-        elif (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins and "A" in pins:
-            drivers[pins["Y"]] = (0, pins["A"])
-            sources[pins["Y"]] = (instance, master, pins)
-        for pin in OUTPUTS:
-            if pins.get(pin):
-                outputs[pins[pin]] = (instance, master)
+    drivers, sources, outputs = clock_drivers(cells)
 
     counts = {}
     ungated = {}
@@ -173,7 +179,7 @@ def main():
     ungated_pins = []
     faults = []
     for memory, clock, net, _ in memory_pins:
-        gate, last = memory_gate(net, aliases, sources)
+        gate, last = nearest_gate(net, aliases, sources)
         if gate is None:
             _, port, _ = clock_source(net, inputs, drivers, aliases)
             source = f"clock {port}" if port else f"reaches {last or 'nothing'}, no clock port"
