@@ -309,3 +309,29 @@ compact-margins-beside: release-build-1.2 release-build-1.5 release-build-1.6 $(
 	  --label "release 1.6" $(call compact_beside_sessions,release_1_6) \
 	  --beside "release 1.2" $(call compact_beside_sessions,release_1_2) \
 	  --beside "release 1.5" $(call compact_beside_sessions,release_1_5)
+
+# Power of the part's final layout by unit and by clock gate, for the power check's three runs at SS and TT, from
+# a session that repeats the check's own, with the rows held to the check's totals; each gate's changes by cycle
+# come from a dump of its registers' outputs over the check's window. BREAKDOWN_FROM=folder reads the layout, RTL
+# and power check of another build folder, laid out as build/ is, and makes and writes nothing there.
+BREAKDOWN_FROM ?=
+COMPACT_BREAKDOWN = $(COMPACT_DIR)/power_breakdown
+breakdown_input = $(if $(BREAKDOWN_FROM),$(patsubst build/%,$(BREAKDOWN_FROM)/%,$(1)),$(1))
+COMPACT_POWER_REPORT = $(COMPACT_CHECKS_BUILD)/power/typical/quarter.power
+
+.PHONY: compact-power-breakdown compact-power-activity
+compact-power-breakdown: $(if $(BREAKDOWN_FROM),,compact-power-activity)
+	$(CHECK_TOOLS) CHECK_THREADS=$(NUM_CORES) python3 checks/power_breakdown.py --name power_breakdown_compact \
+	  --netlist $(call breakdown_input,$(COMPACT_RESULTS)/6_final.v) \
+	  --db $(call breakdown_input,$(COMPACT_RESULTS)/6_final.odb) \
+	  --spef $(call breakdown_input,$(COMPACT_RESULTS)/6_final.spef) --sdc $(COMPACT_FUNC_SDC) \
+	  --def $(call breakdown_input,$(COMPACT_DEF)) --lef $(PICTURE_LEFS) --rtl $(call breakdown_input,$(COMPACT_RTL)) \
+	  --activity $(call breakdown_input,$(COMPACT_CHECKS_BUILD)/power) --period-ns $(COMPACT_PERIOD_NS) \
+	  --threads $(NUM_CORES) --out $(COMPACT_BREAKDOWN)
+
+# the power check's activity and reports, made by the check when they are missing or older than the layout
+compact-power-activity: release-build-1.6
+	$(MAKE) --no-print-directory $(COMPACT_POWER_REPORT)
+
+$(COMPACT_POWER_REPORT): $(addprefix $(COMPACT_RESULTS)/6_final.,odb v spef)
+	$(MAKE) --no-print-directory compact-check-power
