@@ -525,6 +525,10 @@ def gate_tables(gates, activity, cycles, power, period_ps):
         any_cycles = sum(row["any"] * row["registers"] for row in rows.values())
         lines.append(f"register-cycles in clocked cycles with any change of their gate: {any_cycles} "
                      f"({any_cycles / max(totals[1], 1):.1%} of those clocked)")
+        lines.append("clock power in cycles without a change, all gates (estimates): " + "; ".join(
+            f"{kind} {sum(row['saving']['slow'][kind] for row in rows.values()):.3f} mW at SS, "
+            f"{sum(row['saving']['typical'][kind] for row in rows.values()):.3f} mW at TT"
+            for kind in ("register", "quiet", "gate")))
         lines.append(f"clock pin energy of an unchanging register: "
                      + ", ".join(f"{corner} {energy * 1e15:.2f} fJ" for corner, energy in pin_energy.items()))
         lines.append("")
