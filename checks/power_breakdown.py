@@ -590,6 +590,8 @@ def clock_tables(power, gates, rows):
         below.update(buffers)
         lines.append(f"{unit or '-':<14}{len(by_unit[unit]):>6}{len(buffers):>7}" + "".join(
             f"{total(corner, run, buffers):>13.3f}" for corner, run in columns))
+    lines.append(f"{'all gates':<14}{len(gates):>6}{len(below):>7}" + "".join(
+        f"{total(corner, run, below):>13.3f}" for corner, run in columns))
     above = [name for name, row in rows.items() if row == CLOCK_TREE and name not in below]
     lines.append(f"{'above a gate':<14}{'':>6}{len(above):>7}" + "".join(
         f"{total(corner, run, above):>13.3f}" for corner, run in columns))
