@@ -25,7 +25,11 @@ the check's window, and then reports the power of each of the 106,951
 instances. The target fails when the rows of a run and corner differ from the
 check's total by more than 1%. Its test is seen to fail on a report with the
 memory left out and on a check report with 0.2 mW more memory power
-(``tests/checks/test_power_breakdown.py``, run by ``make test-checks``).
+(``tests/checks/test_power_breakdown.py``, run by ``make test-checks``), and on
+a copy of this run's reports with the tracker memory taken out of the TT
+workload report the script fails with::
+
+    FAIL power_breakdown_compact: the rows do not add up to the power check's total: typical workload 43.573 mW against the check's 45.184 mW (rows within 1% of the power check's total at every corner and run)
 
 A cell's unit is the one of the layout picture (``flow/layout_picture.py``,
 whose rule the script imports): the RTL instance in its name, or else the
