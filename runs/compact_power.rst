@@ -596,20 +596,20 @@ without the new gates' own power.
      - 0.043 / 0.053
      - 0.000 / 0.000
      - 0.000 / 0.000
-     - Open in 97% of the cycles; its own registers change in 3.9% of them.
+     - Open in 97% of the cycles, and its own registers change in 3.9% of them.
    * - ``buffers.unit_gate``
      - 7
      - 0.043 / 0.053
      - 0.000 / 0.000
      - 0.011 / 0.014
-     - Open in 99.5% of the cycles; its own registers change in 3.1% of
+     - Open in 99.5% of the cycles, and its own registers change in 3.1% of
        them.
    * - ``tracker.unit_gate``
      - 43
      - 0.041 / 0.050
      - 0.000 / 0.000
      - 0.000 / 0.000
-     - Open in 98% of the cycles; its own registers change in 70% of them.
+     - Open in 98% of the cycles, and its own registers change in 70% of them.
    * - all 327 gates
      - 12,296
      - 0.705 / 0.858
