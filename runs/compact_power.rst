@@ -15,6 +15,13 @@ reports, activity and counts, in about 5 minutes::
 
     PASS power_breakdown_compact: slow workload 41.32 mW, idle 2.67 mW, quarter 13.47 mW; typical workload 45.18 mW, idle 2.17 mW, quarter 14.32 mW, within 0.000% of the power check's totals; 327 clock gates, 12296 registers behind them
 
+The same target ran from a clean build as well. Run 44, a plain ``make`` of
+commit 12fe061 from a clean checkout, rebuilt all 24 released files equal to
+their digests, and ``make compact-power-breakdown NUM_CORES=4`` at commit
+edcf0b4 on that build ran the power check for its activity and then the
+breakdown, in 9.3 minutes. Its gate, unit, row and cycle tables are byte for
+byte those written from run 43's build.
+
 Method
 ------
 

@@ -6,9 +6,9 @@ were trial layouts of the two-lane RTL, whose figures beyond routing were not
 kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
 every mode and corner), and otherwise the flow's own final report at the slow
 corner, marked (flow). Area is the standard-cell area, in a die of
-27,656 um2 from run 4 to run 34 and from run 38 (releases 1.1 to 1.5 in run
-43), and in the compact part's die of 23,438 um2 in runs 35 to 37, 41 and 42
-(release 1.6 in run 43). Global routing ended without overflow in every run
+27,656 um2 from run 4 to run 34 and from run 38 (releases 1.1 to 1.5 in runs
+43 and 44), and in the compact part's die of 23,438 um2 in runs 35 to 37, 41 and 42
+(release 1.6 in runs 43 and 44). Global routing ended without overflow in every run
 from run 4 to run 34. Runs 35 and 36 were routed globally before any clock tree, and
 their column gives the tracks over the router's adjusted capacity; no
 routing edge was short of its physical tracks.
@@ -504,3 +504,17 @@ routing edge was short of its physical tracks.
      - 0
      - 8,478, 8,481, 8,720, 8,720, 8,720 and 8,929 um2
      - Release 1.6, the compact part
+   * - 44
+     - 12fe061
+     - a plain ``make`` from a clean checkout at ``NUM_CORES=4``, the layout
+       on its pinned 8: all 24 files of releases 1.1 to 1.6 equal to their
+       digests (``make check-digests``), 26 minutes; ``make
+       compact-power-breakdown`` at edcf0b4 on this build made the power
+       check's activity and wrote the tables of run 43's layout byte for byte
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not signed off
+     - as run 43
+     - Power of the compact part by unit and by clock gate
