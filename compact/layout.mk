@@ -266,7 +266,9 @@ COMPACT_FINAL_CHECKS = compact-check-layout compact-check-equiv compact-check-sc
   compact-check-power compact-views-power compact-check-vt compact-check-gating compact-check-spares \
   compact-check-tracker-clear compact-clock-report compact-abstract-trial compact-check-pins \
   check-capture-gap-compact compact-check-macros-final
-$(COMPACT_FINAL_CHECKS): release-build-1.6
+
+# The capture gap check reads only the compact RTL, so it is left out here and CI's compact step builds no layout.
+$(filter-out check-capture-gap-compact,$(COMPACT_FINAL_CHECKS)): release-build-1.6
 
 # timing margins of the part's final layout by class, endpoint class and port group, with its clock insertion
 # delay, on its own sign-off parasitics, extracted into a folder of their own; the speed grade's sessions are made
