@@ -363,20 +363,34 @@ release-checks-$(1): release-build-$(1) $(foreach release,$(RELEASE_EXTRACTS_$(1
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
 
-# continuous integration: every step runs as make calls of its own, so one failed step leaves the others to report
+# Continuous integration, one step a line: its name, make targets, the steps that it waits for, threads (cores for
+# NUM_CORES, layout for LAYOUT_THREADS), peak memory in GiB and minutes at NUM_CORES=8. tests/ci_steps.py runs the
+# steps side by side within the machine's cores and memory, longest remaining path first, each as make calls of its
+# own, so one failed step leaves the others to report. A step waits for the steps that make what it reads or what its
+# own targets would make again, so that two make calls never build one file at once: speed_grade reads the flow's
+# placed DEF as its outline, and reset_read's check of release 1.4 needs block_id's RTL copy.
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
-CI_STEPS = model:ci-model check_tests:test-checks signoff:ci-signoff synthesis:synth \
-  flow:ci-flow,test-flow-checks speed_grade:speed-synth,speed-ci-flow block_id:block-id-synth \
-  reset_read:reset-read-synth,check-capture-gap,check-capture-gap-block-id \
-  compact:compact-synth,compact-ci-flow,check-capture-gap-compact \
-  equivalence:check-equiv-synth,ci-equiv-placed \
-  early:ci-early \
-  xprop:check-xprop scan:ci-scan
+define CI_STEPS
+model        ci-model                                                       -          1             1  0.2
+check_tests  test-checks                                                    -          1             1  2.0
+signoff      ci-signoff                                                     -          cores         4  5.4
+synthesis    synth                                                          -          cores         1  0.2
+flow         ci-flow,test-flow-checks                                       synthesis  layout        2  1.5
+speed_grade  speed-synth,speed-ci-flow                                      flow       cores,layout  2  1.1
+block_id     block-id-synth                                                 -          cores         1  0.3
+reset_read   reset-read-synth,check-capture-gap,check-capture-gap-block-id  block_id   cores         1  0.7
+compact      compact-synth,compact-ci-flow,check-capture-gap-compact        -          cores,layout  2  1.7
+equivalence  check-equiv-synth,ci-equiv-placed                              flow       cores         2  0.7
+early        ci-early                                                       flow       cores         6  2.6
+xprop        check-xprop                                                    synthesis  cores         1  0.1
+scan         ci-scan                                                        flow       cores         1  0.1
+endef
 
 .PHONY: ci ci-model ci-signoff test-flow-checks ci-equiv-placed ci-early ci-scan
 
+ci: export CI_STEPS := $(CI_STEPS)
 ci:
-	CHECK_THREADS=$(NUM_CORES) python3 tests/ci_steps.py --make "$(MAKE)" $(CI_STEPS)
+	python3 tests/ci_steps.py --make "$(MAKE)" --cores $(NUM_CORES) --layout-threads $(LAYOUT_THREADS) --steps "$$CI_STEPS"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
