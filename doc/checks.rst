@@ -959,6 +959,100 @@ M3 wire is listed with the XOR's area, and it fails a changed M1 shape inside
 the cell, the wire against ``M2``, ``V*`` and ``30/0``, a new label against
 ``M2.PIN``, a missing file, other database units and an unknown layer name.
 
+Continuous integration
+----------------------
+
+``make ci`` runs the steps below through ``tests/ci_steps.py``, which
+``.ci/run`` calls after installing pytest and NumPy. The steps stand in
+``CI_STEPS`` in the ``Makefile``, one a line, with their make targets, the
+steps that each waits for, its threads (``NUM_CORES``, the layout's 8, or 1),
+its peak memory and its expected minutes. A step starts once the steps that
+it waits for have ended and its threads and memory fit beside the running
+steps, within the machine's cores and the memory that ``/proc/meminfo`` gives
+as available. Of the ready steps, the one with the longest chain of expected
+minutes behind it starts first. A step waits for every step that makes a file
+that it reads, so two make calls never build one file at once. Every step
+runs even when one that it waits for has failed, and its line then names that
+step. Each step prints one ``PASS`` or ``FAIL`` line as it ends, with its time
+and start, and leaves its log in ``build/ci/``. The run ends with the count of
+passed and failed steps, also written to ``build/ci/summary.txt``, and exits
+non-zero if any step failed. Each step's simulations and proofs take the
+step's own threads, one in ``check_tests``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - waits for
+     - what it runs
+   * - ``model``
+     - \-
+     - the reference model's tests, including the check that the committed
+       case files equal the generator's output
+   * - ``check_tests``
+     - \-
+     - the tests of the project's own checks, each on a sound and a broken
+       input
+   * - ``signoff``
+     - \-
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+   * - ``synthesis``
+     - \-
+     - ``make synth``
+   * - ``flow``
+     - ``synthesis``
+     - the flow through global placement, its checks (unconstrained
+       endpoints, constraints that match nothing, illegal macros, unconnected
+       supplies), the floorplan and scan targets on the placed DEF, and the
+       tests of both on doctored inputs
+   * - ``equivalence``
+     - ``flow``
+     - the synthesized and the globally placed netlists proved equal to the
+       RTL
+   * - ``speed_grade``
+     - ``flow``
+     - the 1.2 GHz part's synthesis and flow through global placement, with
+       the same flow checks, its floorplan and scan targets in release 1.1's
+       outline and its spare cells
+   * - ``block_id``
+     - \-
+     - release 1.4's patched RTL and its synthesis
+   * - ``reset_read``
+     - ``block_id``
+     - release 1.5's patched RTL, its synthesis and design description, and
+       the capture-gap check on its RTL and on release 1.4's, which must fail
+   * - ``compact``
+     - \-
+     - the compact part's synthesis and flow through placement in its own
+       die, with the memory rules and their test, the same flow checks, its
+       floorplan and scan targets and its spare cells, and the capture-gap
+       check on its RTL at 909 ps
+   * - ``early``
+     - ``flow``
+     - ``signoff run --early`` on the globally placed DEF
+   * - ``xprop``
+     - ``synthesis``
+     - the four-state reset simulation of the RTL and the synthesized netlist
+   * - ``scan``
+     - ``flow``
+     - scan shift through all 16 chains of the globally placed design
+
+``speed_grade`` waits for ``flow`` because its layout check compares its
+outline with the flow's placed DEF, and ``reset_read`` waits for
+``block_id`` because its check of release 1.4 reads that step's copy of the
+RTL. At ``NUM_CORES=8`` two steps of 8 threads do not fit in 15 cores, so
+those steps run one after another with the single-threaded ones beside them.
+The testbench, coverage, mutants and early sign-off of the other parts, and
+their layouts beyond placement, run only in ``make signoff``.
+
+A fresh clone of commit 8d82f44 with an empty HOME passed all 13 steps in
+13:57 at ``NUM_CORES=8`` on a machine of 15 cores, where the steps one after
+another had taken 26:13 at 12fe061. Most of the gain came from the compact
+step, whose capture-gap check had waited for the compact part's whole layout
+and now waits only for its patched RTL (11:53 before, 1:42 after). The
+``signoff``, ``synthesis``, ``flow`` and ``early`` steps, of 8 threads each,
+ran one after another in the first 10 minutes.
+
 Results
 -------
 
