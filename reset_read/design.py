@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Write the design description of release 1.5: the project's own, with each RTL file taken from the patched copy,
-the core clock at the speed grade's period, and release 1.5's testbench cases in place of the locked runs that they
-repeat. This file is a generator: the design description under build/ is its output."""
+"""Write the design description of a release with a read across a core reset fixed (1.5, and 1.7 with --cases and
+--repeat): the project's own, with each RTL file taken from the patched copy, the core clock at the release's period,
+and the release's testbench cases in place of the locked runs that they repeat. This file is a generator: the design
+description under build/ is its output."""
 
 import argparse
 import json
 import os
 
+# release 1.5's cases, each of which repeats the locked run named here before its own operations, so that the bench
+# keeps its twelve runs
 CASES = "tests/reset_read"
-
-# each case repeats the locked run named here before its own operations, so the bench keeps its twelve runs
 REPEATED_RUNS = {
     "block_id": "ring_errors",
     "reset_sweep": "ring_reset",
@@ -22,9 +23,16 @@ parser.add_argument("rtl", help="folder of the patched copy of rtl/")
 parser.add_argument("output")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--period-ns", type=float, required=True)
-parser.add_argument("--flow-config", required=True, help="the speed grade's flow settings")
-parser.add_argument("--flow-sdc", required=True, help="the constraints that the speed grade's flow reads")
+parser.add_argument("--flow-config", required=True, help="the release's flow settings")
+parser.add_argument("--flow-sdc", required=True, help="the constraints that the release's flow reads")
+parser.add_argument("--cases", default=CASES, help="folder of the release's cases")
+parser.add_argument("--repeat", action="append", metavar="CASE=RUN",
+                    help="a case and the locked run that it stands in for, in place of release 1.5's")
 args = parser.parse_args()
+
+if args.repeat:
+    REPEATED_RUNS = dict(pair.split("=", 1) for pair in args.repeat)
+CASES = args.cases
 
 design = json.load(open(args.design))
 files = []
