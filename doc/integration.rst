@@ -470,8 +470,10 @@ Both resets are synchronous and active low, each on its own clock, and each is
 retimed by one register at its port, so it acts one cycle after it is seen.
 One cycle low with the clock running is enough on releases 1.1 to 1.4.
 Release 1.5 and the compact part need the core reset low for at least 32 core
-cycles (see *Read across a core reset*). Either reset can be asserted alone,
-at any time and in any order.
+cycles (see *Read across a core reset*). At power-up, release ``rst_n`` only
+after ``ring_rst_n`` has been low for two ``ring_clk`` edges, so that the ring
+node's handshake is cleared before the core leaves reset. After power-up
+either reset can be asserted alone, at any time and in any order.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +485,10 @@ at any time and in any order.
        configuration registers. The memories keep their contents. The ring
        keeps forwarding bytes and answers accesses to this node with status
        0x04 (not ready). Afterwards the block waits for a switch command, and
-       every context restarts with a start of stripe.
+       every context restarts with a start of frame. A core reset stops a
+       running clear sweep. The words not yet swept keep their contents and
+       ``GLOBAL_STATUS`` bit 0 reads 0, so the clear must be written again
+       after a core reset that met it.
    * - ``ring_rst_n``
      - Clears the node's delay line and ``ring_out_data``, holds
        ``ring_out_ctrl`` low and drops arriving bytes. A posted write not yet
@@ -495,18 +500,21 @@ completes on the edge at which the logic behind it clears.
 
 Bring-up after power-up:
 
-#. Start both clocks, assert both resets and release them.
+#. Start both clocks and assert both resets. Release them, ``rst_n`` only
+   after ``ring_rst_n`` has been low for two ``ring_clk`` edges.
 #. The memories' contents are undefined. Write the clear command (``COMMAND``
    bit 0) over the ring and wait until ``GLOBAL_STATUS`` bit 0 reads 0. The
    sweep takes 256 core cycles and must be given while no band is streaming.
+   A core reset during the sweep stops it, and the clear must then be written
+   again.
 #. Write each context's thresholds, frame size and zone bounds, and the static
    defect entries.
 #. Issue the first switch command, then send each context's first band with
-   start of stripe set.
+   start of frame set.
 
 After a core reset alone the memories keep their contents, so the clear is
-needed only at power-up, but the configuration registers must be written
-again.
+needed only at power-up and after a core reset that met a running sweep, but
+the configuration registers must be written again.
 
 Stream, switch and stripes
 --------------------------

@@ -194,7 +194,8 @@ Both streams use the same ``tuser`` layout.
    * - 4:3
      - context
      - context of the beat
-     - context of the beat
+     - the context in which the band was processed, which is the current
+       context, also where the band's first input beat carried another
    * - 5
      - end of band
      - last beat of a band
@@ -261,12 +262,14 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - ``ZONE_COLUMN_BOUND0..2``
      - RW
      - 960, 1920, 2880
-     - bits 11:0, frame column where zone columns 1, 2 and 3 start
+     - bits 11:0, in any order. A pixel's zone column is the number of these
+       bounds at or below its frame column.
    * - ``0x10*c+0x7`` to ``0x10*c+0x9``
      - ``ZONE_ROW_BOUND0..2``
      - RW
      - 540, 1080, 1620
-     - bits 11:0, frame row where zone rows 1, 2 and 3 start
+     - bits 11:0, in any order. A pixel's zone row is the number of these
+       bounds at or below its frame row.
    * - ``0x10*c+0xA``
      - ``STATUS``
      - RW1C, RO
@@ -281,7 +284,9 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
      - ``GLOBAL_STATUS``
      - RO, RW1C
      - 0
-     - bit 0 clear busy, bit 1 streaming, bits 3:2 current context, bit 4 ``marker_error`` (write 1 to clear)
+     - bit 0 clear busy, bit 1 streaming (set from the completed switch until
+       the end-of-band beat is accepted), bits 3:2 current context, bit 4
+       ``marker_error`` (write 1 to clear)
    * - ``0x0042``
      - ``BLOCK_ID``
      - RO
@@ -352,13 +357,18 @@ Shared resources and order
    * - tracker memory
      - prefetch scan, learning writes, clear sweep, ring read or write
      - The scan and learning writes have fixed slots and always win. A ring
-       access takes the next free cycle, at most 100 cycles later. A ring write
-       to an entry of the streaming context lands between two scans, so the
-       rows that it affects first are free; writes to other contexts are safe.
+       access waits for a running clear sweep, so a read sent during the sweep
+       can be answered 0x03. Otherwise it waits at most 100 core cycles. A ring
+       write to an entry of the streaming context lands between two scans, so
+       the rows that it affects first are free; writes to other contexts are
+       safe. The outgoing and incoming contexts of a running switch count as
+       streaming.
    * - statistics memory
      - row-end update, frame-start clear, clear sweep, ring read
-     - Updates and clears win. A ring read of the half in use returns the
-       value before or after a row's update (order free); a read of the
+     - Updates and clears win. A ring read waits for a running clear sweep,
+       so a read sent during the sweep can be answered 0x03. Otherwise it
+       waits at most 100 core cycles. A ring read of the half in use returns
+       the value before or after a row's update (order free); a read of the
        completed half is stable for the whole next frame.
    * - configuration registers
      - ring write, pixel pipeline

@@ -221,7 +221,9 @@ Memory schedule. The tracker port serves the prefetch scan (64 reads), the
 learning writes (at most 8), the clear sweep and ring accesses, in that order
 of priority. A prefetch scan starts a fixed delay after the first beat of its
 row, late enough for the previous centre row's queue to be complete. Ring
-accesses take the cycles left and wait at most 100 core cycles.
+accesses take the cycles left. A ring access waits for a running clear
+sweep, so a read sent during the sweep can be answered 0x03. Otherwise it
+waits at most 100 core cycles.
 
 Statistics
 ----------
@@ -259,6 +261,12 @@ output columns reach frame column ``FRAME_WIDTH - 1``. The context's
 ``STATUS`` then sets ``frame_done`` and records the half. That half stays
 unchanged for the whole of the next frame.
 
+The statistics port serves the start-of-frame clears and the row-end updates
+first, then the clear sweep, then ring reads. A ring read waits for a
+running clear sweep, so a read sent during the sweep can be answered 0x03.
+Otherwise it waits at most 100 core cycles, so a read of the completed half
+while the next frame streams is answered.
+
 Line buffers and context memories
 ---------------------------------
 
@@ -282,7 +290,8 @@ accepted, ``s_raw_tready`` stays low until a switch command has been accepted
 and completed. The switch command is accepted (``switch_ready`` high) once the
 band has drained: its last output beat has left the pipeline, its write-back
 and statistics update are done. After a core reset the block waits for a
-switch command in the same way, and that first switch moves no data.
+switch command in the same way, and that first switch moves no data and
+completes in at most four cycles.
 
 A switch to the current context moves no data and completes in at most four
 cycles. A switch to another context runs, from acceptance:
@@ -359,7 +368,9 @@ fills in the packet on its way out:
    * - 0x01
      - done: a write was posted, or a read returns its data in bytes 3 to 6
    * - 0x02
-     - busy: the write buffer is full, or a read found the core handshake in use
+     - busy: the write buffer is full, or a read arrived while the core
+       handshake was in use or before an earlier read's byte 3 had left the
+       node
    * - 0x03
      - timeout: the read data was not back when byte 3 had to leave
    * - 0x04
@@ -367,13 +378,16 @@ fills in the packet on its way out:
    * - other
      - a request whose status byte was not 0xA5 passes unchanged
 
+A read answered 0x02, 0x03 or 0x04 leaves its data bytes as they arrived.
 A read is sent to the core as soon as its address is in, and its data must be
 back before byte 3 leaves. A write is posted into a one-entry buffer only when
 its status byte (0xA5) has arrived, so a packet cut short upstream is never
-written; it is acknowledged at once, and performed when the core handshake is
-free. A write leaves the node with its data bytes unchanged, and the
-write-only ``COMMAND`` register reads 0. Reads have no side effects and writes
-are idempotent, so a request that is repeated after a reset changes nothing.
+written. A packet cut short by the first byte of another passes unchanged and
+is not performed. A posted write is acknowledged at once, and performed when
+the core handshake is free. A write leaves the node with its data bytes
+unchanged, and the write-only ``COMMAND`` register reads 0. Reads have no
+side effects and writes are idempotent, so a request that is repeated after a
+reset changes nothing.
 
 The core handshake is four-phase: the ring side raises a request and holds
 command, address and data stable; the core side latches them when it sees the
@@ -401,12 +415,20 @@ Release 1.5, Logic).
      - Clears the pipeline, output queue, context state and configuration
        registers. Memory contents are kept. The ring keeps forwarding bytes and
        answers accesses with status 0x04. The block then waits for a switch
-       command, and every context must restart with a start of stripe.
+       command, and every context must restart with a start of frame. A core
+       reset stops a running clear sweep. The words not yet swept keep their
+       contents and bit 0 of ``GLOBAL_STATUS`` reads 0, so the clear must be
+       written again after a core reset that met it.
    * - ring (``ring_rst_n``) alone
      - Clears the delay line and ``ring_out_data`` to zero, holds
        ``ring_out_ctrl`` low and drops arriving bytes. A posted write not yet
        performed is lost, and a core access whose request falls before it is
        performed is dropped. The core keeps streaming.
+
+At power-up, ``rst_n`` is released only after ``ring_rst_n`` has been low
+for two ``ring_clk`` edges, so that the ring node's handshake is cleared
+before the core leaves reset. After power-up either reset can be asserted
+alone, at any time and in any order.
 
 Memory contents are undefined after power-up. The host writes the clear
 command before the first frame; it sweeps the tracker and statistics memories
