@@ -56,6 +56,7 @@ PARTS = {
     "blenheim_dpc_1200-block_id": (12, 1),
     "blenheim_dpc_1200-reset_read": (12, 2),
     "blenheim_dpc_compact": (11, 1),
+    "blenheim_dpc-reset_read": None,
 }
 
 # core clock period of each part in the functional mode, in ps
@@ -66,11 +67,12 @@ PERIODS_PS = {
     "blenheim_dpc_1200-block_id": 833,
     "blenheim_dpc_1200-reset_read": 833,
     "blenheim_dpc_compact": 909,
+    "blenheim_dpc-reset_read": 909,
 }
 
 # parts whose read data holds through a core reset; on the others a read acknowledged one or two ring cycles
 # before a core reset is answered 0x01 with data 0
-HOLDING_PARTS = {"blenheim_dpc_1200-reset_read", "blenheim_dpc_compact"}
+HOLDING_PARTS = {"blenheim_dpc_1200-reset_read", "blenheim_dpc_compact", "blenheim_dpc-reset_read"}
 
 
 def block_identifier(part):

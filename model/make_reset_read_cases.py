@@ -109,8 +109,8 @@ VARIANTS = {
 }
 
 
-def build(name, lanes=make_cases.LANES, seed=2024, part=PART, generator=GENERATOR):
-    base, extend = {**RUNS, **VARIANTS}[name]
+def build(name, lanes=make_cases.LANES, seed=2024, part=PART, generator=GENERATOR, runs=None):
+    base, extend = (runs or {**RUNS, **VARIANTS})[name]
     case = make_cases.Case(name, lanes, seed + make_cases.RUNS.index(base), part, generator)
     make_cases.BUILDERS[base](case)
     extend(case)
@@ -119,23 +119,25 @@ def build(name, lanes=make_cases.LANES, seed=2024, part=PART, generator=GENERATO
     return case
 
 
-def main():
+def main(runs=RUNS, variants=VARIANTS, part=PART, generator=GENERATOR, folder="reset_read",
+         description="Generate the testbench cases of release 1.5 of the 1.2 GHz part, in the format of "
+                     "model/make_cases.py."):
+    known = {**runs, **variants}
     parser = argparse.ArgumentParser(
-        description="Generate the testbench cases of release 1.5 of the 1.2 GHz part, in the format of "
-                    "model/make_cases.py. Each run repeats a locked run and adds its own ring operations after "
-                    "that run's last one.",
-        epilog="Runs: " + ", ".join(f"{name} (after {base})" for name, (base, _) in {**RUNS, **VARIANTS}.items()))
+        description=description + " Each run repeats a locked run and adds its own ring operations after that run's "
+                                  "last one.",
+        epilog="Runs: " + ", ".join(f"{name} (after {base})" for name, (base, _) in known.items()))
     parser.add_argument("--lanes", type=int, default=make_cases.LANES, choices=(2, 4))
     parser.add_argument("--output", type=pathlib.Path,
-                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "reset_read",
-                        help="folder that receives one sub-folder a run (default tests/reset_read)")
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / folder,
+                        help=f"folder that receives one sub-folder a run (default tests/{folder})")
     parser.add_argument("--seed", type=int, default=2024, help="base seed, as for the locked runs")
-    parser.add_argument("runs", nargs="*", default=list(RUNS), metavar="RUN", help="runs to write (default all)")
+    parser.add_argument("runs", nargs="*", default=list(runs), metavar="RUN", help="runs to write (default all)")
     arguments = parser.parse_args()
     for name in arguments.runs:
-        if name not in RUNS and name not in VARIANTS:
+        if name not in known:
             parser.error(f"unknown run {name}")
-        case = build(name, arguments.lanes, arguments.seed)
+        case = build(name, arguments.lanes, arguments.seed, part, generator, known)
         case.write_files(arguments.output / name)
         print(f"{name}: {case.beat_count} input beats, {case.output_count} output beats, "
               f"{len(case.operations)} ring operations")

@@ -480,14 +480,14 @@ def test_revision_2_reads_0xb1dc0c02():
     assert model.ring_packet(0x51, BLOCK_ID, 0, REQUEST_STATUS) == (0xB1DC0C02, STATUS_DONE)
 
 
-def test_only_release_1_5_and_the_compact_part_hold_a_read_across_a_core_reset():
+def test_only_releases_1_5_and_1_7_and_the_compact_part_hold_a_read_across_a_core_reset():
     address = context_register(1, FRAME_WIDTH)
     for part in PARTS:
         model = DpcModel(part=part)
         model.write_register(address, 640)
         replies = model.read_across_core_reset(address)
         expected = {(STATUS_DONE, 640), (STATUS_DONE, 3840), (STATUS_NOT_READY, None)}
-        if part not in ("blenheim_dpc_1200-reset_read", "blenheim_dpc_compact"):
+        if part not in ("blenheim_dpc_1200-reset_read", "blenheim_dpc_compact", "blenheim_dpc-reset_read"):
             expected.add((STATUS_DONE, 0))
         assert replies == expected, part
         assert model.read_register(address) == 3840
@@ -542,13 +542,21 @@ def repeat_faults(case_folder, locked_folder):
     return faults
 
 
+def stale_files(generator, folder, tmp_path):
+    """Files of a release's committed cases that its generator no longer writes as they are."""
+    stale = []
+    for name in generator.RUNS:
+        generator.build(name).write_files(tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            if path.read_text() != (CASES / folder / name / path.name).read_text():
+                stale.append(f"{name}/{path.name}")
+    return stale
+
+
 def test_committed_block_id_cases_match_their_generator(tmp_path):
     import make_block_id_cases
 
-    for name in make_block_id_cases.RUNS:
-        make_block_id_cases.build(name).write_files(tmp_path / name)
-        for path in sorted((tmp_path / name).iterdir()):
-            assert path.read_text() == (CASES / "block_id" / name / path.name).read_text(), f"{name}/{path.name} is stale"
+    assert stale_files(make_block_id_cases, "block_id", tmp_path) == []
 
 
 def test_block_id_cases_repeat_their_locked_runs():
@@ -575,11 +583,7 @@ def test_a_case_that_leaves_out_part_of_its_locked_run_is_found(tmp_path):
 def test_committed_reset_read_cases_match_their_generator(tmp_path):
     import make_reset_read_cases
 
-    for name in make_reset_read_cases.RUNS:
-        make_reset_read_cases.build(name).write_files(tmp_path / name)
-        for path in sorted((tmp_path / name).iterdir()):
-            committed = CASES / "reset_read" / name / path.name
-            assert path.read_text() == committed.read_text(), f"{name}/{path.name} is stale"
+    assert stale_files(make_reset_read_cases, "reset_read", tmp_path) == []
 
 
 def test_reset_read_cases_repeat_their_locked_runs():
@@ -656,11 +660,7 @@ def test_the_compact_part_reads_0xb1dc0b01_and_holds_it_across_a_core_reset():
 def test_committed_compact_cases_match_their_generator(tmp_path):
     import make_compact_cases
 
-    for name in make_compact_cases.RUNS:
-        make_compact_cases.build(name).write_files(tmp_path / name)
-        for path in sorted((tmp_path / name).iterdir()):
-            committed = CASES / "compact" / name / path.name
-            assert path.read_text() == committed.read_text(), f"{name}/{path.name} is stale"
+    assert stale_files(make_compact_cases, "compact", tmp_path) == []
 
 
 def test_compact_cases_repeat_their_locked_runs():
