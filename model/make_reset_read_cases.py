@@ -45,9 +45,11 @@ def tracker_entries():
     }
 
 
-def across_reset(case, address, delay, length):
+def across_reset(case, address, delay, length, held_for=0):
     """A read whose reset is asked for delay ring cycles after its launch. The answer must be 0x04 or 0x01 with
-    the data read before the reset, which the reset leaves as it is, so that a reply of 0 fails."""
+    the data read before the reset, which the reset leaves as it is, so that a reply of 0 fails. With held_for, a
+    first reset of that many core cycles, asked for as the read is launched, holds the read until it ends, and the
+    delay counts from that reset."""
     replies = case.model.read_across_core_reset(address)
     values = {data for status, data in replies if status == STATUS_DONE}
     assert len(values) == 1 and 0 not in values, f"{address:#06x} can be answered {sorted(values)}"
@@ -56,6 +58,10 @@ def across_reset(case, address, delay, length):
         case.operation(CORE_RESET, data=length, flags=NO_WAIT)
     case.packet(NODE << 4 | READ, address, value, REQUEST_STATUS, value, STATUS_DONE,
                 flags=COMPARE_DATA | COMPARE_STATUS | NO_WAIT_ADDRESS, alternatives=(STATUS_NOT_READY,))
+    if held_for:
+        case.operation(CORE_RESET, data=held_for, flags=NO_WAIT)
+        case.figures["core_resets"] += 1
+        case.model.core_reset()
     if delay > 0:
         case.operation(WAIT_RING_CYCLES, data=delay)
     if delay >= 0:
@@ -96,6 +102,32 @@ def reset_read_without_block_id(case):
     reset_read(case, block_id=False)
 
 
+# A ring operation asks for a reset only at a ring cycle, 11 core cycles at 909 ps, so the sweep moves the
+# acknowledge instead. The first reset holds the read, and the core acknowledges it 4 core cycles after that reset
+# for a register and 9 for a memory word. The second reset starts 77 core cycles after the first, so its first edge
+# comes 73 - L core cycles after a register's acknowledge and 68 - L after a memory word's, where L is the first
+# reset's length: from 41 to -3 and from 36 to -8 over the lengths below, of which the last still ends before the
+# second reset starts. The ring node takes the data 22 to 33 core cycles after the acknowledge.
+HOLD_WAIT = 6
+HELD_LENGTHS = range(32, 77)
+
+# Where a core edge falls within 8 ps after the ring cycle that asks for the second reset, that reset starts one
+# cycle late. The clocks drift by 1 ps a ring cycle at 909 ps, and a point takes over 60 ring cycles, so each length
+# is run twice in a row and one of the two is on time.
+HOLD_TRIES = 2
+
+
+def reset_offsets(case):
+    """Reads of a register, a tracker word and a statistics word with a core reset at every core cycle from just
+    before their acknowledge to past the ring node's capture of the data."""
+    addresses = [context_register(2, FRAME_WIDTH), tracker_address(3, 8), statistics_address(0, 1, 0)]
+    for address in addresses:
+        for length in RESET_LENGTHS:
+            for held in HELD_LENGTHS:
+                for _ in range(HOLD_TRIES):
+                    across_reset(case, address, HOLD_WAIT, length, held_for=held)
+
+
 # each run is a locked run with operations added after its last one, so that it can stand in for that run
 RUNS = {
     "block_id": ("ring_errors", make_block_id_cases.block_id),
@@ -103,9 +135,10 @@ RUNS = {
     "reset_read": ("core_reset", reset_read),
 }
 
-# not committed: the new run with no BLOCK_ID read, for releases whose revision differs
+# not committed here: runs with no BLOCK_ID read, for releases whose revision differs and for the fault checks
 VARIANTS = {
     "reset_read_without_block_id": ("core_reset", reset_read_without_block_id),
+    "reset_offsets": ("ring_errors", reset_offsets),
 }
 
 

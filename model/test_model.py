@@ -696,3 +696,71 @@ def test_compact_reads_across_resets_fail_a_reply_of_0():
     assert len(across) == case.figures["reads_across_resets"] > 0
     assert all(operation["data"] != 0 for operation in across)
     assert 0xB1DC0B01 in {operation["data"] for operation in across if operation["address"] == BLOCK_ID}
+
+
+def test_release_1_7_reads_block_id_0_at_the_1_1_ghz_period():
+    model = DpcModel(part="blenheim_dpc-reset_read")
+    assert model.read_register(BLOCK_ID) == 0
+    assert core_period_ps("blenheim_dpc-reset_read") == 909
+    assert model.read_across_core_reset(context_register(2, FRAME_WIDTH)) == {
+        (STATUS_DONE, 3840), (STATUS_NOT_READY, None)}
+
+
+def test_committed_reset_read_1100_cases_match_their_generator_and_repeat_their_locked_runs(tmp_path):
+    import make_reset_read_1100_cases
+
+    assert stale_files(make_reset_read_1100_cases, "reset_read_1100", tmp_path) == []
+    faults = {name: repeat_faults(CASES / "reset_read_1100" / name, CASES / "cases" / locked)
+              for name, (locked, _) in make_reset_read_1100_cases.RUNS.items()}
+    assert faults == {name: [] for name in make_reset_read_1100_cases.RUNS}
+
+
+def test_release_1_7_repeats_release_1_5s_runs_without_block_id():
+    import make_reset_read_1100_cases
+    import make_reset_read_cases
+
+    assert "block_id" not in make_reset_read_1100_cases.RUNS
+    for name, variant in (("reset_sweep", "reset_sweep"), ("reset_read", "reset_read_without_block_id"),
+                          ("reset_offsets", "reset_offsets")):
+        new = make_reset_read_1100_cases.build(name).operations
+        assert new == make_reset_read_cases.build(variant).operations, name
+    for name in make_reset_read_1100_cases.RUNS:
+        text = (CASES / "reset_read_1100" / name / "ring.hex").read_text()
+        assert "b1dc" not in text and "model/make_reset_read_1100_cases.py" in text.splitlines()[0]
+
+
+def test_the_offset_sweep_moves_the_acknowledge_one_core_cycle_a_point():
+    import make_cases
+    import make_reset_read_1100_cases
+    import make_reset_read_cases
+
+    case = make_reset_read_1100_cases.build("reset_offsets")
+    locked = len(make_cases.build("ring_errors", make_cases.LANES, 2024 + make_cases.RUNS.index("ring_errors"),
+                                  "blenheim_dpc-reset_read").operations)
+    points = []
+    operations = case.operations[locked:]
+    for start in range(0, len(operations), 6):
+        read, held, wait, reset, wait_reset, check = operations[start:start + 6]
+        assert read["kind"] == make_cases.ACCESS and read["flags"] & make_cases.NO_WAIT_ADDRESS
+        assert read["data"] != 0 and read["flags"] >> 8 == 1 << STATUS_NOT_READY
+        assert read["flags"] & 0xFF == make_cases.COMPARE_DATA | make_cases.COMPARE_STATUS | make_cases.NO_WAIT_ADDRESS
+        assert held["kind"] == reset["kind"] == make_cases.CORE_RESET
+        assert held["flags"] == reset["flags"] == make_cases.NO_WAIT
+        assert wait["kind"] == make_cases.WAIT_RING_CYCLES and wait["data"] == make_reset_read_cases.HOLD_WAIT
+        assert wait_reset["kind"] == make_cases.WAIT_CORE_RESET
+        assert check["address"] == read["address"] and check["data"] == read["data"]
+        points.append((read["address"], reset["data"], held["data"]))
+    assert case.figures["reads_across_resets"] == len(points)
+
+    # every length of the first reset, twice in a row, for each word and each second reset
+    lengths = list(make_reset_read_cases.HELD_LENGTHS)
+    assert lengths == list(range(lengths[0], lengths[-1] + 1)) and lengths[0] == 32
+    addresses = list(dict.fromkeys(address for address, _, _ in points))
+    expected = [(address, length, held) for address in addresses
+                for length in make_reset_read_cases.RESET_LENGTHS for held in lengths for _ in range(2)]
+    assert points == expected
+    assert {address >> 12 for address, _, _ in points} == {0, 1, 2}
+    assert make_reset_read_cases.RESET_LENGTHS[0] == 32 and make_reset_read_cases.RESET_LENGTHS[1] > 200
+
+    # the longest first reset still ends before the second one starts
+    assert lengths[-1] < (make_reset_read_cases.HOLD_WAIT + 1) * 10000 / core_period_ps("blenheim_dpc-reset_read")
