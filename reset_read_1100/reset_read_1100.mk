@@ -32,7 +32,7 @@ $(STAMPS)/reset_read_1100_design.sum: FORCE
 $(RESET_READ_1100_DIR)/design.json: $(STAMPS)/reset_read_1100_design.sum $(RESET_READ_1100_DIR)/rtl.done
 	python3 reset_read/design.py design.json $(RESET_READ_1100_RTL) $@ --period-ns $(RESET_READ_1100_PERIOD_NS) \
 	  --flow-config flow/config.mk --flow-sdc $(FUNC_SDC) --cases $(RESET_READ_1100_CASES) \
-	  --repeat reset_sweep=ring_reset --repeat reset_read=core_reset
+	  --repeat reset_sweep=ring_reset --repeat reset_read=core_reset --repeat reset_offsets=ring_errors
 
 # synthesized as release 1.2 is, with stages for the equivalence check
 reset-read-1100-synth: $(RESET_READ_1100_NETLIST) $(RESET_READ_1100_SYNTH_DIR)/cells.txt $(RESET_READ_1100_DIR)/design.json
