@@ -369,25 +369,29 @@ $(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
 # steps side by side within the machine's cores and memory, longest remaining path first, each as make calls of its
 # own, so one failed step leaves the others to report. A step waits for the steps that make what it reads or what its
 # own targets would make again, so that two make calls never build one file at once: speed_grade reads the flow's
-# placed DEF as its outline, and reset_read's check of release 1.4 needs block_id's RTL copy.
+# placed DEF as its outline, reset_read's check of release 1.4 needs block_id's RTL copy, and compact_signoff and
+# compact_equivalence read the compact part's RTL copy, design description, netlist and placement that compact makes.
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 define CI_STEPS
-model        ci-model                                                       -          1             1  0.2
-check_tests  test-checks                                                    -          1             1  2.0
-signoff      ci-signoff                                                     -          cores         4  5.4
-synthesis    synth                                                          -          cores         1  0.2
-flow         ci-flow,test-flow-checks                                       synthesis  layout        2  1.5
-speed_grade  speed-synth,speed-ci-flow                                      flow       cores,layout  2  1.1
-block_id     block-id-synth                                                 -          cores         1  0.3
-reset_read   reset-read-synth,check-capture-gap,check-capture-gap-block-id  block_id   cores         1  0.7
-compact      compact-synth,compact-ci-flow,check-capture-gap-compact        -          cores,layout  2  1.7
-equivalence  check-equiv-synth,ci-equiv-placed                              flow       cores         2  0.7
-early        ci-early                                                       flow       cores         6  2.6
-xprop        check-xprop                                                    synthesis  cores         1  0.1
-scan         ci-scan                                                        flow       cores         1  0.1
+model                ci-model                                                       -          1             1  0.1
+check_tests          test-checks                                                    -          1             1  1.0
+signoff              ci-signoff                                                     -          cores         4  2.9
+synthesis            synth                                                          -          cores         1  0.1
+flow                 ci-flow,test-flow-checks                                       synthesis  layout        2  0.6
+speed_grade          speed-synth,speed-ci-flow                                      flow       cores,layout  2  0.5
+block_id             block-id-synth                                                 -          cores         1  0.1
+reset_read           reset-read-synth,check-capture-gap,check-capture-gap-block-id  block_id   cores         1  0.3
+compact              compact-synth,compact-ci-flow,check-capture-gap-compact        -          cores,layout  2  0.7
+compact_signoff      ci-signoff-compact                                             compact    cores         4  3.3
+compact_equivalence  ci-equiv-compact-synth,ci-equiv-compact-placed                 compact    cores         2  0.3
+equivalence          check-equiv-synth,ci-equiv-placed                              flow       cores         2  0.3
+early                ci-early                                                       flow       cores         6  1.1
+xprop                check-xprop                                                    synthesis  cores         1  0.1
+scan                 ci-scan                                                        flow       cores         1  0.1
 endef
 
-.PHONY: ci ci-model ci-signoff test-flow-checks ci-equiv-placed ci-early ci-scan
+.PHONY: ci ci-model ci-signoff ci-signoff-compact test-flow-checks ci-equiv-placed ci-equiv-compact-synth \
+  ci-equiv-compact-placed ci-early ci-scan
 
 ci: export CI_STEPS := $(CI_STEPS)
 ci:
@@ -399,6 +403,10 @@ ci-model:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(NUM_CORES)
 
+ci-signoff-compact: compact-rtl
+	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_compact \
+	  -j $(NUM_CORES)
+
 # each check after global placement seen to fail on a doctored database or constraint file
 test-flow-checks:
 	SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=flow/flow.sdc FUNC_SDC=$(FUNC_SDC) \
@@ -407,6 +415,15 @@ test-flow-checks:
 
 ci-equiv-placed: PLACED_DB = $(GLOBAL_PLACED_DB)
 ci-equiv-placed: check-equiv-placed
+
+# the compact part's synthesized and placed netlists against its patched RTL, as its final netlist is checked
+ci-equiv-compact-synth:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_compact_synth --netlist $(COMPACT_NETLIST) \
+	  --stages $(COMPACT_SYNTH_DIR)/stages --rtl $(COMPACT_RTL_FILES) --out $(COMPACT_CHECKS_BUILD)/equivalence_synth
+
+ci-equiv-compact-placed:
+	$(CHECK_TOOLS) python3 checks/equivalence.py --name equivalence_compact_placed --db $(COMPACT_RESULTS)/3_place.odb \
+	  --stages $(COMPACT_SYNTH_DIR)/stages --rtl $(COMPACT_RTL_FILES) --out $(COMPACT_CHECKS_BUILD)/equivalence_placed
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_placed.def --out build/signoff_early -j $(NUM_CORES)
