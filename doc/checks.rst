@@ -984,74 +984,108 @@ step's own threads, one in ``check_tests``.
 
    * - step
      - waits for
+     - judges
      - what it runs
    * - ``model``
      - \-
+     - the reference model
      - the reference model's tests, including the check that the committed
        case files equal the generator's output
    * - ``check_tests``
      - \-
+     - the project's checks
      - the tests of the project's own checks, each on a sound and a broken
        input
    * - ``signoff``
      - \-
-     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - release 1.1 (``blenheim_dpc``)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL
+       in ``rtl/``
    * - ``synthesis``
      - \-
+     - release 1.1
      - ``make synth``
    * - ``flow``
      - ``synthesis``
+     - release 1.1
      - the flow through global placement, its checks (unconstrained
        endpoints, constraints that match nothing, illegal macros, unconnected
        supplies), the floorplan and scan targets on the placed DEF, and the
        tests of both on doctored inputs
    * - ``equivalence``
      - ``flow``
+     - release 1.1
      - the synthesized and the globally placed netlists proved equal to the
        RTL
+   * - ``early``
+     - ``flow``
+     - release 1.1 (``blenheim_dpc``)
+     - ``signoff run --early`` on the globally placed DEF
+   * - ``xprop``
+     - ``synthesis``
+     - release 1.1
+     - the four-state reset simulation of the RTL and the synthesized netlist
+   * - ``scan``
+     - ``flow``
+     - release 1.1
+     - scan shift through all 16 chains of the globally placed design
    * - ``speed_grade``
      - ``flow``
+     - release 1.3 (``blenheim_dpc_1200``)
      - the 1.2 GHz part's synthesis and flow through global placement, with
        the same flow checks, its floorplan and scan targets in release 1.1's
        outline and its spare cells
    * - ``block_id``
      - \-
+     - release 1.4 (``blenheim_dpc_1200-block_id``)
      - release 1.4's patched RTL and its synthesis
    * - ``reset_read``
      - ``block_id``
+     - release 1.5 (``blenheim_dpc_1200-reset_read``)
      - release 1.5's patched RTL, its synthesis and design description, and
        the capture-gap check on its RTL and on release 1.4's, which must fail
    * - ``compact``
      - \-
+     - release 1.6 (``blenheim_dpc_compact``)
      - the compact part's synthesis and flow through placement in its own
        die, with the memory rules and their test, the same flow checks, its
        floorplan and scan targets and its spare cells, and the capture-gap
        check on its RTL at 909 ps
-   * - ``early``
-     - ``flow``
-     - ``signoff run --early`` on the globally placed DEF
-   * - ``xprop``
-     - ``synthesis``
-     - the four-state reset simulation of the RTL and the synthesized netlist
-   * - ``scan``
-     - ``flow``
-     - scan shift through all 16 chains of the globally placed design
+   * - ``compact_signoff``
+     - ``compact``
+     - release 1.6 (``blenheim_dpc_compact``)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the
+       compact part's patched RTL and design description (``make
+       compact-rtl``)
+   * - ``compact_equivalence``
+     - ``compact``
+     - release 1.6
+     - the compact part's synthesized netlist and placed database, the last
+       that its flow in CI writes, proved equal to its patched RTL
 
 ``speed_grade`` waits for ``flow`` because its layout check compares its
 outline with the flow's placed DEF, and ``reset_read`` waits for
 ``block_id`` because its check of release 1.4 reads that step's copy of the
-RTL. At ``NUM_CORES=8`` two steps of 8 threads do not fit in 15 cores, so
-those steps run one after another with the single-threaded ones beside them.
-The testbench, coverage, mutants and early sign-off of the other parts, and
-their layouts beyond placement, run only in ``make signoff``.
+RTL. ``compact_signoff`` and ``compact_equivalence`` wait for ``compact``,
+which makes the compact part's patched RTL, design description, netlist and
+placed database that they read. At ``NUM_CORES=8`` two steps of 8 threads do
+not fit in 15 cores, so those steps run one after another with the
+single-threaded ones beside them.
 
-A fresh clone of commit 8d82f44 with an empty HOME passed all 13 steps in
-13:57 at ``NUM_CORES=8`` on a machine of 15 cores, where the steps one after
-another had taken 26:13 at 12fe061. Most of the gain came from the compact
-step, whose capture-gap check had waited for the compact part's whole layout
-and now waits only for its patched RTL (11:53 before, 1:42 after). The
-``signoff``, ``synthesis``, ``flow`` and ``early`` steps, of 8 threads each,
-ran one after another in the first 10 minutes.
+The compact part's RTL is release 1.1's with the patches of releases 1.2 to
+1.5 and its own applied in turn, so ``compact_signoff`` runs the testbench on
+the lines of every patch as they stand in that part. The testbench, coverage
+and mutants under the configurations of releases 1.2 to 1.5, each on its own
+release's RTL (the 1.1 GHz and 1.2 GHz parts' among them), run only in
+``make signoff``. So do the gate-level simulations of every release, the
+equivalence of releases 1.2 to 1.5 and of every final netlist, and every
+layout beyond placement with its sign-off and the project's checks on it. The
+early sign-off runs on release 1.1's placement alone.
+
+A fresh clone of commit 4b8b7b4 with an empty HOME passed all 15 steps in
+9:45 at ``NUM_CORES=8`` on a machine of 15 cores, whose load average was 0.92
+when the run started. ``compact_signoff`` (3:19) and ``signoff`` (2:49) were
+the longest steps, and the steps of 8 threads ran one after another.
 
 Results
 -------
@@ -1102,8 +1136,9 @@ above with the same figures, and its views passed the rules above with 273
 signal ports in the four timing models. Its abstract trial routed the
 sensor's net with 30.478 um of wire on M5 to M7 and no router violation.
 
-The RTL, the synthesized netlist and the globally placed design are checked
-for the four-state reset, equivalence and scan shift in every CI run.
+Release 1.1's RTL, synthesized netlist and globally placed design are checked
+for the four-state reset, equivalence and scan shift in every CI run, and the
+compact part's synthesized netlist and placed database for equivalence.
 
 Release 1.2's checks ran in run 21, its release run, on the ECO's layout:
 
