@@ -12,11 +12,13 @@ RESET_READ_DEF = $(BUILD)/reset_read_final.def
 RESET_READ_BOTTOM_LAYER = M2
 RESET_READ_TOP_LAYER = M3
 
-RESET_READ_ENV = $(BLOCK_ID_LEF_VALUES) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_BOTTOM_LAYER=$(RESET_READ_BOTTOM_LAYER) \
-  ECO_TOP_LAYER=$(RESET_READ_TOP_LAYER) CHANGES=$(RESET_READ_WORK)/changes.txt \
-  EDITED_DEF=$(RESET_READ_WORK)/edited.def EDITED_NETLIST=$(RESET_READ_WORK)/edited.v \
-  CUT_DEF=$(RESET_READ_WORK)/cut.def ROUTED_DEF=$(RESET_READ_WORK)/routed.def ROUTE_DRC=$(RESET_READ_WORK)/route_drc.rpt \
-  SPLICED_DEF=$(RESET_READ_WORK)/spliced.def ECO_DB=$(RESET_READ_RESULTS)/6_1_fill.odb
+# the settings of a metal change's scripts: $(call metal_change_env,WORK,LEF_VALUES,RESULTS)
+metal_change_env = $(2) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_BOTTOM_LAYER=$(RESET_READ_BOTTOM_LAYER) \
+  ECO_TOP_LAYER=$(RESET_READ_TOP_LAYER) CHANGES=$(1)/changes.txt \
+  EDITED_DEF=$(1)/edited.def EDITED_NETLIST=$(1)/edited.v \
+  CUT_DEF=$(1)/cut.def ROUTED_DEF=$(1)/routed.def ROUTE_DRC=$(1)/route_drc.rpt \
+  SPLICED_DEF=$(1)/spliced.def ECO_DB=$(3)/6_1_fill.odb
+RESET_READ_ENV = $(call metal_change_env,$(RESET_READ_WORK),$(BLOCK_ID_LEF_VALUES),$(RESET_READ_RESULTS))
 
 RESET_READ_SCRIPTS = reset_read/edit.tcl reset_read/cut.py reset_read/route.tcl reset_read/splice.py eco/block_id_load.tcl
 
@@ -35,25 +37,39 @@ $(STAMPS)/reset_read_layout.sum: FORCE | reset-read-start
 	$(call content_stamp,$(BLOCK_ID_DEF) $(BLOCK_ID_RESULTS)/6_final.sdc $(RESET_READ_SCRIPTS) speed/config.mk \
 	  flow/final_pre.tcl)
 
+# The stage of a metal change, $(call metal_change,PREFIX), from the variables PREFIX_WORK, _RESULTS, _LOGS, _ENV,
+# _EDIT (the edit script), _START_DEF, _START_SDC, _FLOW and _VARIANT: the edit, the cut, the route of the new
+# branches, the splice, and the stock flow's final report and GDS.
+define metal_change
+	rm -rf $($(1)_WORK) $($(1)_RESULTS) $($(1)_LOGS)
+	mkdir -p $($(1)_WORK) $($(1)_RESULTS) $($(1)_LOGS)
+	START_DEF=$($(1)_START_DEF) $($(1)_ENV) $(call run_layout_script,$($(1)_EDIT)) \
+	  > $($(1)_LOGS)/edit.log 2>&1 || { tail -20 $($(1)_LOGS)/edit.log; exit 1; }
+	grep "^reset read:" $($(1)_LOGS)/edit.log | grep -v " -> "
+	$($(1)_ENV) sh -c 'python3 reset_read/cut.py $$EDITED_DEF $$CHANGES $$CUT_DEF \
+	  --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS' > $($(1)_LOGS)/cut.log || { cat $($(1)_LOGS)/cut.log; exit 1; }
+	cat $($(1)_LOGS)/cut.log
+	$($(1)_ENV) $(call run_layout_script,reset_read/route.tcl) \
+	  > $($(1)_LOGS)/route.log 2>&1 || { tail -20 $($(1)_LOGS)/route.log; exit 1; }
+	grep "^reset read:" $($(1)_LOGS)/route.log
+	grep -q "^reset read: router left 0 violations" $($(1)_LOGS)/route.log
+	python3 reset_read/splice.py $($(1)_WORK)/cut.def $($(1)_WORK)/routed.def $($(1)_WORK)/changes.txt \
+	  $($(1)_WORK)/spliced.def > $($(1)_LOGS)/splice.log || { cat $($(1)_LOGS)/splice.log; exit 1; }
+	cat $($(1)_LOGS)/splice.log
+	$($(1)_ENV) $(call run_layout_script,eco/block_id_load.tcl) \
+	  > $($(1)_LOGS)/load.log 2>&1 || { tail -20 $($(1)_LOGS)/load.log; exit 1; }
+	cp $($(1)_START_SDC) $($(1)_RESULTS)/6_1_fill.sdc
+	cp $($(1)_START_SDC) $($(1)_RESULTS)/6_final.sdc
+	$($(1)_FLOW) FLOW_VARIANT=$($(1)_VARIANT) do-6_report do-gds
+endef
+
+RESET_READ_EDIT = reset_read/edit.tcl
+RESET_READ_START_DEF = $(BLOCK_ID_DEF)
+RESET_READ_START_SDC = $(BLOCK_ID_RESULTS)/6_final.sdc
+RESET_READ_FLOW = $(SPEED_FLOW)
+
 $(RESET_READ_RESULTS)/6_final.gds: $(STAMPS)/reset_read_layout.sum
-	rm -rf $(RESET_READ_WORK) $(RESET_READ_RESULTS) $(RESET_READ_LOGS)
-	mkdir -p $(RESET_READ_WORK) $(RESET_READ_RESULTS) $(RESET_READ_LOGS)
-	START_DEF=$(BLOCK_ID_DEF) $(RESET_READ_ENV) $(call run_layout_script,reset_read/edit.tcl) \
-	  > $(RESET_READ_LOGS)/edit.log 2>&1 || { tail -20 $(RESET_READ_LOGS)/edit.log; exit 1; }
-	grep "^reset read:" $(RESET_READ_LOGS)/edit.log | grep -v " -> "
-	$(RESET_READ_ENV) sh -c 'python3 reset_read/cut.py $$EDITED_DEF $$CHANGES $$CUT_DEF \
-	  --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS' | tee $(RESET_READ_LOGS)/cut.log
-	$(RESET_READ_ENV) $(call run_layout_script,reset_read/route.tcl) \
-	  > $(RESET_READ_LOGS)/route.log 2>&1 || { tail -20 $(RESET_READ_LOGS)/route.log; exit 1; }
-	grep "^reset read:" $(RESET_READ_LOGS)/route.log
-	grep -q "^reset read: router left 0 violations" $(RESET_READ_LOGS)/route.log
-	python3 reset_read/splice.py $(RESET_READ_WORK)/cut.def $(RESET_READ_WORK)/routed.def \
-	  $(RESET_READ_WORK)/changes.txt $(RESET_READ_WORK)/spliced.def | tee $(RESET_READ_LOGS)/splice.log
-	$(RESET_READ_ENV) $(call run_layout_script,eco/block_id_load.tcl) \
-	  > $(RESET_READ_LOGS)/load.log 2>&1 || { tail -20 $(RESET_READ_LOGS)/load.log; exit 1; }
-	cp $(BLOCK_ID_RESULTS)/6_final.sdc $(RESET_READ_RESULTS)/6_1_fill.sdc
-	cp $(BLOCK_ID_RESULTS)/6_final.sdc $(RESET_READ_RESULTS)/6_final.sdc
-	$(SPEED_FLOW) FLOW_VARIANT=$(RESET_READ_VARIANT) do-6_report do-gds
+	$(call metal_change,RESET_READ)
 
 # the DEF keeps the routing obstructions that the final report drops
 $(RESET_READ_DEF): $(RESET_READ_RESULTS)/6_final.gds flow/write_def.tcl
@@ -137,18 +153,24 @@ reset-read-abstract-compare:
 	PYTHONDONTWRITEBYTECODE=1 python3 checks/abstract_compare.py --name abstract_compare_reset_read \
 	  $(VIEWS)/$(DESIGN).lef $(RESET_READ_VIEWS)/$(DESIGN).lef
 
-# setup at SS and hold at FF of the gate's enable and of bits 0 and 1, release 1.4 beside release 1.5, each on its
-# own sign-off parasitics, extracted into a folder of its own
-reset-read-timing: $(call extract_done,$(BLOCK_ID_NAME)) $(call extract_done,$(RESET_READ_NAME))
-	for release in $(BLOCK_ID_VARIANT):$(BLOCK_ID_NAME) $(RESET_READ_VARIANT):$(RESET_READ_NAME); do \
+# setup at SS and hold at FF of the gate's enable and of bits 0 and 1, the release before the change beside the
+# release after it, each on its own sign-off parasitics, extracted into a folder of its own:
+# $(call reset_read_timing,VARIANT:CONFIG VARIANT:CONFIG,SDC,FOLDER)
+define reset_read_timing
+	for release in $(1); do \
 	  for corner in SS FF; do \
-	    variant=$${release%%:*}; name=$${release#*:}; log=$(RESET_READ_DIR)/timing_$${variant}_$$corner.log; \
+	    variant=$${release%%:*}; name=$${release#*:}; log=$(3)/timing_$${variant}_$$corner.log; \
 	    CORNER=$$corner DB=$(BUILD)/results/asap7/$(DESIGN)/$$variant/6_final.odb \
-	      SPEF=$(call extracted_spef,$$name,$$corner) SDC=$(SPEED_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SPEF=$(call extracted_spef,$$name,$$corner) SDC=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(call run_layout_script,reset_read/timing.tcl) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    grep "^reset read timing" $$log | sed "s/^reset read timing/$$variant $$corner/"; \
 	  done; \
 	done
+endef
+
+RESET_READ_TIMED = $(BLOCK_ID_VARIANT):$(BLOCK_ID_NAME) $(RESET_READ_VARIANT):$(RESET_READ_NAME)
+reset-read-timing: $(call extract_done,$(BLOCK_ID_NAME)) $(call extract_done,$(RESET_READ_NAME))
+	$(call reset_read_timing,$(RESET_READ_TIMED),$(SPEED_FUNC_SDC),$(RESET_READ_DIR))
 
 # the masks that the change leaves alone are those of the configuration's [frozen] layers, M1 and every base layer
 RESET_READ_HELD_LAYERS = M1 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9

@@ -135,9 +135,9 @@ global_route -verbose
 detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
   -output_drc $::env(ROUTE_DRC) -verbose 1
 
-# The pins set aside still touch their net's kept wiring in this scratch layout, so the router reports a short
-# between the two, and a minimum area where a kept via stands on such a pin. Those two meet again in the real
-# layout and are counted apart; every other violation counts.
+# The pins set aside still touch their net's kept wiring in this scratch layout, so the router reports a short or
+# an end-of-line keep-out between the two, and a minimum area where a kept via stands on such a pin, its enclosure
+# reaching past the pin. Those meet again in the real layout and are counted apart; every other violation counts.
 proc set_aside {net box} {
   if {![dict exists $::aside $net]} {
     return ""
@@ -145,7 +145,7 @@ proc set_aside {net box} {
   lassign $box x1 y1 x2 y2
   foreach pin [dict get $::aside $net] {
     lassign $pin name px1 py1 px2 py2
-    if {$x1 >= $px1 && $x2 <= $px2 && $y1 >= $py1 && $y2 <= $py2} {
+    if {$x1 <= $px2 && $x2 >= $px1 && $y1 <= $py2 && $y2 >= $py1} {
       return $name
     }
   }
@@ -174,7 +174,7 @@ if {[file exists $::env(ROUTE_DRC)]} {
     set artefact 0
     if {[llength $nets] == 1} {
       set net [string range [lindex $nets 0] 4 end]
-      if {$type eq "Short" && [llength $iterms] == 1 && [dict exists $aside $net]} {
+      if {$type in {Short Lef58EolKeepOut} && [llength $iterms] == 1 && [dict exists $aside $net]} {
         set pin [string range [lindex $iterms 0] 6 end]
         foreach entry [dict get $aside $net] {
           if {[lindex $entry 0] eq $pin} {
