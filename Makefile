@@ -334,6 +334,7 @@ include reset_read/layout.mk
 include reset_read/cases.mk
 include reset_read/capture_gap.mk
 include reset_read_1100/reset_read_1100.mk
+include reset_read_1100/layout.mk
 include compact/compact.mk
 include compact/layout.mk
 
