@@ -4,13 +4,12 @@ foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 read_def $::env(START_DEF)
 set block [ord::get_db_block]
 
+proc outputs {iterms} {
+  return [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+}
+
 proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+  return [lindex [outputs [$net getITerms]] 0]
 }
 
 proc centre {iterm} {
@@ -86,7 +85,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr count
-  set low [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+  set low [[lindex [outputs [$inst getITerms]] 0] getNet]
   foreach iterm [$low getITerms] {
     lassign [centre $iterm] pin_x pin_y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
