@@ -236,10 +236,11 @@ FINAL_CHECKS = check-layout-final check-equiv-final check-scan-final check-xprop
 SIGNOFF_FLAGS ?=
 
 # Every released layout with its views, which a plain make builds: release 1.1, the ECO of release 1.2 and the
-# speed grade of release 1.3, the metal changes of releases 1.4 and 1.5, and the compact part of release 1.6. A new
-# release adds its own target at the end, and make check-digests compares what is built with the committed digests.
+# speed grade of release 1.3, the metal changes of releases 1.4 and 1.5, the compact part of release 1.6 and the
+# metal change of release 1.7. A new release adds its own target at the end, and make check-digests compares what
+# is built with the committed digests.
 RELEASE_BUILDS = views eco-synth eco-views speed-synth speed-views block-id-synth block-id-views reset-read-synth \
-  reset-read-views compact-synth compact-views
+  reset-read-views compact-synth compact-views reset-read-1100-synth reset-read-1100-views
 
 .PHONY: all
 .DEFAULT_GOAL := all
@@ -259,7 +260,7 @@ all: $(RELEASE_BUILDS)
 # the sign-offs side by side in slots of 7 threads (NUM_CORES=14 gives two), within SIGNOFF_MEMORY_LIMIT GiB, by
 # the peak memory measured for each kind of job (runs/release_run.rst). SIGNOFF_RELEASES="1.5" signs off release
 # 1.5 alone, with the releases that it is built on and compared with built and checked against their digests.
-RELEASES = 1.1 1.2 1.3 1.4 1.5 1.6
+RELEASES = 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 SIGNOFF_RELEASES ?= $(RELEASES)
 SIGNOFF_CONFIG_1.1 = $(DESIGN)
 SIGNOFF_CONFIG_1.2 = $(ECO_NAME)
@@ -273,6 +274,8 @@ SIGNOFF_CHECKS_1.4 = $(BLOCK_ID_FINAL_CHECKS)
 SIGNOFF_CHECKS_1.5 = $(RESET_READ_FINAL_CHECKS)
 SIGNOFF_CONFIG_1.6 = $(COMPACT_NAME)
 SIGNOFF_CHECKS_1.6 = $(COMPACT_FINAL_CHECKS)
+SIGNOFF_CONFIG_1.7 = $(RESET_READ_1100_NAME)
+SIGNOFF_CHECKS_1.7 = $(RESET_READ_1100_FINAL_CHECKS)
 
 # the release that each is built on, and the releases whose extracted parasitics its checks read
 RELEASE_PARENT_1.2 = 1.1
@@ -280,11 +283,13 @@ RELEASE_PARENT_1.3 = 1.1
 RELEASE_PARENT_1.4 = 1.3
 RELEASE_PARENT_1.5 = 1.4
 RELEASE_PARENT_1.6 = 1.1
+RELEASE_PARENT_1.7 = 1.2
 RELEASE_EXTRACTS_1.2 = 1.1 1.2
 RELEASE_EXTRACTS_1.3 = 1.2 1.3
 RELEASE_EXTRACTS_1.4 = 1.3 1.4
 RELEASE_EXTRACTS_1.5 = 1.4 1.5
 RELEASE_EXTRACTS_1.6 =
+RELEASE_EXTRACTS_1.7 = 1.2 1.7
 
 # what each release's sign-off reads: its synthesized netlist and design description, its final DEF and GDS, and
 # the DEF of the layout that its [frozen] table starts from (release 1.1's for releases 1.2 and 1.3, the parent's
@@ -295,12 +300,14 @@ RELEASE_BUILD_1.3 = release-build-1.1 speed-synth speed-views
 RELEASE_BUILD_1.4 = release-build-1.3 block-id-synth block-id-views
 RELEASE_BUILD_1.5 = release-build-1.4 reset-read-synth reset-read-views
 RELEASE_BUILD_1.6 = release-build-1.1 compact-synth compact-views
+RELEASE_BUILD_1.7 = release-build-1.2 reset-read-1100-synth reset-read-1100-views
 RELEASE_VIEWS_DONE_1.1 = $(VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.2 = $(ECO_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.3 = $(SPEED_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.4 = $(BLOCK_ID_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.5 = $(RESET_READ_VIEWS_DONE)
 RELEASE_VIEWS_DONE_1.6 = $(COMPACT_VIEWS_DONE)
+RELEASE_VIEWS_DONE_1.7 = $(RESET_READ_1100_VIEWS_DONE)
 
 # the extracted parasitics of a configuration at a corner: $(call extracted_spef,CONFIG,CORNER)
 EXTRACT = build/extract
