@@ -45,6 +45,29 @@ blenheim_dpc-memory_gating,setup_slack_ns,0.029385
 blenheim_dpc-memory_gating,synth_cells,39145
 blenheim_dpc-memory_gating,timed_endpoints,50612
 blenheim_dpc-memory_gating,wire_length_um,398795
+blenheim_dpc-reset_read,bench_band_cycles,8501
+blenheim_dpc-reset_read,bench_idle_end_ns,17169
+blenheim_dpc-reset_read,bench_idle_start_ns,11716
+blenheim_dpc-reset_read,bench_pipeline_latency_cycles,11
+blenheim_dpc-reset_read,bench_quarter_end_ns,26622
+blenheim_dpc-reset_read,bench_quarter_start_ns,13578
+blenheim_dpc-reset_read,bench_stripe_start_cycles,785
+blenheim_dpc-reset_read,bench_swap_cycles,273
+blenheim_dpc-reset_read,bench_workload_end_ns,120734
+blenheim_dpc-reset_read,bench_workload_start_ns,28755
+blenheim_dpc-reset_read,cell_area_um2,8480.57
+blenheim_dpc-reset_read,core_area_um2,26301.2
+blenheim_dpc-reset_read,die_area_um2,27655.5
+blenheim_dpc-reset_read,excepted_endpoints,324
+blenheim_dpc-reset_read,exceptions,10
+blenheim_dpc-reset_read,hold_slack_ns,0.006766
+blenheim_dpc-reset_read,max_delays_ns,0.9
+blenheim_dpc-reset_read,period_ns,0.909
+blenheim_dpc-reset_read,power_mw,57.5162
+blenheim_dpc-reset_read,setup_slack_ns,0.029385
+blenheim_dpc-reset_read,synth_cells,39151
+blenheim_dpc-reset_read,timed_endpoints,50612
+blenheim_dpc-reset_read,wire_length_um,398853
 blenheim_dpc_1200,bench_band_cycles,8501
 blenheim_dpc_1200,bench_idle_end_ns,16633
 blenheim_dpc_1200,bench_idle_start_ns,11636
