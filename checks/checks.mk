@@ -127,7 +127,8 @@ DIGEST_FILES = $(call digest_files,1.1,base,flow/final.def,flow/views) \
   $(call digest_files,1.3,speed_1200,flow/speed_final.def,speed/views) \
   $(call digest_files,1.4,block_id,flow/block_id_final.def,block_id/views) \
   $(call digest_files,1.5,reset_read,flow/reset_read_final.def,reset_read/views) \
-  $(call digest_files,1.6,compact,flow/compact_final.def,compact/views)
+  $(call digest_files,1.6,compact,flow/compact_final.def,compact/views) \
+  $(call digest_files,1.7,reset_read_1100,flow/reset_read_1100_final.def,reset_read_1100/views)
 
 release-digests:
 	python3 checks/layout_digest.py --write $(RELEASE_DIGESTS) --build $(BUILD_FOLDER) $(DIGEST_FILES)
