@@ -381,27 +381,30 @@ $(foreach release,$(RELEASES),$(eval $(call release_targets,$(release))))
 # own targets would make again, so that two make calls never build one file at once: speed_grade reads the flow's
 # placed DEF as its outline, reset_read's check of release 1.4 needs block_id's RTL copy, and compact_signoff and
 # compact_equivalence read the compact part's RTL copy, design description, netlist and placement that compact makes.
+# reset_read_1100 runs release 1.5's fault recipe, whose RTL copies of releases 1.4 and 1.5 reset_read makes.
 GLOBAL_PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 define CI_STEPS
-model                ci-model                                                       -          1             1  0.1
-check_tests          test-checks                                                    -          1             1  1.0
-signoff              ci-signoff                                                     -          cores         4  2.9
-synthesis            synth                                                          -          cores         1  0.1
-flow                 ci-flow,test-flow-checks                                       synthesis  layout        2  0.6
-speed_grade          speed-synth,speed-ci-flow                                      flow       cores,layout  2  0.5
-block_id             block-id-synth                                                 -          cores         1  0.1
-reset_read           reset-read-synth,check-capture-gap,check-capture-gap-block-id  block_id   cores         1  0.3
-compact              compact-synth,compact-ci-flow,check-capture-gap-compact        -          cores,layout  2  0.7
-compact_signoff      ci-signoff-compact                                             compact    cores         4  3.3
-compact_equivalence  ci-equiv-compact-synth,ci-equiv-compact-placed                 compact    cores         2  0.3
-equivalence          check-equiv-synth,ci-equiv-placed                              flow       cores         2  0.3
-early                ci-early                                                       flow       cores         6  1.1
-xprop                check-xprop                                                    synthesis  cores         1  0.1
-scan                 ci-scan                                                        flow       cores         1  0.1
+model                    ci-model                                                       -                1             1  0.1
+check_tests              test-checks                                                    -                1             1  1.0
+signoff                  ci-signoff                                                     -                cores         4  2.9
+synthesis                synth                                                          -                cores         1  0.1
+flow                     ci-flow,test-flow-checks                                       synthesis        layout        2  0.6
+speed_grade              speed-synth,speed-ci-flow                                      flow             cores,layout  2  0.5
+block_id                 block-id-synth                                                 -                cores         1  0.1
+reset_read               reset-read-synth,check-capture-gap,check-capture-gap-block-id  block_id         cores         1  0.3
+compact                  compact-synth,compact-ci-flow,check-capture-gap-compact        -                cores,layout  2  0.7
+compact_signoff          ci-signoff-compact                                             compact          cores         4  3.3
+compact_equivalence      ci-equiv-compact-synth,ci-equiv-compact-placed                 compact          cores         2  0.3
+reset_read_1100          ci-reset-read-1100                                             reset_read       cores         1  0.5
+reset_read_1100_signoff  ci-signoff-1100                                                reset_read_1100  cores         4  3.3
+equivalence              check-equiv-synth,ci-equiv-placed                              flow             cores         2  0.3
+early                    ci-early                                                       flow             cores         6  1.1
+xprop                    check-xprop                                                    synthesis        cores         1  0.1
+scan                     ci-scan                                                        flow             cores         1  0.1
 endef
 
-.PHONY: ci ci-model ci-signoff ci-signoff-compact test-flow-checks ci-equiv-placed ci-equiv-compact-synth \
-  ci-equiv-compact-placed ci-early ci-scan
+.PHONY: ci ci-model ci-signoff ci-signoff-compact ci-signoff-1100 ci-reset-read-1100 test-flow-checks ci-equiv-placed \
+  ci-equiv-compact-synth ci-equiv-compact-placed ci-early ci-scan
 
 ci: export CI_STEPS := $(CI_STEPS)
 ci:
@@ -415,6 +418,13 @@ ci-signoff:
 
 ci-signoff-compact: compact-rtl
 	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_compact \
+	  -j $(NUM_CORES)
+
+# release 1.7's capture gap, and its fault case on release 1.2's RTL with the test that it fails on its own
+ci-reset-read-1100: check-capture-gap-1100 check-capture-gap-eco reset-read-1100-fault test-reset-read-1100-fault
+
+ci-signoff-1100: reset-read-1100-rtl
+	signoff run signoff/$(RESET_READ_1100_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_1100 \
 	  -j $(NUM_CORES)
 
 # each check after global placement seen to fail on a doctored database or constraint file

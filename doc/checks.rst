@@ -1062,13 +1062,29 @@ step's own threads, one in ``check_tests``.
      - release 1.6
      - the compact part's synthesized netlist and placed database, the last
        that its flow in CI writes, proved equal to its patched RTL
+   * - ``reset_read_1100``
+     - ``reset_read``
+     - release 1.7 (``blenheim_dpc-reset_read``)
+     - the capture-gap check on release 1.7's RTL and on release 1.2's, which
+       must fail, and the ``reset_offsets`` case on release 1.2's RTL, which
+       must fail at a read answered 0x01 with data 0, with the test that
+       this check fails on release 1.7's RTL
+   * - ``reset_read_1100_signoff``
+     - ``reset_read_1100``
+     - release 1.7 (``blenheim_dpc-reset_read``)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on release
+       1.7's patched RTL and design description (``make
+       reset-read-1100-rtl``)
 
 ``speed_grade`` waits for ``flow`` because its layout check compares its
 outline with the flow's placed DEF, and ``reset_read`` waits for
 ``block_id`` because its check of release 1.4 reads that step's copy of the
 RTL. ``compact_signoff`` and ``compact_equivalence`` wait for ``compact``,
 which makes the compact part's patched RTL, design description, netlist and
-placed database that they read. At ``NUM_CORES=8`` two steps of 8 threads do
+placed database that they read. ``reset_read_1100`` runs release 1.5's fault
+recipe, which reads the RTL copies that ``reset_read`` makes, and
+``reset_read_1100_signoff`` reads the patched RTL of release 1.7 that
+``reset_read_1100`` makes. At ``NUM_CORES=8`` two steps of 8 threads do
 not fit in 15 cores, so those steps run one after another with the
 single-threaded ones beside them.
 
@@ -1076,11 +1092,12 @@ The compact part's RTL is release 1.1's with the patches of releases 1.2 to
 1.5 and its own applied in turn, so ``compact_signoff`` runs the testbench on
 the lines of every patch as they stand in that part. The testbench, coverage
 and mutants under the configurations of releases 1.2 to 1.5, each on its own
-release's RTL (the 1.1 GHz and 1.2 GHz parts' among them), run only in
-``make signoff``. So do the gate-level simulations of every release, the
-equivalence of releases 1.2 to 1.5 and of every final netlist, and every
-layout beyond placement with its sign-off and the project's checks on it. The
-early sign-off runs on release 1.1's placement alone.
+release's RTL (the 1.2 GHz part's among them), run only in ``make signoff``.
+So do the gate-level simulations of every release, the equivalence of
+releases 1.2 to 1.5 and 1.7 and of every final netlist, the four-state reset
+and scan-shift checks of every release but 1.1, and every layout beyond
+placement with its sign-off and the project's checks on it. The early
+sign-off runs on release 1.1's placement alone.
 
 A fresh clone of commit 4b8b7b4 with an empty HOME passed all 15 steps in
 9:45 at ``NUM_CORES=8`` on a machine of 15 cores, whose load average was 0.92
