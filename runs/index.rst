@@ -7,7 +7,7 @@ kept. Slack is the sign-off's where a sign-off ran (extracted parasitics,
 every mode and corner), and otherwise the flow's own final report at the slow
 corner, marked (flow). Area is the standard-cell area, in a die of
 27,656 um2 from run 4 to run 34 and from run 38 (releases 1.1 to 1.5 in runs
-43 and 44), and in the compact part's die of 23,438 um2 in runs 35 to 37, 41 and 42
+43 and 44, and release 1.7 in run 45), and in the compact part's die of 23,438 um2 in runs 35 to 37, 41 and 42
 (release 1.6 in runs 43 and 44). Global routing ended without overflow in every run
 from run 4 to run 34. Runs 35 and 36 were routed globally before any clock tree, and
 their column gives the tracks over the router's adjusted capacity; no
@@ -518,3 +518,17 @@ routing edge was short of its physical tracks.
      - not signed off
      - as run 43
      - Power of the compact part by unit and by clock gate
+   * - 45
+     - 7687050
+     - release 1.7's metal change on release 1.2's routed layout in a
+       development build, then ``signoff run --record`` under
+       ``blenheim_dpc-reset_read`` and ``make release-checks-1.7``: ``SIGNOFF
+       PASS``, every project check passed, 4 of 42 layers changed (V1, M2,
+       V2, M3)
+     - +29.4 ps
+     - 0
+     - +6.8 ps
+     - 0
+     - 0
+     - 8,481 um2
+     - Read across a core reset ECO of the 1.1 GHz part

@@ -1,9 +1,9 @@
 Read across a core reset ECO of the 1.1 GHz part
 ================================================
 
-The development run of release 1.7's metal change made the change
-(``make reset-read-1100-final``) in a build folder that holds releases 1.1
-to 1.6 equal to their 24 committed digests. The start check found release
+Run 45, the development run of release 1.7's metal change on the commits up
+to 7687050, made the change (``make reset-read-1100-final``) in a build
+folder that holds releases 1.1 to 1.6 equal to their 24 committed digests. The start check found release
 1.2's files equal before the stage ran
 (``PASS reset_read_1100_start: 4 files of 1.2 under build match
 runs/release_digests.txt``). The run then wrote the views, proved
