@@ -721,6 +721,42 @@ The result lines of run 43 for the compact part were::
     macro rules: 0 faults
     PASS spare_cells: 612 spares in 51 clusters, 1.09% of 55952 placed standard cells
 
+Release 1.7's checks
+--------------------
+
+The targets ``reset-read-1100-*`` run the checks of release 1.2's layout on
+release 1.7's: ``reset-read-1100-check-layout`` (with the outline compared
+with release 1.2's), ``reset-read-1100-check-equiv`` (against the
+resynthesized patched RTL, with the stages of that synthesis),
+``reset-read-1100-check-scan``, ``reset-read-1100-check-xprop``,
+``reset-read-1100-check-power`` and ``reset-read-1100-views-power``,
+``reset-read-1100-check-vt``, ``reset-read-1100-check-gating``,
+``reset-read-1100-clock-report``, ``reset-read-1100-abstract-trial`` and
+``reset-read-1100-abstract-compare`` (against release 1.2's abstract). Their
+work files go to ``build/checks_reset_read_1100/`` and
+``build/reset_read_1100/``. ``make signoff`` runs them after release 1.7's
+sign-off, with the mask comparison, the timing report, the capture-gap check
+of release 1.7's RTL and the reset case's failure on release 1.2's RTL
+(``reset-read-1100-fault`` and its test, see *Verification*).
+
+The stage starts only from release 1.2's released layout: ``make
+reset-read-1100-start`` holds release 1.2's four files to their digests with
+the start check of release 1.5. ``make reset-read-1100-check-masks`` compares
+release 1.2's and release 1.7's hand-off GDS and fails if any of the 13 layers
+that release 1.5's comparison holds changed. ``make reset-read-1100-timing``
+reports the timing of ``acknowledge_gate``'s enable in both layouts with
+release 1.5's script. The edit itself stops unless the enable's driver is an
+AO221 whose A1 and A2 share one net that comes from the register sampling
+``rst_n``.
+
+The result lines of run 45, the development run, were::
+
+    PASS reset_read_1100_start: 4 files of 1.2 under build match runs/release_digests.txt
+    PASS masks_reset_read_1100: 4 of 42 layers differ: M2 V1 V2 M3, none of 13 expected unchanged
+    PASS equivalence_reset_read_1100: EQUIVALENT (exit 0), unknowns of the RTL taken as any value
+    PASS clock_gating_reset_read_1100: 99.9% gated (11932 of 11942 registers), memory clock pins 14 of 14
+    PASS abstract_compare_reset_read_1100: 275 pins with 330 shapes and 30 obstruction shapes, equal in both abstracts, size 203.634 BY 135.81
+
 Capture gap across a core reset
 -------------------------------
 
@@ -795,6 +831,17 @@ with 0), so 19 cycles are the shortest reset that the compact part meets, as
 of ``rtl/`` to the compact part, sweep 18 to 33 cycles at 909 ps, and see it
 pass with the gaps at 18 cycles listed and fail with the limit moved to 18
 cycles.
+
+``check-capture-gap-1100`` (``reset_read_1100/capture_gap.mk``) runs the
+whole sweep on release 1.7's RTL at 909 ps, and ``check-capture-gap-eco`` on
+release 1.2's with ``--expect-cleared``. At commit 232720a they gave::
+
+   PASS capture_gap_1100: smallest gap 20083 ps at 32 cycles or more, every word its acknowledge's;
+   51852 captures in 51852 trials, resets of 1 to 40 cycles; listed: gaps under 909 ps at 1 to 18
+   cycles, words other than their acknowledge's at 1 to 17 cycles
+
+   PASS capture_gap_eco: fails as it must, 2430 captured words not loaded with an acknowledge
+   (2430 cleared to 0 by the reset) at 32 to 40 cycles
 
 Both targets were run at commit a26f203, in 28 s together. The result lines
 were::

@@ -307,10 +307,10 @@ ignore writes. Unmapped addresses read 0 and ignore writes.
 7:0 count the metal revisions of that part: 1 on release 1.4 and 2 on release
 1.5, which fixes a read across a core reset (see Core reset). The compact part
 (release 1.6) runs at 1.1 GHz and carries the register from its first
-revision, with release 1.5's function. The 1.1 GHz part of releases 1.1 and
-1.2 and release 1.3 of the 1.2 GHz part have no register at 0x0042 and read 0
-there, as at every unmapped address, so software takes a 0 as one of those
-parts. A write to 0x0042 is ignored on every part.
+revision, with release 1.5's function. The 1.1 GHz part (releases 1.1, 1.2
+and 1.7) and release 1.3 of the 1.2 GHz part have no register at 0x0042 and
+read 0 there, as at every unmapped address, so software takes a 0 as one of
+those parts. A write to 0x0042 is ignored on every part.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +320,9 @@ parts. A write to 0x0042 is ignored on every part.
      - sign-off configuration
      - read at 0x0042
    * - 1.1 GHz
-     - 1.1, 1.2
-     - ``blenheim_dpc``, ``blenheim_dpc-memory_gating``
+     - 1.1, 1.2, 1.7
+     - ``blenheim_dpc``, ``blenheim_dpc-memory_gating``,
+       ``blenheim_dpc-reset_read``
      - 0
    * - 1.2 GHz
      - 1.3
@@ -425,11 +426,11 @@ Core reset
 ----------
 
 On releases 1.1 to 1.4 ``rst_n`` low for one cycle with the clock running
-resets the core. Release 1.5 and the compact part need it low for at least 32
-``clk`` cycles, with ``ring_clk`` running at 100 MHz, so that a read performed
-again after the reset cannot change the read data while the ring node takes
-it. The figure is counted from the reset's first edge, the first ``clk`` edge
-at which the retimed reset clears the core's registers:
+resets the core. Releases 1.5 to 1.7 need it low for at least 32 ``clk``
+cycles, with ``ring_clk`` running at 100 MHz, so that a read performed again
+after the reset cannot change the read data while the ring node takes it.
+The figure is counted from the reset's first edge, the first ``clk`` edge at
+which the retimed reset clears the core's registers:
 
 - The core's acknowledge falls at that edge. The ring node's synchronizer can
   still show it for two more ring cycles, so the node takes the read data at
@@ -442,10 +443,11 @@ at which the retimed reset clears the core's registers:
   reload comes 30.0 ns after the edge, one ring cycle after the latest
   capture, and the testbench cases of releases 1.1 to 1.4, whose core
   resets are 37 cycles or longer, stay within the rule.
-- At 909 ps, on the compact part, the bound is (N + 4) times 909 ps at least
-  20 ns, which 19 cycles meet (20.9 ns) and 18 miss (20.0 ns less 2 ps). The
-  compact part keeps 32 cycles, so that one rule serves both parts, and its
-  reload then comes 32.7 ns after the edge, 12.7 ns after the latest capture.
+- At 909 ps, on the compact part and release 1.7, the bound is (N + 4) times
+  909 ps at least 20 ns, which 19 cycles meet (20.9 ns) and 18 miss (20.0 ns
+  less 2 ps). These parts keep 32 cycles, so that one rule serves every part,
+  and their reload then comes 32.7 ns after the edge, 12.7 ns after the latest
+  capture.
 
 A memory read performed again changes the read data at the same point as a
 register read, because the core loads the register in the access cycle of
@@ -457,7 +459,7 @@ for a memory read, with the 0 loaded in the access cycle. Other accesses are
 not affected. The capture-gap check (*Checks*, section Capture gap across a
 core reset) measures this margin on the RTL.
 
-On release 1.5 and the compact part a core reset leaves the read data register
+On releases 1.5 to 1.7 a core reset leaves the read data register
 (``acknowledge_value``) as it is, so after power-up the register is unknown
 until the first access loads it. The ring node takes it only after that
 access's acknowledge, so nothing of it reaches a port before.

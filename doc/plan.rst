@@ -402,8 +402,8 @@ Both resets are synchronous, active low, and retimed by one register at their
 port. The handshake outputs (``s_raw_tready``, ``switch_ready``,
 ``m_rgb_tvalid``, ``ring_out_ctrl``) are gated by the retimed reset register
 and fall in the first cycle of a reset. Every clock gate's enable includes the
-retimed reset, so gated registers see the clock edges that reset them. From
-release 1.5 on, the gate of ``acknowledge_value`` is the exception (see
+retimed reset, so gated registers see the clock edges that reset them. In
+releases 1.5 to 1.7 the gate of ``acknowledge_value`` is the exception (see
 Release 1.5, Logic).
 
 .. list-table::
@@ -1820,11 +1820,11 @@ software cannot tell this 0 from a true one, so a ``BLOCK_ID`` read that
 meets the fault names release 1.4 as a part without the register. Release 1.5
 fixes the fault on the 1.2 GHz part as its second metal revision, a
 metal-only change of release 1.4's routed layout made with the spare and tie
-cells that are left, and sets ``BLOCK_ID``'s revision field to 2. The 1.1 GHz
-part has no spare cells, so it keeps the fault as an erratum with a workaround
-in the integration notes (*Integration notes*, section Read across a core
-reset), and so do releases 1.3 and 1.4. ``make`` rebuilds releases 1.1 to 1.4
-as released.
+cells that are left, and sets ``BLOCK_ID``'s revision field to 2. Release 1.7
+fixes it on the 1.1 GHz part (see Release 1.7). Releases 1.1 to 1.4 keep the
+fault as an erratum with a workaround in the integration notes (*Integration
+notes*, section Read across a core reset), and ``make`` rebuilds them as
+released.
 
 .. list-table::
    :header-rows: 1
@@ -2482,6 +2482,82 @@ rebuilt every release equal to its digests, signed off every configuration
 with the record compared and passed every project check in 154 minutes
 (*Release 1.6, the compact part* in the layout runs, which also gives the
 margins by class beside releases 1.2 and 1.5).
+
+Release 1.7: a read across a core reset on the 1.1 GHz part
+------------------------------------------------------------
+
+Release 1.7, ``blenheim_dpc-reset_read``, is the 1.1 GHz part with release
+1.5's fix of a read across a core reset, made as a metal change of release
+1.2's routed layout. The chip then takes the fix in a slot laid out for the
+1.1 GHz part, with release 1.2's outline, pins, abstract and placement. It
+adds nothing else: ``BLOCK_ID`` still reads 0, and the tracker memory is still
+clocked while the block idles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.7
+   * - read acknowledged before a core reset
+     - 0x01 with data 0
+     - 0x01 with the value read before the reset
+   * - ``acknowledge_value`` during a core reset
+     - cleared
+     - held, loaded only with an access's result
+   * - shortest core reset
+     - one cycle with the clock running
+     - 32 core cycles with ``ring_clk`` running at 100 MHz
+   * - RTL
+     - release 1.1's with the memory clock gating patch
+     - release 1.2's with ``acknowledge_gate``'s enable patched as in
+       release 1.5 (``reset_read_1100/reset_read.patch``)
+   * - base layers, placement, fill, clock tree, scan chains, pins, outline,
+       abstract
+     - release 1.1's, with the memory clock gates
+     - unchanged
+   * - start of the layout
+     - release 1.1's final DEF
+     - release 1.2's final DEF, held to its committed digest
+   * - sign-off configuration and limits
+     - ``blenheim_dpc-memory_gating``, ``blenheim_dpc.limits.toml``
+     - ``blenheim_dpc-reset_read``, with the same limits
+
+The logic and the shortest core reset are release 1.5's (see Release 1.5,
+Logic and Shortest core reset). At 909 ps the bound of the shortest reset is
+19 cycles, and 32 are kept so that one rule serves every part. The patched RTL
+is synthesized at the 1.1 GHz part's constraints (``make
+reset-read-1100-synth``) and is the reference for equivalence.
+
+The 1.1 GHz part has no spare cells, and the change needs none. In release
+1.2's netlist the enable of ``acknowledge_gate`` is an AO221 (``_42631_``,
+A1&A2 | B1&B2 | C) whose A inputs both carry the retimed core reset. The
+layout's repair gave every constant load its own tie cell, 64 tie-low cells in
+all, so input A2 moves to the tie-low net whose pin is nearest (``net76``,
+49.7 um away), which removes the reset term. The edit finds the gate, the
+AO221 and the retimed reset by query and fails unless A1 and A2 both come from
+the register that samples ``rst_n``. No cell moves and no net is added.
+
+The layout follows release 1.5's method (see Release 1.5, Layout): the cut
+removes the via that joined A2 to the reset's net, the router joins A2 to the
+nearest pin of the tie-low net on M2 and M3 alone with every other net held,
+and the splice puts that branch into release 1.2's DEF. The masks V1, M2, V2
+and M3 change, and the sign-off's frozen check holds the base layers,
+placement, clock tree, pins and the metal from V3 up equal to release 1.2's.
+The figures are in *Read across a core reset ECO of the 1.1 GHz part* in the
+layout runs.
+
+Three cases of the part, written by the reference model, stand in for locked
+runs: release 1.5's ``reset_sweep`` and ``reset_read``
+without its ``BLOCK_ID`` reads, and ``reset_offsets`` in place of
+``ring_errors``. ``reset_offsets`` places a core reset at every core cycle from
+3 cycles before a register read's acknowledge to 41 after it, and from 8
+before to 36 after for a tracker word and a statistics word, at 32 and at 300
+cycles. The ring node takes the data 22 to 33 cycles after the acknowledge, so
+the window of the fault is covered. On release 1.2's RTL the run fails at a
+register read answered 0x01 with data 0 (``make reset-read-1100-fault``), and
+the capture-gap check passes on release 1.7's RTL at 32 cycles and more with a
+smallest gap of 20.1 ns (``make check-capture-gap-1100``).
 
 Test
 ----

@@ -38,9 +38,9 @@ one part, named by its sign-off configuration (``blenheim_dpc`` by default).
 Only ``BLOCK_ID`` and a read across a core reset depend on the part.
 ``BLOCK_ID`` reads 0xB1DC0C01 under ``blenheim_dpc_1200-block_id``,
 0xB1DC0C02 under ``blenheim_dpc_1200-reset_read``, 0xB1DC0B01 under
-``blenheim_dpc_compact`` and 0 under the three earlier configurations.
-Release 1.5 and the compact part answer a read acknowledged before a core
-reset with its own data, and the earlier parts can answer it with 0. The model also gives each part's core period
+``blenheim_dpc_compact`` and 0 under the other four configurations.
+Releases 1.5 to 1.7 answer a read acknowledged before a core reset with its
+own data, and releases 1.1 to 1.4 can answer it with 0. The model also gives each part's core period
 (``core_period_ps``), whose 100 MHz steps its tests hold to the part field of
 ``BLOCK_ID``.
 
@@ -648,9 +648,67 @@ did not yet exist. The lock group found no locked files beside that checkout
 and judged nothing, and the compact part's limits file was compared with its
 locked copy apart and found equal. The three cases also pass in the simulator
 on the synthesized netlist of commit d000297 at 909 ps, with the kit's cell
-models and no delays (``tools/check_simulate.sh --netlist``), which is not the
-sign-off's gate-level check from random starts. Coverage, mutants and the
-gate-level check have not been run under ``blenheim_dpc_compact``.
+models and no delays (``tools/check_simulate.sh --netlist``). Coverage and
+mutants under ``blenheim_dpc_compact`` run in continuous integration, and the
+whole sign-off with the gate-level check in the release run.
+
+Runs of release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``blenheim_dpc-reset_read`` has three cases of its own in
+``tests/reset_read_1100``, written by ``model/make_reset_read_1100_cases.py``
+from the model of release 1.7, whose ``BLOCK_ID`` reads 0 and whose core
+period is 909 ps. Each repeats a locked run and takes its place in the design
+description, so the bench keeps its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - run
+     - repeats
+     - content after the locked run
+   * - ``reset_sweep``
+     - ``ring_reset``
+     - release 1.5's ``reset_sweep``
+   * - ``reset_read``
+     - ``core_reset``
+     - release 1.5's ``reset_read`` without its reads of 0x0042
+   * - ``reset_offsets``
+     - ``ring_errors``
+     - a read of a register (0x0022), a tracker word (0x1038) and a
+       statistics word (0x2040), each with a core reset at every core cycle
+       around the read's acknowledge, with resets of 32 and 300 cycles
+
+The ring file asks for a core reset only at a ring cycle, 11 core cycles, so
+``reset_offsets`` moves the acknowledge instead. A first reset of 32 to 76
+cycles, asked for as the read is launched, holds the read until it ends, and
+the core then acknowledges 4 cycles later for a register and 9 for a memory
+word. A second reset, asked for 6 ring cycles after the first, then begins
+at a different core cycle against that acknowledge for each length of the
+first. Each length runs twice, because about 1% of clock phases start the
+second reset one cycle late. A probe of the acknowledge, the reset and the
+ring node's capture (a measurement aid, not committed) measured the second
+reset's first edge at every core cycle from 3 before to 41 after the
+acknowledge for the register, and from 8 before to 36 after for the tracker
+and statistics words, with no gap, at both reset lengths. The ring node takes
+the data 22 to 33 cycles after the acknowledge, so every offset at which the
+fault of releases 1.1 to 1.4 can occur is reached. Release 1.5's
+``reset_read`` reaches about two offsets in eleven, and ``reset_sweep`` none
+within 60 cycles of an acknowledge.
+
+``make reset-read-1100-fault`` runs ``reset_offsets`` on release 1.2's RTL at
+909 ps through release 1.5's fault recipe, and passes only on a read of a
+nonzero value answered 0x01 with data 0::
+
+   BENCH FAIL ring.hex operation 258 (header 51 address 0022) returned data 00000000, expected 00000f00 (mask ffffffff), status 01
+
+``make test-reset-read-1100-fault`` shows that the same check fails on
+release 1.7's RTL, where the run passes. Both run in continuous integration.
+In run 45, ``signoff run signoff/blenheim_dpc-reset_read.toml`` passed the
+bench with 16 of 16 items, covered 978 of 978 lines and 414 of 414 branches,
+caught 27 of 30 mutants and 19 of 20 in control logic, and passed the
+gate-level check with 24 of 24 items.
 
 Testbench
 ---------
