@@ -1146,10 +1146,12 @@ and scan-shift checks of every release but 1.1, and every layout beyond
 placement with its sign-off and the project's checks on it. The early
 sign-off runs on release 1.1's placement alone.
 
-A fresh clone of commit 4b8b7b4 with an empty HOME passed all 15 steps in
-9:45 at ``NUM_CORES=8`` on a machine of 15 cores, whose load average was 0.92
-when the run started. ``compact_signoff`` (3:19) and ``signoff`` (2:49) were
-the longest steps, and the steps of 8 threads ran one after another.
+A fresh clone of commit 232720a with an empty HOME passed all 17 steps in
+15:30 at ``NUM_CORES=8`` on a machine of 15 cores, beside release run 46 at
+14 threads (load average 17 at its end). ``reset_read_1100_signoff`` (3:54),
+``signoff`` (3:39) and ``compact_signoff`` (3:15) were the longest steps, and
+the steps of 8 threads ran one after another. Without the two steps of
+release 1.7, commit 4b8b7b4 had passed 15 steps in 9:45 on a quiet machine.
 
 Results
 -------

@@ -4,8 +4,8 @@ Integration notes
 BLENHEIM-DPC is delivered as one hard block, ``blenheim_dpc``, with ten
 memories inside. The chip carries three instances, each serving four sensors,
 and tells them apart by the ``ring_node_id`` strap. The block is offered as
-three parts in six releases, all with the same cell name, ports, port budgets
-and protocols:
+three parts in seven releases, all with the same cell name, ports, port
+budgets and protocols:
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,7 @@ and protocols:
      - 1.4
      - 1.5
      - 1.6
+     - 1.7
    * - part
      - 1.1 GHz
      - 1.1 GHz
@@ -25,6 +26,7 @@ and protocols:
      - 1.2 GHz
      - 1.2 GHz
      - compact
+     - 1.1 GHz
    * - commit
      - 45a00c2
      - 5844b8e
@@ -32,6 +34,7 @@ and protocols:
      - a6bd6cc
      - 67e2da3
      - 7ac5972
+     - 37a9873
    * - sign-off configuration
      - ``blenheim_dpc``
      - ``blenheim_dpc-memory_gating``
@@ -39,12 +42,14 @@ and protocols:
      - ``blenheim_dpc_1200-block_id``
      - ``blenheim_dpc_1200-reset_read``
      - ``blenheim_dpc_compact``
+     - ``blenheim_dpc-reset_read``
    * - ``clk`` period in ``func``
      - 909 ps
      - 909 ps
      - 833 ps
      - 833 ps
      - 833 ps
+     - 909 ps
      - 909 ps
    * - die
      - 203.634 x 135.810 um
@@ -53,6 +58,7 @@ and protocols:
      - 203.634 x 135.810 um
      - 203.634 x 135.810 um
      - 187.488 x 125.010 um
+     - 203.634 x 135.810 um
    * - ``BLOCK_ID`` at ``0x0042``
      - none, reads 0
      - none, reads 0
@@ -60,11 +66,13 @@ and protocols:
      - ``0xB1DC0C01``
      - ``0xB1DC0C02``
      - ``0xB1DC0B01``
+     - none, reads 0
    * - shortest core reset
      - 1 cycle
      - 1 cycle
      - 1 cycle
      - 1 cycle
+     - 32 core cycles
      - 32 core cycles
      - 32 core cycles
    * - ring read that meets a core reset
@@ -74,6 +82,7 @@ and protocols:
      - erratum, data 0
      - answered with its own data
      - answered with its own data
+     - answered with its own data
    * - tracker memory while idle
      - clocked, as every memory
      - clocked
@@ -81,6 +90,7 @@ and protocols:
      - not clocked
      - not clocked
      - not clocked
+     - clocked
    * - spare cells
      - none
      - none
@@ -88,6 +98,7 @@ and protocols:
      - 28 used, 584 free
      - 30 used, 582 free
      - 612 in 51 clusters
+     - none
    * - views
      - ``make views``, ``build/flow/views``
      - ``make eco-views``, ``build/eco/views``
@@ -95,12 +106,14 @@ and protocols:
      - ``make block-id-views``, ``build/block_id/views``
      - ``make reset-read-views``, ``build/reset_read/views``
      - ``make compact-views``, ``build/compact/views``
+     - ``make reset-read-1100-views``, ``build/reset_read_1100/views``
 
-Releases 1.2, 1.4 and 1.5 change the layout of the release before them by an
-ECO or a metal change, and releases 1.3 and 1.6 are new layouts. Run 43, the
-release run of commit 7ac5972, rebuilt all six from one clean checkout equal
-to their committed digests and gave ``SIGNOFF PASS`` under all six
-configurations, so every release's views can be made from that commit. The
+Releases 1.2, 1.4, 1.5 and 1.7 change the layout of an earlier release by an
+ECO or a metal change (release 1.7 that of release 1.2), and releases 1.3 and
+1.6 are new layouts. Run 46, the release run of commit 37a9873, rebuilt all
+seven from one clean checkout equal to their 28 committed digests and gave
+``SIGNOFF PASS`` under all seven configurations with the record compared, so
+every release's views can be made from that commit. The
 erratum is described in *Read across a core reset*, and ``BLOCK_ID`` in
 *Identification register*.
 
@@ -110,7 +123,9 @@ a die 15.2% smaller (23,438 against 27,656 um2). It answers a ring read across
 a core reset with its own data, leaves the tracker memory unclocked while the
 block idles, reads its own ``BLOCK_ID`` and carries spare cells for a later
 metal-only change. A slot that needs 1.2 GHz takes release 1.5, which has the
-same fixes in the 1.1 GHz part's outline.
+same fixes in the 1.1 GHz part's outline. A slot already laid out for the 1.1
+GHz part takes release 1.7, which answers a read across a core reset with its
+own data in release 1.2's layout.
 
 Within a slot, a later release supersedes an earlier one:
 
@@ -125,6 +140,11 @@ Within a slot, a later release supersedes an earlier one:
   release 1.3 (12 masks differ between releases 1.3 and 1.4, and 4 between
   releases 1.4 and 1.5). Release 1.5 adds the requirement of a core reset of
   at least 32 cycles.
+- Release 1.7 supersedes releases 1.1 and 1.2. It is a metal change of
+  release 1.2 that keeps every cell, the fill, the base layers, the outline,
+  the pins and the abstract, so the chip takes its new GDS, netlist, SPEF,
+  timing models and power reports without a change of floorplan or routing.
+  Like release 1.5 it needs a core reset of at least 32 cycles.
 
 The 1.2 GHz part has the 1.1 GHz part's outline, pins, pin order and abstract,
 so either part can be placed in that slot with the same floorplan, supply
@@ -132,7 +152,7 @@ connection and signal routing. Its clock tree is its own (see *Clocks and port
 budgets*). The compact part supersedes no release in place. Its die, core,
 keep-out position, pin positions, abstract and clock tree are new, so it needs
 a slot of its own, with its own floorplan, routing to its pins and clock
-balance (see *Compact part*). Releases 1.1 to 1.5 stay as released.
+balance (see *Compact part*). Releases 1.1 to 1.5 and 1.7 stay as released.
 
 Hand-off views
 --------------
@@ -284,9 +304,9 @@ routes one net into it from the die's north edge. With the abstract of release
 1.1 the net is routed onto the sensor's pin from above with no router
 violation and no wire over the block. With that of release 1.0, which
 obstructed the keep-out, the sensor's pin lay under the block's M5 obstruction
-and the router reported it as a short (``runs/abstract_trial.rst``). In run 43
-the abstracts of all six releases passed the trial, each with 30.478 um of
-wire on M5 to M7.
+and the router reported it as a short (``runs/abstract_trial.rst``). In run
+46 the abstracts of all seven releases passed the trial, each with 30.478
+um of wire on M5 to M7.
 
 Supply and IR drop
 ------------------
@@ -842,8 +862,8 @@ interface*, section Register map.
      - ``0x01``
 
 A part without the register reads 0 at ``0x0042``, as at every unmapped
-address. A 0 therefore means the 1.1 GHz part (releases 1.1 and 1.2) or
-release 1.3 of the 1.2 GHz part, and the register cannot tell those apart. A
+address. A 0 therefore means the 1.1 GHz part (releases 1.1, 1.2 and 1.7)
+or release 1.3 of the 1.2 GHz part, and the register cannot tell those apart. A
 write to ``0x0042`` is acknowledged and ignored on every part. A read during a
 core reset gets status 0x04 (not ready), as any access does. On every part
 but release 1.5 and the compact part a read of ``0x0042`` that meets the start
@@ -887,11 +907,10 @@ first edge, so a ring read that the core acknowledged one or two ring cycles
 before a core reset is answered status 0x01 with data 0. *BLENHEIM-DPC
 interface*, section Shared resources and order, allows only 0x04 or the read
 performed after the reset, and software cannot tell this 0 from a true one.
-Release 1.5 of the 1.2 GHz part holds the data through the reset and so
-answers such a read with its own data. The 1.1 GHz part has no spare cells
-for a metal-only change, so releases 1.1 and 1.2 keep the fault as an
-erratum, and so do releases 1.3 and 1.4. The compact part, a new layout of
-release 1.5's RTL, answers as release 1.5 does. The part table gives each
+Release 1.5 of the 1.2 GHz part and release 1.7 of the 1.1 GHz part hold the
+data through the reset and so answer such a read with its own data. The
+compact part, a new layout of release 1.5's RTL, answers as release 1.5 does.
+Releases 1.1 to 1.4 keep the fault as an erratum. The part table gives each
 release's answer and its shortest core reset.
 
 The erratum affects only a read, of a register or of a memory, of the
@@ -924,15 +943,19 @@ first read lost, while a configuration register reads its reset value.
 
 Software tells a fixed part by ``BLOCK_ID`` (see *Identification register*):
 ``0xB1DC0B01`` is the compact part, ``0xB1DC0C02`` release 1.5, ``0xB1DC0C01``
-release 1.4, and 0 the 1.1 GHz part or release 1.3. Only a part that reads
-``0xB1DC0C02`` or ``0xB1DC0B01`` may skip the workaround. On the other parts
-the read of ``BLOCK_ID`` can itself meet the erratum and return 0, which would
-make release 1.4 look like a part without the register, so it is read away from
-any core reset of the instance, under the first rule above.
+release 1.4, and 0 the 1.1 GHz part or release 1.3. A part that reads
+``0xB1DC0C02`` or ``0xB1DC0B01`` may skip the workaround. Release 1.7 has no
+``BLOCK_ID`` and reads 0 as releases 1.1 and 1.2 do, so software can skip the
+workaround on it only where it knows by other means that the chip carries
+release 1.7. On release 1.7 the workaround is harmless and costs only the
+second read of a suspect 0. On the other parts the read of ``BLOCK_ID`` can
+itself meet the erratum and return 0, which would make release 1.4 look like
+a part without the register, so it is read away from any core reset of the
+instance, under the first rule above.
 
-Release 1.5 adds a requirement: ``rst_n`` must stay low for at least 32 core
-cycles, with ``ring_clk`` running at 100 MHz. For this release and the compact
-part it replaces the one cycle of *Resets and bring-up*. After a shorter reset
+The fix adds a requirement: ``rst_n`` must stay low for at least 32 core
+cycles, with ``ring_clk`` running at 100 MHz. For releases 1.5 to 1.7 it
+replaces the one cycle of *Resets and bring-up*. After a shorter reset
 the core can perform a read again and reload its data while the node is still
 taking the first result, so a read that the core acknowledged just before the
 reset can be answered 0x01 with a word that mixes bits of the values read
@@ -947,9 +970,9 @@ one-cycle rule, since a longer reset does not avoid their erratum. On release
 the value read before the reset. If its request is still up when the reset
 ends, the core performs it once more, which changes nothing because reads have
 no side effects, and the node answers with the first result. The compact part
-has the same rule and gives the same answers. At its 909 ps a reset of 19
-cycles would meet the bound, and below 18 cycles a memory read performed again
-can be answered 0x01 with data 0.
+and release 1.7 have the same rule and give the same answers. At their 909 ps
+a reset of 19 cycles would meet the bound, and below 18 cycles a memory read
+performed again can be answered 0x01 with data 0.
 
 Release 1.5 is a metal-only change of release 1.4's routed layout, built
 from spare and tie cells that release 1.4 left free. Every cell, the fill
@@ -964,6 +987,19 @@ are new, and the spare table marks 30 cells used and 582 free.
 The metal change alters the masks listed in *Release 1.5* of the run
 records: V1, M2, V2 and M3 against release 1.4. M1 and every layer from V3 up
 are unchanged.
+
+Release 1.7 is a metal change of release 1.2's routed layout. It needs no
+spare cell: input A2 of the AO221 that drives ``acknowledge_gate``'s enable,
+which with A1 carried the retimed core reset, moves to the net of the
+layout's tie-low cell, which already ties the D inputs of constant registers.
+Every cell, the fill included, keeps its place, size and orientation. The
+sign-off's frozen check under ``blenheim_dpc-reset_read``, with the limits of
+the 1.1 GHz part, holds its outline, pins, pin order, placement, base layers
+and clock tree equal to release 1.2's final DEF, and its metal from V3 up as
+well. Against release 1.2 the masks V1, M2, V2 and M3 differ. Its timing,
+clock, power and static drop equal release 1.2's to the digits that this
+document gives (run 46), so every figure given here for release 1.2 holds
+for release 1.7.
 
 Compact part
 ------------
@@ -1139,24 +1175,30 @@ Every part
 - 3 of 30 mutants and 1 of 20 in control logic survive the testbench, for
   the reasons given in *Verification*.
 
-1.1 GHz part (releases 1.1 and 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+1.1 GHz part (releases 1.1, 1.2 and 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Both releases answer a ring read that the core acknowledged one or two ring
-  cycles before a core reset 0x01 with data 0, and software must follow the
-  workaround of *Read across a core reset*. The part has no spare cells, so
-  no metal-only change can fix it.
+- Releases 1.1 and 1.2 answer a ring read that the core acknowledged one or
+  two ring cycles before a core reset 0x01 with data 0, and software must
+  follow the workaround of *Read across a core reset*.
+- Release 1.7 needs a core reset of at least 32 cycles, as release 1.5 does.
+  Below 18 cycles a memory read performed again can be answered 0x01 with
+  data 0. The capture-gap check runs on the RTL only.
+- Release 1.7 has no ``BLOCK_ID`` and reads 0 there, so software cannot tell
+  it from releases 1.1 and 1.2.
+- The part has no spare cells. Release 1.7 was made with the layout's
+  tie-low cell alone, so a later change that needs a gate needs new cells.
 - Release 1.1 clocks every memory on every cycle, so the whole block idles at
   71.7% of its full load at SS and 67.0% at TT, memories counted (run 18,
   estimates). Release 1.2 supersedes it.
-- In release 1.2 the tracker memory is clocked while the block is idle,
-  because its chip enable register keeps its last value when the tracker's
-  unit gate closes. Idle power at SS is 13.4% of full load against the 15%
-  limit. Closing that enable with the unit gate, as the later parts do, would
-  bring it to about 6%.
-- Release 1.2's worst hold, +6.8 ps at FF on the tracker memory's inputs, is
-  1.7 ps less than release 1.1's, because the gates' clock inputs load the
-  memory trunk more than the buffers did.
+- In releases 1.2 and 1.7 the tracker memory is clocked while the block is
+  idle, because its chip enable register keeps its last value when the
+  tracker's unit gate closes. Idle power at SS is 13.4% of full load against
+  the 15% limit. Closing that enable with the unit gate, as the later parts
+  do, would bring it to about 6%.
+- The worst hold of releases 1.2 and 1.7, +6.8 ps at FF on the tracker
+  memory's inputs, is 1.7 ps less than release 1.1's, because the gates'
+  clock inputs load the memory trunk more than the buffers did.
 
 1.2 GHz part (releases 1.3 to 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

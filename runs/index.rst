@@ -532,3 +532,17 @@ routing edge was short of its physical tracks.
      - 0
      - 8,481 um2
      - Read across a core reset ECO of the 1.1 GHz part
+   * - 46
+     - 37a9873 (release 1.7)
+     - release run of all seven configurations from a clean checkout, two
+       sign-offs at a time at 7 threads: all 28 files equal to their digests;
+       ``SIGNOFF PASS`` under every configuration, record compared; every
+       project check passed; 76 minutes, peak 30.4 GiB
+     - +29.4, +29.4, +24.1, +24.1, +24.1, +35.8 and +29.4 ps (releases 1.1
+       to 1.7)
+     - 0
+     - +8.5, +6.8, +8.2, +8.1, +8.1, +6.6 and +6.8 ps
+     - 0
+     - 0
+     - as run 43, and 8,481 um2 for release 1.7
+     - Release 1.7

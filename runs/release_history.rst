@@ -1,13 +1,13 @@
 Release history
 ===============
 
-BLENHEIM-DPC has been released six times since RTL freeze (commit 0073a1a),
-as three parts: the 1.1 GHz part (releases 1.0 to 1.2), the 1.2 GHz part
-(releases 1.3 to 1.5) and the compact part (release 1.6). Each release is
+BLENHEIM-DPC has been released seven times since RTL freeze (commit 0073a1a),
+as three parts: the 1.1 GHz part (releases 1.0 to 1.2 and 1.7), the 1.2 GHz
+part (releases 1.3 to 1.5) and the compact part (release 1.6). Each release is
 named by its commit and was built and signed off from a clean checkout of that
 commit by a release run (*Release run* in the layout runs). This record keeps
 what each release changed, the figures of every release and the history of
-the release runs. The figures of the parts on offer, from run 43, are in the
+the release runs. The figures of the parts on offer, from run 46, are in the
 README.
 
 Releases
@@ -93,6 +93,21 @@ and its release in ``runs/release_1_6.rst``, with its setup at SS and hold at
 FF by class beside releases 1.2 and 1.5. Its power by unit and by clock gate
 is in ``runs/compact_power.rst``.
 
+Release 1.7 (37a9873) brings release 1.5's fix of a ring read across a core
+reset to the 1.1 GHz part, ``blenheim_dpc-reset_read`` (``reset_read_1100/``),
+as a metal change of release 1.2's routed layout. Release 1.2 has no spare
+cells, and the change needs none: A2 of the AO221 that drives
+``acknowledge_gate``'s enable moves from the retimed core reset to the nearest
+of the layout's 64 tie-low nets, 49.7 um away, with a 57.9 um branch on M2 and
+M3, so four masks change (V1, M2, V2 and M3). Its configuration freezes
+release 1.2's outline, pins, placement, base layers, clock tree and metal from
+V3 up. Like release 1.5 it needs a core reset of at least 32 cycles, and it
+has no ``BLOCK_ID``. Its case ``reset_offsets`` places a core reset at every
+core cycle around a read's acknowledge and fails on release 1.2's RTL. The run
+of its development is run 45 (``runs/reset_read_1100_eco.rst``, layout in
+``runs/reset_read_1100.png``), and its timing, power and drop equal release
+1.2's.
+
 Open items
 ----------
 
@@ -119,8 +134,8 @@ each (*Release run* in the layout runs, ``runs/release_run.rst``). Releases
 1.0 to 1.4 were run one step at a time with ``NUM_CORES=8``. The report lines
 of the release runs are in
 ``runs/release_1_0.rst``, ``runs/release_1_1.rst``, ``runs/release_1_2.rst``,
-``runs/release_1_3.rst``, ``runs/release_1_4.rst``, ``runs/release_1_5.rst`` and
-``runs/release_1_6.rst``. The final database of release 1.1 is byte for byte
+``runs/release_1_3.rst``, ``runs/release_1_4.rst``, ``runs/release_1_5.rst``,
+``runs/release_1_6.rst`` and ``runs/release_1_7.rst``. The final database of release 1.1 is byte for byte
 that of release 1.0, and release 1.2's run rebuilds it byte for byte before
 its ECO. ``make check-rebuild EARLIER=folder`` compares the files of releases
 1.1, 1.2 and 1.3 with those of an earlier build folder. The digests of each
@@ -205,6 +220,16 @@ and run 44, a plain ``make`` of all six releases from a clean checkout of
        125.010 um (23,438 um2, 15.2% below release 1.1's) with the memories
        in paired columns, release 1.1's pins in release 1.1's order, a new
        clock tree and abstract, and 612 spare cells in 51 clusters.
+   * - 1.7
+     - 37a9873
+     - run 46, ``SIGNOFF PASS`` under all seven configurations from one clean
+       checkout, record compared, every project check passed, all 28 digests
+       equal, 76 minutes
+     - On the 1.1 GHz part a ring read acknowledged just before a core reset
+       is answered with its own data, and the core reset must last at least
+       32 cycles. The metal change of release 1.2's layout moves one pin to a
+       tie-low net on four masks (V1, M2, V2 and M3), with every cell, the
+       fill, the clock tree, pins and abstract of release 1.2.
 
 Release 1.5's first release run (run 33, of 9244d9e) signed off releases 1.1
 to 1.4 with the record compared and every project check passing, and stopped
@@ -225,7 +250,13 @@ released with releases 1.1 to 1.5 from one clean checkout of 7ac5972 (run 43,
 ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release``): status 0 after 154
 minutes at a peak of 28.2 GiB, all 24 digests equal, ``SIGNOFF PASS`` under
 all six configurations with the record compared, and every project check
-passed.
+passed. Release 1.7 was released with releases 1.1 to 1.6 from one clean
+checkout of 37a9873 (run 46): status 0 after 76 minutes at a peak of
+30.4 GiB, all 28 digests equal, ``SIGNOFF PASS`` under all seven
+configurations with the record compared, and every project check passed.
+Release 1.7's figures equal release 1.2's in the table below (setup +29.4 ps,
+hold +6.8 ps, power 57.52 mW, drop 1.49%, port skew 20.7 ps), apart from its
+wire length, 58 um longer.
 
 Figures by release
 ------------------

@@ -279,4 +279,5 @@ Not checked or weak
   have none.
 - The capture-gap check runs on the RTL only, and the gate-level simulations
   of the sign-off ran without delays.
-- The release run of release 1.7 has not been made.
+- Run 46, the release run of 37a9873, released release 1.7 with the same
+  four files (*Release 1.7* in the layout runs).
